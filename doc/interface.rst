@@ -1,0 +1,421 @@
+Greenshank-PAU interface
+========================
+
+Greenshank-PAU receives port-based-routed CXL 3 unordered-I/O peer requests from the fabric, checks each one against the
+source's permission entry, translates its address through the segment decoder, and issues it to the memory controller as
+64-byte line reads and writes. Completions go back to the fabric. This document gives what is seen at the ports and the
+registers, fully enough to write a testbench from. The sizing parameter ``LANES`` is 4.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk_core``
+     - in
+     - Core clock, 709 ps (1.41 GHz). Fabric, memory and scan ports are timed on it.
+   * - ``clk_cfg``
+     - in
+     - Register port clock, 5 ns (200 MHz).
+   * - ``clk_ts``
+     - in
+     - Sensor reference clock, 40 ns (25 MHz).
+   * - ``rst_core_n``, ``rst_cfg_n``, ``rst_ts_n``
+     - in
+     - Resets of the three domains, active low, asynchronous to every clock. Each is synchronised inside the block
+       and acts after two edges of its own clock. Each must be held low for at least four cycles of its clock.
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, in, out
+     - Full scan, 16 chains. ``scan_en`` is 0 in functional operation.
+
+The three clocks are asynchronous to each other. Every port is registered on its own clock next to its pin.
+
+Fabric request port
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``fab_req_valid``, ``fab_req_ready``
+     - in, out
+     - A beat transfers on a ``clk_core`` edge where both are 1.
+   * - ``fab_req_write``
+     - in
+     - 1 for a write request.
+   * - ``fab_req_last``
+     - in
+     - 1 on the final beat of a request.
+   * - ``fab_req_src[11:0]``
+     - in
+     - Source ID.
+   * - ``fab_req_addr[51:0]``
+     - in
+     - Byte address; must be 64-byte aligned.
+   * - ``fab_req_len[9:0]``
+     - in
+     - Length in bytes; 64 to 512 in steps of 64.
+   * - ``fab_req_tag[13:0]``
+     - in
+     - Requester's tag.
+   * - ``fab_req_data[511:0]``
+     - in
+     - Write data of one line.
+
+A read is one beat with ``fab_req_last`` = 1. A write of ``len`` bytes is ``len/64`` beats, the last with
+``fab_req_last`` = 1; beat *i* carries line *i*. The header fields are sampled on the first beat only. A write whose
+length or address is invalid is framed by ``fab_req_last``, and all of its beats are taken. A valid-length write whose
+beat count is not ``len/64`` is outside this protocol. ``fab_req_valid`` may fall between the beats of a write.
+
+``fab_req_ready`` is 0 during a core reset and the table sweep after it, and while the ``enable`` bit of ``CONTROL`` is 0.
+It also falls while the target lane's header queue is full, the staging buffer has no free slot, or the lane's queue of
+staged beats is full. It comes from a flop.
+
+The request key is {``src``, ``tag``}. A request is *outstanding* from the cycle its header is accepted into the tag table
+until the memory response of its last line has been processed.
+
+Fabric completion port
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``fab_cpl_valid``, ``fab_cpl_ready``
+     - out, in
+     - A completion transfers on a ``clk_core`` edge where both are 1.
+   * - ``fab_cpl_write``
+     - out
+     - The ``write`` bit of the request.
+   * - ``fab_cpl_status[1:0]``
+     - out
+     - 0 ok, 1 access error, 2 memory error, 3 duplicate.
+   * - ``fab_cpl_src[11:0]``, ``fab_cpl_tag[13:0]``
+     - out
+     - Key of the request.
+   * - ``fab_cpl_line[2:0]``
+     - out
+     - Line index for a read data completion, 0 for every other completion.
+   * - ``fab_cpl_data[511:0]``
+     - out
+     - Line data for a read data completion; undefined for every other completion.
+
+Every request that the unit accepts gets answers of exactly one of these forms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Completions
+   * - Read, accepted into the tag table
+     - One data completion for each line, with status 0, or 2 where that line's memory response had ``mem_rsp_error``.
+       Lines complete in the order the memory returns them.
+   * - Write, accepted into the tag table
+     - One completion after the response of its last line, with status 2 if any of its lines had ``mem_rsp_error``,
+       else 0.
+   * - Key outstanding
+     - One completion with status 3 (duplicate). No memory access and no change of state. Counted in ``CNT_DUPLICATES``.
+   * - Check failed
+     - One completion with status 1 (access error). No memory access, nothing inserted. Counted in
+       ``CNT_ACCESS_ERRORS``; a parity failure is also counted in ``CNT_PARITY_ERRORS``.
+
+Status 1 and 3 always end the request, and status 2 never does: a read that gets status 2 on a line still gets the
+completions of its other lines. Completions of different requests, and the lines of one read, may leave in any order.
+
+A request passes its checks when all of these hold, with ``seg`` = ``addr[51:44]``, ``offset`` = ``addr[43:0]`` and
+``entry`` = the decoder entry of ``seg``:
+
+- ``addr[5:0]`` is 0, and ``len`` is a multiple of 64 between 64 and 512;
+- the source's permission word has even parity over its 33 stored bits;
+- ``entry.valid`` is 1, and ``entry.writable`` is 1 if the request is a write;
+- bit ``entry.domain`` of the source's permission mask is 1;
+- ``(offset + len - 1) >> 20`` is less than ``entry.limit``.
+
+Duplicates are checked first: a request whose key is outstanding gets status 3 whatever its other fields. A copy that
+arrives after the original's last response has been processed is a new request and runs again. The requester may reuse a
+tag once it has received the last completion of the request that used it; a retry is answered by exactly one completion
+of the forms above.
+
+Memory request port
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``mem_req_valid``, ``mem_req_ready``
+     - out, in
+     - A line transfers on a ``clk_core`` edge where both are 1. ``mem_req_ready`` goes only into a flop.
+   * - ``mem_req_write``
+     - out
+     - 1 for a line write.
+   * - ``mem_req_addr[39:0]``
+     - out
+     - Line address: ``(entry.base << 14) + offset[43:6] + i`` for line *i*, modulo 2^40.
+   * - ``mem_req_id[13:0]``
+     - out
+     - Returned with the response; see below.
+   * - ``mem_req_src[11:0]``
+     - out
+     - Source of the request.
+   * - ``mem_req_seq[7:0]``
+     - out
+     - Per-source sequence number.
+   * - ``mem_req_data[511:0]``
+     - out
+     - Line data of a write; undefined for a read.
+
+Each source's lines leave in request order with consecutive sequence numbers modulo 256, starting at 0 after a core
+reset. A request that is dropped or rejected takes no number. Lines of different sources may interleave freely.
+
+``mem_req_id`` is {lane[2:0], set[6:0], way, line[2:0]} for a tag table entry, and {3'd6, lane[2:0], 2'b00, entry[2:0],
+line[2:0]} for an entry of a lane's overflow table. The memory controller treats it as opaque.
+
+Memory response port
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``mem_rsp_valid``, ``mem_rsp_ready``
+     - in, out
+     - A response transfers on a ``clk_core`` edge where both are 1. ``mem_rsp_ready`` comes from a flop.
+   * - ``mem_rsp_id[13:0]``
+     - in
+     - The ``mem_req_id`` of the line.
+   * - ``mem_rsp_error``
+     - in
+     - The line failed in memory.
+   * - ``mem_rsp_data[511:0]``
+     - in
+     - Read data; ignored for a write.
+
+The memory controller returns exactly one response for each line, in any order. A response whose id names no outstanding
+entry is dropped and counted in ``CNT_STRAY_RESPONSES``. ``mem_rsp_ready`` falls while the completion queue cannot take
+the responses in flight, which happens only while ``fab_cpl_ready`` is held low.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``cfg_req``
+     - in
+     - Access request, four-phase.
+   * - ``cfg_write``
+     - in
+     - 1 for a write.
+   * - ``cfg_addr[15:0]``
+     - in
+     - Word address.
+   * - ``cfg_wdata[31:0]``
+     - in
+     - Write data.
+   * - ``cfg_ack``
+     - out
+     - Access done.
+   * - ``cfg_rdata[31:0]``
+     - out
+     - Read data, valid while ``cfg_ack`` is 1.
+
+All are on ``clk_cfg``. The handshake is four-phase: the requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata``, and holds them until ``cfg_ack`` rises; it then lowers ``cfg_req``, and the unit lowers ``cfg_ack`` one or
+more cycles later. A new request may rise once ``cfg_ack`` is 0. Registers in the core and sensor domains are reached
+through a synchronised handshake, so an access takes about 4 ``clk_core`` plus 4 ``clk_cfg`` cycles to the core and about
+4 ``clk_ts`` cycles to the sensor domain. A table access also waits for a cycle in which the lane does not read that table.
+
+``alarm`` port
+--------------
+
+``ts_alarm`` is the sensor's over-temperature alarm, registered on ``clk_ts``. It is 0 while ``clk_ts`` is in reset.
+
+Registers
+---------
+
+Addresses are word addresses. An address not listed reads 0 and ignores writes; the access is still acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Description
+   * - 0x0000
+     - ``ID``
+     - core
+     - RO
+     - 0x5041_0000 + ``LANES``.
+   * - 0x0001
+     - ``CONTROL``
+     - core
+     - RW
+     - Bit 0 ``enable``: the fabric port accepts requests. Bit 1 ``parity_invert``: permission writes store odd parity
+       (for test). Both cleared by core reset.
+   * - 0x0002
+     - ``STATUS``
+     - core
+     - RO
+     - Bit 0: the table sweep after core reset has ended.
+   * - 0x0010
+     - ``CNT_REQUESTS``
+     - core
+     - RO
+     - Headers accepted at the fabric port.
+   * - 0x0011
+     - ``CNT_LINES``
+     - core
+     - RO
+     - Lines accepted at the memory request port.
+   * - 0x0012
+     - ``CNT_DUPLICATES``
+     - core
+     - RO
+     - Completions with status 3.
+   * - 0x0013
+     - ``CNT_ACCESS_ERRORS``
+     - core
+     - RO
+     - Completions with status 1.
+   * - 0x0014
+     - ``CNT_PARITY_ERRORS``
+     - core
+     - RO
+     - Status-1 completions whose permission word failed parity.
+   * - 0x0015
+     - ``CNT_MEMORY_ERRORS``
+     - core
+     - RO
+     - Memory responses with ``mem_rsp_error``.
+   * - 0x0016
+     - ``CNT_STRAY_RESPONSES``
+     - core
+     - RO
+     - Memory responses that named no outstanding entry.
+   * - 0x0100
+     - ``TS_INTERVAL``
+     - sensor
+     - RW
+     - Bits 15:0: ``clk_ts`` cycles from one conversion start to the next; 0 stops conversions. Cleared by sensor reset.
+   * - 0x0101
+     - ``TS_CODE``
+     - sensor
+     - RO
+     - Bits 11:0 the last code, bit 16 a code has been captured since sensor reset, bit 17 the registered alarm.
+   * - 0x1000 to 0x1FFF
+     - ``PERMISSION[src]``
+     - core
+     - RW
+     - The source's 32-bit domain mask. A write stores the mask and its even parity bit.
+   * - 0x2000 to 0x21FF
+     - ``DECODER[seg]``
+     - core
+     - RW
+     - Entry ``seg`` at 0x2000 + 2 ``seg`` (bits 31:0) and 0x2001 + 2 ``seg`` (bits 63:32). A write to the low word is
+       held; a write to the high word writes the 64-bit entry, with the held low word, to every lane's copy. Reads
+       return lane 0's copy.
+
+Counters are 32 bits, wrap, count in ``clk_core`` beside their events, and are cleared by core reset. Permission and
+decoder contents are kept across a core reset and are undefined after power-up.
+
+Decoder entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63
+     - ``valid``
+     - The segment is mapped.
+   * - 62
+     - ``writable``
+     - Writes are allowed.
+   * - 61:57
+     - ``domain``
+     - Bit of the permission mask that grants access.
+   * - 56:31
+     - ``base``
+     - Segment base in memory, in MiB.
+   * - 30:7
+     - ``limit``
+     - Segment size in MiB.
+   * - 6:0
+     - reserved
+     - Stored and read back.
+
+Sensor
+------
+
+The sensor controller starts a conversion every ``TS_INTERVAL`` cycles of ``clk_ts`` by a one-cycle ``start`` pulse to
+the sensor, unless one is still running. It captures ``code`` on the cycle that ``done`` is 1. The sensor's ``alarm`` is
+registered onto ``ts_alarm``.
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n``
+     - All request state is cleared: queues, tag tables, overflow tables, order state, staged beats, free map,
+       ``CONTROL`` and the counters. The tag tables and order state are then swept to zero (128 cycles), and
+       ``STATUS`` bit 0 rises at its end. Until then ``fab_req_ready``, ``mem_rsp_ready``, ``fab_cpl_valid`` and
+       ``mem_req_valid`` are 0, and the fabric port stays closed until software sets ``enable``. Requests in flight are
+       lost: the fabric and the memory controller are reset with the core domain. A register access to the core
+       domain is not acknowledged until the sweep has ended, and is then performed.
+   * - ``rst_cfg_n``
+     - ``cfg_ack`` falls and an access in progress is abandoned: it may or may not have been performed. For 40
+       ``clk_cfg`` cycles after the reset ends no access is started, so that a stale acknowledge from another domain has
+       cleared; a request raised during that time is served after it. Core and sensor state is unchanged.
+   * - ``rst_ts_n``
+     - ``TS_INTERVAL`` and ``TS_CODE`` are cleared, ``start`` and ``ts_alarm`` are held at 0. A register access to the
+       sensor domain is not acknowledged until the reset has ended, and is then performed.
+
+Collisions on one resource
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - Two copies of one key, any spacing, first still outstanding
+     - The first runs, the second gets status 3. Holds for back-to-back copies, and for three or more.
+   * - A copy arriving in the cycle that the original's last response is processed
+     - Order is free: the copy gets either status 3 or runs as a new request; it gets exactly one answer either way.
+   * - Requests of one source, different tags
+     - Lines leave in request order with consecutive sequence numbers.
+   * - Set of the key full (both ways and the lane's overflow table busy)
+     - The request waits in the lane until an entry is freed; later requests of that lane wait behind it.
+   * - Memory response and header on one tag table port
+     - Both are served; the header waits a cycle. No response is delayed.
+   * - Register write to a table while the lane reads it
+     - The register access waits for a free cycle. A header reads either the old or the new entry, never a mix.
+   * - Staging buffer full
+     - ``fab_req_ready`` falls until a slot is freed.
+   * - Write beats arriving after the header was dropped or rejected
+     - The beats are taken and their slots freed.
+   * - Write line issued before its beat has arrived
+     - Never: the line waits for its beat.
