@@ -26,8 +26,10 @@ Clocks and resets
      - Sensor reference clock, 40 ns (25 MHz).
    * - ``rst_core_n``, ``rst_cfg_n``, ``rst_ts_n``
      - in
-     - Resets of the three domains, active low, asynchronous to every clock. Each is synchronised inside the block
-       and acts after two edges of its own clock. Each must be held low for at least four cycles of its clock.
+     - Resets of the three domains, active low, asynchronous to every clock. Each passes a two-flop synchroniser,
+       so the domain's registers take their reset values at the third rising edge of its clock after the reset
+       falls, and leave reset at the third edge after it rises. Each must be held low for at least four cycles of
+       its clock. Outputs are undefined before the first reset has acted.
    * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, in, out
      - Full scan, 16 chains. ``scan_en`` is 0 in functional operation.
@@ -75,7 +77,9 @@ beat count is not ``len/64`` is outside this protocol. ``fab_req_valid`` may fal
 
 ``fab_req_ready`` is 0 during a core reset and the table sweep after it, and while the ``enable`` bit of ``CONTROL`` is 0.
 It also falls while the target lane's header queue is full, the staging buffer has no free slot, or the lane's queue of
-staged beats is full. It comes from a flop.
+staged beats is full. It comes from a flop. The staging buffer has 128 slots. A write beat takes a slot when it leaves
+the port's skid buffer, and the slot is freed when its line is read from staging, one cycle before the line enters
+the memory request skid buffer, so lines waiting at a stalled memory port hold no slot.
 
 The request key is {``src``, ``tag``}. A request is *outstanding* from the cycle its header is accepted into the tag table
 until the memory response of its last line has been processed.
@@ -205,7 +209,8 @@ Memory response port
 
 The memory controller returns exactly one response for each line, in any order. A response whose id names no outstanding
 entry is dropped and counted in ``CNT_STRAY_RESPONSES``. ``mem_rsp_ready`` falls while the completion queue cannot take
-the responses in flight, which happens only while ``fab_cpl_ready`` is held low.
+the responses in flight, which happens when ``fab_cpl_ready`` is held low or status completions hold the
+completion port.
 
 Register port
 -------------
@@ -391,7 +396,8 @@ Resets of one domain
        cleared; a request raised during that time is served after it. Core and sensor state is unchanged.
    * - ``rst_ts_n``
      - ``TS_INTERVAL`` and ``TS_CODE`` are cleared, ``start`` and ``ts_alarm`` are held at 0. A register access to the
-       sensor domain is not acknowledged until the reset has ended, and is then performed.
+       sensor domain is not acknowledged until the reset has ended, and is then performed. The sensor macro has no
+       reset, so a conversion running when the reset came can still deliver its code afterwards.
 
 Collisions on one resource
 --------------------------

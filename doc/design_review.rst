@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by people who had no part in it and who worked concrete cases through it.
+Each fault below was shown with a failing case. The table gives the fix that went into the plan or the specification and
+the test, model or run that covers it. Bench runs are named by their ``+test`` value; model properties are in the
+protocol models document.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Three copies of one key at H0 in consecutive cycles: the third misses because the bypass reaches only H2, so the
+       key is inserted twice. Sources S, Q, S break the order sequence the same way.
+     - high
+     - H1 bypasses two writes, H2's and the one written at the previous edge (H3 register), for inserts, frees and
+       order state.
+     - bench ``duplicates``; pipeline model (bypass variant fails)
+   * - Table B has one write port and two writers (insert and response write-back), so about one write-back in four
+       collides and an update is lost.
+     - high
+     - The response path owns the write port when it needs it; H2 stalls one cycle on a collision.
+     - bench ``duplicates`` (responses timed against inserts); pipeline model
+   * - A queued free erases a way that a new key took through the free bypass.
+     - high
+     - No queued frees; a way is allocatable only after its free is written.
+     - pipeline model (ownership); bench ``fullsets``
+   * - Macro rows do not fit the die with channels on every side.
+     - high
+     - Macros abut at pinless edges and in mirrored pairs; channels only at pin edges; buses on M6 over macros.
+     - floorplan run and floorplan check script (open until the placed run is recorded)
+   * - The port opens after the sweep while the permission and decoder tables still hold power-up contents.
+     - high
+     - ``CONTROL.enable``, cleared by core reset, keeps ``fab_req_ready`` low until software sets it.
+     - bench ``enable``; four-state reset simulation
+   * - A memory error on a non-final line of a write is lost, since the one completion follows the last response.
+     - medium
+     - Sticky error bit in the request state, reported by the write completion.
+     - bench ``ordering`` (error on line 1 of a four-line write)
+   * - A short register-port reset pairs a stale sensor acknowledge with the next access.
+     - medium
+     - A domain's request rises only while its synchronised acknowledge is low; held data and acknowledge
+       synchronisers are not cleared by ``rst_cfg_n``; a 40-cycle quiet interval after that reset.
+     - bench ``reset_cfg``
+   * - Retries after the free make tag reuse ambiguous.
+     - medium
+     - Every copy gets exactly one answer; a dropped copy gets one duplicate completion; the requester reuses a tag
+       after the last completion.
+     - message model; bench ``duplicates`` (retry racing the last response)
+   * - Status counters on ``clk_cfg`` cannot count core-rate events.
+     - medium
+     - Counters count in ``clk_core`` and are read through the handshake.
+     - bench ``registers`` (burst of duplicates, counter read back)
+   * - Clock-gated port registers break the 35 ps port-register window.
+     - medium
+     - Port registers are never gated; gates only on inner wide registers.
+     - port-skew script on the clock-tree run (open until that run)
+   * - The stage budget holds only with SLVT flops, which would spend half the SLVT cap.
+     - medium
+     - LVT flops and clock tree, stages planned to about 530 ps, SLVT only where slack needs it.
+     - placed timing at SS and the SLVT share script (open until the placed run is recorded)
+   * - Data pins spread over whole edges force about 450 wires through each port column.
+     - medium
+     - Each 512-bit field's pins lie within the span of its bus path.
+     - pin placement in the floorplan script; global-route congestion map (open until that run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A 128x64 tag macro written whole-word for one way destroys the other way of the set, since the request
+       state is not read back before the write.
+     - high
+     - Each way has its own macro, with key and state in one word; the response path has priority on the read port.
+     - bench ``fullsets`` (both ways of one set busy with multi-line reads); pipeline model (ownership)
+   * - A write header runs ahead of its data, so a line can leave with stale staging data, and a dropped write's late
+       beats leak their slots.
+     - high
+     - A write line waits for its staged beat; a dropped or rejected write frees its slots up to the last beat,
+       including beats that arrive after the decision.
+     - bench ``errors`` (delayed beats, dropped write with late beats, full staging load afterwards); pipeline model
+   * - A write-port stall loses a bypassed insert, so a retry runs twice.
+     - high
+     - Every H1 stall re-reads the tag tables and the order state at H1's addresses.
+     - bench ``duplicates`` (O, P, Q with a colliding response); pipeline model (stale-read variant fails)
+   * - One status means both a failed line and a rejected request.
+     - medium
+     - A parity failure is an access error (status 1, ends the request) and is counted separately; status 2 is for
+       memory errors only.
+     - bench ``errors`` (parity case and counters)
+   * - After a short register-port reset a stale acknowledge completes a new write that is never performed.
+     - medium
+     - 40-cycle quiet interval after ``rst_cfg_n``; the target cancels an access whose request fell before it was
+       performed.
+     - bench ``reset_cfg``
+   * - Full-set stalls keep 64-byte requests near 0.8 lines per cycle at a 141-cycle memory latency.
+     - medium
+     - An eight-entry overflow table per lane, searched in parallel with the two ways.
+     - bench ``workload`` (``FIGURE lines_per_cycle``, 141-cycle memory latency)
