@@ -71,15 +71,29 @@
   "bench": {
     "top": "greenshank_pau_tb",
     "files": [
+      "tb/pau_tb_pkg.sv",
+      "tb/pau_tb_memory.sv",
       "tb/greenshank_pau_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=duplicates",
+      "+test=fullsets",
+      "+test=errors",
+      "+test=registers",
+      "+test=sensor",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_ts",
+      "+test=enable"
     ]
   },
   "spec": "doc/interface.rst",

@@ -132,7 +132,8 @@ Every request that the unit accepts gets answers of exactly one of these forms:
        ``CNT_ACCESS_ERRORS``; a parity failure is also counted in ``CNT_PARITY_ERRORS``.
 
 Status 1 and 3 always end the request, and status 2 never does: a read that gets status 2 on a line still gets the
-completions of its other lines. Completions of different requests, and the lines of one read, may leave in any order.
+completions of its other lines. Completions of different requests may interleave in any order. The data completions of one read leave in the order that
+the memory returned its lines.
 
 A request passes its checks when all of these hold, with ``seg`` = ``addr[51:44]``, ``offset`` = ``addr[43:0]`` and
 ``entry`` = the decoder entry of ``seg``:
