@@ -1,0 +1,69 @@
+# Tool commands, included by the Makefile
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/greenshank_pau.v
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Synthesis
+# The script pins its own thread count, and writes the reports and the equivalence job beside
+# the netlist.
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc constraints/common.sdc tools/synth.tcl \
+		views/thermal_sensor_ss.lib views/thermal_sensor.lef
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || \
+		{ tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[012]' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/cell_count.txt
+
+# Equivalence of the synthesized netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with its inputs in in/. Only exit 0 is a proof.
+.PHONY: equiv-synth
+equiv-synth: $(SYNTH_NETLIST)
+	cp $(SYNTH_NETLIST) $(SYNTH_DIR)/eqcheck/in/greenshank_pau.v
+	cd "$$(realpath $(SYNTH_DIR)/eqcheck)" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; grep 'Verdict' eqcheck.out; exit $$status
+
+# Testbench in the simulator, one run for each plusargs entry of the design file
+.PHONY: bench-sim
+bench-sim: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS)
+	mkdir -p $(BUILD)/bench
+	python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' | \
+	while IFS= read -r plusargs; do \
+		name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
+		$(SIM) sim -v $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed 1 \
+			$$plusargs +period_ns=$(CORE_PERIOD_NS) > $(BUILD)/bench/$$name.log 2>&1; \
+		status=$$?; last=$$(tail -1 $(BUILD)/bench/$$name.log); echo "$$name: $$last"; \
+		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
+	done
+
+# Equivalence of the placed netlist with the RTL
+# Scan is compared in functional mode: scan_en is held at 0, and the scan outputs, which the RTL
+# ties low, are taken off the reference and off a copy of the netlist. Taps and fill have no
+# function and go from the copy too.
+PLACED_CHECK := $(SYNTH_DIR)/eqcheck_placed
+SYNTH_LIBERTY = $(shell sed -n "s/^liberty_files: \[\(.*\)\]/\1/p" $(SYNTH_DIR)/eqcheck/job.yaml | tr -d "',")
+
+.PHONY: equiv-placed
+equiv-placed: $(BUILD)/pnr/4_place.odb $(SYNTH_NETLIST)
+	mkdir -p $(PLACED_CHECK)/in
+	printf 'read_db %s\nwrite_verilog %s\n' $(BUILD)/pnr/4_place.odb $(PLACED_CHECK)/placed.v \
+		> $(PLACED_CHECK)/write_netlist.tcl
+	$(PNR) -exit $(PLACED_CHECK)/write_netlist.tcl > $(PLACED_CHECK)/write_netlist.log 2>&1
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		text = re.sub(r"^ *(TAPCELL|FILLER|DECAP)\w* \S+ \(\);\n", "", text, flags=re.M); \
+		text = re.sub(r"(,\s*scan_out\b(?=\s*\))|\bscan_out,\s*)", "", text, count=1); \
+		print(re.sub(r"output (\[15:0\] )?scan_out;", r"wire \1scan_out;", text), end="")' \
+		$(PLACED_CHECK)/placed.v > $(PLACED_CHECK)/in/greenshank_pau.v
+	$(SYNTH) ref --top greenshank_pau $(addprefix --lib ,$(SYNTH_LIBERTY)) --remove-port scan_out \
+		-o $(PLACED_CHECK)/in/reference.v $(RTL_FILES) > $(PLACED_CHECK)/reference.log 2>&1
+	rm -rf $(PLACED_CHECK)/in/stages
+	cp -r $(SYNTH_DIR)/eqcheck/in/stages $(PLACED_CHECK)/in/stages
+	{ cat $(SYNTH_DIR)/eqcheck/job.yaml; echo 'constants: {scan_en: 0}'; } > $(PLACED_CHECK)/job.yaml
+	cd "$$(realpath $(PLACED_CHECK))" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; grep 'Verdict' eqcheck.out; exit $$status
