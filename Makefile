@@ -1,0 +1,49 @@
+# Greenshank-PAU
+
+BUILD := build
+SIGNOFF_CONFIG := signoff/greenshank_pau.toml
+
+# Sources and bench from the design file
+ifneq ($(wildcard design.json),)
+design = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(*$(1))')
+RTL_FILES := $(call design,design["files"])
+BENCH_FILES := $(call design,design["bench"]["files"])
+BENCH_TOP := $(call design,[design["bench"]["top"]])
+CORE_PERIOD_NS := $(call design,[design["clocks"][0]["period_ns"]])
+endif
+
+MACRO_MODELS := models/fakeram7_256x34.sv models/fakeram_256x64.sv models/fakeregfile_128x64.sv \
+	models/fakeregfile_64x64.sv models/thermal_sensor_stimulus.sv models/thermal_sensor.sv
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: all synth equiv model bench early check signoff ci
+all: place
+
+synth: $(SYNTH_NETLIST)
+
+equiv: equiv-synth
+
+model:
+	$(MAKE) -C formal model
+
+bench: bench-sim
+
+# Constraints and taps on the placed layout
+early: $(BUILD)/pnr/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/placed.def --out $(BUILD)/early
+
+# Floorplan and scan targets
+check: $(BUILD)/pnr/placed.def
+	python3 scripts/check_floorplan.py $(BUILD)/pnr/placed.def
+
+# The flow goes as far as placement, so the layout checks of a full run see a placed design.
+signoff:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR)
+	$(MAKE) place
+	$(MAKE) check
+	signoff run $(SIGNOFF_CONFIG) -D def=$(BUILD)/pnr/placed.def
+
+ci:
+	bash .ci/run
