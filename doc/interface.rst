@@ -146,8 +146,10 @@ A request passes its checks when all of these hold, with ``seg`` = ``addr[51:44]
 
 Duplicates are checked first: a request whose key is outstanding gets status 3 whatever its other fields. A copy that
 arrives after the original's last response has been processed is a new request and runs again. The requester may reuse a
-tag once it has received the last completion of the request that used it; a retry is answered by exactly one completion
-of the forms above.
+tag once every copy it sent with that key has had its answer: the completions of every line for a read, the one
+completion for a write, or one status-1 or status-3 completion. Every copy that reaches the unit is answered in
+exactly one of the forms above. The fabric must not make copies of a request that the requester does not know of,
+because their status-3 answers could not be told apart from the answers of the requester's own copies.
 
 Memory request port
 -------------------
