@@ -1,0 +1,347 @@
+Greenshank-PAU floorplan
+========================
+
+The block is a column floorplan. Every SRAM has all its pins on one side edge, on M4, so the
+tables stand in vertical stacks and the logic of each lane runs in a vertical channel between
+two stacks whose pins face into it. Four lane channels cross the block from the south strip to
+the north edge; the sensor sits in the middle of lane 2's channel, which is exactly its keep-out
+wide. The fabric port column runs down the west edge and the memory port column down the east
+edge. Write data crosses the north part of the block from west to east, past the staging SRAMs
+that top every stack, and read data crosses the south part from east to west.
+
+``make place`` draws the placed block in ``build/pnr/placed.png``.
+
+Outline
+-------
+
+The outline is a rectangle 1.3 times as tall as wide, sized for 62% utilisation, which is
+counted as cells, taps and macros over the core. The core is the whole die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um²)
+   * - 16 ``fakeram7_256x34`` (8.93 x 42)
+     - 6,001
+   * - 4 ``fakeram_256x64`` (16.72 x 42)
+     - 2,809
+   * - 16 ``fakeregfile_128x64`` (8.36 x 33.6)
+     - 4,494
+   * - 8 ``fakeregfile_64x64`` (8.36 x 28)
+     - 1,873
+   * - ``thermal_sensor`` (30.024 x 30.24)
+     - 908
+   * - Cells after scan and repair (planned)
+     - 12,000
+   * - Total
+     - 28,085
+
+At 62% the core needs 45,300 um², so the width is the square root of 45,300 / 1.3, or 186.7 um.
+We round to whole sites (0.054 um) and rows (0.27 um): the die is 186.03 x 241.92 um (3,445
+sites by 896 rows, 45,004 um²), which gives 62.4% at the planned cell area. The width is the
+setting ``DIE_WIDTH`` of the layout make file. The first synthesized netlist (53,800 cells,
+8,770 um² before scan) placed at 11,360 um² of cells with taps, or 61.0%, which leaves the
+clock tree and hold repair about 600 um² before the planned figure. The outline is worked out
+again the same way from the placed area and fixed at RTL freeze.
+
+The macros set a floor under this. A stack is 187.6 um of lane tables under 33.6 um of staging,
+so the die cannot be less than about 236 um tall (182 um wide) whatever the cell area.
+
+Columns
+-------
+
+Each lane owns one channel. Its west flank is mirrored (``MY``, pins east) and its east flank
+is not (``R0``, pins west), so the east flank of one lane and the west flank of the next stand
+back to back at their pinless edges. A stack is 8.93 um wide, the width of a permission slice;
+the narrower register files line up on the channel side. A decoder is twice a stack wide: it
+hangs over the stack behind its flank, whose slot at that height stays empty. Lanes 0 and 1 carry
+their decoder on the west flank and lanes 2 and 3 on the east flank, so the two outermost
+decoders overhang the port columns and the two inner ones overhang the neighbouring lane's
+empty slot. Stacks 3 and 4 have no decoder behind them, which leaves a 17.9 x 42 um opening
+between the channels of lanes 1 and 2 at decoder height.
+
+The sensor channel is fixed by the sensor: its centre sits at 60% of the width and its keep-out
+is 6 um wide on each side, 42.02 um in all. The other channels are ``LANE_CHANNEL`` = 10 um
+wide, the least that two facing pin edges allow, and step out from the sensor channel by two
+stacks and a channel each. What is left at either edge is the port column. A lane is small (about
+1,700 flops and their logic after the first synthesis), while the port units hold the skid
+buffers and the completion queue (about 8,300 flops on the fabric side and 4,000 on the memory
+side), so the channels are kept narrow and the port columns get the rest. The port units still
+spill into the south strip and the sensor channel, which is what those spaces are for.
+
+.. list-table:: Columns from west to east (x in um)
+   :header-rows: 1
+
+   * - Column
+     - From
+     - To
+     - Contents
+   * - West port column
+     - 0
+     - 25.99
+     - Fabric skid buffers and port registers, ingress steering, completion queue and merge
+   * - Stack 0 (lane 0, ``MY``)
+     - 25.99
+     - 34.92
+     - Decoder of lane 0 reaches west to 18.20
+   * - Channel of lane 0
+     - 34.92
+     - 44.92
+     - Lane 0 logic
+   * - Stacks 1 and 2 (lane 0 ``R0``, lane 1 ``MY``)
+     - 44.92
+     - 62.78
+     - Decoder of lane 1 spans both, 46.06 to 62.78
+   * - Channel of lane 1
+     - 62.78
+     - 72.78
+     - Lane 1 logic
+   * - Stacks 3 and 4 (lane 1 ``R0``, lane 2 ``MY``)
+     - 72.78
+     - 90.64
+     - Empty at decoder height
+   * - Channel of lane 2
+     - 90.64
+     - 132.66
+     - Sensor keep-out, lane 2 logic above and below it
+   * - Stacks 5 and 6 (lane 2 ``R0``, lane 3 ``MY``)
+     - 132.66
+     - 150.52
+     - Decoder of lane 2 spans both, 132.66 to 149.38
+   * - Channel of lane 3
+     - 150.52
+     - 160.52
+     - Lane 3 logic
+   * - Stack 7 (lane 3, ``R0``)
+     - 160.52
+     - 169.45
+     - Decoder of lane 3 reaches east to 177.24
+   * - East port column
+     - 169.45
+     - 186.03
+     - Memory skid buffers and port registers, egress, response decode
+
+Stacks hang from the north edge. Every macro origin sits on a multiple of 0.048 um, the M4 track
+pitch, so the pins line up with the tracks; that leaves gaps of at most 0.048 um between stacked
+macros.
+
+.. list-table:: Rows of every stack (y in um)
+   :header-rows: 1
+
+   * - Row
+     - From
+     - To
+     - West flank
+     - East flank
+   * - Staging
+     - 208.32
+     - 241.92
+     - Staging slice 2L
+     - Staging slice 2L+1
+   * - Order state
+     - 180.29
+     - 208.29
+     - Order macro 0
+     - Order macro 1
+   * - Tag table
+     - 146.69
+     - 180.29
+     - Way 0
+     - Way 1
+   * - Decoder
+     - 104.69
+     - 146.69
+     - Decoder (lanes 0, 1)
+     - Decoder (lanes 2, 3)
+   * - Upper permission
+     - 62.69
+     - 104.69
+     - Slice 1
+     - Slice 3
+   * - Lower permission
+     - 20.69
+     - 62.69
+     - Slice 0
+     - Slice 2
+   * - South strip
+     - 0
+     - 20.69
+     - Register unit, sensor controller, read-data pipeline stage
+     -
+
+The two ways of a tag table face each other across the channel, so the tag compare and its
+bypass sit between the two read ports. The sensor occupies 96.64 to 126.66 by 69.55 to 99.79,
+beside the upper permission slices of lane 2, and its keep-out 90.64 to 132.66 by 63.55 to
+105.79. Its pins are on its south edge, towards the sensor controller.
+
+Rows stay 1 um clear of every macro and 6 um clear of the sensor. Every row piece begins and ends
+with a tap cell, so the 8 um pieces left in each lane channel have taps too.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, from north to south or from west to east
+     - Layers
+   * - West
+     - ``fab_req_data`` (191.9 to 240.9, bit 0 at the north), the rest of ``fab_req_*`` below
+       it, ``fab_cpl_*`` headers, ``fab_cpl_data`` (1.0 to 50.1)
+     - M4 and M6
+   * - East
+     - ``mem_req_data`` at the same heights as ``fab_req_data``, the rest of ``mem_req_*``,
+       ``mem_rsp_*`` headers, ``mem_rsp_data`` at the same heights as ``fab_cpl_data``
+     - M4 and M6
+   * - South
+     - Register port and ``clk_cfg``, ``rst_cfg_n`` and chain 14 from 22% of the width; core
+       clock, reset and ``scan_en`` at the centre; ``clk_ts``, ``rst_ts_n``, ``ts_alarm`` and
+       chain 15 under the sensor; the ends of chains 0 to 13 each at the middle of its
+       fourteenth of the width
+     - M5
+
+Pins of a field are 0.096 um apart and alternate between M4 and M6 in bit order, so each layer
+carries every other bit at 0.192 um. Bit *i* of the write data enters and leaves at the same
+height on both edges, and the same holds for the read data, so each bit can cross the block on
+one M6 track.
+
+Layers and power grid
+---------------------
+
+Signals route on M2 to M7; M1 carries only the cells' own pins. M7 runs north to south, and
+every third M7 track is left out of the block's track grid (tracks at 0.016 and 0.080 um in
+every 0.192 um are kept) for chip routes that cross the block. M8 and M9 carry supply only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+   * - M1, M2
+     - Rails along the rows, 0.018 um
+   * - M5
+     - VDD and VSS straps, 0.216 um, 0.384 um apart, every 2.688 um; over the SRAMs 0.312 um
+       straps every 0.672 um instead
+   * - M6
+     - VSS and VDD straps, 0.544 um, centres 2.1 um apart, every 7.296 um
+   * - M7
+     - Only landings of the M6 to M8 stacks, 0.032 um wide on a kept track, every 5.376 um
+       along each M6 strap
+   * - M8
+     - 1.6 um straps centred over the M6 straps
+   * - M9
+     - VSS and VDD straps, 2.4 um, 4.8 um apart, every 10.752 um; these are the block's
+       supply pins
+
+The grid builder places a single via where two parallel straps overlap, so the M6 to M8 stacks
+are laid by the grid script: a column of seven cuts, whose M7 landing is exactly one track wide.
+The M8 straps keep M6's centres, so a stack adds no M6 metal outside the M6 strap.
+
+The sensor's VSS straps on M5 take vias from the core's M6 straps that cross it. Its VDDA
+straps are fed by ``VDDA_TS`` alone: single-column stacks rise from them to four 1.6 um M8
+straps laid in the gaps between core pairs over the sensor, and these meet a 1.6 um M9 strap
+in the gap between two core M9 pairs. That strap is the ``VDDA_TS`` pin and carries its bump.
+No ``VDDA_TS`` shape touches ``VDD``.
+
+Bumps
+-----
+
+VDD and VSS bumps alternate on a square 25 um grid over the block, centred on the die, and one
+bump for ``VDDA_TS`` sits over the sensor, where the grid leaves out the four bumps within a
+pad of it (59 VDD and VSS bumps remain). Each bump feeds its net's M9
+straps at four points under its 16 um pad. The grid stage writes these points to
+``build/pnr/power_sources.toml`` in the form that the sign-off configuration takes under
+``[power]``.
+
+The flow estimates the static drop after placement, at the slow corner (0.63 V), with 3 mW in
+each SRAM, 0.5 mW in the sensor, and the cells' power at default activity (about 75 mW, half of
+it the flops' clock pins). These are estimates: the SRAM figure is the specification's, and
+sign-off takes the workload's activity at the typical corner instead. We chose the grid on the
+first synthesized netlist, placed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 straps
+     - M6 and M8 pitch
+     - Bump pitch
+     - VDD drop
+     - VSS drop
+   * - 0.216 um every 2.688 um
+     - 10.752 um
+     - 30 um
+     - 2.59%
+     - 2.38%
+   * - 0.312 um every 2.688 um
+     - 10.752 um
+     - 30 um
+     - 2.30%
+     - 2.06%
+   * - 0.216 um every 2.688 um
+     - 10.752 um
+     - 24 um
+     - 1.84%
+     - 2.20%
+   * - 0.216 um every 2.688 um
+     - 7.296 um
+     - 30 um
+     - 2.05%
+     - 1.97%
+   * - 0.216 um every 2.688 um
+     - 7.296 um
+     - 24 um
+     - 1.49%
+     - 1.80%
+   * - 0.216 um every 2.688 um (chosen)
+     - 7.296 um
+     - 25 um
+     - 1.64%
+     - 1.84%
+
+The drop arises mostly in the crowded lane channels, on the M5 run from the rails to the nearest
+M6 strap. With the platform's thin M5 straps (0.12 um every 5.376 um) it read over 4%, and
+closer bumps barely moved it; close M5 straps halved it. Closer M6 straps and bumps then bring it
+to about two thirds of the 2.5% limit, which leaves room for the workload's higher activity.
+The M6 straps take 15% of the M6 tracks, which the buses can spare. ``VDDA_TS`` drops 0.20%.
+Before any cells were placed, the SRAMs alone had shown the same for the straps over the macros:
+with the core's thin M5 there the drop was 4.7%, and with the close 0.312 um straps 2.4%.
+
+Scan
+----
+
+After the floorplan every DFFHQN flop becomes the SDFH of the same drive. SDFH has only QN, so
+each flop shifts in the complement of the one before it. After a first global placement the
+flops are stitched by location into 16 chains: 14 on ``clk_core``, one on ``clk_cfg`` and one on
+``clk_ts``. The core flops are cut into 28 strips of equal count from west to east, and chain
+*k* runs north up strip 2\ *k* and south down strip 2\ *k*\ +1, so it starts and ends at the
+south edge near its pins; the two other chains run the same way over their own flops. A flop
+whose D comes straight from a flop of another clock or from a reset port is the first stage of a
+synchroniser, and is moved off the end of its chain. The order is written to
+``build/pnr/scan_chains.txt``. ``scan_en`` gets its buffer tree from the load limits during
+placement repair.
+
+Placement
+---------
+
+Global placement is timing- and routability-driven at a target density of 0.70
+(``PLACE_DENSITY``), with signals on M2 to M7 and clocks on M4 to M7. Design repair then sizes
+the nets to the library's limits, which also gives ``scan_en`` its buffer tree, and a setup
+repair with ideal clocks follows before detailed placement. Setup is read at the slow corner
+with the fast corner loaded. Hold is left to the clock-tree stage. Before the tree the worst hold misses are the sensor's
+``start`` (0.2 ns of hold at its pin) and the SRAM inputs (about 50 ps each), and the lane
+channels and port columns keep room for their delay cells.
+
+Checks
+------
+
+``scripts/check_floorplan.py build/pnr/placed.def`` (``make check``) holds the placed design
+and the layout scripts to these targets: utilisation within 2 points of 62%, the outline's
+aspect, the sensor's centre, its keep-out free of cells under a placement blockage, its M1 to
+M5 routing blockages, every macro in ``R0`` or ``MY`` and fixed, the pin edges and the data
+fields' halves and layers, the 16 chains from ``scan_in`` to ``scan_out`` through every scan
+flop, signal layers ending at M7, the M7 reservation and no signal wire on M8 or M9. It fails
+on ``tests/cases/floorplan_bad.def``, a small layout that breaks most of these rules::
+
+    python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def
