@@ -67,3 +67,9 @@ equiv-placed: $(BUILD)/pnr/4_place.odb $(SYNTH_NETLIST)
 	{ cat $(SYNTH_DIR)/eqcheck/job.yaml; echo 'constants: {scan_en: 0}'; } > $(PLACED_CHECK)/job.yaml
 	cd "$$(realpath $(PLACED_CHECK))" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; grep 'Verdict' eqcheck.out; exit $$status
+
+# Scan shift simulation
+# The script appends a Tcl file to the router command, and the sources and plusargs to the
+# simulator command.
+SCAN_ROUTER := $(PNR) -threads 1 -exit
+SCAN_SIMULATOR := $(SIM) sim -nospecify --threads 2 --build-threads 2 --seed 1 --top scan_shift_tb
