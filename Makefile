@@ -47,3 +47,12 @@ signoff:
 
 ci:
 	bash .ci/run
+
+# Scan shift through every chain of the layout's netlist
+SCAN_DATABASE ?= $(BUILD)/pnr/4_place.odb
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_DATABASE) tests/scan_shift_tb.sv scripts/scan_shift.py $(MACRO_MODELS)
+	SCAN_ROUTER='$(SCAN_ROUTER)' SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_shift.py \
+		--database $(SCAN_DATABASE) --chains $(PNR_DIR)/scan_chains.txt --out $(BUILD)/scan \
+		--models $(MACRO_MODELS)
