@@ -73,3 +73,8 @@ equiv-placed: $(BUILD)/pnr/4_place.odb $(SYNTH_NETLIST)
 # simulator command.
 SCAN_ROUTER := $(PNR) -threads 1 -exit
 SCAN_SIMULATOR := $(SIM) sim -nospecify --threads 2 --build-threads 2 --seed 1 --top scan_shift_tb
+
+# Four-state reset check
+# Passes on exit 0 with RESET X PASS as the last line.
+RESET_X_SIM = $(SIM) sim -v $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/pau_tb_pkg.sv tests/reset_x_tb.sv \
+	--top reset_x_tb --seed 1 -nospecify
