@@ -56,3 +56,10 @@ scan-shift: $(SCAN_DATABASE) tests/scan_shift_tb.sv scripts/scan_shift.py $(MACR
 	SCAN_ROUTER='$(SCAN_ROUTER)' SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_shift.py \
 		--database $(SCAN_DATABASE) --chains $(PNR_DIR)/scan_chains.txt --out $(BUILD)/scan \
 		--models $(MACRO_MODELS)
+
+# No control output unknown after each domain's reset, from an all-X start
+.PHONY: reset-x
+reset-x: $(RTL_FILES) $(MACRO_MODELS) tb/pau_tb_pkg.sv tests/reset_x_tb.sv
+	mkdir -p $(BUILD)/reset_x
+	$(RESET_X_SIM) > $(BUILD)/reset_x/reset_x.log 2>&1; status=$$?; last=$$(tail -1 $(BUILD)/reset_x/reset_x.log); \
+		echo "$$last"; [ $$status -eq 0 ] && [ "$$last" = "RESET X PASS" ]

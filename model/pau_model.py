@@ -416,6 +416,12 @@ class Generator:
         self.request(rows, 1, writer, self.data_address(seg, 256), 256, wait=0, tag=tag, delay=200)
         self.quiet(rows)
 
+        # The same in every lane, so that each line engine waits for its own beats
+        for lane in range(LANES):
+            writer = self.sources[lane]
+            self.request(rows, 1, writer, self.data_address(seg, 256), 256, delay=40)
+            self.request(rows, 1, writer, self.data_address(SEG_READ_ONLY, 256, 16), 256, delay=40)
+
         self.counter_deltas(rows, start)
         rows.append(operation(OP_END))
         return rows
