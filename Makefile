@@ -18,7 +18,7 @@ MACRO_MODELS := models/fakeram7_256x34.sv models/fakeram_256x64.sv models/fakere
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all synth equiv model bench early check signoff ci
+.PHONY: all synth equiv model bench early check signoff ci handoff
 all: place
 
 synth: $(SYNTH_NETLIST)
@@ -47,6 +47,20 @@ signoff:
 
 ci:
 	bash .ci/run
+
+# Hand-off views
+# Each corner's timing view comes from a session of its own.
+HANDOFF_DIR := $(BUILD)/handoff
+handoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.odb flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)/sdc
+	for file in func.sdc common.sdc; do sed '/set_driving_cell/d' constraints/$$file > $(HANDOFF_DIR)/sdc/$$file; done
+	for corner in slow fast; do \
+		CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || \
+			{ tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/greenshank_pau.gds
+	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/greenshank_pau.v
+	ls $(HANDOFF_DIR)
 
 # Scan shift through every chain of the layout's netlist
 SCAN_DATABASE ?= $(BUILD)/pnr/4_place.odb

@@ -123,8 +123,9 @@ spill into the south strip and the sensor channel, which is what those spaces ar
      - Memory skid buffers and port registers, egress, response decode
 
 Stacks hang from the north edge. Every macro origin sits on a multiple of 0.048 um, the M4 track
-pitch, so the pins line up with the tracks; that leaves gaps of at most 0.048 um between stacked
-macros.
+pitch, so the pins line up with the tracks. Two macros of a stack stand at least one track
+(0.048 um) apart. Where they abutted, the wire into the lowest pin of the upper macro broke the
+M4 spacing to the lower one, at every permission and decoder boundary.
 
 .. list-table:: Rows of every stack (y in um)
    :header-rows: 1
@@ -140,33 +141,33 @@ macros.
      - Staging slice 2L
      - Staging slice 2L+1
    * - Order state
-     - 180.29
-     - 208.29
+     - 180.24
+     - 208.24
      - Order macro 0
      - Order macro 1
    * - Tag table
-     - 146.69
-     - 180.29
+     - 146.59
+     - 180.19
      - Way 0
      - Way 1
    * - Decoder
-     - 104.69
-     - 146.69
+     - 104.54
+     - 146.54
      - Decoder (lanes 0, 1)
      - Decoder (lanes 2, 3)
    * - Upper permission
-     - 62.69
-     - 104.69
+     - 62.50
+     - 104.50
      - Slice 1
      - Slice 3
    * - Lower permission
-     - 20.69
-     - 62.69
+     - 20.45
+     - 62.45
      - Slice 0
      - Slice 2
    * - South strip
      - 0
-     - 20.69
+     - 20.45
      - Register unit, sensor controller, read-data pipeline stage
      -
 
@@ -333,6 +334,86 @@ with the fast corner loaded. Hold is left to the clock-tree stage. Before the tr
 ``start`` (0.2 ns of hold at its pin) and the SRAM inputs (about 50 ps each), and the lane
 channels and port columns keep room for their delay cells.
 
+Clock trees
+-----------
+
+``clk_core`` enters at the middle of the south edge and reaches about 19,600 flops and 115 clock
+gates spread over the whole die. A trunk of two BUFx24 cells runs from the pin north to the
+centre of the flops (about 90 x 112 um), and the tree builder grows the leaf trees from there,
+with clock wires estimated on M5 and the skew bounded at 25 ps. The builder balances the gated
+branches against the free ones. ``clk_cfg`` (148 flops) and ``clk_ts`` (71 flops and the
+sensor) get trees of their own; a clock that were left without one would get a buffer at its
+pin.
+
+The SRAM clock pins are taken off the clock before the tree is built, because the builder
+would put them on a macro tree of their own, clocked well ahead of the flops around them.
+Afterwards each SRAM gets a BUFx12 of its own beside its clock pins, fed from the net that
+drives the ungated leaf buffer nearest to it. An SRAM clock pin loads as much as fifty flop
+clock pins (25 fF), so it cannot simply join a leaf net: on the first tree that gave 240 ps of
+slew and clocked the SRAMs 160 ps late.
+
+.. list-table:: Trees as built (slow corner, estimated wires)
+   :header-rows: 1
+
+   * - Clock
+     - Latency (ps)
+     - Skew (ps)
+     - Largest slew at a register (ps)
+   * - ``clk_core``
+     - 329 to 349
+     - 19
+     - 40
+   * - ``clk_cfg``
+     - 95 to 97
+     - 2
+     - 20
+   * - ``clk_ts``
+     - 137 to 138
+     - 1
+     - 23
+
+On the routed layout, with extracted wires, ``scripts/check_clocks.py`` reads the flops of
+``clk_core`` at 308 to 335 ps (27 ps of skew) at the slow corner, and the 1,754 west and 1,120
+east port registers within 26 ps of each other, against the 35 ps window.
+
+The constraints are read again once the tree stands, so that the port budgets count from the
+mean arrival at the registers. Setup repair follows, then hold repair at both corners with a
+margin of 4 ps over the views' own hold times (50 ps at the SRAM inputs, 0.2 ns at the sensor's
+``start``). Most of the hold cells go on scan inputs between flops of different leaves and on
+the SRAM inputs: about 12,500 cells (3.0% more cell area) after the tree and 3,000 more (0.6%)
+on the global routes. The platform bars its HB delay cells, and hold repair alone takes them
+back. Without them the same repair after the tree took 13,900 buffers (3.9%).
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing keeps the platform's quarter of
+every layer in reserve, except on M6. Over the stacks M6 is the only horizontal layer, and the
+write and read buses cross there on straight tracks, so M6 keeps 95% of what the grid leaves. With
+the stock reserve the buses overflowed it by 2,500 tracks over the stacks; with it, a handful of
+single gcell edges stay one track over the reserve with free tracks beside them, which the
+detailed route takes. The detailed route starts only where no gcell edge is short of real tracks.
+
+The SRAM pins are 24 nm squares on M4, 24 nm from the ends of the macro's own M4 supply stripes.
+The detailed route puts a V4 obstruction over the 0.1 um pin column of every SRAM, so that every
+pin leaves on M4 into the channel before it climbs. Without it the router dropped vias onto the
+pins, their M4 enclosures reached the stripes, and 2,500 violations stood along four stacks.
+
+The routed stage extracts the wires with the platform's rules and via resistances, as sign-off
+does, and reads its own SPEF back for both corners before it times the layout: the timer sees no
+wires from an extraction until then. Where the routed layout still misses, ``make eco`` mends it on
+the routed database. It reads sign-off's SPEF where a run gave one (``ECO_SPEF_SLOW`` and
+``ECO_SPEF_FAST``), repairs setup and then hold to 3 ps, legalises only new and resized cells,
+takes the wires off every net at a new, resized or moved cell and routes these again. ``make final
+FINAL_FROM=8_eco`` then fills and streams the mended database.
+
+``make final`` places plain fillers in every threshold voltage, writes ``build/pnr/final.odb``
+and ``final.def``, streams ``final.gds`` with KLayout from the platform's cell layouts (the SRAM
+views and the sensor stay empty) and draws ``final.png``. ``make handoff`` writes the views for
+the chip into ``build/handoff``: the GDS, the netlist, a LEF abstract, the SDC, and a SPEF and a
+Liberty view for each corner, each corner in a session of its own and from a copy of the SDC
+without ``set_driving_cell``.
+
 Checks
 ------
 
@@ -345,3 +426,24 @@ flop, signal layers ending at M7, the M7 reservation and no signal wire on M8 or
 on ``tests/cases/floorplan_bad.def``, a small layout that breaks most of these rules::
 
     python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def
+
+On the routed layout three more scripts hold what sign-off does not measure. Each fails on the
+small case beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Targets
+     - Fails on
+   * - ``make layout-check`` (``scripts/check_layout.py``)
+     - SLVT at most 28% of the cells, utilisation within 2 points of 62%, no M7 wire on or across
+       a reserved track, no cell within 6 um of the sensor and no signal wire on M1 to M5 over it
+     - ``tests/cases/layout_bad.def``
+   * - ``make clocks`` (``scripts/clock_arrivals.tcl``, then ``scripts/check_clocks.py``)
+     - Insertion and skew of every clock at both corners on the routed extraction, and the port
+       registers of both long edges within 35 ps of each other
+     - ``tests/cases/clock_arrivals_bad.tsv``
+   * - ``python3 scripts/check_ir.py build/so_full/ir``
+     - Static drop on ``VDDA_TS`` at most 2% of the supply, from a sign-off run's results
+     - ``tests/cases/ir_bad``

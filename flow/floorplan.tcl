@@ -112,12 +112,17 @@ if {$west_column < 10 || $east_column < 10} {
 
 # Stack rows
 # Stacks hang from the north edge: staging, order state, tag table, decoder, two permission
-# slices. Every macro sits on the M4 track grid, so its pins line up with the tracks.
+# slices. Every macro sits on the M4 track grid, so its pins line up with the tracks. Two macros
+# of a stack stand at least two M4 tracks apart: abutting, the wire into the lowest pin of the
+# upper one broke the spacing to the lower one, and one track apart their M4 obstructions broke
+# the 72 nm that wide M4 needs.
 set row_top {}
 set top $die_height
+set gap 0.0
 foreach {row height} {staging 33.6 order 28.0 tag 33.6 decoder 42.0 upper 42.0 lower 42.0} {
-    set top [snap_down [expr {$top - $height}] 0.048]
+    set top [snap_down [expr {$top - $height - $gap}] 0.048]
     dict set row_top $row $top
+    set gap 0.096
 }
 puts [format "stacks reach down to y = %.2f um" $top]
 

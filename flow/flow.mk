@@ -1,4 +1,4 @@
-# Layout stages of Greenshank-PAU, from the synthesized netlist to placement
+# Layout stages of Greenshank-PAU, from the synthesized netlist to the final layout
 
 PNR ?= openroad
 VIEWER ?= openroad
@@ -7,6 +7,7 @@ SYNTH_NETLIST ?= $(BUILD)/synth/greenshank_pau.v
 PNR_DIR := $(BUILD)/pnr
 
 PNR_THREADS ?= 4
+ROUTE_THREADS ?= 8
 
 # Floorplan
 # The die width gives 62% utilisation at the planned cell area, as the floorplan document's
@@ -30,7 +31,7 @@ LAYOUT_SETUP := flow/setup.tcl constraints/func.sdc constraints/common.sdc views
 # Each stage leaves its database as .odb and DEF; the log stays beside them.
 define run_stage
 	mkdir -p $(PNR_DIR)
-	$(PNR) -exit $(1) > $(PNR_DIR)/$(2).log 2>&1 || { tail -30 $(PNR_DIR)/$(2).log; exit 1; }
+	$(3) $(PNR) -exit $(1) > $(PNR_DIR)/$(2).log 2>&1 || { tail -30 $(PNR_DIR)/$(2).log; exit 1; }
 endef
 
 $(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_SETUP)
@@ -51,8 +52,63 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/placed.def IMAGE=$@ $(VIEWER) -exit flow/picture.tcl \
 		> $(PNR_DIR)/picture.log 2>&1 || { tail -10 $(PNR_DIR)/picture.log; exit 1; }
 
-.PHONY: floorplan grid scan place
+$(PNR_DIR)/5_clock.odb: $(PNR_DIR)/4_place.odb flow/clock.tcl
+	$(call run_stage,flow/clock.tcl,5_clock)
+	cat $(PNR_DIR)/reports/clock_summary.txt
+
+$(PNR_DIR)/6_groute.odb: $(PNR_DIR)/5_clock.odb flow/global_route.tcl
+	$(call run_stage,flow/global_route.tcl,6_groute)
+	grep -E 'GRT-0096|Total overflow|overflow' $(PNR_DIR)/6_groute.log | tail -3
+	cat $(PNR_DIR)/reports/groute_summary.txt
+
+# The detailed route starts only from a global route that left no gcell edge short of tracks.
+# A handful of single edges over the 25% reserve, with free tracks, is let through.
+$(PNR_DIR)/7_route.odb: $(PNR_DIR)/6_groute.odb flow/detail_route.tcl
+	! grep 'GRT-9010' $(PNR_DIR)/6_groute.log | grep -vq 'all have free tracks' || \
+		{ echo "global route overflow: $$(grep GRT-9010 $(PNR_DIR)/6_groute.log | tail -1)"; false; }
+	$(call run_stage,flow/detail_route.tcl,7_route,PNR_THREADS=$(ROUTE_THREADS))
+	cat $(PNR_DIR)/reports/route_summary.txt
+
+# ECO on the routed database, for the last violations only
+$(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb flow/eco.tcl
+	$(call run_stage,flow/eco.tcl,8_eco,PNR_THREADS=$(ROUTE_THREADS))
+	grep -E 'ECO:|Number of violations' $(PNR_DIR)/8_eco.log | tail -2
+
+# Fill and final database, from the routed database or from the ECO stage's
+FINAL_FROM ?= 7_route
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def: $(PNR_DIR)/$(FINAL_FROM).odb flow/final.tcl
+	$(call run_stage,flow/final.tcl,final,FINAL_FROM=$(FINAL_FROM))
+
+# GDS and pictures
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/final.def -rd gds_file=$@ > $(PNR_DIR)/gds.log 2>&1 || \
+		{ tail -20 $(PNR_DIR)/gds.log; exit 1; }
+	tail -1 $(PNR_DIR)/gds.log
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/final.def IMAGE=$@ $(VIEWER) -exit flow/picture.tcl \
+		> $(PNR_DIR)/final_picture.log 2>&1 || { tail -10 $(PNR_DIR)/final_picture.log; exit 1; }
+
+# Targets that sign-off does not measure, on the routed layout
+$(PNR_DIR)/reports/clock_arrivals.tsv: $(PNR_DIR)/7_route.odb scripts/clock_arrivals.tcl
+	DB=$(PNR_DIR)/7_route.odb SPEF_SLOW=$(PNR_DIR)/7_route.spef SPEF_FAST=$(PNR_DIR)/7_route.spef OUT=$@ \
+		$(PNR) -exit scripts/clock_arrivals.tcl > $(PNR_DIR)/clock_arrivals.log 2>&1 || \
+		{ tail -20 $(PNR_DIR)/clock_arrivals.log; exit 1; }
+
+.PHONY: clocks layout-check
+clocks: $(PNR_DIR)/reports/clock_arrivals.tsv
+	python3 scripts/check_clocks.py $<
+
+layout-check: $(PNR_DIR)/7_route.odb
+	python3 scripts/check_layout.py $(PNR_DIR)/7_route.def
+
+.PHONY: floorplan grid scan place clock groute route eco final
 floorplan: $(PNR_DIR)/1_floorplan.odb
 grid: $(PNR_DIR)/2_grid.odb
 scan: $(PNR_DIR)/3_scan.odb
 place: $(PNR_DIR)/placed.def $(PNR_DIR)/placed.png
+clock: $(PNR_DIR)/5_clock.odb
+groute: $(PNR_DIR)/6_groute.odb
+route: $(PNR_DIR)/7_route.odb
+eco: $(PNR_DIR)/8_eco.odb
+final: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png

@@ -15,8 +15,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # Repair
-# The scan enable reaches every flop and gets its buffer tree here, from the load limits.
+# Every port gets a buffer of its own beside its pin, as the chip's wiring expects one at each
+# port that switches. The scan enable reaches every flop and gets its buffer tree here, from the
+# load limits.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 repair_timing -setup -skip_pin_swap
 

@@ -5,3 +5,17 @@ lanes-4,2026-12-22,dae7244,synthesis,2,0,,,,24854,LANES=4: 53770 cells; chosen
 lanes-5,2026-12-22,dae7244,synthesis,,,,,,29249,LANES=5 trial: 61019 cells
 lanes-6,2026-12-22,dae7244,synthesis,,,,,,31402,LANES=6 trial: 68609 cells
 place-1,2026-12-22,cd4148b,placement,4.2,0.0,-126.9,,,45004,first placement of the full design; hold not yet repaired; cells 11355 um2 and macros 16085 um2 at 61.0%
+clock-1,2026-12-22,cd4148b,clock tree,-62.9,-353.2,-10.7,,,,SRAM clock pins joined the nearest leaf net: 240 ps slew at the SRAM pins; hold repair stopped at its buffer limit (14205 cells)
+clock-2,2026-12-22,cd4148b,clock tree,-107.9,,,,,,SRAM clock pins joined the net above the nearest leaf buffer: 399 ps slew at rclk; worse
+clock-3,2026-12-22,cd4148b,clock tree,0.0,0.0,5.2,,,,each SRAM on a BUFx12 of its own fed one level above the leaves; 13898 hold cells (+3.9% of cell area)
+groute-1,2026-12-22,cd4148b,global route,3.3,0.0,4.0,2515,,,stock 25% reserve on every layer: the buses overflow M6 over the stacks
+groute-2,2026-12-22,cd4148b,global route,5.7,0.0,4.2,5,,,M6 reserve 5%: five single gcell edges over the reserve with free tracks
+groute-3,2026-12-22,cd4148b,global route,,,,6,,,20% reserve on every layer: no gain; back to 25%
+route-1,2026-12-22,cd4148b,detailed route,,,,5,2498,,vias dropped onto SRAM pins reach the macros' M4 supply stripes; 2470 markers along four tag and staging stacks
+route-2,2026-12-22,cd4148b,detailed route,,,,5,87,,V4 obstruction over every SRAM pin column: 12 at abutting permission macros, 32 at the sensor's M5 pins, 43 between supply straps
+route-3,2026-12-22,47587e7,detailed route,,,,7,103,,new netlist; HB delay cells for hold (11692 cells, +2.7%); stacked macros one track apart: 28 obstruction-to-obstruction markers on M4 and the 32 at the sensor
+route-4,2026-12-22,47587e7,detailed route,9.7,0.0,1.4,10,75,12679,stacked macros two tracks apart: no signal marker left but the sensor's 32; slack on the extraction read back for both corners
+eco-1,2026-12-22,47587e7,ECO,,,,,75,,hold to a 4 ps margin on extracted wires: 2959 hold cells; 5958 nets routed again; same 75 markers
+signoff-1,2026-12-22,47587e7,sign-off,11.3,,-0.4,10,,12679,first complete sign-off on route-4: hold -0.4 ps at FF on one SRAM input; port buffers and crossing entries fail; VDDA_TS drop 0.28%
+place-2,2026-12-22,47587e7,placement,-31.0,-127.1,-140.2,,,11498,buffer_ports on every port before repair; utilisation 61.3%
+groute-4,2026-12-22,47587e7,global route,1.6,0.0,7.0,12,,,buffered ports after the tree and hold repair; twelve single edges over the reserve with free tracks; not yet routed in detail
