@@ -170,25 +170,26 @@ MACRO thermal_sensor
       RECT 0.000 0.000 30.024 30.240 ;
     LAYER M4 ;
       RECT 0.000 0.000 30.024 30.240 ;
+    # M5 stays 72 nm clear of each signal pin, the spacing that wide M5 needs
     LAYER M5 ;
-      RECT 0.000 0.000 7.740 0.216 ;
-      RECT 7.812 0.000 8.700 0.216 ;
-      RECT 8.772 0.000 9.660 0.216 ;
-      RECT 9.732 0.000 10.620 0.216 ;
-      RECT 10.692 0.000 11.580 0.216 ;
-      RECT 11.652 0.000 12.540 0.216 ;
-      RECT 12.612 0.000 13.500 0.216 ;
-      RECT 13.572 0.000 14.460 0.216 ;
-      RECT 14.532 0.000 15.420 0.216 ;
-      RECT 15.492 0.000 16.380 0.216 ;
-      RECT 16.452 0.000 17.340 0.216 ;
-      RECT 17.412 0.000 18.300 0.216 ;
-      RECT 18.372 0.000 19.260 0.216 ;
-      RECT 19.332 0.000 20.220 0.216 ;
-      RECT 20.292 0.000 21.180 0.216 ;
-      RECT 21.252 0.000 22.140 0.216 ;
-      RECT 22.212 0.000 30.024 0.216 ;
-      RECT 0.000 0.216 30.024 1.176 ;
+      RECT 0.000 0.000 7.692 0.264 ;
+      RECT 7.860 0.000 8.652 0.264 ;
+      RECT 8.820 0.000 9.612 0.264 ;
+      RECT 9.780 0.000 10.572 0.264 ;
+      RECT 10.740 0.000 11.532 0.264 ;
+      RECT 11.700 0.000 12.492 0.264 ;
+      RECT 12.660 0.000 13.452 0.264 ;
+      RECT 13.620 0.000 14.412 0.264 ;
+      RECT 14.580 0.000 15.372 0.264 ;
+      RECT 15.540 0.000 16.332 0.264 ;
+      RECT 16.500 0.000 17.292 0.264 ;
+      RECT 17.460 0.000 18.252 0.264 ;
+      RECT 18.420 0.000 19.212 0.264 ;
+      RECT 19.380 0.000 20.172 0.264 ;
+      RECT 20.340 0.000 21.132 0.264 ;
+      RECT 21.300 0.000 22.092 0.264 ;
+      RECT 22.260 0.000 30.024 0.264 ;
+      RECT 0.000 0.264 30.024 1.176 ;
       RECT 0.000 1.176 4.284 29.064 ;
       RECT 5.316 1.176 10.284 29.064 ;
       RECT 11.316 1.176 18.684 29.064 ;
