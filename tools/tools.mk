@@ -42,17 +42,18 @@ bench-sim: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS)
 		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
 	done
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the layout's last netlist with the RTL, by default the ECO stage's
 # Scan is compared in functional mode: scan_en is held at 0, and the scan outputs, which the RTL
 # ties low, are taken off the reference and off a copy of the netlist. Taps and fill have no
 # function and go from the copy too.
 PLACED_CHECK := $(SYNTH_DIR)/eqcheck_placed
+EQUIV_DATABASE ?= $(BUILD)/pnr/8_eco.odb
 SYNTH_LIBERTY = $(shell sed -n "s/^liberty_files: \[\(.*\)\]/\1/p" $(SYNTH_DIR)/eqcheck/job.yaml | tr -d "',")
 
 .PHONY: equiv-placed
-equiv-placed: $(BUILD)/pnr/4_place.odb $(SYNTH_NETLIST)
+equiv-placed: $(EQUIV_DATABASE) $(SYNTH_NETLIST)
 	mkdir -p $(PLACED_CHECK)/in
-	printf 'read_db %s\nwrite_verilog %s\n' $(BUILD)/pnr/4_place.odb $(PLACED_CHECK)/placed.v \
+	printf 'read_db %s\nwrite_verilog %s\n' $(EQUIV_DATABASE) $(PLACED_CHECK)/placed.v \
 		> $(PLACED_CHECK)/write_netlist.tcl
 	$(PNR) -exit $(PLACED_CHECK)/write_netlist.tcl > $(PLACED_CHECK)/write_netlist.log 2>&1
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
