@@ -34,16 +34,21 @@ bench: bench-sim
 early: $(BUILD)/pnr/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/placed.def --out $(BUILD)/early
 
-# Floorplan and scan targets
-check: $(BUILD)/pnr/placed.def
-	python3 scripts/check_floorplan.py $(BUILD)/pnr/placed.def
+# Floorplan and scan targets, on the routed layout since utilisation counts the tree and hold cells
+check: $(BUILD)/pnr/7_route.odb
+	python3 scripts/check_floorplan.py $(BUILD)/pnr/7_route.def
 
-# The flow goes as far as placement, so the layout checks of a full run see a placed design.
+# Every stage from a clean build, the own checks, the hand-off views and the full sign-off run
 signoff:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR)
-	$(MAKE) place
-	$(MAKE) check
-	signoff run $(SIGNOFF_CONFIG) -D def=$(BUILD)/pnr/placed.def
+	$(MAKE) route
+	$(MAKE) eco
+	$(MAKE) final FINAL_FROM=8_eco
+	$(MAKE) check layout-check clocks reset-x
+	$(MAKE) scan-shift SCAN_DATABASE=$(PNR_DIR)/final.odb
+	$(MAKE) handoff
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/greenshank_pau
+	python3 scripts/check_ir.py $(BUILD)/signoff/greenshank_pau/ir
 
 ci:
 	bash .ci/run

@@ -83,3 +83,38 @@ detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_ro
 # Database
 write_db $::env(PNR_DIR)/8_eco.odb
 write_def $::env(PNR_DIR)/8_eco.def
+
+# Checks after the ECO
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+    set violations [regexp -all -line {^violation type} [read [open $reports/eco_drc.rpt]]]
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+
+# Timing on extracted wires, with the cut resistances of the routed stage
+set tech [ord::get_db_tech]
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [$tech findLayer $cut] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(PNR_DIR)/8_eco.spef
+read_spef -corner slow $::env(PNR_DIR)/8_eco.spef
+read_spef -corner fast $::env(PNR_DIR)/8_eco.spef
+report_checks -path_delay min -group_path_count 10 -sort_by_slack > $reports/eco_hold.rpt
+set summary [open $reports/eco_summary.txt w]
+puts $summary "router violations $violations"
+puts $summary "unrouted nets $unrouted"
+puts $summary [format "setup WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "setup TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $summary [format "hold TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+close $summary
+puts [read [open $reports/eco_summary.txt]]

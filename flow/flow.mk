@@ -13,7 +13,7 @@ ROUTE_THREADS ?= 8
 # The die width gives 62% utilisation at the planned cell area, as the floorplan document's
 # Outline section derives; the height follows at 1.3 times it. Lane channels are the logic
 # channels between the lane tables.
-DIE_WIDTH ?= 186.03
+DIE_WIDTH ?= 189.54
 LANE_CHANNEL ?= 10.0
 
 # Power grid
@@ -72,7 +72,7 @@ $(PNR_DIR)/7_route.odb: $(PNR_DIR)/6_groute.odb flow/detail_route.tcl
 # ECO on the routed database, for the last violations only
 $(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb flow/eco.tcl
 	$(call run_stage,flow/eco.tcl,8_eco,PNR_THREADS=$(ROUTE_THREADS))
-	grep -E 'ECO:|Number of violations' $(PNR_DIR)/8_eco.log | tail -2
+	cat $(PNR_DIR)/reports/eco_summary.txt
 
 # Fill and final database, from the routed database or from the ECO stage's
 FINAL_FROM ?= 7_route

@@ -21,7 +21,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # net, and M7 holds only the landings of the stacks between them, laid after the grid.
 set pair_offset 2.000
 set pair_pitch 7.296
-set pair_step 2.100
+set pair_step 2.600
 set m6_width 0.544
 set m8_width 1.600
 set top_pitch 10.752
@@ -139,7 +139,7 @@ proc supply_via {name x y} {
 set pitch [expr {round($pair_pitch * $dbu)}]
 set gap_start [expr {round(($pair_offset + $pair_step + $m8_width / 2) * $dbu)}]
 set gap [expr {$pitch - round(($pair_step + $m8_width) * $dbu)}]
-set supply_width 1600
+set supply_width 1000
 set m8_straps {}
 for {set start [expr {$gap_start + ($pins_y0 - $gap_start) / $pitch * $pitch}]} {$start < $pins_y1} {incr start $pitch} {
     set centre [expr {$start + $gap / 2}]

@@ -19,3 +19,5 @@ eco-1,2026-12-22,47587e7,ECO,,,,,75,,hold to a 4 ps margin on extracted wires: 2
 signoff-1,2026-12-22,47587e7,sign-off,11.3,,-0.4,10,,12679,first complete sign-off on route-4: hold -0.4 ps at FF on one SRAM input; port buffers and crossing entries fail; VDDA_TS drop 0.28%
 place-2,2026-12-22,47587e7,placement,-31.0,-127.1,-140.2,,,11498,buffer_ports on every port before repair; utilisation 61.3%
 groute-4,2026-12-22,47587e7,global route,1.6,0.0,7.0,12,,,buffered ports after the tree and hold repair; twelve single edges over the reserve with free tracks; not yet routed in detail
+route-5,2026-12-22,e84bd1f,detailed route,18.5,0.0,-2.7,14,0,46723,outline frozen at 189.54 x 246.51 um; M6/M8 pairs 2.6 um apart and VDDA_TS straps 1.0 um wide; sensor pins 72 nm clear; no router marker left
+eco-2,2026-12-22,e84bd1f,ECO,11.3,0.0,6.4,,0,46723,hold to a 3 ps margin on the routed stage's extraction: 2944 hold cells; 0 markers; utilisation 61.5%

@@ -96,6 +96,6 @@ reason = "the command is held while its request is high and the read data while 
 # sensor's own bump feeds the VDDA_TS strap over the sensor. The points come from the grid
 # stage (build/pnr/power_sources.toml) and stay fixed with the outline.
 [power]
-sources.VDD = [["M9", 17.552, 14.960], ["M9", 17.552, 18.960], ["M9", 17.552, 22.960], ["M9", 17.552, 26.960], ["M9", 17.552, 64.960], ["M9", 17.552, 68.960], ["M9", 17.552, 72.960], ["M9", 17.552, 76.960], ["M9", 17.552, 114.960], ["M9", 17.552, 118.960], ["M9", 17.552, 122.960], ["M9", 17.552, 126.960], ["M9", 17.552, 164.960], ["M9", 17.552, 168.960], ["M9", 17.552, 172.960], ["M9", 17.552, 176.960], ["M9", 17.552, 214.960], ["M9", 17.552, 218.960], ["M9", 17.552, 222.960], ["M9", 17.552, 226.960], ["M9", 49.808, 39.960], ["M9", 49.808, 43.960], ["M9", 49.808, 47.960], ["M9", 49.808, 51.960], ["M9", 39.056, 39.960], ["M9", 39.056, 43.960], ["M9", 39.056, 47.960], ["M9", 39.056, 51.960], ["M9", 49.808, 89.960], ["M9", 49.808, 93.960], ["M9", 49.808, 97.960], ["M9", 49.808, 101.960], ["M9", 39.056, 89.960], ["M9", 39.056, 93.960], ["M9", 39.056, 97.960], ["M9", 39.056, 101.960], ["M9", 49.808, 139.960], ["M9", 49.808, 143.960], ["M9", 49.808, 147.960], ["M9", 49.808, 151.960], ["M9", 39.056, 139.960], ["M9", 39.056, 143.960], ["M9", 39.056, 147.960], ["M9", 39.056, 151.960], ["M9", 49.808, 189.960], ["M9", 49.808, 193.960], ["M9", 49.808, 197.960], ["M9", 49.808, 201.960], ["M9", 39.056, 189.960], ["M9", 39.056, 193.960], ["M9", 39.056, 197.960], ["M9", 39.056, 201.960], ["M9", 71.312, 14.960], ["M9", 71.312, 18.960], ["M9", 71.312, 22.960], ["M9", 71.312, 26.960], ["M9", 60.560, 14.960], ["M9", 60.560, 18.960], ["M9", 60.560, 22.960], ["M9", 60.560, 26.960], ["M9", 71.312, 64.960], ["M9", 71.312, 68.960], ["M9", 71.312, 72.960], ["M9", 71.312, 76.960], ["M9", 60.560, 64.960], ["M9", 60.560, 68.960], ["M9", 60.560, 72.960], ["M9", 60.560, 76.960], ["M9", 71.312, 114.960], ["M9", 71.312, 118.960], ["M9", 71.312, 122.960], ["M9", 71.312, 126.960], ["M9", 60.560, 114.960], ["M9", 60.560, 118.960], ["M9", 60.560, 122.960], ["M9", 60.560, 126.960], ["M9", 71.312, 164.960], ["M9", 71.312, 168.960], ["M9", 71.312, 172.960], ["M9", 71.312, 176.960], ["M9", 60.560, 164.960], ["M9", 60.560, 168.960], ["M9", 60.560, 172.960], ["M9", 60.560, 176.960], ["M9", 71.312, 214.960], ["M9", 71.312, 218.960], ["M9", 71.312, 222.960], ["M9", 71.312, 226.960], ["M9", 60.560, 214.960], ["M9", 60.560, 218.960], ["M9", 60.560, 222.960], ["M9", 60.560, 226.960], ["M9", 92.816, 39.960], ["M9", 92.816, 43.960], ["M9", 92.816, 47.960], ["M9", 92.816, 51.960], ["M9", 92.816, 139.960], ["M9", 92.816, 143.960], ["M9", 92.816, 147.960], ["M9", 92.816, 151.960], ["M9", 92.816, 189.960], ["M9", 92.816, 193.960], ["M9", 92.816, 197.960], ["M9", 92.816, 201.960], ["M9", 125.072, 14.960], ["M9", 125.072, 18.960], ["M9", 125.072, 22.960], ["M9", 125.072, 26.960], ["M9", 114.320, 14.960], ["M9", 114.320, 18.960], ["M9", 114.320, 22.960], ["M9", 114.320, 26.960], ["M9", 125.072, 114.960], ["M9", 125.072, 118.960], ["M9", 125.072, 122.960], ["M9", 125.072, 126.960], ["M9", 114.320, 114.960], ["M9", 114.320, 118.960], ["M9", 114.320, 122.960], ["M9", 114.320, 126.960], ["M9", 125.072, 164.960], ["M9", 125.072, 168.960], ["M9", 125.072, 172.960], ["M9", 125.072, 176.960], ["M9", 114.320, 164.960], ["M9", 114.320, 168.960], ["M9", 114.320, 172.960], ["M9", 114.320, 176.960], ["M9", 125.072, 214.960], ["M9", 125.072, 218.960], ["M9", 125.072, 222.960], ["M9", 125.072, 226.960], ["M9", 114.320, 214.960], ["M9", 114.320, 218.960], ["M9", 114.320, 222.960], ["M9", 114.320, 226.960], ["M9", 146.576, 39.960], ["M9", 146.576, 43.960], ["M9", 146.576, 47.960], ["M9", 146.576, 51.960], ["M9", 135.824, 39.960], ["M9", 135.824, 43.960], ["M9", 135.824, 47.960], ["M9", 135.824, 51.960], ["M9", 146.576, 89.960], ["M9", 146.576, 93.960], ["M9", 146.576, 97.960], ["M9", 146.576, 101.960], ["M9", 135.824, 89.960], ["M9", 135.824, 93.960], ["M9", 135.824, 97.960], ["M9", 135.824, 101.960], ["M9", 146.576, 139.960], ["M9", 146.576, 143.960], ["M9", 146.576, 147.960], ["M9", 146.576, 151.960], ["M9", 135.824, 139.960], ["M9", 135.824, 143.960], ["M9", 135.824, 147.960], ["M9", 135.824, 151.960], ["M9", 146.576, 189.960], ["M9", 146.576, 193.960], ["M9", 146.576, 197.960], ["M9", 146.576, 201.960], ["M9", 135.824, 189.960], ["M9", 135.824, 193.960], ["M9", 135.824, 197.960], ["M9", 135.824, 201.960], ["M9", 168.080, 14.960], ["M9", 168.080, 18.960], ["M9", 168.080, 22.960], ["M9", 168.080, 26.960], ["M9", 168.080, 64.960], ["M9", 168.080, 68.960], ["M9", 168.080, 72.960], ["M9", 168.080, 76.960], ["M9", 168.080, 114.960], ["M9", 168.080, 118.960], ["M9", 168.080, 122.960], ["M9", 168.080, 126.960], ["M9", 168.080, 164.960], ["M9", 168.080, 168.960], ["M9", 168.080, 172.960], ["M9", 168.080, 176.960], ["M9", 168.080, 214.960], ["M9", 168.080, 218.960], ["M9", 168.080, 222.960], ["M9", 168.080, 226.960]]
-sources.VSS = [["M9", 23.504, 39.960], ["M9", 23.504, 43.960], ["M9", 23.504, 47.960], ["M9", 23.504, 51.960], ["M9", 12.752, 39.960], ["M9", 12.752, 43.960], ["M9", 12.752, 47.960], ["M9", 12.752, 51.960], ["M9", 23.504, 89.960], ["M9", 23.504, 93.960], ["M9", 23.504, 97.960], ["M9", 23.504, 101.960], ["M9", 12.752, 89.960], ["M9", 12.752, 93.960], ["M9", 12.752, 97.960], ["M9", 12.752, 101.960], ["M9", 23.504, 139.960], ["M9", 23.504, 143.960], ["M9", 23.504, 147.960], ["M9", 23.504, 151.960], ["M9", 12.752, 139.960], ["M9", 12.752, 143.960], ["M9", 12.752, 147.960], ["M9", 12.752, 151.960], ["M9", 23.504, 189.960], ["M9", 23.504, 193.960], ["M9", 23.504, 197.960], ["M9", 23.504, 201.960], ["M9", 12.752, 189.960], ["M9", 12.752, 193.960], ["M9", 12.752, 197.960], ["M9", 12.752, 201.960], ["M9", 45.008, 14.960], ["M9", 45.008, 18.960], ["M9", 45.008, 22.960], ["M9", 45.008, 26.960], ["M9", 45.008, 64.960], ["M9", 45.008, 68.960], ["M9", 45.008, 72.960], ["M9", 45.008, 76.960], ["M9", 45.008, 114.960], ["M9", 45.008, 118.960], ["M9", 45.008, 122.960], ["M9", 45.008, 126.960], ["M9", 45.008, 164.960], ["M9", 45.008, 168.960], ["M9", 45.008, 172.960], ["M9", 45.008, 176.960], ["M9", 45.008, 214.960], ["M9", 45.008, 218.960], ["M9", 45.008, 222.960], ["M9", 45.008, 226.960], ["M9", 66.512, 39.960], ["M9", 66.512, 43.960], ["M9", 66.512, 47.960], ["M9", 66.512, 51.960], ["M9", 66.512, 89.960], ["M9", 66.512, 93.960], ["M9", 66.512, 97.960], ["M9", 66.512, 101.960], ["M9", 66.512, 139.960], ["M9", 66.512, 143.960], ["M9", 66.512, 147.960], ["M9", 66.512, 151.960], ["M9", 66.512, 189.960], ["M9", 66.512, 193.960], ["M9", 66.512, 197.960], ["M9", 66.512, 201.960], ["M9", 98.768, 14.960], ["M9", 98.768, 18.960], ["M9", 98.768, 22.960], ["M9", 98.768, 26.960], ["M9", 88.016, 14.960], ["M9", 88.016, 18.960], ["M9", 88.016, 22.960], ["M9", 88.016, 26.960], ["M9", 98.768, 114.960], ["M9", 98.768, 118.960], ["M9", 98.768, 122.960], ["M9", 98.768, 126.960], ["M9", 88.016, 114.960], ["M9", 88.016, 118.960], ["M9", 88.016, 122.960], ["M9", 88.016, 126.960], ["M9", 98.768, 164.960], ["M9", 98.768, 168.960], ["M9", 98.768, 172.960], ["M9", 98.768, 176.960], ["M9", 88.016, 164.960], ["M9", 88.016, 168.960], ["M9", 88.016, 172.960], ["M9", 88.016, 176.960], ["M9", 98.768, 214.960], ["M9", 98.768, 218.960], ["M9", 98.768, 222.960], ["M9", 98.768, 226.960], ["M9", 88.016, 214.960], ["M9", 88.016, 218.960], ["M9", 88.016, 222.960], ["M9", 88.016, 226.960], ["M9", 120.272, 39.960], ["M9", 120.272, 43.960], ["M9", 120.272, 47.960], ["M9", 120.272, 51.960], ["M9", 120.272, 139.960], ["M9", 120.272, 143.960], ["M9", 120.272, 147.960], ["M9", 120.272, 151.960], ["M9", 120.272, 189.960], ["M9", 120.272, 193.960], ["M9", 120.272, 197.960], ["M9", 120.272, 201.960], ["M9", 141.776, 14.960], ["M9", 141.776, 18.960], ["M9", 141.776, 22.960], ["M9", 141.776, 26.960], ["M9", 141.776, 64.960], ["M9", 141.776, 68.960], ["M9", 141.776, 72.960], ["M9", 141.776, 76.960], ["M9", 141.776, 114.960], ["M9", 141.776, 118.960], ["M9", 141.776, 122.960], ["M9", 141.776, 126.960], ["M9", 141.776, 164.960], ["M9", 141.776, 168.960], ["M9", 141.776, 172.960], ["M9", 141.776, 176.960], ["M9", 141.776, 214.960], ["M9", 141.776, 218.960], ["M9", 141.776, 222.960], ["M9", 141.776, 226.960], ["M9", 174.032, 39.960], ["M9", 174.032, 43.960], ["M9", 174.032, 47.960], ["M9", 174.032, 51.960], ["M9", 163.280, 39.960], ["M9", 163.280, 43.960], ["M9", 163.280, 47.960], ["M9", 163.280, 51.960], ["M9", 174.032, 89.960], ["M9", 174.032, 93.960], ["M9", 174.032, 97.960], ["M9", 174.032, 101.960], ["M9", 163.280, 89.960], ["M9", 163.280, 93.960], ["M9", 163.280, 97.960], ["M9", 163.280, 101.960], ["M9", 174.032, 139.960], ["M9", 174.032, 143.960], ["M9", 174.032, 147.960], ["M9", 174.032, 151.960], ["M9", 163.280, 139.960], ["M9", 163.280, 143.960], ["M9", 163.280, 147.960], ["M9", 163.280, 151.960], ["M9", 174.032, 189.960], ["M9", 174.032, 193.960], ["M9", 174.032, 197.960], ["M9", 174.032, 201.960], ["M9", 163.280, 189.960], ["M9", 163.280, 193.960], ["M9", 163.280, 197.960], ["M9", 163.280, 201.960]]
-sources.VDDA_TS = [["M9", 106.544, 83.306]]
+sources.VDD = [["M9", 17.552, 17.255], ["M9", 17.552, 21.255], ["M9", 17.552, 25.255], ["M9", 17.552, 29.255], ["M9", 17.552, 67.255], ["M9", 17.552, 71.255], ["M9", 17.552, 75.255], ["M9", 17.552, 79.255], ["M9", 17.552, 117.255], ["M9", 17.552, 121.255], ["M9", 17.552, 125.255], ["M9", 17.552, 129.255], ["M9", 17.552, 167.255], ["M9", 17.552, 171.255], ["M9", 17.552, 175.255], ["M9", 17.552, 179.255], ["M9", 17.552, 217.255], ["M9", 17.552, 221.255], ["M9", 17.552, 225.255], ["M9", 17.552, 229.255], ["M9", 49.808, 42.255], ["M9", 49.808, 46.255], ["M9", 49.808, 50.255], ["M9", 49.808, 54.255], ["M9", 39.056, 42.255], ["M9", 39.056, 46.255], ["M9", 39.056, 50.255], ["M9", 39.056, 54.255], ["M9", 49.808, 92.255], ["M9", 49.808, 96.255], ["M9", 49.808, 100.255], ["M9", 49.808, 104.255], ["M9", 39.056, 92.255], ["M9", 39.056, 96.255], ["M9", 39.056, 100.255], ["M9", 39.056, 104.255], ["M9", 49.808, 142.255], ["M9", 49.808, 146.255], ["M9", 49.808, 150.255], ["M9", 49.808, 154.255], ["M9", 39.056, 142.255], ["M9", 39.056, 146.255], ["M9", 39.056, 150.255], ["M9", 39.056, 154.255], ["M9", 49.808, 192.255], ["M9", 49.808, 196.255], ["M9", 49.808, 200.255], ["M9", 49.808, 204.255], ["M9", 39.056, 192.255], ["M9", 39.056, 196.255], ["M9", 39.056, 200.255], ["M9", 39.056, 204.255], ["M9", 71.312, 17.255], ["M9", 71.312, 21.255], ["M9", 71.312, 25.255], ["M9", 71.312, 29.255], ["M9", 71.312, 67.255], ["M9", 71.312, 71.255], ["M9", 71.312, 75.255], ["M9", 71.312, 79.255], ["M9", 71.312, 117.255], ["M9", 71.312, 121.255], ["M9", 71.312, 125.255], ["M9", 71.312, 129.255], ["M9", 71.312, 167.255], ["M9", 71.312, 171.255], ["M9", 71.312, 175.255], ["M9", 71.312, 179.255], ["M9", 71.312, 217.255], ["M9", 71.312, 221.255], ["M9", 71.312, 225.255], ["M9", 71.312, 229.255], ["M9", 92.816, 42.255], ["M9", 92.816, 46.255], ["M9", 92.816, 50.255], ["M9", 92.816, 54.255], ["M9", 92.816, 142.255], ["M9", 92.816, 146.255], ["M9", 92.816, 150.255], ["M9", 92.816, 154.255], ["M9", 92.816, 192.255], ["M9", 92.816, 196.255], ["M9", 92.816, 200.255], ["M9", 92.816, 204.255], ["M9", 125.072, 17.255], ["M9", 125.072, 21.255], ["M9", 125.072, 25.255], ["M9", 125.072, 29.255], ["M9", 114.320, 17.255], ["M9", 114.320, 21.255], ["M9", 114.320, 25.255], ["M9", 114.320, 29.255], ["M9", 125.072, 117.255], ["M9", 125.072, 121.255], ["M9", 125.072, 125.255], ["M9", 125.072, 129.255], ["M9", 114.320, 117.255], ["M9", 114.320, 121.255], ["M9", 114.320, 125.255], ["M9", 114.320, 129.255], ["M9", 125.072, 167.255], ["M9", 125.072, 171.255], ["M9", 125.072, 175.255], ["M9", 125.072, 179.255], ["M9", 114.320, 167.255], ["M9", 114.320, 171.255], ["M9", 114.320, 175.255], ["M9", 114.320, 179.255], ["M9", 125.072, 217.255], ["M9", 125.072, 221.255], ["M9", 125.072, 225.255], ["M9", 125.072, 229.255], ["M9", 114.320, 217.255], ["M9", 114.320, 221.255], ["M9", 114.320, 225.255], ["M9", 114.320, 229.255], ["M9", 146.576, 42.255], ["M9", 146.576, 46.255], ["M9", 146.576, 50.255], ["M9", 146.576, 54.255], ["M9", 146.576, 92.255], ["M9", 146.576, 96.255], ["M9", 146.576, 100.255], ["M9", 146.576, 104.255], ["M9", 146.576, 142.255], ["M9", 146.576, 146.255], ["M9", 146.576, 150.255], ["M9", 146.576, 154.255], ["M9", 146.576, 192.255], ["M9", 146.576, 196.255], ["M9", 146.576, 200.255], ["M9", 146.576, 204.255], ["M9", 168.080, 17.255], ["M9", 168.080, 21.255], ["M9", 168.080, 25.255], ["M9", 168.080, 29.255], ["M9", 168.080, 67.255], ["M9", 168.080, 71.255], ["M9", 168.080, 75.255], ["M9", 168.080, 79.255], ["M9", 168.080, 117.255], ["M9", 168.080, 121.255], ["M9", 168.080, 125.255], ["M9", 168.080, 129.255], ["M9", 168.080, 167.255], ["M9", 168.080, 171.255], ["M9", 168.080, 175.255], ["M9", 168.080, 179.255], ["M9", 168.080, 217.255], ["M9", 168.080, 221.255], ["M9", 168.080, 225.255], ["M9", 168.080, 229.255]]
+sources.VSS = [["M9", 23.504, 42.255], ["M9", 23.504, 46.255], ["M9", 23.504, 50.255], ["M9", 23.504, 54.255], ["M9", 12.752, 42.255], ["M9", 12.752, 46.255], ["M9", 12.752, 50.255], ["M9", 12.752, 54.255], ["M9", 23.504, 92.255], ["M9", 23.504, 96.255], ["M9", 23.504, 100.255], ["M9", 23.504, 104.255], ["M9", 12.752, 92.255], ["M9", 12.752, 96.255], ["M9", 12.752, 100.255], ["M9", 12.752, 104.255], ["M9", 23.504, 142.255], ["M9", 23.504, 146.255], ["M9", 23.504, 150.255], ["M9", 23.504, 154.255], ["M9", 12.752, 142.255], ["M9", 12.752, 146.255], ["M9", 12.752, 150.255], ["M9", 12.752, 154.255], ["M9", 23.504, 192.255], ["M9", 23.504, 196.255], ["M9", 23.504, 200.255], ["M9", 23.504, 204.255], ["M9", 12.752, 192.255], ["M9", 12.752, 196.255], ["M9", 12.752, 200.255], ["M9", 12.752, 204.255], ["M9", 45.008, 17.255], ["M9", 45.008, 21.255], ["M9", 45.008, 25.255], ["M9", 45.008, 29.255], ["M9", 45.008, 67.255], ["M9", 45.008, 71.255], ["M9", 45.008, 75.255], ["M9", 45.008, 79.255], ["M9", 45.008, 117.255], ["M9", 45.008, 121.255], ["M9", 45.008, 125.255], ["M9", 45.008, 129.255], ["M9", 45.008, 167.255], ["M9", 45.008, 171.255], ["M9", 45.008, 175.255], ["M9", 45.008, 179.255], ["M9", 45.008, 217.255], ["M9", 45.008, 221.255], ["M9", 45.008, 225.255], ["M9", 45.008, 229.255], ["M9", 77.264, 42.255], ["M9", 77.264, 46.255], ["M9", 77.264, 50.255], ["M9", 77.264, 54.255], ["M9", 66.512, 42.255], ["M9", 66.512, 46.255], ["M9", 66.512, 50.255], ["M9", 66.512, 54.255], ["M9", 77.264, 92.255], ["M9", 77.264, 96.255], ["M9", 77.264, 100.255], ["M9", 77.264, 104.255], ["M9", 66.512, 92.255], ["M9", 66.512, 96.255], ["M9", 66.512, 100.255], ["M9", 66.512, 104.255], ["M9", 77.264, 142.255], ["M9", 77.264, 146.255], ["M9", 77.264, 150.255], ["M9", 77.264, 154.255], ["M9", 66.512, 142.255], ["M9", 66.512, 146.255], ["M9", 66.512, 150.255], ["M9", 66.512, 154.255], ["M9", 77.264, 192.255], ["M9", 77.264, 196.255], ["M9", 77.264, 200.255], ["M9", 77.264, 204.255], ["M9", 66.512, 192.255], ["M9", 66.512, 196.255], ["M9", 66.512, 200.255], ["M9", 66.512, 204.255], ["M9", 98.768, 17.255], ["M9", 98.768, 21.255], ["M9", 98.768, 25.255], ["M9", 98.768, 29.255], ["M9", 88.016, 17.255], ["M9", 88.016, 21.255], ["M9", 88.016, 25.255], ["M9", 88.016, 29.255], ["M9", 98.768, 117.255], ["M9", 98.768, 121.255], ["M9", 98.768, 125.255], ["M9", 98.768, 129.255], ["M9", 88.016, 117.255], ["M9", 88.016, 121.255], ["M9", 88.016, 125.255], ["M9", 88.016, 129.255], ["M9", 98.768, 167.255], ["M9", 98.768, 171.255], ["M9", 98.768, 175.255], ["M9", 98.768, 179.255], ["M9", 88.016, 167.255], ["M9", 88.016, 171.255], ["M9", 88.016, 175.255], ["M9", 88.016, 179.255], ["M9", 98.768, 217.255], ["M9", 98.768, 221.255], ["M9", 98.768, 225.255], ["M9", 98.768, 229.255], ["M9", 88.016, 217.255], ["M9", 88.016, 221.255], ["M9", 88.016, 225.255], ["M9", 88.016, 229.255], ["M9", 120.272, 42.255], ["M9", 120.272, 46.255], ["M9", 120.272, 50.255], ["M9", 120.272, 54.255], ["M9", 120.272, 142.255], ["M9", 120.272, 146.255], ["M9", 120.272, 150.255], ["M9", 120.272, 154.255], ["M9", 120.272, 192.255], ["M9", 120.272, 196.255], ["M9", 120.272, 200.255], ["M9", 120.272, 204.255], ["M9", 152.528, 17.255], ["M9", 152.528, 21.255], ["M9", 152.528, 25.255], ["M9", 152.528, 29.255], ["M9", 141.776, 17.255], ["M9", 141.776, 21.255], ["M9", 141.776, 25.255], ["M9", 141.776, 29.255], ["M9", 152.528, 67.255], ["M9", 152.528, 71.255], ["M9", 152.528, 75.255], ["M9", 152.528, 79.255], ["M9", 141.776, 67.255], ["M9", 141.776, 71.255], ["M9", 141.776, 75.255], ["M9", 141.776, 79.255], ["M9", 152.528, 117.255], ["M9", 152.528, 121.255], ["M9", 152.528, 125.255], ["M9", 152.528, 129.255], ["M9", 141.776, 117.255], ["M9", 141.776, 121.255], ["M9", 141.776, 125.255], ["M9", 141.776, 129.255], ["M9", 152.528, 167.255], ["M9", 152.528, 171.255], ["M9", 152.528, 175.255], ["M9", 152.528, 179.255], ["M9", 141.776, 167.255], ["M9", 141.776, 171.255], ["M9", 141.776, 175.255], ["M9", 141.776, 179.255], ["M9", 152.528, 217.255], ["M9", 152.528, 221.255], ["M9", 152.528, 225.255], ["M9", 152.528, 229.255], ["M9", 141.776, 217.255], ["M9", 141.776, 221.255], ["M9", 141.776, 225.255], ["M9", 141.776, 229.255], ["M9", 174.032, 42.255], ["M9", 174.032, 46.255], ["M9", 174.032, 50.255], ["M9", 174.032, 54.255], ["M9", 163.280, 42.255], ["M9", 163.280, 46.255], ["M9", 163.280, 50.255], ["M9", 163.280, 54.255], ["M9", 174.032, 92.255], ["M9", 174.032, 96.255], ["M9", 174.032, 100.255], ["M9", 174.032, 104.255], ["M9", 163.280, 92.255], ["M9", 163.280, 96.255], ["M9", 163.280, 100.255], ["M9", 163.280, 104.255], ["M9", 174.032, 142.255], ["M9", 174.032, 146.255], ["M9", 174.032, 150.255], ["M9", 174.032, 154.255], ["M9", 163.280, 142.255], ["M9", 163.280, 146.255], ["M9", 163.280, 150.255], ["M9", 163.280, 154.255], ["M9", 174.032, 192.255], ["M9", 174.032, 196.255], ["M9", 174.032, 200.255], ["M9", 174.032, 204.255], ["M9", 163.280, 192.255], ["M9", 163.280, 196.255], ["M9", 163.280, 200.255], ["M9", 163.280, 204.255]]
+sources.VDDA_TS = [["M9", 106.544, 87.204]]
