@@ -7,7 +7,7 @@ and retries by their outstanding tag, and issues 64-byte line reads and writes i
 controller on its east edge. Completions go back to the fabric. It is one flat block on ASAP7 at 1.41 GHz with 44 SRAMs
 and the thermal sensor macro of another team.
 
-![Placed layout](runs/placed.png)
+![Routed layout at RTL freeze](runs/routed.png)
 
 The ports and registers are specified in [doc/interface.rst](doc/interface.rst), the inside in
 [doc/plan.rst](doc/plan.rst) and [doc/floorplan.rst](doc/floorplan.rst), the protocol models in
@@ -28,21 +28,32 @@ Figures come from the runs named, at the commit given. Timing rests on the platf
 | Coverage, lines and branches | 90% | 99.7%, 99.7% | sign-off coverage, 47587e7 |
 | Protocol models | no error | no error, fault variants caught | `make model`, 018641c |
 | Synthesized cells (LANES = 4) | at most 1.5 x 160,000 | 53,770 | first synthesis, dae7244 |
-| Setup WNS at SS, placed, ideal clocks | 0 ps | +4.2 ps | placement run `place-1`, cd4148b |
-| Utilisation | 62% | 61.0% (placed) | placement run `place-1`, cd4148b |
-| Core clock | 709 ps | 709 ps | every run |
-| Static IR drop VDD / VSS / VDDA_TS | 2.5% / 2.5% / 2% | not yet measured by sign-off | |
-| SLVT share | at most 28% | 4.2% (synthesized) | first synthesis, dae7244 |
+| Setup WNS, func SS, sign-off extraction | 0 ps | +11.3 ps | `signoff-1`, 331139c |
+| Hold WNS, func FF, sign-off extraction | 0 ps | -0.4 ps (one SRAM input) | `signoff-1`, 331139c |
+| Setup / hold WNS after the ECO, own extraction | 0 ps | +11.3 / +6.4 ps | `eco-2`, 84788e8 |
+| Router markers | 0 | 0 | `route-5`, 84788e8 |
+| Port registers from the mean clock arrival | within 35 ps | 18.0 ps (SS), 15.1 ps (FF) | `make clocks` on `route-5`, 84788e8 |
+| Static IR drop VDD / VDDA_TS | 2.5% / 2% | 2.40% / 0.28% | `signoff-1`, 331139c |
+| Utilisation | 62% | 61.5% (routed) | `make layout-check` on `route-5`, 84788e8 |
+| SLVT share | at most 28% | 10.9% | `make layout-check` on `route-5`, 84788e8 |
+| Scan chains shifted | 16 of 16 | 16 of 16 | `make scan-shift` on `eco-2`, 84788e8 |
+| Sensor keep-out and M1 to M5 blockage | no cell, no wire | none | `make layout-check` on `route-5`, 84788e8 |
 
 ## Status
 
-Closed: the specification, the review table, the protocol models, the RTL at full size, the testbench with coverage
-and mutants, the constraints by mode, synthesis with equivalence to the RTL, the floorplan, grid, scan stitching and
-placement, the scan shift simulation through all 16 chains and the four-state reset check.
+The RTL is frozen at 47587e7 (the order-state mask and stray-id fixes are its last changes), and so is the outline, at
+189.54 x 246.51 um. From freeze on, CI runs coverage and mutants with the bench, and a change to the RTL needs a reason
+from a report, a review or a failing test.
 
-Open: routing to a clean layout, the clock tree's port-register skew, the complete sign-off run in both modes, the
-sensor-supply drop, and RTL freeze with its outline. Items that fail are listed in [signoff/pending](signoff/pending).
-The design is not signed off.
+Closed: the specification, the review table, the protocol models, the RTL at full size, the testbench with coverage and
+mutants, the constraints by mode, synthesis with equivalence to the RTL, the floorplan, grid, scan stitching, clock
+tree, routing with no router marker, the ECO stage, GDS, the scan shift through all 16 chains, the four-state reset
+check, port-register skew, SLVT share, utilisation, keep-out and the sensor-supply drop.
+
+Open: the design is not signed off. The first complete sign-off run (`signoff-1`) failed on port buffers, a 0.4 ps hold
+miss at the fast corner, crossing entries and markers at the sensor's pins; the fixes are in the layout at freeze, whose
+own sign-off run is recorded in [runs/signoff.rst](runs/signoff.rst). Every item that still fails stands in
+[signoff/pending](signoff/pending).
 
 Known test weaknesses: three mutants survive that no test from the ports can catch. The response register of
 `pau_response` loading every cycle changes no output; the egress arbiter favouring lanes 1 to 3 changes only fairness,
@@ -61,11 +72,15 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make synth` | Synthesis at the slow corner |
 | `make equiv` | Synthesized netlist against the RTL |
 | `make place` | Floorplan, grid, scan, placement |
+| `make route`, `make eco` | Clock tree, global and detailed routing; hold and sizing ECO on the routed layout |
+| `make final FINAL_FROM=8_eco` | Fill, final database, GDS and picture |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
+| `make clocks`, `make layout-check` | Port-register skew, SLVT share, utilisation, M7 reservation, sensor keep-out |
 | `make bench` | The twelve testbench runs in the simulator |
 | `make reset-x` | Four-state reset check |
 | `make scan-shift` | Scan shift through every chain of the placed netlist |
 | `make check` | Floorplan and scan targets on the placed layout |
 | `make model` | Protocol models (outside CI, about five minutes) |
-| `make signoff` | Every level from a clean build, then the full sign-off run |
+| `make signoff` | Every stage from a clean build, the own checks, the hand-off views and the full sign-off run |
 
 The test command, which CI runs, is `bash .ci/run`.
