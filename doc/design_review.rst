@@ -35,7 +35,8 @@ First review
    * - Macro rows do not fit the die with channels on every side.
      - high
      - Macros abut at pinless edges and in mirrored pairs; channels only at pin edges; buses on M6 over macros.
-     - floorplan run and floorplan check script (open until the placed run is recorded)
+     - floorplan check script on the routed layout; runs ``place-1`` and ``route-5`` (44 macros and the sensor fit
+       189.54 x 246.51 um in columns by lane)
    * - The port opens after the sweep while the permission and decoder tables still hold power-up contents.
      - high
      - ``CONTROL.enable``, cleared by core reset, keeps ``fab_req_ready`` low until software sets it.
@@ -61,15 +62,16 @@ First review
    * - Clock-gated port registers break the 35 ps port-register window.
      - medium
      - Port registers are never gated; gates only on inner wide registers.
-     - port-skew script on the clock-tree run (open until that run)
+     - ``make clocks`` on ``route-5``: port registers within 18.0 ps of the mean arrival at SS
    * - The stage budget holds only with SLVT flops, which would spend half the SLVT cap.
      - medium
      - LVT flops and clock tree, stages planned to about 530 ps, SLVT only where slack needs it.
-     - placed timing at SS and the SLVT share script (open until the placed run is recorded)
+     - placed timing at SS (``place-1``, +4.2 ps) and the SLVT share on ``route-5`` (10.9%)
    * - Data pins spread over whole edges force about 450 wires through each port column.
      - medium
      - Each 512-bit field's pins lie within the span of its bus path.
-     - pin placement in the floorplan script; global-route congestion map (open until that run)
+     - pin spans in the floorplan check; global route ``route-5`` (14 single gcell edges over the reserve, all with
+       free tracks)
 
 Second review
 -------------
@@ -86,6 +88,8 @@ Second review
        state is not read back before the write.
      - high
      - Each way has its own macro, with key and state in one word; the response path has priority on the read port.
+       The platform's views of the 128x64 macro do carry a bit mask, but the requirements list it as plain two-port,
+       so the design does not rely on it.
      - bench ``fullsets`` (both ways of one set busy with multi-line reads); pipeline model (ownership)
    * - A write header runs ahead of its data, so a line can leave with stale staging data, and a dropped write's late
        beats leak their slots.
