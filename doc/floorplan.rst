@@ -37,13 +37,20 @@ counted as cells, taps and macros over the core. The core is the whole die.
    * - Total
      - 28,085
 
-At 62% the core needs 45,300 um², so the width is the square root of 45,300 / 1.3, or 186.7 um.
-We round to whole sites (0.054 um) and rows (0.27 um): the die is 186.03 x 241.92 um (3,445
-sites by 896 rows, 45,004 um²), which gives 62.4% at the planned cell area. The width is the
-setting ``DIE_WIDTH`` of the layout make file. The first synthesized netlist (53,800 cells,
-8,770 um² before scan) placed at 11,360 um² of cells with taps, or 61.0%, which leaves the
-clock tree and hold repair about 600 um² before the planned figure. The outline is worked out
-again the same way from the placed area and fixed at RTL freeze.
+At 62% the planned core needed 45,300 um², so the first outline was the square root of
+45,300 / 1.3, or 186.7 um, wide. Rounded to whole sites (0.054 um) and rows (0.27 um) it was
+186.03 x 241.92 um (3,445 sites by 896 rows, 45,004 um²), which gave 62.4% at the planned cell
+area. The first synthesized netlist (53,800 cells, 8,770 um² before scan) placed on it at
+11,360 um² of cells with taps, or 61.0%.
+
+The outline is fixed at RTL freeze at 189.54 x 246.51 um (3,510 sites by 913 rows, 46,723 um²),
+worked out the same way from the routed area. The first routed layout had 12,679 um² of cells
+and taps after the clock tree and hold repair, and buffering every port adds about 180 um², so
+12,860 um² and 16,085 um² of macros and sensor give 46,690 um² over 0.62. That is 189.5 um of
+width and 1.3 times that in height, rounded to whole sites and rows. The width is the setting
+``DIE_WIDTH`` of the layout make file. The routed layout at RTL freeze has 61.5% utilisation,
+and 59.0% at placement before the tree and hold cells. The previous outline had 63.9% when
+routed.
 
 The macros set a floor under this. A stack is 187.6 um of lane tables under 33.6 um of staging,
 so the die cannot be less than about 236 um tall (182 um wide) whatever the cell area.
@@ -70,7 +77,7 @@ buffers and the completion queue (about 8,300 flops on the fabric side and 4,000
 side), so the channels are kept narrow and the port columns get the rest. The port units still
 spill into the south strip and the sensor channel, which is what those spaces are for.
 
-.. list-table:: Columns from west to east (x in um)
+.. list-table:: Columns from west to east in the routed layout at RTL freeze (x in um)
    :header-rows: 1
 
    * - Column
@@ -79,47 +86,47 @@ spill into the south strip and the sensor channel, which is what those spaces ar
      - Contents
    * - West port column
      - 0
-     - 25.99
+     - 28.05
      - Fabric skid buffers and port registers, ingress steering, completion queue and merge
    * - Stack 0 (lane 0, ``MY``)
-     - 25.99
-     - 34.92
-     - Decoder of lane 0 reaches west to 18.20
+     - 28.05
+     - 36.98
+     - Decoder of lane 0 reaches west to 20.26
    * - Channel of lane 0
-     - 34.92
-     - 44.92
+     - 36.98
+     - 46.98
      - Lane 0 logic
    * - Stacks 1 and 2 (lane 0 ``R0``, lane 1 ``MY``)
-     - 44.92
-     - 62.78
-     - Decoder of lane 1 spans both, 46.06 to 62.78
+     - 46.98
+     - 64.84
+     - Decoder of lane 1 spans both, 48.12 to 64.84
    * - Channel of lane 1
-     - 62.78
-     - 72.78
+     - 64.84
+     - 74.84
      - Lane 1 logic
    * - Stacks 3 and 4 (lane 1 ``R0``, lane 2 ``MY``)
-     - 72.78
-     - 90.64
+     - 74.84
+     - 92.70
      - Empty at decoder height
    * - Channel of lane 2
-     - 90.64
-     - 132.66
+     - 92.70
+     - 134.72
      - Sensor keep-out, lane 2 logic above and below it
    * - Stacks 5 and 6 (lane 2 ``R0``, lane 3 ``MY``)
-     - 132.66
-     - 150.52
-     - Decoder of lane 2 spans both, 132.66 to 149.38
+     - 134.72
+     - 152.58
+     - Decoder of lane 2 spans both, 134.72 to 151.44
    * - Channel of lane 3
-     - 150.52
-     - 160.52
+     - 152.58
+     - 162.58
      - Lane 3 logic
    * - Stack 7 (lane 3, ``R0``)
-     - 160.52
-     - 169.45
-     - Decoder of lane 3 reaches east to 177.24
+     - 162.58
+     - 171.51
+     - Decoder of lane 3 reaches east to 179.30
    * - East port column
-     - 169.45
-     - 186.03
+     - 171.51
+     - 189.54
      - Memory skid buffers and port registers, egress, response decode
 
 Stacks hang from the north edge. Every macro origin sits on a multiple of 0.048 um, the M4 track
@@ -127,7 +134,7 @@ pitch, so the pins line up with the tracks. Two macros of a stack stand at least
 (0.048 um) apart. Where they abutted, the wire into the lowest pin of the upper macro broke the
 M4 spacing to the lower one, at every permission and decoder boundary.
 
-.. list-table:: Rows of every stack (y in um)
+.. list-table:: Rows of every stack in the routed layout at RTL freeze (y in um)
    :header-rows: 1
 
    * - Row
@@ -136,45 +143,47 @@ M4 spacing to the lower one, at every permission and decoder boundary.
      - West flank
      - East flank
    * - Staging
-     - 208.32
-     - 241.92
+     - 212.88
+     - 246.48
      - Staging slice 2L
      - Staging slice 2L+1
    * - Order state
-     - 180.24
-     - 208.24
+     - 184.75
+     - 212.75
      - Order macro 0
      - Order macro 1
    * - Tag table
-     - 146.59
-     - 180.19
+     - 151.06
+     - 184.66
      - Way 0
      - Way 1
    * - Decoder
-     - 104.54
-     - 146.54
+     - 108.96
+     - 150.96
      - Decoder (lanes 0, 1)
      - Decoder (lanes 2, 3)
    * - Upper permission
-     - 62.50
-     - 104.50
+     - 66.86
+     - 108.86
      - Slice 1
      - Slice 3
    * - Lower permission
-     - 20.45
-     - 62.45
+     - 24.77
+     - 66.77
      - Slice 0
      - Slice 2
    * - South strip
      - 0
-     - 20.45
+     - 24.77
      - Register unit, sensor controller, read-data pipeline stage
      -
 
 The two ways of a tag table face each other across the channel, so the tag compare and its
-bypass sit between the two read ports. The sensor occupies 96.64 to 126.66 by 69.55 to 99.79,
-beside the upper permission slices of lane 2, and its keep-out 90.64 to 132.66 by 63.55 to
-105.79. Its pins are on its south edge, towards the sensor controller.
+bypass sit between the two read ports. In the routed layout at RTL freeze the sensor occupies
+98.70 to 128.72 by 71.14 to 101.38, beside the upper permission slices of lane 2, and its
+keep-out 92.70 to 134.72 by 65.14 to 107.38. Its pins are on its south edge, towards the sensor
+controller. Its abstract keeps the M5 obstruction 72 nm clear of each signal pin, which leaves
+the router room to reach the pins without spacing markers.
 
 Rows stay 1 um clear of every macro and 6 um clear of the sensor. Every row piece begins and ends
 with a tap cell, so the 8 um pieces left in each lane channel have taps too.
@@ -182,14 +191,14 @@ with a tap cell, so the 8 um pieces left in each lane channel have taps too.
 Pins
 ----
 
-.. list-table::
+.. list-table:: Pin edges in the routed layout at RTL freeze
    :header-rows: 1
 
    * - Edge
      - Ports, from north to south or from west to east
      - Layers
    * - West
-     - ``fab_req_data`` (191.9 to 240.9, bit 0 at the north), the rest of ``fab_req_*`` below
+     - ``fab_req_data`` (196.4 to 245.5, bit 0 at the north), the rest of ``fab_req_*`` below
        it, ``fab_cpl_*`` headers, ``fab_cpl_data`` (1.0 to 50.1)
      - M4 and M6
    * - East
@@ -226,25 +235,29 @@ every 0.192 um are kept) for chip routes that cross the block. M8 and M9 carry s
      - VDD and VSS straps, 0.216 um, 0.384 um apart, every 2.688 um; over the SRAMs 0.312 um
        straps every 0.672 um instead
    * - M6
-     - VSS and VDD straps, 0.544 um, centres 2.1 um apart, every 7.296 um
+     - VSS and VDD straps, 0.544 um, centres 2.6 um apart, every 7.296 um
    * - M7
      - Only landings of the M6 to M8 stacks, 0.032 um wide on a kept track, every 5.376 um
        along each M6 strap
    * - M8
-     - 1.6 um straps centred over the M6 straps
+     - 1.6 um straps centred over the M6 straps, 1.0 um apart within a pair
    * - M9
      - VSS and VDD straps, 2.4 um, 4.8 um apart, every 10.752 um; these are the block's
        supply pins
 
 The grid builder places a single via where two parallel straps overlap, so the M6 to M8 stacks
 are laid by the grid script: a column of seven cuts, whose M7 landing is exactly one track wide.
-The M8 straps keep M6's centres, so a stack adds no M6 metal outside the M6 strap.
+The M8 straps keep M6's centres, so a stack adds no M6 metal outside the M6 strap. The pairs
+stand 2.6 um apart so that the two M8 straps of a pair keep the 1.0 um that wide M8 needs. At
+2.1 um their 0.5 um gap gave 41 router markers on M8.
 
 The sensor's VSS straps on M5 take vias from the core's M6 straps that cross it. Its VDDA
-straps are fed by ``VDDA_TS`` alone: single-column stacks rise from them to four 1.6 um M8
-straps laid in the gaps between core pairs over the sensor, and these meet a 1.6 um M9 strap
+straps are fed by ``VDDA_TS`` alone. Single-column stacks rise from them to three 1.0 um M8
+straps laid in the gaps between core pairs over the sensor, and these meet a 1.0 um M9 strap
 in the gap between two core M9 pairs. That strap is the ``VDDA_TS`` pin and carries its bump.
-No ``VDDA_TS`` shape touches ``VDD``.
+At 1.0 um the ``VDDA_TS`` straps keep 1.0 um from the core straps. In the routed layout at RTL
+freeze the M9 strap spans 106.044 to 107.044 by 79.408 to 95.000, and the bump feeds it at
+(106.544, 87.204). No ``VDDA_TS`` shape touches ``VDD``.
 
 Bumps
 -----
@@ -417,7 +430,7 @@ without ``set_driving_cell``.
 Checks
 ------
 
-``scripts/check_floorplan.py build/pnr/placed.def`` (``make check``) holds the placed design
+``scripts/check_floorplan.py build/pnr/7_route.def`` (``make check``) holds the routed design
 and the layout scripts to these targets: utilisation within 2 points of 62%, the outline's
 aspect, the sensor's centre, its keep-out free of cells under a placement blockage, its M1 to
 M5 routing blockages, every macro in ``R0`` or ``MY`` and fixed, the pin edges and the data

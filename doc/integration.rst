@@ -1,7 +1,7 @@
 Greenshank-PAU integration notes
 ================================
 
-Greenshank-PAU is one flat hard block of 186.03 x 241.92 um on ASAP7, one per fabric port. The fabric port's link layer
+Greenshank-PAU is one flat hard block of 189.54 x 246.51 um on ASAP7, one per fabric port. The fabric port's link layer
 sits against its west edge and the memory controller against its east edge. The register port, the over-temperature
 alarm, the clocks, resets and scan come in on the south edge. It holds 44 SRAMs and the sensor team's thermal sensor
 macro, which has its own analog supply. The design is described in *Greenshank-PAU design plan* and its layout in
@@ -38,7 +38,7 @@ All signal pins are on the west, east and south edges. The north edge has none.
      - M9
 
 The data fields sit at the ends of the long edges, so that each bit crosses the block on one track. ``fab_req_data``
-occupies 191.9 to 240.9 um on the west edge, bit 0 at the north, and ``mem_req_data`` the same heights on the east
+occupies 196.4 to 245.5 um on the west edge, bit 0 at the north, and ``mem_req_data`` the same heights on the east
 edge. ``fab_cpl_data`` occupies 1.0 to 50.1 um on the west edge and ``mem_rsp_data`` the same heights on the east
 edge. The header and handshake fields of each interface sit next to their data field. The link layer and the memory
 controller should place their own port registers opposite these spans.
@@ -167,8 +167,8 @@ Sensor and alarm
 
 The sensor macro (master ``thermal_sensor``, instance ``u_sensor``, 30.024 x 30.24 um) is placed with its centre at 60%
 of the block's width from the west edge and 35% of its height from the south edge, over the lane tables where the
-chip's thermal model puts the hot spot. It occupies 96.64 to 126.66 um by 69.55 to 99.79 um, and a 6 um keep-out around
-it is free of cells. No signal is routed on M1 to M5 over it.
+chip's thermal model puts the hot spot. In the routed layout at RTL freeze it occupies 98.70 to 128.72 um by 71.14 to
+101.38 um, and a 6 um keep-out around it is free of cells. No signal is routed on M1 to M5 over it.
 
 The sensor team supplies no layout. The block carries the macro as a black box with views we wrote from the data sheet
 figures: ``views/thermal_sensor.lef`` and ``views/thermal_sensor_ss.lib``, ``_tt.lib`` and ``_ff.lib``. The sensor's
@@ -194,55 +194,34 @@ analysis, and the workload's activity has not yet been applied.
 Hand-off views
 --------------
 
+``make handoff`` builds the views from the final layout into ``build/handoff/``. Each corner's timing view and SPEF come
+from a session of their own, from an SDC without the driving cells, so that the fast view keeps fast delays.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Where
-     - State
+     - File
    * - GDS
-     -
-     - Not built. The layout flow stops at placement.
+     - ``greenshank_pau.gds`` (the sensor and the SRAMs stand as empty cells, to be merged at chip level)
    * - LEF abstract of the block
-     -
-     - Not built.
-   * - Liberty timing abstract, per corner
-     -
-     - Not built.
+     - ``greenshank_pau.lef``
+   * - Liberty timing abstract, slow and fast
+     - ``greenshank_pau_slow.lib``, ``greenshank_pau_fast.lib``
    * - Netlist
-     - ``build/synth/greenshank_pau.v`` (``make synth``)
-     - Built, as synthesized, without scan. No layout netlist is written for hand-off yet.
-   * - SPEF
-     -
-     - Not built, because nothing is routed yet.
+     - ``greenshank_pau.v``, the final layout's, with scan
+   * - SPEF, slow and fast
+     - ``greenshank_pau_slow.spef``, ``greenshank_pau_fast.spef``
    * - SDC
-     - ``constraints/func.sdc``, ``constraints/shift.sdc`` and ``constraints/common.sdc``
-     - Written by hand. They read ``/opt/signoff/sdc.tcl`` for the mean clock arrival, so a chip-level reader needs
-       that file or a copy of the constraints with it resolved.
-   * - Placed DEF and picture
-     - ``build/pnr/placed.def``, ``build/pnr/placed.png`` (``make place``)
-     - Built.
+     - ``greenshank_pau.sdc``, written from the functional constraints
    * - Sensor views
-     - ``views/``
-     - Written by hand from the data sheet, as above.
-
-The Makefile has no target for the hand-off views yet.
+     - ``views/`` in the repository, written from the data sheet
 
 Open
 ----
 
-The block is not signed off. As of these notes:
-
-- The layout flow ends at placement. The clock trees, hold repair, routing, extraction and the GDS have not been run in
-  a recorded run, so none of the timing, drop or DRC figures above is final.
-- The first placement met setup with ideal clocks (+4.2 ps) and missed hold by 126.9 ps at the sensor's ``start`` pin,
-  which the clock-tree stage is to repair.
-- The outline is fixed at RTL freeze from the placed area and may still change in size, but not in its 1.3 aspect or
-  its pin edges.
-- Sign-off has passed its lock, design, bench and coverage checks. The mutant check has not passed yet, and the other
-  checks have not been run.
-- The scan shift simulation through every chain, the four-state reset simulation, the port-register skew check and
-  the SLVT share check are not yet part of the flow.
-- The sensor interface timing, the keep-out and the ``VDDA_TS`` drop have been estimated, but not yet measured by
-  sign-off.
-- The hand-off views above are not built.
+The block is not signed off. Its open items are listed in the sign-off pending list of the repository, and the README
+gives the figures of the last runs. The routed layout at RTL freeze has no router marker, meets setup and hold on its
+own extraction after the ECO stage, and passes the own checks of port-register skew, SLVT share, utilisation, M7
+reservation, keep-out and scan shift. The timing abstracts rest on the platform's typical-only SRAM Liberty, so their
+arcs through the SRAMs are estimates.

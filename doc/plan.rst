@@ -712,7 +712,7 @@ the clock-tree stage.
 Floorplan
 ---------
 
-The floorplan is in *Greenshank-PAU floorplan*. In short, the die is 186.03 x 241.92 um and is fixed at RTL freeze. Every
+The floorplan is in *Greenshank-PAU floorplan*. In short, the die is 189.54 x 246.51 um and is fixed at RTL freeze. Every
 SRAM has all its pins on one side edge, so the macros stand in vertical stacks and each lane's logic runs in a channel
 between two stacks whose pins face into it. A stack hangs from the north edge with the staging slice at the top, then
 order state, tag way, decoder and two permission slices. The sensor sits in lane 2's channel at 60% of the width and 35%
@@ -753,3 +753,12 @@ Changes from the architecture
      - The message model showed that such copies make answers the requester cannot place.
 
 The review table is in *Design review*.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the change that built the order-state write mask from fixed byte offsets, the last change the
+sign-off runs called for. At freeze the bench covers 99.7% of the lines and branches and catches 28 of 30 mutants and 19
+of 20 in control logic. The outline is frozen with it at 189.54 x 246.51 um, worked out from the routed area at 62% as
+the floorplan document derives. From here on a change to the RTL needs a reason from a report, a review or a failing
+test, and the frozen design's RTL and scripts stay as they are, so that an ECO is a script on its database.

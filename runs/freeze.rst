@@ -13,8 +13,9 @@ The grid's M6/M8 pairs stood 2.1 um apart, which left 0.5 um between the two 1.6
 and M9 sat in the gaps between core straps with 0.976 to 0.998 um to spare (2 markers on M9); they are now 1.0 um
 wide, which is ample for the sensor's 0.5 mW.
 
-At RTL freeze the outline is worked out from the routed area: about 12,800 um² of cells and taps after the tree and the
-hold repair plus 16,085 um² of macros and sensor, over 0.62, is 46,600 um². At 1.3 times as tall as wide, in whole
+At RTL freeze the outline is worked out from the routed area: the first routed layout's 12,679 um² of cells and taps
+after the tree and the hold repair, about 180 um² more for the port buffers, and 16,085 um² of macros and sensor, over
+0.62, is 46,690 um². At 1.3 times as tall as wide, in whole
 sites and rows, that is 189.54 x 246.51 um (46,723 um²).
 
 .. list-table::
