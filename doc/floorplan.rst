@@ -262,9 +262,11 @@ freeze the M9 strap spans 106.044 to 107.044 by 79.408 to 95.000, and the bump f
 Bumps
 -----
 
-VDD and VSS bumps alternate on a square 25 um grid over the block, centred on the die, and one
-bump for ``VDDA_TS`` sits over the sensor, where the grid leaves out the four bumps within a
-pad of it (59 VDD and VSS bumps remain). Each bump feeds its net's M9
+VDD and VSS bumps alternate on a square 20 um grid over the block, centred on the die, and one
+bump for ``VDDA_TS`` sits over the sensor, where the grid leaves out the bumps within a pad of
+it (104 VDD and VSS bumps remain). The first choice was a 25 um grid, which met the drop in the
+first outline but read 2.54% on VDD and 2.74% on VSS at sign-off in the outline at freeze; the
+20 um grid reads 2.08% on the same layout. The bump pitch changes no geometry of the grid. Each bump feeds its net's M9
 straps at four points under its 16 um pad. The grid stage writes these points to
 ``build/pnr/power_sources.toml`` in the form that the sign-off configuration takes under
 ``[power]``.

@@ -144,8 +144,9 @@ Supplies
 Inside the block it has its own stack from its M9 strap down to the sensor's straps, and no ``VDDA_TS`` shape touches
 ``VDD``. The sensor shares ``VSS`` with the core.
 
-The block's grid was designed for VDD and VSS bumps alternating on a square 25 um grid centred on the block, 59 of
-them, with one ``VDDA_TS`` bump over the sensor where the grid leaves out the four bumps nearest it. Each bump feeds its
+The block's grid was designed for VDD and VSS bumps alternating on a square 20 um grid centred on the block, 104 of
+them, with one ``VDDA_TS`` bump over the sensor where the grid leaves out the bumps nearest it. With these the static
+drop at sign-off is 2.08% on the core rails and 0.31% on ``VDDA_TS``; the block's drop adds to the chip's. Each bump feeds its
 net's M9 straps at four points under its 16 um pad. The grid stage writes these feed points to
 ``build/pnr/power_sources.toml``. A chip bump plan that departs from this must be checked again against the block's
 drop.

@@ -17,7 +17,7 @@ DIE_WIDTH ?= 189.54
 LANE_CHANNEL ?= 10.0
 
 # Power grid
-BUMP_PITCH ?= 25
+BUMP_PITCH ?= 20
 
 # Placement
 PLACE_DENSITY ?= 0.70

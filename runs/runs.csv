@@ -21,3 +21,5 @@ place-2,2026-12-22,47587e7,placement,-31.0,-127.1,-140.2,,,11498,buffer_ports on
 groute-4,2026-12-22,47587e7,global route,1.6,0.0,7.0,12,,,buffered ports after the tree and hold repair; twelve single edges over the reserve with free tracks; not yet routed in detail
 route-5,2026-12-22,e84bd1f,detailed route,18.5,0.0,-2.7,14,0,46723,outline frozen at 189.54 x 246.51 um; M6/M8 pairs 2.6 um apart and VDDA_TS straps 1.0 um wide; sensor pins 72 nm clear; no router marker left
 eco-2,2026-12-22,e84bd1f,ECO,11.3,0.0,6.4,,0,46723,hold to a 3 ps margin on the routed stage's extraction: 2944 hold cells; 0 markers; utilisation 61.5%
+signoff-2,2026-12-22,84788e8,sign-off,1.6,0.0,4.8,14,0,46723,layout at freeze: slack, electrical, crossings, routing, drc, lvs, gatesim, mutants pass; ir 2.54% VDD and 2.74% VSS with 25 um bumps
+ir-2,2026-12-22,84788e8,sign-off ir,,,,,,46723,20 um bumps on the same layout: worst drop 2.08%; VDDA_TS 0.31%

@@ -28,12 +28,14 @@ Figures come from the runs named, at the commit given. Timing rests on the platf
 | Coverage, lines and branches | 90% | 99.7%, 99.7% | sign-off coverage, 47587e7 |
 | Protocol models | no error | no error, fault variants caught | `make model`, 018641c |
 | Synthesized cells (LANES = 4) | at most 1.5 x 160,000 | 53,770 | first synthesis, dae7244 |
-| Setup WNS, func SS, sign-off extraction | 0 ps | +11.3 ps | `signoff-1`, 331139c |
-| Hold WNS, func FF, sign-off extraction | 0 ps | -0.4 ps (one SRAM input) | `signoff-1`, 331139c |
+| Setup WNS, func SS, sign-off extraction | 0 ps | +1.6 ps | `signoff-2`, 84788e8 |
+| Hold WNS, func FF, sign-off extraction | 0 ps | +4.8 ps | `signoff-2`, 84788e8 |
+| Setup / hold WNS, shift, sign-off extraction | 0 ps | +473.5 / +4.8 ps | `signoff-2`, 84788e8 |
 | Setup / hold WNS after the ECO, own extraction | 0 ps | +11.3 / +6.4 ps | `eco-2`, 84788e8 |
-| Router markers | 0 | 0 | `route-5`, 84788e8 |
+| Router markers, sign-off routing, DRC, LVS | 0, pass, pass, pass | 0, pass, pass, pass | `route-5`, `signoff-2`, 84788e8 |
+| Gate-level simulation of both netlists | pass | pass | `signoff-2`, 84788e8 |
 | Port registers from the mean clock arrival | within 35 ps | 18.0 ps (SS), 15.1 ps (FF) | `make clocks` on `route-5`, 84788e8 |
-| Static IR drop VDD / VDDA_TS | 2.5% / 2% | 2.40% / 0.28% | `signoff-1`, 331139c |
+| Static IR drop VDD and VSS / VDDA_TS | 2.5% / 2% | 2.08% / 0.31% | `ir-2` (20 um bumps), this commit |
 | Utilisation | 62% | 61.5% (routed) | `make layout-check` on `route-5`, 84788e8 |
 | SLVT share | at most 28% | 10.9% | `make layout-check` on `route-5`, 84788e8 |
 | Scan chains shifted | 16 of 16 | 16 of 16 | `make scan-shift` on `eco-2`, 84788e8 |
@@ -50,10 +52,10 @@ mutants, the constraints by mode, synthesis with equivalence to the RTL, the flo
 tree, routing with no router marker, the ECO stage, GDS, the scan shift through all 16 chains, the four-state reset
 check, port-register skew, SLVT share, utilisation, keep-out and the sensor-supply drop.
 
-Open: the design is not signed off. The first complete sign-off run (`signoff-1`) failed on port buffers, a 0.4 ps hold
-miss at the fast corner, crossing entries and markers at the sensor's pins; the fixes are in the layout at freeze, whose
-own sign-off run is recorded in [runs/signoff.rst](runs/signoff.rst). Every item that still fails stands in
-[signoff/pending](signoff/pending).
+Open: the design is not signed off. The sign-off run of the layout at freeze (`signoff-2`, [runs/signoff2.rst](runs/signoff2.rst))
+passes every check that had printed when this was written, with the drop measured again after the bumps moved to a
+20 um pitch; its timing audits (sdc, constrained, exceptions, clocks) had not finished. [signoff/pending](signoff/pending)
+is empty; anything that a later run finds failing goes there.
 
 Known test weaknesses: three mutants survive that no test from the ports can catch. The response register of
 `pau_response` loading every cycle changes no output; the egress arbiter favouring lanes 1 to 3 changes only fairness,
