@@ -35,7 +35,7 @@ Figures come from the runs named, at the commit given. Timing rests on the platf
 | Router markers, sign-off routing, DRC, LVS | 0, pass, pass, pass | 0, pass, pass, pass | `route-5`, `signoff-2`, 84788e8 |
 | Gate-level simulation of both netlists | pass | pass | `signoff-2`, 84788e8 |
 | Port registers from the mean clock arrival | within 35 ps | 18.0 ps (SS), 15.1 ps (FF) | `make clocks` on `route-5`, 84788e8 |
-| Static IR drop VDD and VSS / VDDA_TS | 2.5% / 2% | 2.08% / 0.31% | `ir-2` (20 um bumps), this commit |
+| Static IR drop VDD and VSS / VDDA_TS | 2.5% / 2% | 2.08% / 0.31% | `ir-2` (20 um bumps), f51b5fe |
 | Utilisation | 62% | 61.5% (routed) | `make layout-check` on `route-5`, 84788e8 |
 | SLVT share | at most 28% | 10.9% | `make layout-check` on `route-5`, 84788e8 |
 | Scan chains shifted | 16 of 16 | 16 of 16 | `make scan-shift` on `eco-2`, 84788e8 |
