@@ -62,5 +62,9 @@ drop was analysed again on the same layout.
      - 0.31%
 
 With the 20 um bumps the ir check passes on all three nets (``signoff run --only ir``, worst 2.08%, 14.5 mV), and the
-project's own check holds ``VDDA_TS`` at 0.31% against its 2% limit. The timing audits (sdc, constrained, exceptions,
-clocks) of this run had not finished when this record was written.
+project's own check holds ``VDDA_TS`` at 0.31% against its 2% limit.
+
+The run ended ``SIGNOFF FAIL`` with 24 checks passed; clocks (skew 24 ps, port skew 12 ps, clock slew 34 ps), sdc,
+constrained, exceptions and goals passed in its last hour. The failures were the three stale pending rows, the drop
+above and ``record``, since ``runs/signoff.csv`` holds no recorded figures yet. The next full run is to be made with
+``--record``; until then ``record`` stands in the pending list.

@@ -53,9 +53,9 @@ tree, routing with no router marker, the ECO stage, GDS, the scan shift through 
 check, port-register skew, SLVT share, utilisation, keep-out and the sensor-supply drop.
 
 Open: the design is not signed off. The sign-off run of the layout at freeze (`signoff-2`, [runs/signoff2.rst](runs/signoff2.rst))
-passes every check that had printed when this was written, with the drop measured again after the bumps moved to a
-20 um pitch; its timing audits (sdc, constrained, exceptions, clocks) had not finished. [signoff/pending](signoff/pending)
-is empty; anything that a later run finds failing goes there.
+completed in full: 24 checks passed, and its failures were stale pending rows, the drop with 25 um bumps (passed again
+at a 20 um pitch, `ir-2`) and `record`, which waits for a run with `--record`. [signoff/pending](signoff/pending) lists
+it.
 
 Known test weaknesses: three mutants survive that no test from the ports can catch. The response register of
 `pau_response` loading every cycle changes no output; the egress arbiter favouring lanes 1 to 3 changes only fairness,
