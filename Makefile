@@ -68,7 +68,7 @@ handoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.odb flow/handoff.tcl
 	ls $(HANDOFF_DIR)
 
 # Scan shift through every chain of the layout's netlist
-SCAN_DATABASE ?= $(BUILD)/pnr/4_place.odb
+SCAN_DATABASE ?= $(BUILD)/pnr/5_clock.odb
 
 .PHONY: scan-shift
 scan-shift: $(SCAN_DATABASE) tests/scan_shift_tb.sv scripts/scan_shift.py $(MACRO_MODELS)

@@ -142,6 +142,255 @@ foreach clock {clk_cfg clk_ts} {
 }
 detailed_placement
 
+# Scan chains by leaf
+# The scan stage stitched the chains by place before there was a tree, so neighbours in a chain
+# often hang on different leaves, and the derate on the uncommon clock path then costs hold
+# buffers on most scan inputs. Here every chain is traced from its scan input, and the flops of
+# each clock are put in the order of a walk down its tree, which takes the loads of each net
+# nearest first. Flops of one leaf then follow each other, and a gated group is entered and left
+# once. The walk is cut into the clock's chains, and each chain keeps its last flop, which the
+# scan stage chose clear of synchroniser first stages, and with it the scan output.
+proc is_buffer {inst} {
+    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+
+proc scan_loads {net} {
+    set loads {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend loads [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend loads [list flop $inst]
+            } elseif {[is_buffer $inst]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $loads
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+proc walk_tree {net} {
+    global cursor walk
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "CLK"} {
+            lappend children [list $inst ""]
+        } elseif {[string match BUF* $master]} {
+            lappend children [list $inst [[$inst findITerm Y] getNet]]
+        } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+            lappend children [list $inst [[$inst findITerm GCLK] getNet]]
+        }
+    }
+    while {[llength $children]} {
+        set best 0
+        set best_distance 1e18
+        set index 0
+        foreach child $children {
+            set length [distance $cursor [[lindex $child 0] getLocation]]
+            if {$length < $best_distance} {
+                set best $index
+                set best_distance $length
+            }
+            incr index
+        }
+        lassign [lindex $children $best] inst output
+        set children [lreplace $children $best $best]
+        if {$output eq ""} {
+            lappend walk $inst
+            set cursor [$inst getLocation]
+        } elseif {$output ne "NULL"} {
+            walk_tree $output
+        }
+    }
+}
+
+proc head_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    return [list [$box xMin] [$box yMin]]
+}
+
+# Chains as stitched
+# The head of a chain is the net behind the scan input's port buffer, so link buffers that the
+# placement repair put in front of the first flop go with the old order.
+set chain_count 16
+set old_chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port_loads [$head getITerms]
+    if {[llength $port_loads] == 1 && [is_buffer [[lindex $port_loads 0] getInst]]} {
+        set head [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+    }
+    set flops {}
+    set net $head
+    while 1 {
+        set loads [scan_loads $net]
+        if {$loads eq [list [list port [$block findBTerm "scan_out\[$chain\]"]]]} {
+            break
+        }
+        if {[llength $loads] != 1 || [lindex $loads 0 0] ne "flop"} {
+            error "scan chain $chain breaks after [llength $flops] flops"
+        }
+        set inst [lindex $loads 0 1]
+        lappend flops $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+    lappend old_chains [dict create head $head flops $flops]
+}
+
+# Order by clock tree
+set new_chains [lrepeat $chain_count {}]
+foreach clock {clk_core clk_cfg clk_ts} {
+    set walk {}
+    set cursor {0 0}
+    walk_tree [[$block findBTerm $clock] getNet]
+    set rank {}
+    foreach inst $walk {
+        dict set rank $inst [dict size $rank]
+    }
+
+    set members {}
+    set middle {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set flops [dict get [lindex $old_chains $chain] flops]
+        if {[dict exists $rank [lindex $flops end]]} {
+            lappend members $chain
+            foreach inst [lrange $flops 0 end-1] {
+                if {![dict exists $rank $inst]} {
+                    error "[$inst getName] in chain $chain is not on the tree of $clock"
+                }
+                lappend middle [list $inst [dict get $rank $inst]]
+            }
+        }
+    }
+    set middle [lmap entry [lsort -integer -index 1 $middle] {lindex $entry 0}]
+
+    # The pieces of the walk go to the chains whose scan input and last flop are nearest their
+    # ends, a piece being run backwards where that is shorter.
+    set size [expr {double([llength $middle]) / [llength $members]}]
+    set pieces {}
+    for {set piece 0} {$piece < [llength $members]} {incr piece} {
+        lappend pieces [lrange $middle [expr {round($piece * $size)}] [expr {round(($piece + 1) * $size) - 1}]]
+    }
+    set options {}
+    set piece 0
+    foreach flops $pieces {
+        set first [[lindex $flops 0] getLocation]
+        set last [[lindex $flops end] getLocation]
+        foreach chain $members {
+            set head [head_location [dict get [lindex $old_chains $chain] head]]
+            set tail [[lindex [dict get [lindex $old_chains $chain] flops] end] getLocation]
+            lappend options [list [expr {[distance $head $first] + [distance $last $tail]}] $piece $chain 0]
+            lappend options [list [expr {[distance $head $last] + [distance $first $tail]}] $piece $chain 1]
+        }
+        incr piece
+    }
+    set placed_pieces {}
+    set taken_chains {}
+    foreach option [lsort -real -index 0 $options] {
+        lassign $option length piece chain reverse
+        if {[dict exists $placed_pieces $piece] || [dict exists $taken_chains $chain]} {
+            continue
+        }
+        dict set placed_pieces $piece 1
+        dict set taken_chains $chain 1
+        set flops [lindex $pieces $piece]
+        if {$reverse} {
+            set flops [lreverse $flops]
+        }
+        lappend flops [lindex [dict get [lindex $old_chains $chain] flops] end]
+        lset new_chains $chain [dict create clock $clock flops $flops]
+    }
+}
+
+# Stitching
+# Every SI comes off its net first. Buffers left without a load are the old links' own, and go.
+set old_nets {}
+foreach chain $old_chains {
+    foreach inst [dict get $chain flops] {
+        set si [$inst findITerm SI]
+        dict set old_nets [$si getNet] 1
+        $si disconnect
+    }
+}
+set leaf_links 0
+set chain 0
+foreach chain_data $new_chains {
+    set previous [dict get [lindex $old_chains $chain] head]
+    set previous_leaf ""
+    foreach inst [dict get $chain_data flops] {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$leaf eq $previous_leaf} {
+            incr leaf_links
+        }
+        set previous_leaf $leaf
+    }
+    incr chain
+}
+
+set removed 0
+set pending [dict keys $old_nets]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] || [llength [$net getBTerms]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {![is_buffer $driver]} {
+            error "[$driver getName] drives only an old scan link"
+        }
+        lappend pending [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        incr removed
+    }
+    odb::dbNet_destroy $net
+}
+
+set report [open $::env(PNR_DIR)/scan_chains.txt w]
+set chain 0
+set links 0
+foreach chain_data $new_chains {
+    set flops [dict get $chain_data flops]
+    puts $report "chain $chain [dict get $chain_data clock] [llength $flops]"
+    foreach inst $flops {
+        puts $report "  [$inst getName]"
+    }
+    incr links [expr {[llength $flops] - 1}]
+    incr chain
+}
+close $report
+puts "scan links within one leaf: $leaf_links of $links, old link buffers removed: $removed"
+
 # Constraints after the tree
 # The port budgets count from the mean arrival at the registers from here on.
 set ::clock_tree_built 1
@@ -158,9 +407,11 @@ report_clock_skew -hold >> $reports/clock_skew.rpt
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 # The platform bars the HB delay cells along with its weak cells. Hold repair takes them back,
-# since buffers alone cost a third more cell area for the same hold.
+# since buffers alone cost a third more cell area for the same hold. Hold repair keeps the setup
+# margin too, because the read-data inputs from the memory port need delay cells on paths that
+# have little setup slack, and legalizing afterwards took the last picoseconds.
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 4 -max_buffer_percent 40
+repair_timing -hold -setup_margin 5 -hold_margin 4 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -83,91 +83,122 @@ foreach layer {M1 M2 M3 M4 M5} {
     $obstruction setExceptPGNetsObstruction
 }
 
-# Lane channels
-# Each lane's tables line both sides of its own channel with their pins facing in. The
-# sensor's keep-out is the channel of one lane, and the others step out from it by two
-# stacks back to back and a channel.
-set stack_width 8.93
-set lane_channel $::env(LANE_CHANNEL)
-set lanes [llength [lsort -unique [lmap inst [macros_of fakeram_256x64 lane] {
-    regexp {lane\D{0,3}(\d+)} [$inst getName] -> lane
-    set lane
-}]]]
-set sensor_lane [expr {$lanes / 2}]
-dict set channel $sensor_lane [list [expr {$sensor_x - $keepout}] [expr {$sensor_x1 + $keepout}]]
-for {set lane [expr {$sensor_lane - 1}]} {$lane >= 0} {incr lane -1} {
-    set east [expr {[lindex [dict get $channel [expr {$lane + 1}]] 0] - 2 * $stack_width}]
-    dict set channel $lane [list [expr {$east - $lane_channel}] $east]
-}
-for {set lane [expr {$sensor_lane + 1}]} {$lane < $lanes} {incr lane} {
-    set west [expr {[lindex [dict get $channel [expr {$lane - 1}]] 1] + 2 * $stack_width}]
-    dict set channel $lane [list $west [expr {$west + $lane_channel}]]
-}
-set west_column [expr {[lindex [dict get $channel 0] 0] - $stack_width}]
-set east_column [expr {$die_width - [lindex [dict get $channel [expr {$lanes - 1}]] 1] - $stack_width}]
-puts [format "port columns %.2f um west, %.2f um east" $west_column $east_column]
-if {$west_column < 10 || $east_column < 10} {
-    error "lane channels of $lane_channel um leave no room for the port columns"
+# Columns
+# From the west: the fabric port column, three lane channels with a stack on each side, the
+# sensor's column, one more lane channel and the memory port column. Stacks of neighbouring
+# channels stand back to back at their pinless edges. The three west channels share what the
+# port column and six stacks leave west of the keep-out.
+set stack_width [expr {[[[lindex [macros_of fakeram7_256x34 .] 0] getMaster] getWidth] / double($dbu)}]
+set west_column $::env(WEST_COLUMN)
+set keepout_west [expr {$sensor_x - $keepout}]
+set keepout_east [expr {$sensor_x1 + $keepout}]
+set channel_width [expr {($keepout_west - $west_column - 6 * $stack_width) / 3}]
+if {$channel_width < 10} {
+    error [format "west lane channels of %.2f um are under 10 um" $channel_width]
 }
 
-# Stack rows
-# Stacks hang from the north edge: staging, order state, tag table, decoder, two permission
-# slices. Every macro sits on the M4 track grid, so its pins line up with the tracks. Two macros
-# of a stack stand at least two M4 tracks apart: abutting, the wire into the lowest pin of the
-# upper one broke the spacing to the lower one, and one track apart their M4 obstructions broke
-# the 72 nm that wide M4 needs.
-set row_top {}
-set top $die_height
-set gap 0.0
-foreach {row height} {staging 33.6 order 28.0 tag 33.6 decoder 42.0 upper 42.0 lower 42.0} {
-    set top [snap_down [expr {$top - $height - $gap}] 0.048]
-    dict set row_top $row $top
-    set gap 0.096
+# Pin edge of each stack: MY stacks face east, R0 stacks face west.
+set edge {}
+for {set channel 0} {$channel < 3} {incr channel} {
+    set west [expr {$west_column + $stack_width + $channel * ($channel_width + 2 * $stack_width)}]
+    dict set edge S[expr {2 * $channel + 1}] $west
+    dict set edge S[expr {2 * $channel + 2}] [expr {$west + $channel_width}]
 }
-puts [format "stacks reach down to y = %.2f um" $top]
+set staging_width [expr {[[[lindex [macros_of fakeregfile_128x64 staging] 0] getMaster] getWidth] / double($dbu)}]
+dict set edge Sa [expr {$keepout_west + $staging_width}]
+dict set edge Sb [expr {$keepout_east - $staging_width}]
+dict set edge S7 [expr {$keepout_east + $stack_width}]
+dict set edge S8 [expr {[dict get $edge S7] + $::env(EAST_CHANNEL)}]
+set east_column [expr {$die_width - [dict get $edge S8] - $stack_width}]
+puts [format "lane channels %.2f um west and %.2f um east; port columns %.2f um west, %.2f um east" \
+    $channel_width $::env(EAST_CHANNEL) $west_column $east_column]
+if {$east_column < 10} {
+    error [format "the memory port column of %.2f um is under 10 um" $east_column]
+}
 
-# Lane tables
-# The west flank of a channel is mirrored (pins east), the east flank is not (pins west).
-# A decoder is twice a stack wide, so it hangs over the next stack behind its flank, whose
-# slot at that height stays empty: lanes west of the sensor take it on the west flank,
-# the others on the east flank, and the outermost ones hang over the port columns.
-for {set lane 0} {$lane < $lanes} {incr lane} {
-    set pattern "lane\\D{0,3}$lane\\D"
-    lassign [dict get $channel $lane] west east
-    set permission [macros_of fakeram7_256x34 $pattern]
-    set tag [macros_of fakeregfile_128x64 $pattern]
-    set order [macros_of fakeregfile_64x64 $pattern]
-    set decoder [macros_of fakeram_256x64 $pattern]
-    foreach flank {0 1} {
-        if {$flank == 0} {
-            set orient MY
-            set edge $west
-        } else {
-            set orient R0
-            set edge $east
-        }
-        set rows [list lower [lindex $permission [expr {2 * $flank}]] \
-            upper [lindex $permission [expr {2 * $flank + 1}]] \
-            tag [lindex $tag $flank] order [lindex $order $flank]]
-        if {($lane < $sensor_lane) == ($flank == 0)} {
-            lappend rows decoder [lindex $decoder 0]
-        }
-        foreach {row inst} $rows {
-            set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-            set x [expr {$orient eq "MY" ? $edge - $width : $edge}]
-            place_at $inst $x [dict get $row_top $row] $orient
-        }
+# Stacks
+# Each stack hangs from the north edge, top first. Entries are {lane kind number}: T tag way,
+# O order state, P permission slice, G staging. A lane's two tag ways face each other across
+# one channel at about the same height, because the tag cycle compares both. Lanes 1 and 4
+# spread over two channels: tag ways and order state in one, permission and decoder in the next.
+set stacks {
+    S1 MY {{0 T 0} {0 O 0} {0 P 0} {1 T 0} {0 P 1} {0 P 2} {1 P 2}}
+    S2 R0 {{0 T 1} {0 O 1} {1 O 0} {1 T 1} {1 O 1}}
+    S3 MY {{2 T 0} {2 O 0} {1 P 0} {1 P 1}}
+    S4 R0 {{2 T 1} {2 O 1} {2 P 0} {2 P 1} {2 P 2}}
+    S5 MY {{3 T 0} {3 O 0} {3 P 0} {3 P 1} {4 T 0}}
+    S6 R0 {{3 T 1} {3 O 1} {3 P 2} {4 T 1} {4 O 0} {4 O 1}}
+    Sa MY {{- G 0} {- G 1} {- G 2} {- G 3}}
+    Sb R0 {{- G 4} {- G 5} {- G 6} {- G 7}}
+    S7 MY {{5 T 0} {5 O 0} {4 P 0} {4 P 1} {4 P 2}}
+    S8 R0 {{5 T 1} {5 O 1} {5 P 0} {5 P 1} {5 P 2}}
+}
+
+proc table_macro {lane kind number} {
+    set lane_pattern "lane\\D{0,3}$lane\\D"
+    switch $kind {
+        T { set found [macros_of fakeregfile_128x64 "$lane_pattern.*way"] }
+        O { set found [macros_of fakeregfile_64x64 $lane_pattern] }
+        P { set found [macros_of fakeram7_256x34 $lane_pattern] }
+        D { set found [macros_of fakeram_256x64 $lane_pattern] }
+        G { set found [macros_of fakeregfile_128x64 staging] }
     }
+    set inst [lindex $found $number]
+    if {$inst eq ""} {
+        error "no macro $kind $number of lane $lane"
+    }
+    return $inst
 }
 
-# Staging
-# One staging slice tops each stack, flush with the north edge, pins into the same channel.
-set staging [macros_of fakeregfile_128x64 staging]
-for {set lane 0} {$lane < $lanes} {incr lane} {
-    lassign [dict get $channel $lane] west east
-    set width [expr {[[[lindex $staging 0] getMaster] getWidth] / double($dbu)}]
-    place_at [lindex $staging [expr {2 * $lane}]] [expr {$west - $width}] [dict get $row_top staging] MY
-    place_at [lindex $staging [expr {2 * $lane + 1}]] $east [dict get $row_top staging] R0
+# Two macros of a stack stand two M4 tracks apart: abutting, the wire into the lowest pin of
+# the upper one broke the spacing to the lower one, and one track apart their M4 obstructions
+# broke the 72 nm that wide M4 needs. Every macro sits on the M4 track grid.
+proc place_facing {inst pin_edge orient y} {
+    set width [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set x [expr {$orient eq "MY" ? $pin_edge - $width : $pin_edge}]
+    place_at $inst $x $y $orient
+}
+
+set placed 0
+foreach {stack orient entries} $stacks {
+    set top $die_height
+    set gap 0.0
+    foreach entry $entries {
+        set inst [table_macro {*}$entry]
+        set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+        set top [snap_down [expr {$top - $height - $gap}] 0.048]
+        place_facing $inst [dict get $edge $stack] $orient $top
+        set gap 0.096
+        incr placed
+    }
+    puts [format "stack %s reaches down to y = %.2f um" $stack $top]
+}
+
+# Decoders
+# A decoder is two stacks wide, so it stands at the south end of a stack and reaches behind
+# it into the back-to-back neighbour, whose stack ends higher. The pair of stacks between the
+# first two channels holds two decoders one above the other, one facing each channel. Lanes
+# 3 and 4 reach into the sensor's column south of the keep-out, lane 5 into the memory port
+# column.
+set decoder_low $::env(DECODER_LOW)
+set decoder_height [expr {[[[table_macro 0 D 0] getMaster] getHeight] / double($dbu)}]
+set decoder_high [expr {ceil(($decoder_low + $decoder_height + 0.096) / 0.048 - 1e-9) * 0.048}]
+foreach {lane stack orient y} [list \
+    0 S2 R0 $decoder_low \
+    1 S3 MY $decoder_high \
+    2 S4 R0 $decoder_low \
+    3 S6 R0 $decoder_low \
+    4 S7 MY $decoder_low \
+    5 S8 R0 $decoder_low] {
+    place_facing [table_macro $lane D 0] [dict get $edge $stack] $orient $y
+    incr placed
+}
+set macros [llength [macros_of fakeram7_256x34 .]]
+foreach master {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+    incr macros [llength [macros_of $master .]]
+}
+if {$placed != $macros} {
+    error "placed $placed of $macros SRAMs"
 }
 
 # Rows and taps
@@ -220,8 +251,8 @@ place_edge [ports_of mem_req_valid mem_req_ready mem_req_write mem_req_addr* mem
 place_edge [ports_of mem_rsp_valid mem_rsp_ready mem_rsp_id* mem_rsp_error] east $header_south $pin_step
 
 # South edge
-# The core clock enters at the centre. The register port sits under the west lanes, where
-# the register unit is placed, and the sensor's clock, reset and alarm under the sensor.
+# The core clock enters at the centre. The register port sits west of it, under the lane
+# channels nearest the sensor's column, and the sensor's clock, reset and alarm under the sensor.
 # Core scan chains each serve one fourteenth of the width, so their ends spread along the
 # edge; the other two chains start and end beside their own domains. Groups that meet are
 # pushed apart to one pin every three M5 tracks.
@@ -230,7 +261,7 @@ set wanted {}
 foreach {ports x} [list \
     [ports_of clk_core rst_core_n scan_en] [expr {$die_width / 2}] \
     [ports_of clk_cfg rst_cfg_n cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata* \
-        {scan_in[14]} {scan_out[14]}] [expr {0.22 * $die_width}] \
+        {scan_in[14]} {scan_out[14]}] [expr {0.36 * $die_width}] \
     [ports_of clk_ts rst_ts_n ts_alarm {scan_in[15]} {scan_out[15]}] [expr {$sensor_x + $sensor_w / 2}]] {
     foreach port $ports {
         lappend wanted [list $port $x]

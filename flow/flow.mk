@@ -11,10 +11,12 @@ ROUTE_THREADS ?= 8
 
 # Floorplan
 # The die width gives 62% utilisation at the planned cell area, as the floorplan document's
-# Outline section derives; the height follows at 1.3 times it. Lane channels are the logic
-# channels between the lane tables.
-DIE_WIDTH ?= 189.54
-LANE_CHANNEL ?= 10.0
+# Outline section derives; the height follows at 1.3 times it. The west lane channels take
+# what the port column leaves west of the sensor; the east one and the decoders' row are set.
+DIE_WIDTH ?= 214.81
+WEST_COLUMN ?= 12.0
+EAST_CHANNEL ?= 18.0
+DECODER_LOW ?= 12.0
 
 # Power grid
 BUMP_PITCH ?= 20
@@ -23,7 +25,8 @@ BUMP_PITCH ?= 20
 PLACE_DENSITY ?= 0.70
 
 PNR_NETLIST = $(SYNTH_NETLIST)
-export PNR_DIR PNR_NETLIST PNR_THREADS DIE_WIDTH LANE_CHANNEL PLACE_DENSITY BUMP_PITCH
+export PNR_DIR PNR_NETLIST PNR_THREADS DIE_WIDTH WEST_COLUMN EAST_CHANNEL DECODER_LOW PLACE_DENSITY \
+	BUMP_PITCH
 
 LAYOUT_SETUP := flow/setup.tcl constraints/func.sdc constraints/common.sdc views/thermal_sensor.lef \
 	views/thermal_sensor_ss.lib views/thermal_sensor_ff.lib

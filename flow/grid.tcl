@@ -19,13 +19,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M5 straps are wide and close because most of the drop in the crowded lane channels
 # arises on M5 between the rails and M6. M8 straps lie centred over M6 straps of the same
 # net, and M7 holds only the landings of the stacks between them, laid after the grid.
+# M9 carries no signal, so VDD and VSS straps alternate there at the widest width that keeps
+# the 1.0 um wide-metal spacing. The bumps feed only M9, and with 25 um bumps half the drop
+# arose in M8 and M9 while they held 2.4 um straps.
 set pair_offset 2.000
 set pair_pitch 7.296
 set pair_step 2.600
 set m6_width 0.544
 set m8_width 1.600
 set top_pitch 10.752
-set top_width 2.400
+set top_width 4.376
+set top_spacing [expr {$top_pitch / 2 - $top_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -34,7 +38,7 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$pair_step 
     -offset $pair_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$pair_step - $m8_width}] -pitch $pair_pitch \
     -offset $pair_offset
-add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_width -pitch $top_pitch \
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch \
     -offset $pair_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -57,20 +61,66 @@ add_pdn_connect -grid sram -layers {M5 M6}
 define_pdn_grid -name sensor -macro -instances {u_sensor} -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid sensor -layers {M5 M6}
 
+# Sensor supply slot
+# VDDA_TS takes the place of the core M9 strap nearest the middle of the sensor's VDDA pins.
+# A blockage keeps the grid builder off that slot over the pins, and goes again once the
+# grid is built.
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set sensor [$block findInst u_sensor]
+lassign [$sensor getOrigin] sensor_x sensor_y
+set pin_boxes {}
+foreach mpin [[[$sensor getMaster] findMTerm VDDA] getMPins] {
+    foreach box [$mpin getGeometry] {
+        lappend pin_boxes [list [expr {$sensor_x + [$box xMin]}] [expr {$sensor_y + [$box yMin]}] \
+            [expr {$sensor_x + [$box xMax]}] [expr {$sensor_y + [$box yMax]}]]
+    }
+}
+set pins_x0 [tcl::mathfunc::min {*}[lmap box $pin_boxes {lindex $box 0}]]
+set pins_x1 [tcl::mathfunc::max {*}[lmap box $pin_boxes {lindex $box 2}]]
+set pins_y0 [tcl::mathfunc::max {*}[lmap box $pin_boxes {lindex $box 1}]]
+set pins_y1 [tcl::mathfunc::min {*}[lmap box $pin_boxes {lindex $box 3}]]
+
+set core_x0 [[$block getCoreArea] xMin]
+set half_pitch9 [expr {round($top_pitch / 2 * $dbu)}]
+set first9 [expr {$core_x0 + round($pair_offset * $dbu)}]
+set slot [expr {$first9 + round(double(($pins_x0 + $pins_x1) / 2 - $first9) / $half_pitch9) * $half_pitch9}]
+set slot_half [expr {round(($top_width / 2 - 0.5) * $dbu)}]
+set slot_blockage [odb::dbObstruction_create $block [$tech findLayer M9] [expr {$slot - $slot_half}] \
+    [expr {$pins_y0 - $dbu}] [expr {$slot + $slot_half}] [expr {$pins_y1 + $dbu}]]
+
 pdngen
+
+odb::dbObstruction_destroy $slot_blockage
 
 # M6 to M8 stacks
 # Where two parallel straps overlap the grid builder makes a single via, so the stacks between
-# the M6 straps and the M8 straps over them are laid here. Every 5.376 um a column of cuts
-# 0.078 um apart lands on the kept M7 track at 0.080 um in each 0.192 um, and its landing is
-# no wider than that track. Coordinates are in database units.
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
+# the M6 straps and the M8 straps over them are laid here. A column of cuts 0.078 um apart
+# lands on the kept M7 track at 0.080 um in each 0.192 um, and its landing is no wider than
+# that track. Stacks stand every 2.688 um, and every 1.344 um over the SRAMs, whose 3 mW
+# each otherwise loaded a stack with 2 mA. Coordinates are in database units.
 set via67 [$tech findVia VIA67]
 set via78 [$tech findVia VIA78]
-set stack_step 5376
+set stack_step 2688
+set sram_stack_step 1344
 set track_step 192
 set kept_track 80
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+        set box [$inst getBBox]
+        lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc over_sram {x y} {
+    foreach box $::sram_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
 set stacks 0
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -96,7 +146,7 @@ foreach net_name {VDD VSS} {
                 continue
             }
             set start [expr {(($x0 + $dbu - $kept_track) / $track_step + 1) * $track_step + $kept_track}]
-            for {set x $start} {$x < $x1 - $dbu} {incr x $stack_step} {
+            for {set x $start} {$x < $x1 - $dbu} {incr x [expr {[over_sram $x $y0] ? $sram_stack_step : $stack_step}]} {
                 odb::dbSBox_create $wire [$tech findLayer M7] [expr {$x - 16}] [expr {$y0 + 11}] \
                     [expr {$x + 16}] [expr {$y1 - 11}] STRIPE
                 for {set y [expr {$y0 + 43}]} {$y <= $y1 - 43} {incr y 78} {
@@ -112,22 +162,8 @@ puts "M6 to M8 stacks: $stacks"
 
 # Sensor supply
 # VDDA climbs from the sensor's M5 straps in single-column stacks to M8 straps laid in the
-# gaps between core M6 and M8 pairs, and on to an M9 strap between two core M9 pairs that
-# carries its own bump.
-set sensor [$block findInst u_sensor]
-lassign [$sensor getOrigin] sensor_x sensor_y
-set pin_boxes {}
-foreach mpin [[[$sensor getMaster] findMTerm VDDA] getMPins] {
-    foreach box [$mpin getGeometry] {
-        lappend pin_boxes [list [expr {$sensor_x + [$box xMin]}] [expr {$sensor_y + [$box yMin]}] \
-            [expr {$sensor_x + [$box xMax]}] [expr {$sensor_y + [$box yMax]}]]
-    }
-}
-set pins_x0 [tcl::mathfunc::min {*}[lmap box $pin_boxes {lindex $box 0}]]
-set pins_x1 [tcl::mathfunc::max {*}[lmap box $pin_boxes {lindex $box 2}]]
-set pins_y0 [tcl::mathfunc::max {*}[lmap box $pin_boxes {lindex $box 1}]]
-set pins_y1 [tcl::mathfunc::min {*}[lmap box $pin_boxes {lindex $box 3}]]
-
+# gaps between core M6 and M8 pairs, and on to a 2.0 um M9 strap in the slot kept for it,
+# which carries its own bump.
 set supply_wire [odb::dbSWire_create $sensor_supply ROUTED]
 proc supply_box {layer x0 y0 x1 y1} {
     odb::dbSBox_create $::supply_wire [$::tech findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
@@ -166,12 +202,8 @@ if {[llength $m8_straps] == 0} {
     error "no core grid gap over the sensor's VDDA pins"
 }
 
-set sensor_centre [expr {$sensor_x + [[$sensor getMaster] getWidth] / 2}]
-set gap9_start [expr {round(($pair_offset + 2.5 * $top_width) * $dbu)}]
-set pitch9 [expr {round($top_pitch * $dbu)}]
-set gap9 [expr {$pitch9 - round(3 * $top_width * $dbu)}]
-set m9_x0 [expr {$gap9_start + ($sensor_centre - $gap9_start) / $pitch9 * $pitch9 + ($gap9 - $supply_width) / 2}]
-set m9_x1 [expr {$m9_x0 + $supply_width}]
+set m9_x0 [expr {$slot - $supply_width}]
+set m9_x1 [expr {$slot + $supply_width}]
 set m9_y0 [lindex $m8_straps 0 0]
 set m9_y1 [lindex $m8_straps end 1]
 supply_box M9 $m9_x0 $m9_y0 $m9_x1 $m9_y1

@@ -52,3 +52,111 @@ weak cells, and took 12,539 cells (+3.0%) after the tree and 2,958 (+0.6%) on gl
 
 Not done: the chains were not reordered by leaf after the tree, which would save most of the scan
 hold cells. The hold margin of 4 ps was not tuned against sign-off.
+
+Scan chains reordered by leaf
+-----------------------------
+
+Run clock-4 reorders the chains after the tree is built and before any repair. Each chain is
+traced from its scan input, and the flops of each clock are put in the order of a walk down
+that clock's tree, taking the loads of every net nearest first. Flops of one leaf then follow
+each other, and the flops behind a clock gate form one run of the chain. The walk is cut into
+the clock's chains (1,398 or 1,399 flops each on ``clk_core`` at four lanes), every chain keeps
+its last flop and scan output from the scan stage, and the chain report is written again. The
+116 buffers that placement repair had put on the old links are taken out.
+
+Before the reorder 6,730 scan inputs missed the 4 ps hold margin at the fast corner, against
+1,629 data inputs. Afterwards 18 scan inputs miss it and the data inputs are unchanged. Of the
+19,788 links between flops, 18,407 now join two flops on one leaf buffer::
+
+    scan links within one leaf: 18407 of 19788, old link buffers removed: 116
+    [INFO RSZ-0032] Inserted 1999 hold buffers.
+
+With the reorder alone the setup WNS after the stage was -1.0 ps, on ``mem_rsp_valid`` into
+``u_response.response[427]`` through an HB3 delay cell that hold repair had added for the
+read-data input's own hold. That path family was already the worst at +2.5 ps. Hold repair now
+keeps the 5 ps setup margin too, which gives +4.9 ps.
+
+Both runs start from the same four-lane placement and the same six-lane placement, with the
+router at the same version. The tree is built before the reorder, so insertion delay and skew
+do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4 lanes, chains by place
+     - 4 lanes, clock-4
+     - 6 lanes, chains by place
+     - 6 lanes, clock-4
+   * - Hold cells
+     - 11,135
+     - 2,146
+     - 13,797
+     - 2,821
+   * - Hold-cell area (um2)
+     - 709
+     - 155
+     - 875
+     - 210
+   * - Cells after the stage
+     - 75,038
+     - 65,780
+     - 100,832
+     - 89,453
+   * - Utilisation after the stage
+     - 61.5%
+     - 60.4%
+     - 61.8%
+     - 60.7%
+   * - Setup WNS (ps)
+     - +2.5
+     - +4.9
+     - -47.0
+     - -46.6
+   * - Hold WNS (ps)
+     - +5.7
+     - +6.5
+     - +4.8
+     - +4.3
+   * - ``clk_core`` insertion (ps)
+     - 309 to 324
+     - 309 to 324
+     - 346 to 366
+     - 346 to 366
+   * - ``clk_core`` skew (ps)
+     - 14.4
+     - 14.4
+     - 19.2
+     - 19.2
+   * - Scan wire, flop to flop (um)
+     - 44,389
+     - 59,390
+     - 66,589
+     - 81,455
+
+The six-lane setup miss is the decoder SRAM read into ``u_lookup.h2_insert`` in both runs, so it
+does not come from the chains. The scan shift simulation passed on every chain of both clock-4
+databases, and fails on the one chain whose scan input is cut (``--cut 9:700``). The layout
+check finds 16 chains from ``scan_in`` to ``scan_out`` over every scan flop. All figures rest on
+the placement estimate and the typical-only SRAM views, so they are estimates.
+
+The scan wire grows by about a third. Most of it is in the jumps between leaves, and 53 links
+at four lanes (104 at six) are longer than 50 um. These are the jumps inside the widely spread
+gated groups, such as the completion entries, and the last link of each chain from the end of
+its piece of the walk back to the kept last flop near the south edge (up to 335 um).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The 309 ps on ``clk_core`` is ten buffers: the builder's root buffer at the pin, our two trunk
+BUFx24 cells (about 105 ps to the centre together with the root buffer), six levels of the
+builder's tree and a BUFx4 leaf (36 to 43 ps). A trial that left out our trunk root buffer and
+the BUFx4 leaves gave 284 to 298 ps with 1,879 instead of 1,641 clock buffers, so the tree is
+close to what this builder gives at the slow corner. Since the scan inputs no longer depend on
+it, the tree was left as it is.
+
+Not done: the six-lane equivalence check of the reordered database ended without a proof
+(exit 2, no relation found between the registers), and the crossings check was not run. The
+later stages (global and detailed route, ECO) were not run on the reordered database, so the
+hold cells of the ECO stage and the routing effect of the longer scan wire are not known yet.
+The utilisation after the route will be about a point lower than before.
