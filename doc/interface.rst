@@ -4,7 +4,8 @@ Greenshank-PAU interface
 Greenshank-PAU receives port-based-routed CXL 3 unordered-I/O peer requests from the fabric, checks each one against the
 source's permission entry, translates its address through the segment decoder, and issues it to the memory controller as
 64-byte line reads and writes. Completions go back to the fabric. This document gives what is seen at the ports and the
-registers, fully enough to write a testbench from. The sizing parameter ``LANES`` is 4.
+registers, fully enough to write a testbench from. The sizing parameter ``LANES`` is 6, and it is set in one place,
+``LANES`` in ``rtl/pau_pkg.sv``, which the testbench package and the reference model read.
 
 Clocks and resets
 -----------------
@@ -83,6 +84,49 @@ the memory request skid buffer, so lines waiting at a stalled memory port hold n
 
 The request key is {``src``, ``tag``}. A request is *outstanding* from the cycle its header is accepted into the tag table
 until the memory response of its last line has been processed.
+
+Lanes
+-----
+
+Every request is handled by one of the six lanes, chosen by its source. The lane of ``src`` is the sum of the base-6
+digits of ``src``, modulo 6, and the source's index within the lane is ``src / 6``. For example, 0x494 (1172) is 5232
+in base 6, so it goes to lane (5 + 2 + 3 + 2) mod 6 = 0 with index 195. Every (lane, index) pair belongs to exactly one
+source. A lane serves 683 or 682 sources with indices 0 to 682, and its permission table is three macros of 256
+sources each (indices 0 to 255, 256 to 511 and 512 to 682), so a register write to one source never changes another
+source of the same macro.
+
+A lane issues at most one line every four cycles, and the egress passes one line a cycle to the memory port. With
+sources spread evenly over the six lanes the unit sustains one line a cycle. Sources on four lanes alone still give
+4 x 1/4 = 1.0 line a cycle of lane capacity, so the unit holds one line a cycle with two lanes idle.
+
+Timing of line requests
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycle counts below hold with ``mem_req_ready`` at 1 and no other traffic. A header accepted at edge *a* has its
+first line valid on ``mem_req_*`` from edge *a* + 10 on; the specification's limit is 12. A lane passes one header a
+cycle through its header stages, and issues the lines of its requests in order, each line four cycles after the lane's
+previous line. So the first line of a header leaves at the later of *a* + 10 and four cycles after the last line of
+the previous request of its lane, and its further lines follow four cycles apart. A header that makes no line
+(status 1 or 3) does not delay the next header of its lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Headers of one lane
+     - Edges from which the lines are valid
+   * - Two 2-line reads, accepted at edges 0 and 1
+     - 10 and 14 for the first, 18 and 22 for the second
+   * - A misaligned read at edge 0, then a 1-line read at edge 1
+     - 11 for the second; the first gets status 1 and no line
+
+Egress order
+~~~~~~~~~~~~
+
+The egress grants one line a cycle among the lanes that hold a line, in round-robin order of lane number, starting
+after the lane granted last. A lane that holds a line therefore waits for at most five lines of other lanes. When
+every lane holds lines, the lane fields of ``mem_req_id`` rotate (0, 1, 2, 3, 4, 5, 0, ...) and exactly five lines of
+other lanes leave between two lines of one lane. A lane that has lines waiting behind the memory port holds a line
+at the egress in every cycle, because its line register and its two-entry egress queue are then full.
 
 Fabric completion port
 ----------------------
@@ -185,8 +229,9 @@ Memory request port
 Each source's lines leave in request order with consecutive sequence numbers modulo 256, starting at 0 after a core
 reset. A request that is dropped or rejected takes no number. Lines of different sources may interleave freely.
 
-``mem_req_id`` is {lane[2:0], set[6:0], way, line[2:0]} for a tag table entry, and {3'd6, lane[2:0], 2'b00, entry[2:0],
-line[2:0]} for an entry of a lane's overflow table. The memory controller treats it as opaque.
+``mem_req_id`` is {lane[2:0], set[6:0], way, line[2:0]} for a tag table entry, with lane codes 0 to 5, and {3'd6,
+lane[2:0], 2'b00, entry[2:0], line[2:0]} for an entry of a lane's overflow table, with lane 0 to 5 in the second field.
+Code 7 is never issued. The memory controller treats the id as opaque.
 
 Memory response port
 --------------------
@@ -211,7 +256,8 @@ Memory response port
      - Read data; ignored for a write.
 
 The memory controller returns exactly one response for each line, in any order. A response whose id names no outstanding
-entry is dropped and counted in ``CNT_STRAY_RESPONSES``. ``mem_rsp_ready`` falls while the completion queue cannot take
+entry is dropped and counted in ``CNT_STRAY_RESPONSES``. That includes ids with lane code 7, overflow ids with a lane
+of 6 or 7 or with nonzero bits 7:6, and ids of a free entry. ``mem_rsp_ready`` falls while the completion queue cannot take
 the responses in flight, which happens when ``fab_cpl_ready`` is held low or status completions hold the
 completion port.
 
@@ -271,7 +317,7 @@ Addresses are word addresses. An address not listed reads 0 and ignores writes; 
      - ``ID``
      - core
      - RO
-     - 0x5041_0000 + ``LANES``.
+     - 0x5041_0006 (0x5041_0000 + ``LANES``).
    * - 0x0001
      - ``CONTROL``
      - core
@@ -422,6 +468,12 @@ Collisions on one resource
      - Both are served; the header waits a cycle. No response is delayed.
    * - Register write to a table while the lane reads it
      - The register access waits for a free cycle. A header reads either the old or the new entry, never a mix.
+   * - Lines of several lanes waiting at the egress in one cycle
+     - One leaves per cycle, in round-robin order of lane (see *Egress order*). A waiting lane waits for at most five
+       lines of other lanes.
+   * - Headers of one lane back to back
+     - The second's first line follows the first's last line by four cycles, or by none if the first makes no line
+       (see *Timing of line requests*).
    * - Staging buffer full
      - ``fab_req_ready`` falls until a slot is freed.
    * - Write beats arriving after the header was dropped or rejected
