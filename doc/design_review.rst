@@ -1,7 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, by people who had no part in it and who worked concrete cases through it.
+The plan was reviewed twice before design work, and once more when the block went from four to six lanes, each time by
+people who had no part in it and who worked concrete cases through it.
 Each fault below was shown with a failing case. The table gives the fix that went into the plan or the specification and
 the test, model or run that covers it. Bench runs are named by their ``+test`` value; model properties are in the
 protocol models document.
@@ -115,3 +116,38 @@ Second review
      - medium
      - An eight-entry overflow table per lane, searched in parallel with the two ways.
      - bench ``workload`` (``FIGURE lines_per_cycle``, 141-cycle memory latency)
+
+Review of the six-lane change
+-----------------------------
+
+The change from four to six lanes was reviewed once, from the requirements, the plan and the block as built at four
+lanes, against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The column floorplan with one channel per lane does not scale. Scaled from the four-lane runs, six lanes need
+       about 16,200 um² of routed cells and 20,300 um² of macros and sensor, about 213 x 277 um at 62%. One channel
+       per lane then runs past the east edge, and fitting it needs a width of at least 239 um (49% utilisation). The
+       script also indexed four permission slices a lane and one staging macro a stack.
+     - high
+     - A new macro arrangement for 56 macros in which stacks serve more than one lane, drawn as a row sketch with
+       coordinates in the floorplan document and scripted by query.
+     - row sketch in *Floorplan*; floorplan check on the placed and routed layout; placement and routing run records
+   * - At six lanes the steering function is real arithmetic (four divisions by six and a five-digit sum) in series
+       with the accept fan-out into staging, the slot map and six queues, estimated at 570 to 670 ps against 514 ps.
+     - high
+     - Lane and index are registered in a steering stage after the port skid buffer, and the lane is read from a
+       constant table built from the digit rule. The register unit steers in a decode cycle of its own.
+     - six-lane synthesis (run ``synth-6``, steering off the worst paths; ``synth-6a`` with the arithmetic form at
+       -16.8 ps); placement and sign-off slack; bench ``latency``
+   * - The bench and the reference model carried their own ``LANES`` = 4, and the per-macro permission test looped
+       over ``SOURCES / LANES / 256`` macros, two at six lanes, so the third slice of every lane went untested.
+     - medium
+     - Bench and model take the lane count from one stated value; the loop uses the rounded-up macro count.
+     - bench at six lanes (``registers``); mutants at six lanes

@@ -3,13 +3,14 @@ Greenshank-PAU design plan
 
 Greenshank-PAU is the peer access unit of one fabric port. Requests and write data flow west to east, from the fabric
 port through the ingress, the lanes and the egress to the memory controller. Read data and completions flow east to west.
-The block is one flat level on ASAP7 at 1.41 GHz with 44 SRAMs at four lanes and the thermal sensor macro.
+The block is one flat level on ASAP7 at 1.41 GHz with six lanes, 56 SRAMs and the thermal sensor macro.
 What is seen at the ports and registers is specified in *Greenshank-PAU interface*, which binds where the two differ.
 
 Each request is steered by its source ID to one of ``LANES`` lanes. A lane checks the source's permission word, maps the
 address through its copy of the segment decoder, looks the key {``src``, ``tag``} up in its tag table and reads the
 source's sequence number, all in one pass through a three-stage header pipeline. It then issues the request's lines at
-one line every four cycles. Four lanes give one 64-byte line per cycle, which is what the egress can take.
+one line every four cycles. Four lanes would give one 64-byte line per cycle, which is what the egress can take, and
+the six lanes of this block hold that rate when sources do not spread evenly.
 
 Units
 -----
@@ -100,7 +101,7 @@ synchronous and active low (``rst_n``), one per clock domain, from ``pau_reset_s
      - Two-flop synchroniser without reset.
    * - ``pau_clock_gate``
      - any
-     - Clock gate with test enable (``scan_en``) on the kit's ICG cell.
+     - Clock gate with test enable (``scan_en``) on the kit's LVT ICG cell (``ICGx1_ASAP7_75t_L``), like the flops and the clock tree.
    * - ``pau_sram_256x34``, ``pau_sram_256x64``, ``pau_sram_128x64``, ``pau_sram_64x64``
      - core
      - SRAM wrappers around ``fakeram7_256x34``, ``fakeram_256x64``, ``fakeregfile_128x64``, ``fakeregfile_64x64``.
@@ -110,7 +111,7 @@ Unit interfaces
 
 The structures ``header_t``, ``line_t``, ``status_cpl_t``, ``result_t`` and ``tag_word_t`` are defined in
 ``pau_pkg``. Arrays indexed by lane are unpacked, ``[LANES]``. ``LOCAL_BITS`` is the width of a source's index within
-its lane, 10 at four lanes.
+its lane, 10 at six lanes (683 sources).
 
 SRAM wrappers. ``pau_sram_256x34`` and ``pau_sram_256x64`` are single-port: ``clk``, ``enable``, ``write``,
 ``addr``, ``wdata``, ``rdata``. ``pau_sram_128x64`` and ``pau_sram_64x64`` have one read and one write port on one
@@ -159,16 +160,22 @@ Pipeline
 Ingress
 ~~~~~~~
 
-A beat that the fabric port accepts enters the port skid buffer. In the next cycle the ingress frames it. A beat that
-does not continue a write is a header, and its lane is the sum of the base-``LANES`` digits of ``src`` modulo
-``LANES``. The lane is held for the rest of a write's beats. The header check (alignment, ``len``) is made here and
-travels with the header as ``bad``. Every lane's room is judged in parallel and the steered lane picks its own, which
-keeps the steering adders off the accept fan-out. A header loads the lane's one-entry header register, and the lane
-moves it into its four-entry header queue.
+A beat that the fabric port accepts enters the port skid buffer. The next stage, a second two-entry skid buffer,
+registers the beat with its steering: the lane, which is the sum of the base-``LANES`` digits of ``src`` modulo
+``LANES``, and the index ``src / LANES``. At six lanes these are real arithmetic (4095 is 30543 in base 6, so the lane
+takes four divisions by six and a five-digit sum), about 25 gate levels at the slow corner. The lane is therefore read
+from a constant 4,096-entry table that the package builds from the digit rule, which synthesis maps at about half that
+depth, and both results are registered before the accept logic uses them. In the cycle after that the ingress frames
+the beat. A beat that does not continue a write is a header, and the lane is held for the rest of a write's beats.
+The header check (alignment, ``len``) is made here and travels with the header as ``bad``. Every lane's room is
+judged in parallel and the steered lane picks its own. A header loads the lane's one-entry header register, and the
+lane moves it into its four-entry header queue. The core-domain register unit steers a table access's source the
+same way, in a decode cycle of its own.
 
 Every write beat takes a staging slot from the slot map, is written to staging at that slot in the cycle it is
 accepted, and queues {slot, last} in its lane's 32-entry beat queue. The slot map keeps a 128-bit free map and holds two
-free slots ready, so the map update does not wait for the late accept. Four beat queues of 32 match the 128 slots. A
+free slots ready, so the map update does not wait for the late accept. The free map bounds the staged beats, so six
+beat queues of 32 never fill together. A
 beat waits in the skid buffer until its lane, its beat queue and the slot map can all take it, and ``fab_req_ready``
 then falls because the skid buffer's spare entry is full.
 
@@ -334,7 +341,7 @@ Latency
 ~~~~~~~
 
 Counted from the edge that accepts a header to the edge after which ``mem_req_valid`` is 1 for its first line, an idle
-unit takes nine cycles:
+unit takes ten cycles:
 
 .. list-table::
    :header-rows: 1
@@ -342,34 +349,36 @@ unit takes nine cycles:
    * - Edge
      - Register the header or line enters
    * - 1
-     - lane header register (framing, steering, check)
+     - steering skid buffer (lane and index)
    * - 2
-     - lane header queue
+     - lane header register (framing, check)
    * - 3
-     - H1 (tables read in H0)
+     - lane header queue
    * - 4
-     - H2
+     - H1 (tables read in H0)
    * - 5
-     - line engine queue
+     - H2
    * - 6
-     - line register
+     - line engine queue
    * - 7
-     - egress line queue
+     - line register
    * - 8
-     - arbiter register (staging read)
+     - egress line queue
    * - 9
+     - arbiter register (staging read)
+   * - 10
      - memory request skid buffer
 
-The architecture budgeted ten cycles for the same stages, counting the port skid buffer as one. The bench's latency run
-measures nine cycles for every read and write it sends, so three of the twelve allowed cycles remain for transport
-stages that routing may need.
+The architecture budgeted ten cycles for the same stages without the steering stage, counting the port skid buffer as
+one. The bench's latency run at six lanes measures the figure above for every read and write it sends (*Function at
+six lanes* in the run records), so two of the twelve allowed cycles remain for transport stages that routing may need.
 
 Memories
 --------
 
-At ``LANES`` = 4 each lane owns 1,024 sources, and its tables are nine macros: four permission slices (1,024 / 256),
-one decoder copy, two tag ways and two order-state macros (1,024 / 512). With the eight staging macros that is
-4 x 9 + 8 = 44.
+At ``LANES`` = 6 each lane owns 683 or 682 sources, and its tables are eight macros: three permission slices (683 / 256,
+rounded up; the third holds local indices 512 to 682), one decoder copy, two tag ways and two order-state macros
+(683 / 512, rounded up). With the eight staging macros that is 6 x 8 + 8 = 56.
 
 .. list-table::
    :header-rows: 1
@@ -377,27 +386,27 @@ one decoder copy, two tag ways and two order-state macros (1,024 / 512). With th
    * - Table
      - Macro
      - Per lane
-     - At 4 lanes
+     - At 6 lanes
      - Organisation
    * - Permission
      - ``fakeram7_256x34`` (1RW)
      - 4096 / ``LANES`` / 256, rounded up
-     - 16
+     - 18
      - one word per source
    * - Segment decoder
      - ``fakeram_256x64`` (1RW)
      - 1
-     - 4
+     - 6
      - 256 entries, a copy per lane, written to every copy
    * - Tag way
      - ``fakeregfile_128x64`` (1R1W)
      - 2
-     - 8
+     - 12
      - 128 sets, one entry per word
    * - Order state
      - ``fakeregfile_64x64`` (1R1W, bit mask)
      - 4096 / ``LANES`` / 512, rounded up
-     - 8
+     - 12
      - eight 8-bit sequence numbers per word
    * - Write-data staging
      - ``fakeregfile_128x64`` (1R1W)
@@ -468,12 +477,16 @@ The first synthesis counted cells at every value of ``LANES`` from 2 to 6, with 
      - 56
      - 1
 
-Six lanes come nearest the planned 80,000 cells, but we keep four. A lane gives one line every four cycles and the
-egress takes one line a cycle, so a fifth or sixth lane adds no throughput when sources spread evenly. Those lanes
-would be logic added to reach a size. Two or three lanes miss the goal of 0.98 lines per cycle. Four lanes give 0.999
-lines per cycle in the bench's workload run (one-line reads and 10% writes of up to four lines, memory latency 100 to
-182 cycles). The timing side of these synthesis runs rests on the typical-only SRAM Liberty and is an estimate, while
-the cell counts are not affected.
+These counts were taken before the eight-entry overflow table of each lane was added. Six lanes come nearest the
+planned 80,000 cells, so ``LANES`` is 6. The fifth and sixth lanes are not there for size: six lanes carry 1.5 lines per
+cycle of lane capacity against the egress's one, so the block still takes one line per cycle when the sources do not
+spread evenly over the lanes (for example when all traffic comes from sources of four lanes). Two or three lanes miss
+the goal of 0.98 lines per cycle.
+
+The first synthesis at six lanes, with the overflow tables and the steering stage, counts 72,425 cells (25,553
+registers) and 56 SRAMs, and this is the planned size of the block from now on. Its records, the worst paths among
+them, are in the run records (*Lane count from the first synthesis*). The timing side of every synthesis run rests on
+the typical-only SRAM Liberty and is an estimate, while the cell counts are not affected.
 
 Ordering and replay rules
 -------------------------
