@@ -155,8 +155,9 @@ the BUFx4 leaves gave 284 to 298 ps with 1,879 instead of 1,641 clock buffers, s
 close to what this builder gives at the slow corner. Since the scan inputs no longer depend on
 it, the tree was left as it is.
 
-Not done: the six-lane equivalence check of the reordered database ended without a proof
-(exit 2, no relation found between the registers), and the crossings check was not run. The
-later stages (global and detailed route, ECO) were not run on the reordered database, so the
-hold cells of the ECO stage and the routing effect of the longer scan wire are not known yet.
-The utilisation after the route will be about a point lower than before.
+Not done: the six-lane equivalence check ended without a proof (exit 2) on the reordered
+database and on the one stitched by place alike, at the same points in ``u_cfg_port``, so the
+reorder is not its cause, but equivalence of clock-4 is not shown. The crossings check was not
+run. The later stages (global and detailed route, ECO) were not run on the reordered database,
+so the hold cells of the ECO stage and the routing effect of the longer scan wire are not known
+yet. The utilisation after the route will be about a point lower than before.
