@@ -132,7 +132,7 @@ Supplies
      - Pin
    * - ``VDD``
      - cells and SRAMs
-     - M9 straps, 2.4 um wide, in ``VDD`` and ``VSS`` pairs every 10.752 um
+     - M9 straps, 4.376 um wide, alternating with ``VSS`` every 5.376 um
    * - ``VSS``
      - cells, SRAMs and the sensor
      - M9 straps, as ``VDD``
@@ -144,10 +144,9 @@ Supplies
 Inside the block it has its own stack from its M9 strap down to the sensor's straps, and no ``VDDA_TS`` shape touches
 ``VDD``. The sensor shares ``VSS`` with the core.
 
-The block's grid was designed for VDD and VSS bumps alternating on a square 20 um grid centred on the block, 104 of
-them, with one ``VDDA_TS`` bump over the sensor where the grid leaves out the bumps nearest it. With these the static
-drop at sign-off is 2.08% on the core rails and 0.31% on ``VDDA_TS``; the block's drop adds to the chip's. Each bump feeds its
-net's M9 straps at four points under its 16 um pad. The grid stage writes these feed points to
+The block needs ``VDD`` and ``VSS`` bumps alternating on a square grid of 25 um pitch or finer, centred on the block,
+and one ``VDDA_TS`` bump over the sensor, where the grid leaves out the core bumps within a pad of it. Each bump feeds
+its net's M9 straps at four points under its 16 um pad. The grid stage writes these feed points to
 ``build/pnr/power_sources.toml``. A chip bump plan that departs from this must be checked again against the block's
 drop.
 
@@ -187,10 +186,13 @@ The block's limits are a static drop of 2.5% on ``VDD`` and ``VSS`` and 2% on ``
 points down to the cells. The chip's drop from its supplies to those bumps adds to the block's, so the chip's own
 share must come out of the chip-level limit, and the two must not be judged separately.
 
-The flow estimates the drop after placement at the slow corner, with 3 mW in each SRAM, 0.5 mW in the sensor and the
-cells at default activity (about 75 mW, half of it at the flops' clock pins). At the first placement it read 1.64% on
-``VDD``, 1.84% on ``VSS`` and 0.20% on ``VDDA_TS``. These are estimates. The SRAM figure is the one given for IR
-analysis, and the workload's activity has not yet been applied.
+With 25 um bumps the four-lane layout at RTL freeze, with the present grid laid in place of the earlier one, read 1.65%
+on ``VDD``, 1.70% on ``VSS`` and 0.28% on ``VDDA_TS`` at sign-off, at the workload's power with the 3 mW added to each
+SRAM. The same layout with
+the earlier grid read 2.54% and 2.74%. On the first six-lane placement the router's own grid analysis, with the kit's
+resistances and each instance at the four-lane power of its master, reads 1.77% on both rails and 0.20% on
+``VDDA_TS`` with 25 um bumps. The six-lane figures are estimates until a routed six-lane layout has been through
+sign-off.
 
 Hand-off views
 --------------

@@ -19,7 +19,7 @@ EAST_CHANNEL ?= 18.0
 DECODER_LOW ?= 12.0
 
 # Power grid
-BUMP_PITCH ?= 20
+BUMP_PITCH ?= 25
 
 # Placement
 PLACE_DENSITY ?= 0.70

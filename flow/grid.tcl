@@ -20,8 +20,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # arises on M5 between the rails and M6. M8 straps lie centred over M6 straps of the same
 # net, and M7 holds only the landings of the stacks between them, laid after the grid.
 # M9 carries no signal, so VDD and VSS straps alternate there at the widest width that keeps
-# the 1.0 um wide-metal spacing. The bumps feed only M9, and with 25 um bumps half the drop
-# arose in M8 and M9 while they held 2.4 um straps.
+# the 1.0 um wide-metal spacing. The bumps feed only M9, and with 25 um bumps M8 and M9 held
+# about half of the drop while the M9 straps were 2.4 um wide.
 set pair_offset 2.000
 set pair_pitch 7.296
 set pair_step 2.600
@@ -46,8 +46,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs
-# Their supply pins are M4 stripes across the whole macro. Each draws 3 mW through them, so
-# closer and wider M5 straps cover the macros in place of the core's.
+# Their supply pins are M4 stripes across the whole macro. Each draws 7 to 11 mW through
+# them, so closer and wider M5 straps cover the macros in place of the core's.
 define_pdn_grid -name sram -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE \
     -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.360 -pitch 1.344 -offset 0.300
@@ -97,8 +97,8 @@ odb::dbObstruction_destroy $slot_blockage
 # Where two parallel straps overlap the grid builder makes a single via, so the stacks between
 # the M6 straps and the M8 straps over them are laid here. A column of cuts 0.078 um apart
 # lands on the kept M7 track at 0.080 um in each 0.192 um, and its landing is no wider than
-# that track. Stacks stand every 2.688 um, and every 1.344 um over the SRAMs, whose 3 mW
-# each otherwise loaded a stack with 2 mA. Coordinates are in database units.
+# that track. Stacks stand every 2.688 um, and every 1.344 um over the SRAMs, whose current
+# otherwise loaded a stack with 2 mA. Coordinates are in database units.
 set via67 [$tech findVia VIA67]
 set via78 [$tech findVia VIA78]
 set stack_step 2688
@@ -146,7 +146,8 @@ foreach net_name {VDD VSS} {
                 continue
             }
             set start [expr {(($x0 + $dbu - $kept_track) / $track_step + 1) * $track_step + $kept_track}]
-            for {set x $start} {$x < $x1 - $dbu} {incr x [expr {[over_sram $x $y0] ? $sram_stack_step : $stack_step}]} {
+            for {set x $start} {$x < $x1 - $dbu} \
+                    {incr x [expr {[over_sram $x $y0] ? $sram_stack_step : $stack_step}]} {
                 odb::dbSBox_create $wire [$tech findLayer M7] [expr {$x - 16}] [expr {$y0 + 11}] \
                     [expr {$x + 16}] [expr {$y1 - 11}] STRIPE
                 for {set y [expr {$y0 + 43}]} {$y <= $y1 - 43} {incr y 78} {

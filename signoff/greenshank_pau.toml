@@ -92,10 +92,10 @@ from = ["u_cfg_port.cmd_write", "u_cfg_port.cmd_addr", "u_cfg_port.cmd_wdata", "
 reason = "the command is held while its request is high and the read data while its acknowledge is high; each side loads them only after the synchronised handshake"
 
 # Bumps
-# Each VDD and VSS bump feeds its net's M9 straps at four points under its 16 um pad, and the
-# sensor's own bump feeds the VDDA_TS strap over the sensor. The points come from the grid
-# stage (build/pnr/power_sources.toml) and stay fixed with the outline.
+# VDD and VSS bumps alternate on a 25 um grid. Each feeds its net's M9 straps at four points
+# under its 16 um pad, and the sensor's own bump feeds the VDDA_TS strap over the sensor. The
+# points come from the grid stage (build/pnr/power_sources.toml) and follow the outline.
 [power]
-sources.VDD = [["M9", 17.552, 7.255], ["M9", 17.552, 11.255], ["M9", 17.552, 15.255], ["M9", 17.552, 19.255], ["M9", 6.800, 7.255], ["M9", 6.800, 11.255], ["M9", 6.800, 15.255], ["M9", 6.800, 19.255], ["M9", 17.552, 47.255], ["M9", 17.552, 51.255], ["M9", 17.552, 55.255], ["M9", 17.552, 59.255], ["M9", 6.800, 47.255], ["M9", 6.800, 51.255], ["M9", 6.800, 55.255], ["M9", 6.800, 59.255], ["M9", 17.552, 87.255], ["M9", 17.552, 91.255], ["M9", 17.552, 95.255], ["M9", 17.552, 99.255], ["M9", 6.800, 87.255], ["M9", 6.800, 91.255], ["M9", 6.800, 95.255], ["M9", 6.800, 99.255], ["M9", 17.552, 127.255], ["M9", 17.552, 131.255], ["M9", 17.552, 135.255], ["M9", 17.552, 139.255], ["M9", 6.800, 127.255], ["M9", 6.800, 131.255], ["M9", 6.800, 135.255], ["M9", 6.800, 139.255], ["M9", 17.552, 167.255], ["M9", 17.552, 171.255], ["M9", 17.552, 175.255], ["M9", 17.552, 179.255], ["M9", 6.800, 167.255], ["M9", 6.800, 171.255], ["M9", 6.800, 175.255], ["M9", 6.800, 179.255], ["M9", 17.552, 207.255], ["M9", 17.552, 211.255], ["M9", 17.552, 215.255], ["M9", 17.552, 219.255], ["M9", 6.800, 207.255], ["M9", 6.800, 211.255], ["M9", 6.800, 215.255], ["M9", 6.800, 219.255], ["M9", 39.056, 27.255], ["M9", 39.056, 31.255], ["M9", 39.056, 35.255], ["M9", 39.056, 39.255], ["M9", 28.304, 27.255], ["M9", 28.304, 31.255], ["M9", 28.304, 35.255], ["M9", 28.304, 39.255], ["M9", 39.056, 67.255], ["M9", 39.056, 71.255], ["M9", 39.056, 75.255], ["M9", 39.056, 79.255], ["M9", 28.304, 67.255], ["M9", 28.304, 71.255], ["M9", 28.304, 75.255], ["M9", 28.304, 79.255], ["M9", 39.056, 107.255], ["M9", 39.056, 111.255], ["M9", 39.056, 115.255], ["M9", 39.056, 119.255], ["M9", 28.304, 107.255], ["M9", 28.304, 111.255], ["M9", 28.304, 115.255], ["M9", 28.304, 119.255], ["M9", 39.056, 147.255], ["M9", 39.056, 151.255], ["M9", 39.056, 155.255], ["M9", 39.056, 159.255], ["M9", 28.304, 147.255], ["M9", 28.304, 151.255], ["M9", 28.304, 155.255], ["M9", 28.304, 159.255], ["M9", 39.056, 187.255], ["M9", 39.056, 191.255], ["M9", 39.056, 195.255], ["M9", 39.056, 199.255], ["M9", 28.304, 187.255], ["M9", 28.304, 191.255], ["M9", 28.304, 195.255], ["M9", 28.304, 199.255], ["M9", 39.056, 227.255], ["M9", 39.056, 231.255], ["M9", 39.056, 235.255], ["M9", 39.056, 239.255], ["M9", 28.304, 227.255], ["M9", 28.304, 231.255], ["M9", 28.304, 235.255], ["M9", 28.304, 239.255], ["M9", 60.560, 7.255], ["M9", 60.560, 11.255], ["M9", 60.560, 15.255], ["M9", 60.560, 19.255], ["M9", 49.808, 7.255], ["M9", 49.808, 11.255], ["M9", 49.808, 15.255], ["M9", 49.808, 19.255], ["M9", 60.560, 47.255], ["M9", 60.560, 51.255], ["M9", 60.560, 55.255], ["M9", 60.560, 59.255], ["M9", 49.808, 47.255], ["M9", 49.808, 51.255], ["M9", 49.808, 55.255], ["M9", 49.808, 59.255], ["M9", 60.560, 87.255], ["M9", 60.560, 91.255], ["M9", 60.560, 95.255], ["M9", 60.560, 99.255], ["M9", 49.808, 87.255], ["M9", 49.808, 91.255], ["M9", 49.808, 95.255], ["M9", 49.808, 99.255], ["M9", 60.560, 127.255], ["M9", 60.560, 131.255], ["M9", 60.560, 135.255], ["M9", 60.560, 139.255], ["M9", 49.808, 127.255], ["M9", 49.808, 131.255], ["M9", 49.808, 135.255], ["M9", 49.808, 139.255], ["M9", 60.560, 167.255], ["M9", 60.560, 171.255], ["M9", 60.560, 175.255], ["M9", 60.560, 179.255], ["M9", 49.808, 167.255], ["M9", 49.808, 171.255], ["M9", 49.808, 175.255], ["M9", 49.808, 179.255], ["M9", 60.560, 207.255], ["M9", 60.560, 211.255], ["M9", 60.560, 215.255], ["M9", 60.560, 219.255], ["M9", 49.808, 207.255], ["M9", 49.808, 211.255], ["M9", 49.808, 215.255], ["M9", 49.808, 219.255], ["M9", 82.064, 27.255], ["M9", 82.064, 31.255], ["M9", 82.064, 35.255], ["M9", 82.064, 39.255], ["M9", 71.312, 27.255], ["M9", 71.312, 31.255], ["M9", 71.312, 35.255], ["M9", 71.312, 39.255], ["M9", 82.064, 67.255], ["M9", 82.064, 71.255], ["M9", 82.064, 75.255], ["M9", 82.064, 79.255], ["M9", 71.312, 67.255], ["M9", 71.312, 71.255], ["M9", 71.312, 75.255], ["M9", 71.312, 79.255], ["M9", 82.064, 107.255], ["M9", 82.064, 111.255], ["M9", 82.064, 115.255], ["M9", 82.064, 119.255], ["M9", 71.312, 107.255], ["M9", 71.312, 111.255], ["M9", 71.312, 115.255], ["M9", 71.312, 119.255], ["M9", 82.064, 147.255], ["M9", 82.064, 151.255], ["M9", 82.064, 155.255], ["M9", 82.064, 159.255], ["M9", 71.312, 147.255], ["M9", 71.312, 151.255], ["M9", 71.312, 155.255], ["M9", 71.312, 159.255], ["M9", 82.064, 187.255], ["M9", 82.064, 191.255], ["M9", 82.064, 195.255], ["M9", 82.064, 199.255], ["M9", 71.312, 187.255], ["M9", 71.312, 191.255], ["M9", 71.312, 195.255], ["M9", 71.312, 199.255], ["M9", 82.064, 227.255], ["M9", 82.064, 231.255], ["M9", 82.064, 235.255], ["M9", 82.064, 239.255], ["M9", 71.312, 227.255], ["M9", 71.312, 231.255], ["M9", 71.312, 235.255], ["M9", 71.312, 239.255], ["M9", 92.816, 7.255], ["M9", 92.816, 11.255], ["M9", 92.816, 15.255], ["M9", 92.816, 19.255], ["M9", 92.816, 47.255], ["M9", 92.816, 51.255], ["M9", 92.816, 55.255], ["M9", 92.816, 59.255], ["M9", 92.816, 127.255], ["M9", 92.816, 131.255], ["M9", 92.816, 135.255], ["M9", 92.816, 139.255], ["M9", 92.816, 167.255], ["M9", 92.816, 171.255], ["M9", 92.816, 175.255], ["M9", 92.816, 179.255], ["M9", 92.816, 207.255], ["M9", 92.816, 211.255], ["M9", 92.816, 215.255], ["M9", 92.816, 219.255], ["M9", 114.320, 27.255], ["M9", 114.320, 31.255], ["M9", 114.320, 35.255], ["M9", 114.320, 39.255], ["M9", 114.320, 107.255], ["M9", 114.320, 111.255], ["M9", 114.320, 115.255], ["M9", 114.320, 119.255], ["M9", 114.320, 147.255], ["M9", 114.320, 151.255], ["M9", 114.320, 155.255], ["M9", 114.320, 159.255], ["M9", 114.320, 187.255], ["M9", 114.320, 191.255], ["M9", 114.320, 195.255], ["M9", 114.320, 199.255], ["M9", 114.320, 227.255], ["M9", 114.320, 231.255], ["M9", 114.320, 235.255], ["M9", 114.320, 239.255], ["M9", 135.824, 7.255], ["M9", 135.824, 11.255], ["M9", 135.824, 15.255], ["M9", 135.824, 19.255], ["M9", 135.824, 47.255], ["M9", 135.824, 51.255], ["M9", 135.824, 55.255], ["M9", 135.824, 59.255], ["M9", 135.824, 87.255], ["M9", 135.824, 91.255], ["M9", 135.824, 95.255], ["M9", 135.824, 99.255], ["M9", 135.824, 127.255], ["M9", 135.824, 131.255], ["M9", 135.824, 135.255], ["M9", 135.824, 139.255], ["M9", 135.824, 167.255], ["M9", 135.824, 171.255], ["M9", 135.824, 175.255], ["M9", 135.824, 179.255], ["M9", 135.824, 207.255], ["M9", 135.824, 211.255], ["M9", 135.824, 215.255], ["M9", 135.824, 219.255], ["M9", 157.328, 27.255], ["M9", 157.328, 31.255], ["M9", 157.328, 35.255], ["M9", 157.328, 39.255], ["M9", 157.328, 67.255], ["M9", 157.328, 71.255], ["M9", 157.328, 75.255], ["M9", 157.328, 79.255], ["M9", 157.328, 107.255], ["M9", 157.328, 111.255], ["M9", 157.328, 115.255], ["M9", 157.328, 119.255], ["M9", 157.328, 147.255], ["M9", 157.328, 151.255], ["M9", 157.328, 155.255], ["M9", 157.328, 159.255], ["M9", 157.328, 187.255], ["M9", 157.328, 191.255], ["M9", 157.328, 195.255], ["M9", 157.328, 199.255], ["M9", 157.328, 227.255], ["M9", 157.328, 231.255], ["M9", 157.328, 235.255], ["M9", 157.328, 239.255], ["M9", 178.832, 7.255], ["M9", 178.832, 11.255], ["M9", 178.832, 15.255], ["M9", 178.832, 19.255], ["M9", 168.080, 7.255], ["M9", 168.080, 11.255], ["M9", 168.080, 15.255], ["M9", 168.080, 19.255], ["M9", 178.832, 47.255], ["M9", 178.832, 51.255], ["M9", 178.832, 55.255], ["M9", 178.832, 59.255], ["M9", 168.080, 47.255], ["M9", 168.080, 51.255], ["M9", 168.080, 55.255], ["M9", 168.080, 59.255], ["M9", 178.832, 87.255], ["M9", 178.832, 91.255], ["M9", 178.832, 95.255], ["M9", 178.832, 99.255], ["M9", 168.080, 87.255], ["M9", 168.080, 91.255], ["M9", 168.080, 95.255], ["M9", 168.080, 99.255], ["M9", 178.832, 127.255], ["M9", 178.832, 131.255], ["M9", 178.832, 135.255], ["M9", 178.832, 139.255], ["M9", 168.080, 127.255], ["M9", 168.080, 131.255], ["M9", 168.080, 135.255], ["M9", 168.080, 139.255], ["M9", 178.832, 167.255], ["M9", 178.832, 171.255], ["M9", 178.832, 175.255], ["M9", 178.832, 179.255], ["M9", 168.080, 167.255], ["M9", 168.080, 171.255], ["M9", 168.080, 175.255], ["M9", 168.080, 179.255], ["M9", 178.832, 207.255], ["M9", 178.832, 211.255], ["M9", 178.832, 215.255], ["M9", 178.832, 219.255], ["M9", 168.080, 207.255], ["M9", 168.080, 211.255], ["M9", 168.080, 215.255], ["M9", 168.080, 219.255]]
-sources.VSS = [["M9", 12.752, 27.255], ["M9", 12.752, 31.255], ["M9", 12.752, 35.255], ["M9", 12.752, 39.255], ["M9", 12.752, 67.255], ["M9", 12.752, 71.255], ["M9", 12.752, 75.255], ["M9", 12.752, 79.255], ["M9", 12.752, 107.255], ["M9", 12.752, 111.255], ["M9", 12.752, 115.255], ["M9", 12.752, 119.255], ["M9", 12.752, 147.255], ["M9", 12.752, 151.255], ["M9", 12.752, 155.255], ["M9", 12.752, 159.255], ["M9", 12.752, 187.255], ["M9", 12.752, 191.255], ["M9", 12.752, 195.255], ["M9", 12.752, 199.255], ["M9", 12.752, 227.255], ["M9", 12.752, 231.255], ["M9", 12.752, 235.255], ["M9", 12.752, 239.255], ["M9", 34.256, 7.255], ["M9", 34.256, 11.255], ["M9", 34.256, 15.255], ["M9", 34.256, 19.255], ["M9", 34.256, 47.255], ["M9", 34.256, 51.255], ["M9", 34.256, 55.255], ["M9", 34.256, 59.255], ["M9", 34.256, 87.255], ["M9", 34.256, 91.255], ["M9", 34.256, 95.255], ["M9", 34.256, 99.255], ["M9", 34.256, 127.255], ["M9", 34.256, 131.255], ["M9", 34.256, 135.255], ["M9", 34.256, 139.255], ["M9", 34.256, 167.255], ["M9", 34.256, 171.255], ["M9", 34.256, 175.255], ["M9", 34.256, 179.255], ["M9", 34.256, 207.255], ["M9", 34.256, 211.255], ["M9", 34.256, 215.255], ["M9", 34.256, 219.255], ["M9", 55.760, 27.255], ["M9", 55.760, 31.255], ["M9", 55.760, 35.255], ["M9", 55.760, 39.255], ["M9", 55.760, 67.255], ["M9", 55.760, 71.255], ["M9", 55.760, 75.255], ["M9", 55.760, 79.255], ["M9", 55.760, 107.255], ["M9", 55.760, 111.255], ["M9", 55.760, 115.255], ["M9", 55.760, 119.255], ["M9", 55.760, 147.255], ["M9", 55.760, 151.255], ["M9", 55.760, 155.255], ["M9", 55.760, 159.255], ["M9", 55.760, 187.255], ["M9", 55.760, 191.255], ["M9", 55.760, 195.255], ["M9", 55.760, 199.255], ["M9", 55.760, 227.255], ["M9", 55.760, 231.255], ["M9", 55.760, 235.255], ["M9", 55.760, 239.255], ["M9", 77.264, 7.255], ["M9", 77.264, 11.255], ["M9", 77.264, 15.255], ["M9", 77.264, 19.255], ["M9", 77.264, 47.255], ["M9", 77.264, 51.255], ["M9", 77.264, 55.255], ["M9", 77.264, 59.255], ["M9", 77.264, 87.255], ["M9", 77.264, 91.255], ["M9", 77.264, 95.255], ["M9", 77.264, 99.255], ["M9", 77.264, 127.255], ["M9", 77.264, 131.255], ["M9", 77.264, 135.255], ["M9", 77.264, 139.255], ["M9", 77.264, 167.255], ["M9", 77.264, 171.255], ["M9", 77.264, 175.255], ["M9", 77.264, 179.255], ["M9", 77.264, 207.255], ["M9", 77.264, 211.255], ["M9", 77.264, 215.255], ["M9", 77.264, 219.255], ["M9", 98.768, 27.255], ["M9", 98.768, 31.255], ["M9", 98.768, 35.255], ["M9", 98.768, 39.255], ["M9", 88.016, 27.255], ["M9", 88.016, 31.255], ["M9", 88.016, 35.255], ["M9", 88.016, 39.255], ["M9", 98.768, 107.255], ["M9", 98.768, 111.255], ["M9", 98.768, 115.255], ["M9", 98.768, 119.255], ["M9", 88.016, 107.255], ["M9", 88.016, 111.255], ["M9", 88.016, 115.255], ["M9", 88.016, 119.255], ["M9", 98.768, 147.255], ["M9", 98.768, 151.255], ["M9", 98.768, 155.255], ["M9", 98.768, 159.255], ["M9", 88.016, 147.255], ["M9", 88.016, 151.255], ["M9", 88.016, 155.255], ["M9", 88.016, 159.255], ["M9", 98.768, 187.255], ["M9", 98.768, 191.255], ["M9", 98.768, 195.255], ["M9", 98.768, 199.255], ["M9", 88.016, 187.255], ["M9", 88.016, 191.255], ["M9", 88.016, 195.255], ["M9", 88.016, 199.255], ["M9", 98.768, 227.255], ["M9", 98.768, 231.255], ["M9", 98.768, 235.255], ["M9", 98.768, 239.255], ["M9", 88.016, 227.255], ["M9", 88.016, 231.255], ["M9", 88.016, 235.255], ["M9", 88.016, 239.255], ["M9", 120.272, 7.255], ["M9", 120.272, 11.255], ["M9", 120.272, 15.255], ["M9", 120.272, 19.255], ["M9", 109.520, 7.255], ["M9", 109.520, 11.255], ["M9", 109.520, 15.255], ["M9", 109.520, 19.255], ["M9", 120.272, 47.255], ["M9", 120.272, 51.255], ["M9", 120.272, 55.255], ["M9", 120.272, 59.255], ["M9", 109.520, 47.255], ["M9", 109.520, 51.255], ["M9", 109.520, 55.255], ["M9", 109.520, 59.255], ["M9", 120.272, 127.255], ["M9", 120.272, 131.255], ["M9", 120.272, 135.255], ["M9", 120.272, 139.255], ["M9", 109.520, 127.255], ["M9", 109.520, 131.255], ["M9", 109.520, 135.255], ["M9", 109.520, 139.255], ["M9", 120.272, 167.255], ["M9", 120.272, 171.255], ["M9", 120.272, 175.255], ["M9", 120.272, 179.255], ["M9", 109.520, 167.255], ["M9", 109.520, 171.255], ["M9", 109.520, 175.255], ["M9", 109.520, 179.255], ["M9", 120.272, 207.255], ["M9", 120.272, 211.255], ["M9", 120.272, 215.255], ["M9", 120.272, 219.255], ["M9", 109.520, 207.255], ["M9", 109.520, 211.255], ["M9", 109.520, 215.255], ["M9", 109.520, 219.255], ["M9", 141.776, 27.255], ["M9", 141.776, 31.255], ["M9", 141.776, 35.255], ["M9", 141.776, 39.255], ["M9", 131.024, 27.255], ["M9", 131.024, 31.255], ["M9", 131.024, 35.255], ["M9", 131.024, 39.255], ["M9", 141.776, 67.255], ["M9", 141.776, 71.255], ["M9", 141.776, 75.255], ["M9", 141.776, 79.255], ["M9", 131.024, 67.255], ["M9", 131.024, 71.255], ["M9", 131.024, 75.255], ["M9", 131.024, 79.255], ["M9", 141.776, 107.255], ["M9", 141.776, 111.255], ["M9", 141.776, 115.255], ["M9", 141.776, 119.255], ["M9", 131.024, 107.255], ["M9", 131.024, 111.255], ["M9", 131.024, 115.255], ["M9", 131.024, 119.255], ["M9", 141.776, 147.255], ["M9", 141.776, 151.255], ["M9", 141.776, 155.255], ["M9", 141.776, 159.255], ["M9", 131.024, 147.255], ["M9", 131.024, 151.255], ["M9", 131.024, 155.255], ["M9", 131.024, 159.255], ["M9", 141.776, 187.255], ["M9", 141.776, 191.255], ["M9", 141.776, 195.255], ["M9", 141.776, 199.255], ["M9", 131.024, 187.255], ["M9", 131.024, 191.255], ["M9", 131.024, 195.255], ["M9", 131.024, 199.255], ["M9", 141.776, 227.255], ["M9", 141.776, 231.255], ["M9", 141.776, 235.255], ["M9", 141.776, 239.255], ["M9", 131.024, 227.255], ["M9", 131.024, 231.255], ["M9", 131.024, 235.255], ["M9", 131.024, 239.255], ["M9", 152.528, 7.255], ["M9", 152.528, 11.255], ["M9", 152.528, 15.255], ["M9", 152.528, 19.255], ["M9", 152.528, 47.255], ["M9", 152.528, 51.255], ["M9", 152.528, 55.255], ["M9", 152.528, 59.255], ["M9", 152.528, 87.255], ["M9", 152.528, 91.255], ["M9", 152.528, 95.255], ["M9", 152.528, 99.255], ["M9", 152.528, 127.255], ["M9", 152.528, 131.255], ["M9", 152.528, 135.255], ["M9", 152.528, 139.255], ["M9", 152.528, 167.255], ["M9", 152.528, 171.255], ["M9", 152.528, 175.255], ["M9", 152.528, 179.255], ["M9", 152.528, 207.255], ["M9", 152.528, 211.255], ["M9", 152.528, 215.255], ["M9", 152.528, 219.255], ["M9", 174.032, 27.255], ["M9", 174.032, 31.255], ["M9", 174.032, 35.255], ["M9", 174.032, 39.255], ["M9", 174.032, 67.255], ["M9", 174.032, 71.255], ["M9", 174.032, 75.255], ["M9", 174.032, 79.255], ["M9", 174.032, 107.255], ["M9", 174.032, 111.255], ["M9", 174.032, 115.255], ["M9", 174.032, 119.255], ["M9", 174.032, 147.255], ["M9", 174.032, 151.255], ["M9", 174.032, 155.255], ["M9", 174.032, 159.255], ["M9", 174.032, 187.255], ["M9", 174.032, 191.255], ["M9", 174.032, 195.255], ["M9", 174.032, 199.255], ["M9", 174.032, 227.255], ["M9", 174.032, 231.255], ["M9", 174.032, 235.255], ["M9", 174.032, 239.255]]
-sources.VDDA_TS = [["M9", 106.544, 87.204]]
+sources.VDD = [["M9", 18.128, 8.590], ["M9", 18.128, 12.590], ["M9", 18.128, 16.590], ["M9", 18.128, 20.590], ["M9", 18.128, 58.590], ["M9", 18.128, 62.590], ["M9", 18.128, 66.590], ["M9", 18.128, 70.590], ["M9", 18.128, 108.590], ["M9", 18.128, 112.590], ["M9", 18.128, 116.590], ["M9", 18.128, 120.590], ["M9", 18.128, 158.590], ["M9", 18.128, 162.590], ["M9", 18.128, 166.590], ["M9", 18.128, 170.590], ["M9", 18.128, 208.590], ["M9", 18.128, 212.590], ["M9", 18.128, 216.590], ["M9", 18.128, 220.590], ["M9", 18.128, 258.590], ["M9", 18.128, 262.590], ["M9", 18.128, 266.590], ["M9", 18.128, 270.590], ["M9", 50.384, 33.590], ["M9", 50.384, 37.590], ["M9", 50.384, 41.590], ["M9", 50.384, 45.590], ["M9", 39.632, 33.590], ["M9", 39.632, 37.590], ["M9", 39.632, 41.590], ["M9", 39.632, 45.590], ["M9", 50.384, 83.590], ["M9", 50.384, 87.590], ["M9", 50.384, 91.590], ["M9", 50.384, 95.590], ["M9", 39.632, 83.590], ["M9", 39.632, 87.590], ["M9", 39.632, 91.590], ["M9", 39.632, 95.590], ["M9", 50.384, 133.590], ["M9", 50.384, 137.590], ["M9", 50.384, 141.590], ["M9", 50.384, 145.590], ["M9", 39.632, 133.590], ["M9", 39.632, 137.590], ["M9", 39.632, 141.590], ["M9", 39.632, 145.590], ["M9", 50.384, 183.590], ["M9", 50.384, 187.590], ["M9", 50.384, 191.590], ["M9", 50.384, 195.590], ["M9", 39.632, 183.590], ["M9", 39.632, 187.590], ["M9", 39.632, 191.590], ["M9", 39.632, 195.590], ["M9", 50.384, 233.590], ["M9", 50.384, 237.590], ["M9", 50.384, 241.590], ["M9", 50.384, 245.590], ["M9", 39.632, 233.590], ["M9", 39.632, 237.590], ["M9", 39.632, 241.590], ["M9", 39.632, 245.590], ["M9", 71.888, 8.590], ["M9", 71.888, 12.590], ["M9", 71.888, 16.590], ["M9", 71.888, 20.590], ["M9", 71.888, 58.590], ["M9", 71.888, 62.590], ["M9", 71.888, 66.590], ["M9", 71.888, 70.590], ["M9", 71.888, 108.590], ["M9", 71.888, 112.590], ["M9", 71.888, 116.590], ["M9", 71.888, 120.590], ["M9", 71.888, 158.590], ["M9", 71.888, 162.590], ["M9", 71.888, 166.590], ["M9", 71.888, 170.590], ["M9", 71.888, 208.590], ["M9", 71.888, 212.590], ["M9", 71.888, 216.590], ["M9", 71.888, 220.590], ["M9", 71.888, 258.590], ["M9", 71.888, 262.590], ["M9", 71.888, 266.590], ["M9", 71.888, 270.590], ["M9", 93.392, 33.590], ["M9", 93.392, 37.590], ["M9", 93.392, 41.590], ["M9", 93.392, 45.590], ["M9", 93.392, 83.590], ["M9", 93.392, 87.590], ["M9", 93.392, 91.590], ["M9", 93.392, 95.590], ["M9", 93.392, 133.590], ["M9", 93.392, 137.590], ["M9", 93.392, 141.590], ["M9", 93.392, 145.590], ["M9", 93.392, 183.590], ["M9", 93.392, 187.590], ["M9", 93.392, 191.590], ["M9", 93.392, 195.590], ["M9", 93.392, 233.590], ["M9", 93.392, 237.590], ["M9", 93.392, 241.590], ["M9", 93.392, 245.590], ["M9", 125.648, 8.590], ["M9", 125.648, 12.590], ["M9", 125.648, 16.590], ["M9", 125.648, 20.590], ["M9", 125.648, 8.590], ["M9", 125.648, 12.590], ["M9", 125.648, 16.590], ["M9", 125.648, 20.590], ["M9", 114.896, 8.590], ["M9", 114.896, 12.590], ["M9", 114.896, 16.590], ["M9", 114.896, 20.590], ["M9", 125.648, 58.590], ["M9", 125.648, 62.590], ["M9", 125.648, 66.590], ["M9", 125.648, 70.590], ["M9", 125.648, 58.590], ["M9", 125.648, 62.590], ["M9", 125.648, 66.590], ["M9", 125.648, 70.590], ["M9", 114.896, 58.590], ["M9", 114.896, 62.590], ["M9", 114.896, 66.590], ["M9", 114.896, 70.590], ["M9", 125.648, 108.590], ["M9", 125.648, 112.590], ["M9", 125.648, 116.590], ["M9", 125.648, 120.590], ["M9", 125.648, 108.590], ["M9", 125.648, 112.590], ["M9", 125.648, 116.590], ["M9", 125.648, 120.590], ["M9", 114.896, 108.590], ["M9", 114.896, 112.590], ["M9", 114.896, 116.590], ["M9", 114.896, 120.590], ["M9", 125.648, 158.590], ["M9", 125.648, 162.590], ["M9", 125.648, 166.590], ["M9", 125.648, 170.590], ["M9", 125.648, 158.590], ["M9", 125.648, 162.590], ["M9", 125.648, 166.590], ["M9", 125.648, 170.590], ["M9", 114.896, 158.590], ["M9", 114.896, 162.590], ["M9", 114.896, 166.590], ["M9", 114.896, 170.590], ["M9", 125.648, 208.590], ["M9", 125.648, 212.590], ["M9", 125.648, 216.590], ["M9", 125.648, 220.590], ["M9", 125.648, 208.590], ["M9", 125.648, 212.590], ["M9", 125.648, 216.590], ["M9", 125.648, 220.590], ["M9", 114.896, 208.590], ["M9", 114.896, 212.590], ["M9", 114.896, 216.590], ["M9", 114.896, 220.590], ["M9", 125.648, 258.590], ["M9", 125.648, 262.590], ["M9", 125.648, 266.590], ["M9", 125.648, 270.590], ["M9", 125.648, 258.590], ["M9", 125.648, 262.590], ["M9", 125.648, 266.590], ["M9", 125.648, 270.590], ["M9", 114.896, 258.590], ["M9", 114.896, 262.590], ["M9", 114.896, 266.590], ["M9", 114.896, 270.590], ["M9", 147.152, 33.590], ["M9", 147.152, 37.590], ["M9", 147.152, 41.590], ["M9", 147.152, 45.590], ["M9", 147.152, 83.590], ["M9", 147.152, 87.590], ["M9", 147.152, 91.590], ["M9", 147.152, 95.590], ["M9", 147.152, 133.590], ["M9", 147.152, 137.590], ["M9", 147.152, 141.590], ["M9", 147.152, 145.590], ["M9", 147.152, 183.590], ["M9", 147.152, 187.590], ["M9", 147.152, 191.590], ["M9", 147.152, 195.590], ["M9", 147.152, 233.590], ["M9", 147.152, 237.590], ["M9", 147.152, 241.590], ["M9", 147.152, 245.590], ["M9", 168.656, 8.590], ["M9", 168.656, 12.590], ["M9", 168.656, 16.590], ["M9", 168.656, 20.590], ["M9", 168.656, 58.590], ["M9", 168.656, 62.590], ["M9", 168.656, 66.590], ["M9", 168.656, 70.590], ["M9", 168.656, 108.590], ["M9", 168.656, 112.590], ["M9", 168.656, 116.590], ["M9", 168.656, 120.590], ["M9", 168.656, 158.590], ["M9", 168.656, 162.590], ["M9", 168.656, 166.590], ["M9", 168.656, 170.590], ["M9", 168.656, 208.590], ["M9", 168.656, 212.590], ["M9", 168.656, 216.590], ["M9", 168.656, 220.590], ["M9", 168.656, 258.590], ["M9", 168.656, 262.590], ["M9", 168.656, 266.590], ["M9", 168.656, 270.590], ["M9", 200.912, 33.590], ["M9", 200.912, 37.590], ["M9", 200.912, 41.590], ["M9", 200.912, 45.590], ["M9", 190.160, 33.590], ["M9", 190.160, 37.590], ["M9", 190.160, 41.590], ["M9", 190.160, 45.590], ["M9", 200.912, 83.590], ["M9", 200.912, 87.590], ["M9", 200.912, 91.590], ["M9", 200.912, 95.590], ["M9", 190.160, 83.590], ["M9", 190.160, 87.590], ["M9", 190.160, 91.590], ["M9", 190.160, 95.590], ["M9", 200.912, 133.590], ["M9", 200.912, 137.590], ["M9", 200.912, 141.590], ["M9", 200.912, 145.590], ["M9", 190.160, 133.590], ["M9", 190.160, 137.590], ["M9", 190.160, 141.590], ["M9", 190.160, 145.590], ["M9", 200.912, 183.590], ["M9", 200.912, 187.590], ["M9", 200.912, 191.590], ["M9", 200.912, 195.590], ["M9", 190.160, 183.590], ["M9", 190.160, 187.590], ["M9", 190.160, 191.590], ["M9", 190.160, 195.590], ["M9", 200.912, 233.590], ["M9", 200.912, 237.590], ["M9", 200.912, 241.590], ["M9", 200.912, 245.590], ["M9", 190.160, 233.590], ["M9", 190.160, 237.590], ["M9", 190.160, 241.590], ["M9", 190.160, 245.590]]
+sources.VSS = [["M9", 23.504, 33.590], ["M9", 23.504, 37.590], ["M9", 23.504, 41.590], ["M9", 23.504, 45.590], ["M9", 12.752, 33.590], ["M9", 12.752, 37.590], ["M9", 12.752, 41.590], ["M9", 12.752, 45.590], ["M9", 23.504, 83.590], ["M9", 23.504, 87.590], ["M9", 23.504, 91.590], ["M9", 23.504, 95.590], ["M9", 12.752, 83.590], ["M9", 12.752, 87.590], ["M9", 12.752, 91.590], ["M9", 12.752, 95.590], ["M9", 23.504, 133.590], ["M9", 23.504, 137.590], ["M9", 23.504, 141.590], ["M9", 23.504, 145.590], ["M9", 12.752, 133.590], ["M9", 12.752, 137.590], ["M9", 12.752, 141.590], ["M9", 12.752, 145.590], ["M9", 23.504, 183.590], ["M9", 23.504, 187.590], ["M9", 23.504, 191.590], ["M9", 23.504, 195.590], ["M9", 12.752, 183.590], ["M9", 12.752, 187.590], ["M9", 12.752, 191.590], ["M9", 12.752, 195.590], ["M9", 23.504, 233.590], ["M9", 23.504, 237.590], ["M9", 23.504, 241.590], ["M9", 23.504, 245.590], ["M9", 12.752, 233.590], ["M9", 12.752, 237.590], ["M9", 12.752, 241.590], ["M9", 12.752, 245.590], ["M9", 45.008, 8.590], ["M9", 45.008, 12.590], ["M9", 45.008, 16.590], ["M9", 45.008, 20.590], ["M9", 45.008, 58.590], ["M9", 45.008, 62.590], ["M9", 45.008, 66.590], ["M9", 45.008, 70.590], ["M9", 45.008, 108.590], ["M9", 45.008, 112.590], ["M9", 45.008, 116.590], ["M9", 45.008, 120.590], ["M9", 45.008, 158.590], ["M9", 45.008, 162.590], ["M9", 45.008, 166.590], ["M9", 45.008, 170.590], ["M9", 45.008, 208.590], ["M9", 45.008, 212.590], ["M9", 45.008, 216.590], ["M9", 45.008, 220.590], ["M9", 45.008, 258.590], ["M9", 45.008, 262.590], ["M9", 45.008, 266.590], ["M9", 45.008, 270.590], ["M9", 77.264, 33.590], ["M9", 77.264, 37.590], ["M9", 77.264, 41.590], ["M9", 77.264, 45.590], ["M9", 66.512, 33.590], ["M9", 66.512, 37.590], ["M9", 66.512, 41.590], ["M9", 66.512, 45.590], ["M9", 77.264, 83.590], ["M9", 77.264, 87.590], ["M9", 77.264, 91.590], ["M9", 77.264, 95.590], ["M9", 66.512, 83.590], ["M9", 66.512, 87.590], ["M9", 66.512, 91.590], ["M9", 66.512, 95.590], ["M9", 77.264, 133.590], ["M9", 77.264, 137.590], ["M9", 77.264, 141.590], ["M9", 77.264, 145.590], ["M9", 66.512, 133.590], ["M9", 66.512, 137.590], ["M9", 66.512, 141.590], ["M9", 66.512, 145.590], ["M9", 77.264, 183.590], ["M9", 77.264, 187.590], ["M9", 77.264, 191.590], ["M9", 77.264, 195.590], ["M9", 66.512, 183.590], ["M9", 66.512, 187.590], ["M9", 66.512, 191.590], ["M9", 66.512, 195.590], ["M9", 77.264, 233.590], ["M9", 77.264, 237.590], ["M9", 77.264, 241.590], ["M9", 77.264, 245.590], ["M9", 66.512, 233.590], ["M9", 66.512, 237.590], ["M9", 66.512, 241.590], ["M9", 66.512, 245.590], ["M9", 98.768, 8.590], ["M9", 98.768, 12.590], ["M9", 98.768, 16.590], ["M9", 98.768, 20.590], ["M9", 88.016, 8.590], ["M9", 88.016, 12.590], ["M9", 88.016, 16.590], ["M9", 88.016, 20.590], ["M9", 98.768, 58.590], ["M9", 98.768, 62.590], ["M9", 98.768, 66.590], ["M9", 98.768, 70.590], ["M9", 88.016, 58.590], ["M9", 88.016, 62.590], ["M9", 88.016, 66.590], ["M9", 88.016, 70.590], ["M9", 98.768, 108.590], ["M9", 98.768, 112.590], ["M9", 98.768, 116.590], ["M9", 98.768, 120.590], ["M9", 88.016, 108.590], ["M9", 88.016, 112.590], ["M9", 88.016, 116.590], ["M9", 88.016, 120.590], ["M9", 98.768, 158.590], ["M9", 98.768, 162.590], ["M9", 98.768, 166.590], ["M9", 98.768, 170.590], ["M9", 88.016, 158.590], ["M9", 88.016, 162.590], ["M9", 88.016, 166.590], ["M9", 88.016, 170.590], ["M9", 98.768, 208.590], ["M9", 98.768, 212.590], ["M9", 98.768, 216.590], ["M9", 98.768, 220.590], ["M9", 88.016, 208.590], ["M9", 88.016, 212.590], ["M9", 88.016, 216.590], ["M9", 88.016, 220.590], ["M9", 98.768, 258.590], ["M9", 98.768, 262.590], ["M9", 98.768, 266.590], ["M9", 98.768, 270.590], ["M9", 88.016, 258.590], ["M9", 88.016, 262.590], ["M9", 88.016, 266.590], ["M9", 88.016, 270.590], ["M9", 120.272, 33.590], ["M9", 120.272, 37.590], ["M9", 120.272, 41.590], ["M9", 120.272, 45.590], ["M9", 120.272, 133.590], ["M9", 120.272, 137.590], ["M9", 120.272, 141.590], ["M9", 120.272, 145.590], ["M9", 120.272, 183.590], ["M9", 120.272, 187.590], ["M9", 120.272, 191.590], ["M9", 120.272, 195.590], ["M9", 120.272, 233.590], ["M9", 120.272, 237.590], ["M9", 120.272, 241.590], ["M9", 120.272, 245.590], ["M9", 152.528, 8.590], ["M9", 152.528, 12.590], ["M9", 152.528, 16.590], ["M9", 152.528, 20.590], ["M9", 141.776, 8.590], ["M9", 141.776, 12.590], ["M9", 141.776, 16.590], ["M9", 141.776, 20.590], ["M9", 152.528, 58.590], ["M9", 152.528, 62.590], ["M9", 152.528, 66.590], ["M9", 152.528, 70.590], ["M9", 141.776, 58.590], ["M9", 141.776, 62.590], ["M9", 141.776, 66.590], ["M9", 141.776, 70.590], ["M9", 152.528, 108.590], ["M9", 152.528, 112.590], ["M9", 152.528, 116.590], ["M9", 152.528, 120.590], ["M9", 141.776, 108.590], ["M9", 141.776, 112.590], ["M9", 141.776, 116.590], ["M9", 141.776, 120.590], ["M9", 152.528, 158.590], ["M9", 152.528, 162.590], ["M9", 152.528, 166.590], ["M9", 152.528, 170.590], ["M9", 141.776, 158.590], ["M9", 141.776, 162.590], ["M9", 141.776, 166.590], ["M9", 141.776, 170.590], ["M9", 152.528, 208.590], ["M9", 152.528, 212.590], ["M9", 152.528, 216.590], ["M9", 152.528, 220.590], ["M9", 141.776, 208.590], ["M9", 141.776, 212.590], ["M9", 141.776, 216.590], ["M9", 141.776, 220.590], ["M9", 152.528, 258.590], ["M9", 152.528, 262.590], ["M9", 152.528, 266.590], ["M9", 152.528, 270.590], ["M9", 141.776, 258.590], ["M9", 141.776, 262.590], ["M9", 141.776, 266.590], ["M9", 141.776, 270.590], ["M9", 174.032, 33.590], ["M9", 174.032, 37.590], ["M9", 174.032, 41.590], ["M9", 174.032, 45.590], ["M9", 163.280, 33.590], ["M9", 163.280, 37.590], ["M9", 163.280, 41.590], ["M9", 163.280, 45.590], ["M9", 174.032, 83.590], ["M9", 174.032, 87.590], ["M9", 174.032, 91.590], ["M9", 174.032, 95.590], ["M9", 163.280, 83.590], ["M9", 163.280, 87.590], ["M9", 163.280, 91.590], ["M9", 163.280, 95.590], ["M9", 174.032, 133.590], ["M9", 174.032, 137.590], ["M9", 174.032, 141.590], ["M9", 174.032, 145.590], ["M9", 163.280, 133.590], ["M9", 163.280, 137.590], ["M9", 163.280, 141.590], ["M9", 163.280, 145.590], ["M9", 174.032, 183.590], ["M9", 174.032, 187.590], ["M9", 174.032, 191.590], ["M9", 174.032, 195.590], ["M9", 163.280, 183.590], ["M9", 163.280, 187.590], ["M9", 163.280, 191.590], ["M9", 163.280, 195.590], ["M9", 174.032, 233.590], ["M9", 174.032, 237.590], ["M9", 174.032, 241.590], ["M9", 174.032, 245.590], ["M9", 163.280, 233.590], ["M9", 163.280, 237.590], ["M9", 163.280, 241.590], ["M9", 163.280, 245.590], ["M9", 195.536, 8.590], ["M9", 195.536, 12.590], ["M9", 195.536, 16.590], ["M9", 195.536, 20.590], ["M9", 195.536, 58.590], ["M9", 195.536, 62.590], ["M9", 195.536, 66.590], ["M9", 195.536, 70.590], ["M9", 195.536, 108.590], ["M9", 195.536, 112.590], ["M9", 195.536, 116.590], ["M9", 195.536, 120.590], ["M9", 195.536, 158.590], ["M9", 195.536, 162.590], ["M9", 195.536, 166.590], ["M9", 195.536, 170.590], ["M9", 195.536, 208.590], ["M9", 195.536, 212.590], ["M9", 195.536, 216.590], ["M9", 195.536, 220.590], ["M9", 195.536, 258.590], ["M9", 195.536, 262.590], ["M9", 195.536, 266.590], ["M9", 195.536, 270.590]]
+sources.VDDA_TS = [["M9", 125.648, 98.148]]
