@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 # mended to 3 ps here.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 3 -skip_pin_swap
+repair_timing -setup -setup_margin 12 -skip_pin_swap
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 repair_timing -hold -hold_margin 3 -max_buffer_percent 40
 
