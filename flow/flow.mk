@@ -10,10 +10,11 @@ PNR_THREADS ?= 4
 ROUTE_THREADS ?= 8
 
 # Floorplan
-# The die width gives 62% utilisation at the planned cell area, as the floorplan document's
-# Outline section derives; the height follows at 1.3 times it. The west lane channels take
-# what the port column leaves west of the sensor; the east one and the decoders' row are set.
-DIE_WIDTH ?= 214.81
+# The die width gives 62% utilisation at the area of the first routed six-lane layout, as the
+# floorplan document's Outline section derives; the height follows at 1.3 times it. The west
+# lane channels take what the port column leaves west of the sensor; the east one and the
+# decoders' row are set.
+DIE_WIDTH ?= 212.976
 WEST_COLUMN ?= 12.0
 EAST_CHANNEL ?= 18.0
 DECODER_LOW ?= 12.0

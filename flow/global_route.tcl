@@ -31,7 +31,7 @@ report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -setup_margin 3 -skip_pin_swap
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 4 -max_buffer_percent 40
+repair_timing -hold -setup_margin 8 -hold_margin 4 -max_buffer_percent 40
 
 # The repaired nets are routed again, after the new cells are legalised.
 global_route -start_incremental

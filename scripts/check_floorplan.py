@@ -261,7 +261,7 @@ def check_scan(design, report):
                     out = True
                 elif pin == "SI":
                     flops.append(inst)
-                elif pin == "A" and components.get(inst, ("",))[0].startswith(("BUF", "INV", "HB")):
+                elif pin == "A" and components.get(inst, ("",))[0].startswith(("BUF", "INV", "HB", "CKINVDC")):
                     todo.append(pin_net.get((inst, "Y")))
         return flops, out
 

@@ -96,6 +96,6 @@ reason = "the command is held while its request is high and the read data while 
 # under its 16 um pad, and the sensor's own bump feeds the VDDA_TS strap over the sensor. The
 # points come from the grid stage (build/pnr/power_sources.toml) and follow the outline.
 [power]
-sources.VDD = [["M9", 18.128, 8.590], ["M9", 18.128, 12.590], ["M9", 18.128, 16.590], ["M9", 18.128, 20.590], ["M9", 18.128, 58.590], ["M9", 18.128, 62.590], ["M9", 18.128, 66.590], ["M9", 18.128, 70.590], ["M9", 18.128, 108.590], ["M9", 18.128, 112.590], ["M9", 18.128, 116.590], ["M9", 18.128, 120.590], ["M9", 18.128, 158.590], ["M9", 18.128, 162.590], ["M9", 18.128, 166.590], ["M9", 18.128, 170.590], ["M9", 18.128, 208.590], ["M9", 18.128, 212.590], ["M9", 18.128, 216.590], ["M9", 18.128, 220.590], ["M9", 18.128, 258.590], ["M9", 18.128, 262.590], ["M9", 18.128, 266.590], ["M9", 18.128, 270.590], ["M9", 50.384, 33.590], ["M9", 50.384, 37.590], ["M9", 50.384, 41.590], ["M9", 50.384, 45.590], ["M9", 39.632, 33.590], ["M9", 39.632, 37.590], ["M9", 39.632, 41.590], ["M9", 39.632, 45.590], ["M9", 50.384, 83.590], ["M9", 50.384, 87.590], ["M9", 50.384, 91.590], ["M9", 50.384, 95.590], ["M9", 39.632, 83.590], ["M9", 39.632, 87.590], ["M9", 39.632, 91.590], ["M9", 39.632, 95.590], ["M9", 50.384, 133.590], ["M9", 50.384, 137.590], ["M9", 50.384, 141.590], ["M9", 50.384, 145.590], ["M9", 39.632, 133.590], ["M9", 39.632, 137.590], ["M9", 39.632, 141.590], ["M9", 39.632, 145.590], ["M9", 50.384, 183.590], ["M9", 50.384, 187.590], ["M9", 50.384, 191.590], ["M9", 50.384, 195.590], ["M9", 39.632, 183.590], ["M9", 39.632, 187.590], ["M9", 39.632, 191.590], ["M9", 39.632, 195.590], ["M9", 50.384, 233.590], ["M9", 50.384, 237.590], ["M9", 50.384, 241.590], ["M9", 50.384, 245.590], ["M9", 39.632, 233.590], ["M9", 39.632, 237.590], ["M9", 39.632, 241.590], ["M9", 39.632, 245.590], ["M9", 71.888, 8.590], ["M9", 71.888, 12.590], ["M9", 71.888, 16.590], ["M9", 71.888, 20.590], ["M9", 71.888, 58.590], ["M9", 71.888, 62.590], ["M9", 71.888, 66.590], ["M9", 71.888, 70.590], ["M9", 71.888, 108.590], ["M9", 71.888, 112.590], ["M9", 71.888, 116.590], ["M9", 71.888, 120.590], ["M9", 71.888, 158.590], ["M9", 71.888, 162.590], ["M9", 71.888, 166.590], ["M9", 71.888, 170.590], ["M9", 71.888, 208.590], ["M9", 71.888, 212.590], ["M9", 71.888, 216.590], ["M9", 71.888, 220.590], ["M9", 71.888, 258.590], ["M9", 71.888, 262.590], ["M9", 71.888, 266.590], ["M9", 71.888, 270.590], ["M9", 93.392, 33.590], ["M9", 93.392, 37.590], ["M9", 93.392, 41.590], ["M9", 93.392, 45.590], ["M9", 93.392, 83.590], ["M9", 93.392, 87.590], ["M9", 93.392, 91.590], ["M9", 93.392, 95.590], ["M9", 93.392, 133.590], ["M9", 93.392, 137.590], ["M9", 93.392, 141.590], ["M9", 93.392, 145.590], ["M9", 93.392, 183.590], ["M9", 93.392, 187.590], ["M9", 93.392, 191.590], ["M9", 93.392, 195.590], ["M9", 93.392, 233.590], ["M9", 93.392, 237.590], ["M9", 93.392, 241.590], ["M9", 93.392, 245.590], ["M9", 125.648, 8.590], ["M9", 125.648, 12.590], ["M9", 125.648, 16.590], ["M9", 125.648, 20.590], ["M9", 125.648, 8.590], ["M9", 125.648, 12.590], ["M9", 125.648, 16.590], ["M9", 125.648, 20.590], ["M9", 114.896, 8.590], ["M9", 114.896, 12.590], ["M9", 114.896, 16.590], ["M9", 114.896, 20.590], ["M9", 125.648, 58.590], ["M9", 125.648, 62.590], ["M9", 125.648, 66.590], ["M9", 125.648, 70.590], ["M9", 125.648, 58.590], ["M9", 125.648, 62.590], ["M9", 125.648, 66.590], ["M9", 125.648, 70.590], ["M9", 114.896, 58.590], ["M9", 114.896, 62.590], ["M9", 114.896, 66.590], ["M9", 114.896, 70.590], ["M9", 125.648, 108.590], ["M9", 125.648, 112.590], ["M9", 125.648, 116.590], ["M9", 125.648, 120.590], ["M9", 125.648, 108.590], ["M9", 125.648, 112.590], ["M9", 125.648, 116.590], ["M9", 125.648, 120.590], ["M9", 114.896, 108.590], ["M9", 114.896, 112.590], ["M9", 114.896, 116.590], ["M9", 114.896, 120.590], ["M9", 125.648, 158.590], ["M9", 125.648, 162.590], ["M9", 125.648, 166.590], ["M9", 125.648, 170.590], ["M9", 125.648, 158.590], ["M9", 125.648, 162.590], ["M9", 125.648, 166.590], ["M9", 125.648, 170.590], ["M9", 114.896, 158.590], ["M9", 114.896, 162.590], ["M9", 114.896, 166.590], ["M9", 114.896, 170.590], ["M9", 125.648, 208.590], ["M9", 125.648, 212.590], ["M9", 125.648, 216.590], ["M9", 125.648, 220.590], ["M9", 125.648, 208.590], ["M9", 125.648, 212.590], ["M9", 125.648, 216.590], ["M9", 125.648, 220.590], ["M9", 114.896, 208.590], ["M9", 114.896, 212.590], ["M9", 114.896, 216.590], ["M9", 114.896, 220.590], ["M9", 125.648, 258.590], ["M9", 125.648, 262.590], ["M9", 125.648, 266.590], ["M9", 125.648, 270.590], ["M9", 125.648, 258.590], ["M9", 125.648, 262.590], ["M9", 125.648, 266.590], ["M9", 125.648, 270.590], ["M9", 114.896, 258.590], ["M9", 114.896, 262.590], ["M9", 114.896, 266.590], ["M9", 114.896, 270.590], ["M9", 147.152, 33.590], ["M9", 147.152, 37.590], ["M9", 147.152, 41.590], ["M9", 147.152, 45.590], ["M9", 147.152, 83.590], ["M9", 147.152, 87.590], ["M9", 147.152, 91.590], ["M9", 147.152, 95.590], ["M9", 147.152, 133.590], ["M9", 147.152, 137.590], ["M9", 147.152, 141.590], ["M9", 147.152, 145.590], ["M9", 147.152, 183.590], ["M9", 147.152, 187.590], ["M9", 147.152, 191.590], ["M9", 147.152, 195.590], ["M9", 147.152, 233.590], ["M9", 147.152, 237.590], ["M9", 147.152, 241.590], ["M9", 147.152, 245.590], ["M9", 168.656, 8.590], ["M9", 168.656, 12.590], ["M9", 168.656, 16.590], ["M9", 168.656, 20.590], ["M9", 168.656, 58.590], ["M9", 168.656, 62.590], ["M9", 168.656, 66.590], ["M9", 168.656, 70.590], ["M9", 168.656, 108.590], ["M9", 168.656, 112.590], ["M9", 168.656, 116.590], ["M9", 168.656, 120.590], ["M9", 168.656, 158.590], ["M9", 168.656, 162.590], ["M9", 168.656, 166.590], ["M9", 168.656, 170.590], ["M9", 168.656, 208.590], ["M9", 168.656, 212.590], ["M9", 168.656, 216.590], ["M9", 168.656, 220.590], ["M9", 168.656, 258.590], ["M9", 168.656, 262.590], ["M9", 168.656, 266.590], ["M9", 168.656, 270.590], ["M9", 200.912, 33.590], ["M9", 200.912, 37.590], ["M9", 200.912, 41.590], ["M9", 200.912, 45.590], ["M9", 190.160, 33.590], ["M9", 190.160, 37.590], ["M9", 190.160, 41.590], ["M9", 190.160, 45.590], ["M9", 200.912, 83.590], ["M9", 200.912, 87.590], ["M9", 200.912, 91.590], ["M9", 200.912, 95.590], ["M9", 190.160, 83.590], ["M9", 190.160, 87.590], ["M9", 190.160, 91.590], ["M9", 190.160, 95.590], ["M9", 200.912, 133.590], ["M9", 200.912, 137.590], ["M9", 200.912, 141.590], ["M9", 200.912, 145.590], ["M9", 190.160, 133.590], ["M9", 190.160, 137.590], ["M9", 190.160, 141.590], ["M9", 190.160, 145.590], ["M9", 200.912, 183.590], ["M9", 200.912, 187.590], ["M9", 200.912, 191.590], ["M9", 200.912, 195.590], ["M9", 190.160, 183.590], ["M9", 190.160, 187.590], ["M9", 190.160, 191.590], ["M9", 190.160, 195.590], ["M9", 200.912, 233.590], ["M9", 200.912, 237.590], ["M9", 200.912, 241.590], ["M9", 200.912, 245.590], ["M9", 190.160, 233.590], ["M9", 190.160, 237.590], ["M9", 190.160, 241.590], ["M9", 190.160, 245.590]]
-sources.VSS = [["M9", 23.504, 33.590], ["M9", 23.504, 37.590], ["M9", 23.504, 41.590], ["M9", 23.504, 45.590], ["M9", 12.752, 33.590], ["M9", 12.752, 37.590], ["M9", 12.752, 41.590], ["M9", 12.752, 45.590], ["M9", 23.504, 83.590], ["M9", 23.504, 87.590], ["M9", 23.504, 91.590], ["M9", 23.504, 95.590], ["M9", 12.752, 83.590], ["M9", 12.752, 87.590], ["M9", 12.752, 91.590], ["M9", 12.752, 95.590], ["M9", 23.504, 133.590], ["M9", 23.504, 137.590], ["M9", 23.504, 141.590], ["M9", 23.504, 145.590], ["M9", 12.752, 133.590], ["M9", 12.752, 137.590], ["M9", 12.752, 141.590], ["M9", 12.752, 145.590], ["M9", 23.504, 183.590], ["M9", 23.504, 187.590], ["M9", 23.504, 191.590], ["M9", 23.504, 195.590], ["M9", 12.752, 183.590], ["M9", 12.752, 187.590], ["M9", 12.752, 191.590], ["M9", 12.752, 195.590], ["M9", 23.504, 233.590], ["M9", 23.504, 237.590], ["M9", 23.504, 241.590], ["M9", 23.504, 245.590], ["M9", 12.752, 233.590], ["M9", 12.752, 237.590], ["M9", 12.752, 241.590], ["M9", 12.752, 245.590], ["M9", 45.008, 8.590], ["M9", 45.008, 12.590], ["M9", 45.008, 16.590], ["M9", 45.008, 20.590], ["M9", 45.008, 58.590], ["M9", 45.008, 62.590], ["M9", 45.008, 66.590], ["M9", 45.008, 70.590], ["M9", 45.008, 108.590], ["M9", 45.008, 112.590], ["M9", 45.008, 116.590], ["M9", 45.008, 120.590], ["M9", 45.008, 158.590], ["M9", 45.008, 162.590], ["M9", 45.008, 166.590], ["M9", 45.008, 170.590], ["M9", 45.008, 208.590], ["M9", 45.008, 212.590], ["M9", 45.008, 216.590], ["M9", 45.008, 220.590], ["M9", 45.008, 258.590], ["M9", 45.008, 262.590], ["M9", 45.008, 266.590], ["M9", 45.008, 270.590], ["M9", 77.264, 33.590], ["M9", 77.264, 37.590], ["M9", 77.264, 41.590], ["M9", 77.264, 45.590], ["M9", 66.512, 33.590], ["M9", 66.512, 37.590], ["M9", 66.512, 41.590], ["M9", 66.512, 45.590], ["M9", 77.264, 83.590], ["M9", 77.264, 87.590], ["M9", 77.264, 91.590], ["M9", 77.264, 95.590], ["M9", 66.512, 83.590], ["M9", 66.512, 87.590], ["M9", 66.512, 91.590], ["M9", 66.512, 95.590], ["M9", 77.264, 133.590], ["M9", 77.264, 137.590], ["M9", 77.264, 141.590], ["M9", 77.264, 145.590], ["M9", 66.512, 133.590], ["M9", 66.512, 137.590], ["M9", 66.512, 141.590], ["M9", 66.512, 145.590], ["M9", 77.264, 183.590], ["M9", 77.264, 187.590], ["M9", 77.264, 191.590], ["M9", 77.264, 195.590], ["M9", 66.512, 183.590], ["M9", 66.512, 187.590], ["M9", 66.512, 191.590], ["M9", 66.512, 195.590], ["M9", 77.264, 233.590], ["M9", 77.264, 237.590], ["M9", 77.264, 241.590], ["M9", 77.264, 245.590], ["M9", 66.512, 233.590], ["M9", 66.512, 237.590], ["M9", 66.512, 241.590], ["M9", 66.512, 245.590], ["M9", 98.768, 8.590], ["M9", 98.768, 12.590], ["M9", 98.768, 16.590], ["M9", 98.768, 20.590], ["M9", 88.016, 8.590], ["M9", 88.016, 12.590], ["M9", 88.016, 16.590], ["M9", 88.016, 20.590], ["M9", 98.768, 58.590], ["M9", 98.768, 62.590], ["M9", 98.768, 66.590], ["M9", 98.768, 70.590], ["M9", 88.016, 58.590], ["M9", 88.016, 62.590], ["M9", 88.016, 66.590], ["M9", 88.016, 70.590], ["M9", 98.768, 108.590], ["M9", 98.768, 112.590], ["M9", 98.768, 116.590], ["M9", 98.768, 120.590], ["M9", 88.016, 108.590], ["M9", 88.016, 112.590], ["M9", 88.016, 116.590], ["M9", 88.016, 120.590], ["M9", 98.768, 158.590], ["M9", 98.768, 162.590], ["M9", 98.768, 166.590], ["M9", 98.768, 170.590], ["M9", 88.016, 158.590], ["M9", 88.016, 162.590], ["M9", 88.016, 166.590], ["M9", 88.016, 170.590], ["M9", 98.768, 208.590], ["M9", 98.768, 212.590], ["M9", 98.768, 216.590], ["M9", 98.768, 220.590], ["M9", 88.016, 208.590], ["M9", 88.016, 212.590], ["M9", 88.016, 216.590], ["M9", 88.016, 220.590], ["M9", 98.768, 258.590], ["M9", 98.768, 262.590], ["M9", 98.768, 266.590], ["M9", 98.768, 270.590], ["M9", 88.016, 258.590], ["M9", 88.016, 262.590], ["M9", 88.016, 266.590], ["M9", 88.016, 270.590], ["M9", 120.272, 33.590], ["M9", 120.272, 37.590], ["M9", 120.272, 41.590], ["M9", 120.272, 45.590], ["M9", 120.272, 133.590], ["M9", 120.272, 137.590], ["M9", 120.272, 141.590], ["M9", 120.272, 145.590], ["M9", 120.272, 183.590], ["M9", 120.272, 187.590], ["M9", 120.272, 191.590], ["M9", 120.272, 195.590], ["M9", 120.272, 233.590], ["M9", 120.272, 237.590], ["M9", 120.272, 241.590], ["M9", 120.272, 245.590], ["M9", 152.528, 8.590], ["M9", 152.528, 12.590], ["M9", 152.528, 16.590], ["M9", 152.528, 20.590], ["M9", 141.776, 8.590], ["M9", 141.776, 12.590], ["M9", 141.776, 16.590], ["M9", 141.776, 20.590], ["M9", 152.528, 58.590], ["M9", 152.528, 62.590], ["M9", 152.528, 66.590], ["M9", 152.528, 70.590], ["M9", 141.776, 58.590], ["M9", 141.776, 62.590], ["M9", 141.776, 66.590], ["M9", 141.776, 70.590], ["M9", 152.528, 108.590], ["M9", 152.528, 112.590], ["M9", 152.528, 116.590], ["M9", 152.528, 120.590], ["M9", 141.776, 108.590], ["M9", 141.776, 112.590], ["M9", 141.776, 116.590], ["M9", 141.776, 120.590], ["M9", 152.528, 158.590], ["M9", 152.528, 162.590], ["M9", 152.528, 166.590], ["M9", 152.528, 170.590], ["M9", 141.776, 158.590], ["M9", 141.776, 162.590], ["M9", 141.776, 166.590], ["M9", 141.776, 170.590], ["M9", 152.528, 208.590], ["M9", 152.528, 212.590], ["M9", 152.528, 216.590], ["M9", 152.528, 220.590], ["M9", 141.776, 208.590], ["M9", 141.776, 212.590], ["M9", 141.776, 216.590], ["M9", 141.776, 220.590], ["M9", 152.528, 258.590], ["M9", 152.528, 262.590], ["M9", 152.528, 266.590], ["M9", 152.528, 270.590], ["M9", 141.776, 258.590], ["M9", 141.776, 262.590], ["M9", 141.776, 266.590], ["M9", 141.776, 270.590], ["M9", 174.032, 33.590], ["M9", 174.032, 37.590], ["M9", 174.032, 41.590], ["M9", 174.032, 45.590], ["M9", 163.280, 33.590], ["M9", 163.280, 37.590], ["M9", 163.280, 41.590], ["M9", 163.280, 45.590], ["M9", 174.032, 83.590], ["M9", 174.032, 87.590], ["M9", 174.032, 91.590], ["M9", 174.032, 95.590], ["M9", 163.280, 83.590], ["M9", 163.280, 87.590], ["M9", 163.280, 91.590], ["M9", 163.280, 95.590], ["M9", 174.032, 133.590], ["M9", 174.032, 137.590], ["M9", 174.032, 141.590], ["M9", 174.032, 145.590], ["M9", 163.280, 133.590], ["M9", 163.280, 137.590], ["M9", 163.280, 141.590], ["M9", 163.280, 145.590], ["M9", 174.032, 183.590], ["M9", 174.032, 187.590], ["M9", 174.032, 191.590], ["M9", 174.032, 195.590], ["M9", 163.280, 183.590], ["M9", 163.280, 187.590], ["M9", 163.280, 191.590], ["M9", 163.280, 195.590], ["M9", 174.032, 233.590], ["M9", 174.032, 237.590], ["M9", 174.032, 241.590], ["M9", 174.032, 245.590], ["M9", 163.280, 233.590], ["M9", 163.280, 237.590], ["M9", 163.280, 241.590], ["M9", 163.280, 245.590], ["M9", 195.536, 8.590], ["M9", 195.536, 12.590], ["M9", 195.536, 16.590], ["M9", 195.536, 20.590], ["M9", 195.536, 58.590], ["M9", 195.536, 62.590], ["M9", 195.536, 66.590], ["M9", 195.536, 70.590], ["M9", 195.536, 108.590], ["M9", 195.536, 112.590], ["M9", 195.536, 116.590], ["M9", 195.536, 120.590], ["M9", 195.536, 158.590], ["M9", 195.536, 162.590], ["M9", 195.536, 166.590], ["M9", 195.536, 170.590], ["M9", 195.536, 208.590], ["M9", 195.536, 212.590], ["M9", 195.536, 216.590], ["M9", 195.536, 220.590], ["M9", 195.536, 258.590], ["M9", 195.536, 262.590], ["M9", 195.536, 266.590], ["M9", 195.536, 270.590]]
+sources.VDD = [["M9", 18.128, 7.375], ["M9", 18.128, 11.375], ["M9", 18.128, 15.375], ["M9", 18.128, 19.375], ["M9", 18.128, 57.375], ["M9", 18.128, 61.375], ["M9", 18.128, 65.375], ["M9", 18.128, 69.375], ["M9", 18.128, 107.375], ["M9", 18.128, 111.375], ["M9", 18.128, 115.375], ["M9", 18.128, 119.375], ["M9", 18.128, 157.375], ["M9", 18.128, 161.375], ["M9", 18.128, 165.375], ["M9", 18.128, 169.375], ["M9", 18.128, 207.375], ["M9", 18.128, 211.375], ["M9", 18.128, 215.375], ["M9", 18.128, 219.375], ["M9", 18.128, 257.375], ["M9", 18.128, 261.375], ["M9", 18.128, 265.375], ["M9", 18.128, 269.375], ["M9", 50.384, 32.375], ["M9", 50.384, 36.375], ["M9", 50.384, 40.375], ["M9", 50.384, 44.375], ["M9", 39.632, 32.375], ["M9", 39.632, 36.375], ["M9", 39.632, 40.375], ["M9", 39.632, 44.375], ["M9", 50.384, 82.375], ["M9", 50.384, 86.375], ["M9", 50.384, 90.375], ["M9", 50.384, 94.375], ["M9", 39.632, 82.375], ["M9", 39.632, 86.375], ["M9", 39.632, 90.375], ["M9", 39.632, 94.375], ["M9", 50.384, 132.375], ["M9", 50.384, 136.375], ["M9", 50.384, 140.375], ["M9", 50.384, 144.375], ["M9", 39.632, 132.375], ["M9", 39.632, 136.375], ["M9", 39.632, 140.375], ["M9", 39.632, 144.375], ["M9", 50.384, 182.375], ["M9", 50.384, 186.375], ["M9", 50.384, 190.375], ["M9", 50.384, 194.375], ["M9", 39.632, 182.375], ["M9", 39.632, 186.375], ["M9", 39.632, 190.375], ["M9", 39.632, 194.375], ["M9", 50.384, 232.375], ["M9", 50.384, 236.375], ["M9", 50.384, 240.375], ["M9", 50.384, 244.375], ["M9", 39.632, 232.375], ["M9", 39.632, 236.375], ["M9", 39.632, 240.375], ["M9", 39.632, 244.375], ["M9", 71.888, 7.375], ["M9", 71.888, 11.375], ["M9", 71.888, 15.375], ["M9", 71.888, 19.375], ["M9", 61.136, 7.375], ["M9", 61.136, 11.375], ["M9", 61.136, 15.375], ["M9", 61.136, 19.375], ["M9", 71.888, 57.375], ["M9", 71.888, 61.375], ["M9", 71.888, 65.375], ["M9", 71.888, 69.375], ["M9", 61.136, 57.375], ["M9", 61.136, 61.375], ["M9", 61.136, 65.375], ["M9", 61.136, 69.375], ["M9", 71.888, 107.375], ["M9", 71.888, 111.375], ["M9", 71.888, 115.375], ["M9", 71.888, 119.375], ["M9", 61.136, 107.375], ["M9", 61.136, 111.375], ["M9", 61.136, 115.375], ["M9", 61.136, 119.375], ["M9", 71.888, 157.375], ["M9", 71.888, 161.375], ["M9", 71.888, 165.375], ["M9", 71.888, 169.375], ["M9", 61.136, 157.375], ["M9", 61.136, 161.375], ["M9", 61.136, 165.375], ["M9", 61.136, 169.375], ["M9", 71.888, 207.375], ["M9", 71.888, 211.375], ["M9", 71.888, 215.375], ["M9", 71.888, 219.375], ["M9", 61.136, 207.375], ["M9", 61.136, 211.375], ["M9", 61.136, 215.375], ["M9", 61.136, 219.375], ["M9", 71.888, 257.375], ["M9", 71.888, 261.375], ["M9", 71.888, 265.375], ["M9", 71.888, 269.375], ["M9", 61.136, 257.375], ["M9", 61.136, 261.375], ["M9", 61.136, 265.375], ["M9", 61.136, 269.375], ["M9", 93.392, 32.375], ["M9", 93.392, 36.375], ["M9", 93.392, 40.375], ["M9", 93.392, 44.375], ["M9", 93.392, 82.375], ["M9", 93.392, 86.375], ["M9", 93.392, 90.375], ["M9", 93.392, 94.375], ["M9", 93.392, 132.375], ["M9", 93.392, 136.375], ["M9", 93.392, 140.375], ["M9", 93.392, 144.375], ["M9", 93.392, 182.375], ["M9", 93.392, 186.375], ["M9", 93.392, 190.375], ["M9", 93.392, 194.375], ["M9", 93.392, 232.375], ["M9", 93.392, 236.375], ["M9", 93.392, 240.375], ["M9", 93.392, 244.375], ["M9", 125.648, 7.375], ["M9", 125.648, 11.375], ["M9", 125.648, 15.375], ["M9", 125.648, 19.375], ["M9", 125.648, 7.375], ["M9", 125.648, 11.375], ["M9", 125.648, 15.375], ["M9", 125.648, 19.375], ["M9", 114.896, 7.375], ["M9", 114.896, 11.375], ["M9", 114.896, 15.375], ["M9", 114.896, 19.375], ["M9", 125.648, 57.375], ["M9", 125.648, 61.375], ["M9", 125.648, 65.375], ["M9", 125.648, 69.375], ["M9", 125.648, 57.375], ["M9", 125.648, 61.375], ["M9", 125.648, 65.375], ["M9", 125.648, 69.375], ["M9", 114.896, 57.375], ["M9", 114.896, 61.375], ["M9", 114.896, 65.375], ["M9", 114.896, 69.375], ["M9", 125.648, 157.375], ["M9", 125.648, 161.375], ["M9", 125.648, 165.375], ["M9", 125.648, 169.375], ["M9", 125.648, 157.375], ["M9", 125.648, 161.375], ["M9", 125.648, 165.375], ["M9", 125.648, 169.375], ["M9", 114.896, 157.375], ["M9", 114.896, 161.375], ["M9", 114.896, 165.375], ["M9", 114.896, 169.375], ["M9", 125.648, 207.375], ["M9", 125.648, 211.375], ["M9", 125.648, 215.375], ["M9", 125.648, 219.375], ["M9", 125.648, 207.375], ["M9", 125.648, 211.375], ["M9", 125.648, 215.375], ["M9", 125.648, 219.375], ["M9", 114.896, 207.375], ["M9", 114.896, 211.375], ["M9", 114.896, 215.375], ["M9", 114.896, 219.375], ["M9", 125.648, 257.375], ["M9", 125.648, 261.375], ["M9", 125.648, 265.375], ["M9", 125.648, 269.375], ["M9", 125.648, 257.375], ["M9", 125.648, 261.375], ["M9", 125.648, 265.375], ["M9", 125.648, 269.375], ["M9", 114.896, 257.375], ["M9", 114.896, 261.375], ["M9", 114.896, 265.375], ["M9", 114.896, 269.375], ["M9", 147.152, 32.375], ["M9", 147.152, 36.375], ["M9", 147.152, 40.375], ["M9", 147.152, 44.375], ["M9", 136.400, 32.375], ["M9", 136.400, 36.375], ["M9", 136.400, 40.375], ["M9", 136.400, 44.375], ["M9", 147.152, 82.375], ["M9", 147.152, 86.375], ["M9", 147.152, 90.375], ["M9", 147.152, 94.375], ["M9", 136.400, 82.375], ["M9", 136.400, 86.375], ["M9", 136.400, 90.375], ["M9", 136.400, 94.375], ["M9", 147.152, 132.375], ["M9", 147.152, 136.375], ["M9", 147.152, 140.375], ["M9", 147.152, 144.375], ["M9", 136.400, 132.375], ["M9", 136.400, 136.375], ["M9", 136.400, 140.375], ["M9", 136.400, 144.375], ["M9", 147.152, 182.375], ["M9", 147.152, 186.375], ["M9", 147.152, 190.375], ["M9", 147.152, 194.375], ["M9", 136.400, 182.375], ["M9", 136.400, 186.375], ["M9", 136.400, 190.375], ["M9", 136.400, 194.375], ["M9", 147.152, 232.375], ["M9", 147.152, 236.375], ["M9", 147.152, 240.375], ["M9", 147.152, 244.375], ["M9", 136.400, 232.375], ["M9", 136.400, 236.375], ["M9", 136.400, 240.375], ["M9", 136.400, 244.375], ["M9", 168.656, 7.375], ["M9", 168.656, 11.375], ["M9", 168.656, 15.375], ["M9", 168.656, 19.375], ["M9", 168.656, 57.375], ["M9", 168.656, 61.375], ["M9", 168.656, 65.375], ["M9", 168.656, 69.375], ["M9", 168.656, 107.375], ["M9", 168.656, 111.375], ["M9", 168.656, 115.375], ["M9", 168.656, 119.375], ["M9", 168.656, 157.375], ["M9", 168.656, 161.375], ["M9", 168.656, 165.375], ["M9", 168.656, 169.375], ["M9", 168.656, 207.375], ["M9", 168.656, 211.375], ["M9", 168.656, 215.375], ["M9", 168.656, 219.375], ["M9", 168.656, 257.375], ["M9", 168.656, 261.375], ["M9", 168.656, 265.375], ["M9", 168.656, 269.375], ["M9", 200.912, 32.375], ["M9", 200.912, 36.375], ["M9", 200.912, 40.375], ["M9", 200.912, 44.375], ["M9", 190.160, 32.375], ["M9", 190.160, 36.375], ["M9", 190.160, 40.375], ["M9", 190.160, 44.375], ["M9", 200.912, 82.375], ["M9", 200.912, 86.375], ["M9", 200.912, 90.375], ["M9", 200.912, 94.375], ["M9", 190.160, 82.375], ["M9", 190.160, 86.375], ["M9", 190.160, 90.375], ["M9", 190.160, 94.375], ["M9", 200.912, 132.375], ["M9", 200.912, 136.375], ["M9", 200.912, 140.375], ["M9", 200.912, 144.375], ["M9", 190.160, 132.375], ["M9", 190.160, 136.375], ["M9", 190.160, 140.375], ["M9", 190.160, 144.375], ["M9", 200.912, 182.375], ["M9", 200.912, 186.375], ["M9", 200.912, 190.375], ["M9", 200.912, 194.375], ["M9", 190.160, 182.375], ["M9", 190.160, 186.375], ["M9", 190.160, 190.375], ["M9", 190.160, 194.375], ["M9", 200.912, 232.375], ["M9", 200.912, 236.375], ["M9", 200.912, 240.375], ["M9", 200.912, 244.375], ["M9", 190.160, 232.375], ["M9", 190.160, 236.375], ["M9", 190.160, 240.375], ["M9", 190.160, 244.375]]
+sources.VSS = [["M9", 23.504, 32.375], ["M9", 23.504, 36.375], ["M9", 23.504, 40.375], ["M9", 23.504, 44.375], ["M9", 12.752, 32.375], ["M9", 12.752, 36.375], ["M9", 12.752, 40.375], ["M9", 12.752, 44.375], ["M9", 23.504, 82.375], ["M9", 23.504, 86.375], ["M9", 23.504, 90.375], ["M9", 23.504, 94.375], ["M9", 12.752, 82.375], ["M9", 12.752, 86.375], ["M9", 12.752, 90.375], ["M9", 12.752, 94.375], ["M9", 23.504, 132.375], ["M9", 23.504, 136.375], ["M9", 23.504, 140.375], ["M9", 23.504, 144.375], ["M9", 12.752, 132.375], ["M9", 12.752, 136.375], ["M9", 12.752, 140.375], ["M9", 12.752, 144.375], ["M9", 23.504, 182.375], ["M9", 23.504, 186.375], ["M9", 23.504, 190.375], ["M9", 23.504, 194.375], ["M9", 12.752, 182.375], ["M9", 12.752, 186.375], ["M9", 12.752, 190.375], ["M9", 12.752, 194.375], ["M9", 23.504, 232.375], ["M9", 23.504, 236.375], ["M9", 23.504, 240.375], ["M9", 23.504, 244.375], ["M9", 12.752, 232.375], ["M9", 12.752, 236.375], ["M9", 12.752, 240.375], ["M9", 12.752, 244.375], ["M9", 45.008, 7.375], ["M9", 45.008, 11.375], ["M9", 45.008, 15.375], ["M9", 45.008, 19.375], ["M9", 45.008, 57.375], ["M9", 45.008, 61.375], ["M9", 45.008, 65.375], ["M9", 45.008, 69.375], ["M9", 45.008, 107.375], ["M9", 45.008, 111.375], ["M9", 45.008, 115.375], ["M9", 45.008, 119.375], ["M9", 45.008, 157.375], ["M9", 45.008, 161.375], ["M9", 45.008, 165.375], ["M9", 45.008, 169.375], ["M9", 45.008, 207.375], ["M9", 45.008, 211.375], ["M9", 45.008, 215.375], ["M9", 45.008, 219.375], ["M9", 45.008, 257.375], ["M9", 45.008, 261.375], ["M9", 45.008, 265.375], ["M9", 45.008, 269.375], ["M9", 66.512, 32.375], ["M9", 66.512, 36.375], ["M9", 66.512, 40.375], ["M9", 66.512, 44.375], ["M9", 66.512, 82.375], ["M9", 66.512, 86.375], ["M9", 66.512, 90.375], ["M9", 66.512, 94.375], ["M9", 66.512, 132.375], ["M9", 66.512, 136.375], ["M9", 66.512, 140.375], ["M9", 66.512, 144.375], ["M9", 66.512, 182.375], ["M9", 66.512, 186.375], ["M9", 66.512, 190.375], ["M9", 66.512, 194.375], ["M9", 66.512, 232.375], ["M9", 66.512, 236.375], ["M9", 66.512, 240.375], ["M9", 66.512, 244.375], ["M9", 98.768, 7.375], ["M9", 98.768, 11.375], ["M9", 98.768, 15.375], ["M9", 98.768, 19.375], ["M9", 88.016, 7.375], ["M9", 88.016, 11.375], ["M9", 88.016, 15.375], ["M9", 88.016, 19.375], ["M9", 98.768, 57.375], ["M9", 98.768, 61.375], ["M9", 98.768, 65.375], ["M9", 98.768, 69.375], ["M9", 88.016, 57.375], ["M9", 88.016, 61.375], ["M9", 88.016, 65.375], ["M9", 88.016, 69.375], ["M9", 98.768, 107.375], ["M9", 98.768, 111.375], ["M9", 98.768, 115.375], ["M9", 98.768, 119.375], ["M9", 88.016, 107.375], ["M9", 88.016, 111.375], ["M9", 88.016, 115.375], ["M9", 88.016, 119.375], ["M9", 98.768, 157.375], ["M9", 98.768, 161.375], ["M9", 98.768, 165.375], ["M9", 98.768, 169.375], ["M9", 88.016, 157.375], ["M9", 88.016, 161.375], ["M9", 88.016, 165.375], ["M9", 88.016, 169.375], ["M9", 98.768, 207.375], ["M9", 98.768, 211.375], ["M9", 98.768, 215.375], ["M9", 98.768, 219.375], ["M9", 88.016, 207.375], ["M9", 88.016, 211.375], ["M9", 88.016, 215.375], ["M9", 88.016, 219.375], ["M9", 98.768, 257.375], ["M9", 98.768, 261.375], ["M9", 98.768, 265.375], ["M9", 98.768, 269.375], ["M9", 88.016, 257.375], ["M9", 88.016, 261.375], ["M9", 88.016, 265.375], ["M9", 88.016, 269.375], ["M9", 120.272, 32.375], ["M9", 120.272, 36.375], ["M9", 120.272, 40.375], ["M9", 120.272, 44.375], ["M9", 120.272, 132.375], ["M9", 120.272, 136.375], ["M9", 120.272, 140.375], ["M9", 120.272, 144.375], ["M9", 120.272, 182.375], ["M9", 120.272, 186.375], ["M9", 120.272, 190.375], ["M9", 120.272, 194.375], ["M9", 120.272, 232.375], ["M9", 120.272, 236.375], ["M9", 120.272, 240.375], ["M9", 120.272, 244.375], ["M9", 141.776, 7.375], ["M9", 141.776, 11.375], ["M9", 141.776, 15.375], ["M9", 141.776, 19.375], ["M9", 141.776, 57.375], ["M9", 141.776, 61.375], ["M9", 141.776, 65.375], ["M9", 141.776, 69.375], ["M9", 141.776, 107.375], ["M9", 141.776, 111.375], ["M9", 141.776, 115.375], ["M9", 141.776, 119.375], ["M9", 141.776, 157.375], ["M9", 141.776, 161.375], ["M9", 141.776, 165.375], ["M9", 141.776, 169.375], ["M9", 141.776, 207.375], ["M9", 141.776, 211.375], ["M9", 141.776, 215.375], ["M9", 141.776, 219.375], ["M9", 141.776, 257.375], ["M9", 141.776, 261.375], ["M9", 141.776, 265.375], ["M9", 141.776, 269.375], ["M9", 174.032, 32.375], ["M9", 174.032, 36.375], ["M9", 174.032, 40.375], ["M9", 174.032, 44.375], ["M9", 163.280, 32.375], ["M9", 163.280, 36.375], ["M9", 163.280, 40.375], ["M9", 163.280, 44.375], ["M9", 174.032, 82.375], ["M9", 174.032, 86.375], ["M9", 174.032, 90.375], ["M9", 174.032, 94.375], ["M9", 163.280, 82.375], ["M9", 163.280, 86.375], ["M9", 163.280, 90.375], ["M9", 163.280, 94.375], ["M9", 174.032, 132.375], ["M9", 174.032, 136.375], ["M9", 174.032, 140.375], ["M9", 174.032, 144.375], ["M9", 163.280, 132.375], ["M9", 163.280, 136.375], ["M9", 163.280, 140.375], ["M9", 163.280, 144.375], ["M9", 174.032, 182.375], ["M9", 174.032, 186.375], ["M9", 174.032, 190.375], ["M9", 174.032, 194.375], ["M9", 163.280, 182.375], ["M9", 163.280, 186.375], ["M9", 163.280, 190.375], ["M9", 163.280, 194.375], ["M9", 174.032, 232.375], ["M9", 174.032, 236.375], ["M9", 174.032, 240.375], ["M9", 174.032, 244.375], ["M9", 163.280, 232.375], ["M9", 163.280, 236.375], ["M9", 163.280, 240.375], ["M9", 163.280, 244.375], ["M9", 195.536, 7.375], ["M9", 195.536, 11.375], ["M9", 195.536, 15.375], ["M9", 195.536, 19.375], ["M9", 195.536, 57.375], ["M9", 195.536, 61.375], ["M9", 195.536, 65.375], ["M9", 195.536, 69.375], ["M9", 195.536, 107.375], ["M9", 195.536, 111.375], ["M9", 195.536, 115.375], ["M9", 195.536, 119.375], ["M9", 195.536, 157.375], ["M9", 195.536, 161.375], ["M9", 195.536, 165.375], ["M9", 195.536, 169.375], ["M9", 195.536, 207.375], ["M9", 195.536, 211.375], ["M9", 195.536, 215.375], ["M9", 195.536, 219.375], ["M9", 195.536, 257.375], ["M9", 195.536, 261.375], ["M9", 195.536, 265.375], ["M9", 195.536, 269.375]]
 sources.VDDA_TS = [["M9", 125.648, 98.148]]
