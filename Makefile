@@ -13,7 +13,7 @@ CORE_PERIOD_NS := $(call design,[design["clocks"][0]["period_ns"]])
 endif
 
 MACRO_MODELS := models/fakeram7_256x34.sv models/fakeram_256x64.sv models/fakeregfile_128x64.sv \
-	models/fakeregfile_64x64.sv models/thermal_sensor_stimulus.sv models/thermal_sensor.sv
+	models/fakeregfile_64x64.sv models/thermal_sensor_stimulus.sv models/thermal_sensor.sv models/icg_lvt.sv
 
 include tools/tools.mk
 include flow/flow.mk
