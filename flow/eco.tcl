@@ -28,13 +28,22 @@ foreach inst [$block getInsts] {
 
 # Repair
 # Sign-off read hold at the fast corner up to 2 ps worse than the routed stage had, so hold is
-# mended to 3 ps here. Hold cells keep off paths within 8 ps of setup, since at the fabric inputs
-# a hold cell in place of the port buffer cost one 116 ps and missed setup.
+# mended to 3 ps here. Hold cells keep off paths within 8 ps of setup.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 12 -skip_pin_swap
+# Hold repair once resized a fabric input's port buffer into a delay cell that drove 14 fF,
+# and that input then missed setup by 13 ps. The buffers at the input ports keep their cells.
+set port_buffers {}
+foreach port [get_ports -filter "direction == input"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+        lappend port_buffers [get_cells -of_objects $pin]
+    }
+}
+set_dont_touch $port_buffers
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 repair_timing -hold -setup_margin 8 -hold_margin 3 -max_buffer_percent 40
+unset_dont_touch $port_buffers
 
 # Legalising
 # Cells that kept their master are locked, so only new and resized cells move.

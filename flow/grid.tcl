@@ -19,16 +19,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M5 straps are wide and close because most of the drop in the crowded lane channels
 # arises on M5 between the rails and M6. M8 straps lie centred over M6 straps of the same
 # net, and M7 holds only the landings of the stacks between them, laid after the grid.
-# M9 carries no signal, so VDD and VSS straps alternate there at the widest width that keeps
-# the 1.0 um wide-metal spacing. The bumps feed only M9, and with 25 um bumps M8 and M9 held
-# about half of the drop while the M9 straps were 2.4 um wide.
+# M9 carries no signal, so VDD and VSS straps alternate there, each at the rules' largest
+# width of 2.0 um and 1.0 um apart. The bumps feed only M9.
 set pair_offset 2.000
 set pair_pitch 7.296
 set pair_step 2.600
 set m6_width 0.544
 set m8_width 1.600
-set top_pitch 10.752
-set top_width 4.376
+set top_pitch 6.000
+set top_width 1.960
 set top_spacing [expr {$top_pitch / 2 - $top_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
