@@ -96,6 +96,6 @@ reason = "the command is held while its request is high and the read data while 
 # under its 16 um pad, and the sensor's own bump feeds the VDDA_TS strap over the sensor. The
 # points come from the grid stage (build/pnr/power_sources.toml) and follow the outline.
 [power]
-sources.VDD = [["M9", 18.128, 7.375], ["M9", 18.128, 11.375], ["M9", 18.128, 15.375], ["M9", 18.128, 19.375], ["M9", 18.128, 57.375], ["M9", 18.128, 61.375], ["M9", 18.128, 65.375], ["M9", 18.128, 69.375], ["M9", 18.128, 107.375], ["M9", 18.128, 111.375], ["M9", 18.128, 115.375], ["M9", 18.128, 119.375], ["M9", 18.128, 157.375], ["M9", 18.128, 161.375], ["M9", 18.128, 165.375], ["M9", 18.128, 169.375], ["M9", 18.128, 207.375], ["M9", 18.128, 211.375], ["M9", 18.128, 215.375], ["M9", 18.128, 219.375], ["M9", 18.128, 257.375], ["M9", 18.128, 261.375], ["M9", 18.128, 265.375], ["M9", 18.128, 269.375], ["M9", 50.384, 32.375], ["M9", 50.384, 36.375], ["M9", 50.384, 40.375], ["M9", 50.384, 44.375], ["M9", 39.632, 32.375], ["M9", 39.632, 36.375], ["M9", 39.632, 40.375], ["M9", 39.632, 44.375], ["M9", 50.384, 82.375], ["M9", 50.384, 86.375], ["M9", 50.384, 90.375], ["M9", 50.384, 94.375], ["M9", 39.632, 82.375], ["M9", 39.632, 86.375], ["M9", 39.632, 90.375], ["M9", 39.632, 94.375], ["M9", 50.384, 132.375], ["M9", 50.384, 136.375], ["M9", 50.384, 140.375], ["M9", 50.384, 144.375], ["M9", 39.632, 132.375], ["M9", 39.632, 136.375], ["M9", 39.632, 140.375], ["M9", 39.632, 144.375], ["M9", 50.384, 182.375], ["M9", 50.384, 186.375], ["M9", 50.384, 190.375], ["M9", 50.384, 194.375], ["M9", 39.632, 182.375], ["M9", 39.632, 186.375], ["M9", 39.632, 190.375], ["M9", 39.632, 194.375], ["M9", 50.384, 232.375], ["M9", 50.384, 236.375], ["M9", 50.384, 240.375], ["M9", 50.384, 244.375], ["M9", 39.632, 232.375], ["M9", 39.632, 236.375], ["M9", 39.632, 240.375], ["M9", 39.632, 244.375], ["M9", 71.888, 7.375], ["M9", 71.888, 11.375], ["M9", 71.888, 15.375], ["M9", 71.888, 19.375], ["M9", 61.136, 7.375], ["M9", 61.136, 11.375], ["M9", 61.136, 15.375], ["M9", 61.136, 19.375], ["M9", 71.888, 57.375], ["M9", 71.888, 61.375], ["M9", 71.888, 65.375], ["M9", 71.888, 69.375], ["M9", 61.136, 57.375], ["M9", 61.136, 61.375], ["M9", 61.136, 65.375], ["M9", 61.136, 69.375], ["M9", 71.888, 107.375], ["M9", 71.888, 111.375], ["M9", 71.888, 115.375], ["M9", 71.888, 119.375], ["M9", 61.136, 107.375], ["M9", 61.136, 111.375], ["M9", 61.136, 115.375], ["M9", 61.136, 119.375], ["M9", 71.888, 157.375], ["M9", 71.888, 161.375], ["M9", 71.888, 165.375], ["M9", 71.888, 169.375], ["M9", 61.136, 157.375], ["M9", 61.136, 161.375], ["M9", 61.136, 165.375], ["M9", 61.136, 169.375], ["M9", 71.888, 207.375], ["M9", 71.888, 211.375], ["M9", 71.888, 215.375], ["M9", 71.888, 219.375], ["M9", 61.136, 207.375], ["M9", 61.136, 211.375], ["M9", 61.136, 215.375], ["M9", 61.136, 219.375], ["M9", 71.888, 257.375], ["M9", 71.888, 261.375], ["M9", 71.888, 265.375], ["M9", 71.888, 269.375], ["M9", 61.136, 257.375], ["M9", 61.136, 261.375], ["M9", 61.136, 265.375], ["M9", 61.136, 269.375], ["M9", 93.392, 32.375], ["M9", 93.392, 36.375], ["M9", 93.392, 40.375], ["M9", 93.392, 44.375], ["M9", 93.392, 82.375], ["M9", 93.392, 86.375], ["M9", 93.392, 90.375], ["M9", 93.392, 94.375], ["M9", 93.392, 132.375], ["M9", 93.392, 136.375], ["M9", 93.392, 140.375], ["M9", 93.392, 144.375], ["M9", 93.392, 182.375], ["M9", 93.392, 186.375], ["M9", 93.392, 190.375], ["M9", 93.392, 194.375], ["M9", 93.392, 232.375], ["M9", 93.392, 236.375], ["M9", 93.392, 240.375], ["M9", 93.392, 244.375], ["M9", 125.648, 7.375], ["M9", 125.648, 11.375], ["M9", 125.648, 15.375], ["M9", 125.648, 19.375], ["M9", 125.648, 7.375], ["M9", 125.648, 11.375], ["M9", 125.648, 15.375], ["M9", 125.648, 19.375], ["M9", 114.896, 7.375], ["M9", 114.896, 11.375], ["M9", 114.896, 15.375], ["M9", 114.896, 19.375], ["M9", 125.648, 57.375], ["M9", 125.648, 61.375], ["M9", 125.648, 65.375], ["M9", 125.648, 69.375], ["M9", 125.648, 57.375], ["M9", 125.648, 61.375], ["M9", 125.648, 65.375], ["M9", 125.648, 69.375], ["M9", 114.896, 57.375], ["M9", 114.896, 61.375], ["M9", 114.896, 65.375], ["M9", 114.896, 69.375], ["M9", 125.648, 157.375], ["M9", 125.648, 161.375], ["M9", 125.648, 165.375], ["M9", 125.648, 169.375], ["M9", 125.648, 157.375], ["M9", 125.648, 161.375], ["M9", 125.648, 165.375], ["M9", 125.648, 169.375], ["M9", 114.896, 157.375], ["M9", 114.896, 161.375], ["M9", 114.896, 165.375], ["M9", 114.896, 169.375], ["M9", 125.648, 207.375], ["M9", 125.648, 211.375], ["M9", 125.648, 215.375], ["M9", 125.648, 219.375], ["M9", 125.648, 207.375], ["M9", 125.648, 211.375], ["M9", 125.648, 215.375], ["M9", 125.648, 219.375], ["M9", 114.896, 207.375], ["M9", 114.896, 211.375], ["M9", 114.896, 215.375], ["M9", 114.896, 219.375], ["M9", 125.648, 257.375], ["M9", 125.648, 261.375], ["M9", 125.648, 265.375], ["M9", 125.648, 269.375], ["M9", 125.648, 257.375], ["M9", 125.648, 261.375], ["M9", 125.648, 265.375], ["M9", 125.648, 269.375], ["M9", 114.896, 257.375], ["M9", 114.896, 261.375], ["M9", 114.896, 265.375], ["M9", 114.896, 269.375], ["M9", 147.152, 32.375], ["M9", 147.152, 36.375], ["M9", 147.152, 40.375], ["M9", 147.152, 44.375], ["M9", 136.400, 32.375], ["M9", 136.400, 36.375], ["M9", 136.400, 40.375], ["M9", 136.400, 44.375], ["M9", 147.152, 82.375], ["M9", 147.152, 86.375], ["M9", 147.152, 90.375], ["M9", 147.152, 94.375], ["M9", 136.400, 82.375], ["M9", 136.400, 86.375], ["M9", 136.400, 90.375], ["M9", 136.400, 94.375], ["M9", 147.152, 132.375], ["M9", 147.152, 136.375], ["M9", 147.152, 140.375], ["M9", 147.152, 144.375], ["M9", 136.400, 132.375], ["M9", 136.400, 136.375], ["M9", 136.400, 140.375], ["M9", 136.400, 144.375], ["M9", 147.152, 182.375], ["M9", 147.152, 186.375], ["M9", 147.152, 190.375], ["M9", 147.152, 194.375], ["M9", 136.400, 182.375], ["M9", 136.400, 186.375], ["M9", 136.400, 190.375], ["M9", 136.400, 194.375], ["M9", 147.152, 232.375], ["M9", 147.152, 236.375], ["M9", 147.152, 240.375], ["M9", 147.152, 244.375], ["M9", 136.400, 232.375], ["M9", 136.400, 236.375], ["M9", 136.400, 240.375], ["M9", 136.400, 244.375], ["M9", 168.656, 7.375], ["M9", 168.656, 11.375], ["M9", 168.656, 15.375], ["M9", 168.656, 19.375], ["M9", 168.656, 57.375], ["M9", 168.656, 61.375], ["M9", 168.656, 65.375], ["M9", 168.656, 69.375], ["M9", 168.656, 107.375], ["M9", 168.656, 111.375], ["M9", 168.656, 115.375], ["M9", 168.656, 119.375], ["M9", 168.656, 157.375], ["M9", 168.656, 161.375], ["M9", 168.656, 165.375], ["M9", 168.656, 169.375], ["M9", 168.656, 207.375], ["M9", 168.656, 211.375], ["M9", 168.656, 215.375], ["M9", 168.656, 219.375], ["M9", 168.656, 257.375], ["M9", 168.656, 261.375], ["M9", 168.656, 265.375], ["M9", 168.656, 269.375], ["M9", 200.912, 32.375], ["M9", 200.912, 36.375], ["M9", 200.912, 40.375], ["M9", 200.912, 44.375], ["M9", 190.160, 32.375], ["M9", 190.160, 36.375], ["M9", 190.160, 40.375], ["M9", 190.160, 44.375], ["M9", 200.912, 82.375], ["M9", 200.912, 86.375], ["M9", 200.912, 90.375], ["M9", 200.912, 94.375], ["M9", 190.160, 82.375], ["M9", 190.160, 86.375], ["M9", 190.160, 90.375], ["M9", 190.160, 94.375], ["M9", 200.912, 132.375], ["M9", 200.912, 136.375], ["M9", 200.912, 140.375], ["M9", 200.912, 144.375], ["M9", 190.160, 132.375], ["M9", 190.160, 136.375], ["M9", 190.160, 140.375], ["M9", 190.160, 144.375], ["M9", 200.912, 182.375], ["M9", 200.912, 186.375], ["M9", 200.912, 190.375], ["M9", 200.912, 194.375], ["M9", 190.160, 182.375], ["M9", 190.160, 186.375], ["M9", 190.160, 190.375], ["M9", 190.160, 194.375], ["M9", 200.912, 232.375], ["M9", 200.912, 236.375], ["M9", 200.912, 240.375], ["M9", 200.912, 244.375], ["M9", 190.160, 232.375], ["M9", 190.160, 236.375], ["M9", 190.160, 240.375], ["M9", 190.160, 244.375]]
-sources.VSS = [["M9", 23.504, 32.375], ["M9", 23.504, 36.375], ["M9", 23.504, 40.375], ["M9", 23.504, 44.375], ["M9", 12.752, 32.375], ["M9", 12.752, 36.375], ["M9", 12.752, 40.375], ["M9", 12.752, 44.375], ["M9", 23.504, 82.375], ["M9", 23.504, 86.375], ["M9", 23.504, 90.375], ["M9", 23.504, 94.375], ["M9", 12.752, 82.375], ["M9", 12.752, 86.375], ["M9", 12.752, 90.375], ["M9", 12.752, 94.375], ["M9", 23.504, 132.375], ["M9", 23.504, 136.375], ["M9", 23.504, 140.375], ["M9", 23.504, 144.375], ["M9", 12.752, 132.375], ["M9", 12.752, 136.375], ["M9", 12.752, 140.375], ["M9", 12.752, 144.375], ["M9", 23.504, 182.375], ["M9", 23.504, 186.375], ["M9", 23.504, 190.375], ["M9", 23.504, 194.375], ["M9", 12.752, 182.375], ["M9", 12.752, 186.375], ["M9", 12.752, 190.375], ["M9", 12.752, 194.375], ["M9", 23.504, 232.375], ["M9", 23.504, 236.375], ["M9", 23.504, 240.375], ["M9", 23.504, 244.375], ["M9", 12.752, 232.375], ["M9", 12.752, 236.375], ["M9", 12.752, 240.375], ["M9", 12.752, 244.375], ["M9", 45.008, 7.375], ["M9", 45.008, 11.375], ["M9", 45.008, 15.375], ["M9", 45.008, 19.375], ["M9", 45.008, 57.375], ["M9", 45.008, 61.375], ["M9", 45.008, 65.375], ["M9", 45.008, 69.375], ["M9", 45.008, 107.375], ["M9", 45.008, 111.375], ["M9", 45.008, 115.375], ["M9", 45.008, 119.375], ["M9", 45.008, 157.375], ["M9", 45.008, 161.375], ["M9", 45.008, 165.375], ["M9", 45.008, 169.375], ["M9", 45.008, 207.375], ["M9", 45.008, 211.375], ["M9", 45.008, 215.375], ["M9", 45.008, 219.375], ["M9", 45.008, 257.375], ["M9", 45.008, 261.375], ["M9", 45.008, 265.375], ["M9", 45.008, 269.375], ["M9", 66.512, 32.375], ["M9", 66.512, 36.375], ["M9", 66.512, 40.375], ["M9", 66.512, 44.375], ["M9", 66.512, 82.375], ["M9", 66.512, 86.375], ["M9", 66.512, 90.375], ["M9", 66.512, 94.375], ["M9", 66.512, 132.375], ["M9", 66.512, 136.375], ["M9", 66.512, 140.375], ["M9", 66.512, 144.375], ["M9", 66.512, 182.375], ["M9", 66.512, 186.375], ["M9", 66.512, 190.375], ["M9", 66.512, 194.375], ["M9", 66.512, 232.375], ["M9", 66.512, 236.375], ["M9", 66.512, 240.375], ["M9", 66.512, 244.375], ["M9", 98.768, 7.375], ["M9", 98.768, 11.375], ["M9", 98.768, 15.375], ["M9", 98.768, 19.375], ["M9", 88.016, 7.375], ["M9", 88.016, 11.375], ["M9", 88.016, 15.375], ["M9", 88.016, 19.375], ["M9", 98.768, 57.375], ["M9", 98.768, 61.375], ["M9", 98.768, 65.375], ["M9", 98.768, 69.375], ["M9", 88.016, 57.375], ["M9", 88.016, 61.375], ["M9", 88.016, 65.375], ["M9", 88.016, 69.375], ["M9", 98.768, 107.375], ["M9", 98.768, 111.375], ["M9", 98.768, 115.375], ["M9", 98.768, 119.375], ["M9", 88.016, 107.375], ["M9", 88.016, 111.375], ["M9", 88.016, 115.375], ["M9", 88.016, 119.375], ["M9", 98.768, 157.375], ["M9", 98.768, 161.375], ["M9", 98.768, 165.375], ["M9", 98.768, 169.375], ["M9", 88.016, 157.375], ["M9", 88.016, 161.375], ["M9", 88.016, 165.375], ["M9", 88.016, 169.375], ["M9", 98.768, 207.375], ["M9", 98.768, 211.375], ["M9", 98.768, 215.375], ["M9", 98.768, 219.375], ["M9", 88.016, 207.375], ["M9", 88.016, 211.375], ["M9", 88.016, 215.375], ["M9", 88.016, 219.375], ["M9", 98.768, 257.375], ["M9", 98.768, 261.375], ["M9", 98.768, 265.375], ["M9", 98.768, 269.375], ["M9", 88.016, 257.375], ["M9", 88.016, 261.375], ["M9", 88.016, 265.375], ["M9", 88.016, 269.375], ["M9", 120.272, 32.375], ["M9", 120.272, 36.375], ["M9", 120.272, 40.375], ["M9", 120.272, 44.375], ["M9", 120.272, 132.375], ["M9", 120.272, 136.375], ["M9", 120.272, 140.375], ["M9", 120.272, 144.375], ["M9", 120.272, 182.375], ["M9", 120.272, 186.375], ["M9", 120.272, 190.375], ["M9", 120.272, 194.375], ["M9", 120.272, 232.375], ["M9", 120.272, 236.375], ["M9", 120.272, 240.375], ["M9", 120.272, 244.375], ["M9", 141.776, 7.375], ["M9", 141.776, 11.375], ["M9", 141.776, 15.375], ["M9", 141.776, 19.375], ["M9", 141.776, 57.375], ["M9", 141.776, 61.375], ["M9", 141.776, 65.375], ["M9", 141.776, 69.375], ["M9", 141.776, 107.375], ["M9", 141.776, 111.375], ["M9", 141.776, 115.375], ["M9", 141.776, 119.375], ["M9", 141.776, 157.375], ["M9", 141.776, 161.375], ["M9", 141.776, 165.375], ["M9", 141.776, 169.375], ["M9", 141.776, 207.375], ["M9", 141.776, 211.375], ["M9", 141.776, 215.375], ["M9", 141.776, 219.375], ["M9", 141.776, 257.375], ["M9", 141.776, 261.375], ["M9", 141.776, 265.375], ["M9", 141.776, 269.375], ["M9", 174.032, 32.375], ["M9", 174.032, 36.375], ["M9", 174.032, 40.375], ["M9", 174.032, 44.375], ["M9", 163.280, 32.375], ["M9", 163.280, 36.375], ["M9", 163.280, 40.375], ["M9", 163.280, 44.375], ["M9", 174.032, 82.375], ["M9", 174.032, 86.375], ["M9", 174.032, 90.375], ["M9", 174.032, 94.375], ["M9", 163.280, 82.375], ["M9", 163.280, 86.375], ["M9", 163.280, 90.375], ["M9", 163.280, 94.375], ["M9", 174.032, 132.375], ["M9", 174.032, 136.375], ["M9", 174.032, 140.375], ["M9", 174.032, 144.375], ["M9", 163.280, 132.375], ["M9", 163.280, 136.375], ["M9", 163.280, 140.375], ["M9", 163.280, 144.375], ["M9", 174.032, 182.375], ["M9", 174.032, 186.375], ["M9", 174.032, 190.375], ["M9", 174.032, 194.375], ["M9", 163.280, 182.375], ["M9", 163.280, 186.375], ["M9", 163.280, 190.375], ["M9", 163.280, 194.375], ["M9", 174.032, 232.375], ["M9", 174.032, 236.375], ["M9", 174.032, 240.375], ["M9", 174.032, 244.375], ["M9", 163.280, 232.375], ["M9", 163.280, 236.375], ["M9", 163.280, 240.375], ["M9", 163.280, 244.375], ["M9", 195.536, 7.375], ["M9", 195.536, 11.375], ["M9", 195.536, 15.375], ["M9", 195.536, 19.375], ["M9", 195.536, 57.375], ["M9", 195.536, 61.375], ["M9", 195.536, 65.375], ["M9", 195.536, 69.375], ["M9", 195.536, 107.375], ["M9", 195.536, 111.375], ["M9", 195.536, 115.375], ["M9", 195.536, 119.375], ["M9", 195.536, 157.375], ["M9", 195.536, 161.375], ["M9", 195.536, 165.375], ["M9", 195.536, 169.375], ["M9", 195.536, 207.375], ["M9", 195.536, 211.375], ["M9", 195.536, 215.375], ["M9", 195.536, 219.375], ["M9", 195.536, 257.375], ["M9", 195.536, 261.375], ["M9", 195.536, 265.375], ["M9", 195.536, 269.375]]
-sources.VDDA_TS = [["M9", 125.648, 98.148]]
+sources.VDD = [["M9", 23.000, 7.375], ["M9", 23.000, 11.375], ["M9", 23.000, 15.375], ["M9", 23.000, 19.375], ["M9", 17.000, 7.375], ["M9", 17.000, 11.375], ["M9", 17.000, 15.375], ["M9", 17.000, 19.375], ["M9", 11.000, 7.375], ["M9", 11.000, 11.375], ["M9", 11.000, 15.375], ["M9", 11.000, 19.375], ["M9", 23.000, 57.375], ["M9", 23.000, 61.375], ["M9", 23.000, 65.375], ["M9", 23.000, 69.375], ["M9", 17.000, 57.375], ["M9", 17.000, 61.375], ["M9", 17.000, 65.375], ["M9", 17.000, 69.375], ["M9", 11.000, 57.375], ["M9", 11.000, 61.375], ["M9", 11.000, 65.375], ["M9", 11.000, 69.375], ["M9", 23.000, 107.375], ["M9", 23.000, 111.375], ["M9", 23.000, 115.375], ["M9", 23.000, 119.375], ["M9", 17.000, 107.375], ["M9", 17.000, 111.375], ["M9", 17.000, 115.375], ["M9", 17.000, 119.375], ["M9", 11.000, 107.375], ["M9", 11.000, 111.375], ["M9", 11.000, 115.375], ["M9", 11.000, 119.375], ["M9", 23.000, 157.375], ["M9", 23.000, 161.375], ["M9", 23.000, 165.375], ["M9", 23.000, 169.375], ["M9", 17.000, 157.375], ["M9", 17.000, 161.375], ["M9", 17.000, 165.375], ["M9", 17.000, 169.375], ["M9", 11.000, 157.375], ["M9", 11.000, 161.375], ["M9", 11.000, 165.375], ["M9", 11.000, 169.375], ["M9", 23.000, 207.375], ["M9", 23.000, 211.375], ["M9", 23.000, 215.375], ["M9", 23.000, 219.375], ["M9", 17.000, 207.375], ["M9", 17.000, 211.375], ["M9", 17.000, 215.375], ["M9", 17.000, 219.375], ["M9", 11.000, 207.375], ["M9", 11.000, 211.375], ["M9", 11.000, 215.375], ["M9", 11.000, 219.375], ["M9", 23.000, 257.375], ["M9", 23.000, 261.375], ["M9", 23.000, 265.375], ["M9", 23.000, 269.375], ["M9", 17.000, 257.375], ["M9", 17.000, 261.375], ["M9", 17.000, 265.375], ["M9", 17.000, 269.375], ["M9", 11.000, 257.375], ["M9", 11.000, 261.375], ["M9", 11.000, 265.375], ["M9", 11.000, 269.375], ["M9", 47.000, 32.375], ["M9", 47.000, 36.375], ["M9", 47.000, 40.375], ["M9", 47.000, 44.375], ["M9", 41.000, 32.375], ["M9", 41.000, 36.375], ["M9", 41.000, 40.375], ["M9", 41.000, 44.375], ["M9", 47.000, 82.375], ["M9", 47.000, 86.375], ["M9", 47.000, 90.375], ["M9", 47.000, 94.375], ["M9", 41.000, 82.375], ["M9", 41.000, 86.375], ["M9", 41.000, 90.375], ["M9", 41.000, 94.375], ["M9", 47.000, 132.375], ["M9", 47.000, 136.375], ["M9", 47.000, 140.375], ["M9", 47.000, 144.375], ["M9", 41.000, 132.375], ["M9", 41.000, 136.375], ["M9", 41.000, 140.375], ["M9", 41.000, 144.375], ["M9", 47.000, 182.375], ["M9", 47.000, 186.375], ["M9", 47.000, 190.375], ["M9", 47.000, 194.375], ["M9", 41.000, 182.375], ["M9", 41.000, 186.375], ["M9", 41.000, 190.375], ["M9", 41.000, 194.375], ["M9", 47.000, 232.375], ["M9", 47.000, 236.375], ["M9", 47.000, 240.375], ["M9", 47.000, 244.375], ["M9", 41.000, 232.375], ["M9", 41.000, 236.375], ["M9", 41.000, 240.375], ["M9", 41.000, 244.375], ["M9", 71.000, 7.375], ["M9", 71.000, 11.375], ["M9", 71.000, 15.375], ["M9", 71.000, 19.375], ["M9", 65.000, 7.375], ["M9", 65.000, 11.375], ["M9", 65.000, 15.375], ["M9", 65.000, 19.375], ["M9", 71.000, 57.375], ["M9", 71.000, 61.375], ["M9", 71.000, 65.375], ["M9", 71.000, 69.375], ["M9", 65.000, 57.375], ["M9", 65.000, 61.375], ["M9", 65.000, 65.375], ["M9", 65.000, 69.375], ["M9", 71.000, 107.375], ["M9", 71.000, 111.375], ["M9", 71.000, 115.375], ["M9", 71.000, 119.375], ["M9", 65.000, 107.375], ["M9", 65.000, 111.375], ["M9", 65.000, 115.375], ["M9", 65.000, 119.375], ["M9", 71.000, 157.375], ["M9", 71.000, 161.375], ["M9", 71.000, 165.375], ["M9", 71.000, 169.375], ["M9", 65.000, 157.375], ["M9", 65.000, 161.375], ["M9", 65.000, 165.375], ["M9", 65.000, 169.375], ["M9", 71.000, 207.375], ["M9", 71.000, 211.375], ["M9", 71.000, 215.375], ["M9", 71.000, 219.375], ["M9", 65.000, 207.375], ["M9", 65.000, 211.375], ["M9", 65.000, 215.375], ["M9", 65.000, 219.375], ["M9", 71.000, 257.375], ["M9", 71.000, 261.375], ["M9", 71.000, 265.375], ["M9", 71.000, 269.375], ["M9", 65.000, 257.375], ["M9", 65.000, 261.375], ["M9", 65.000, 265.375], ["M9", 65.000, 269.375], ["M9", 101.000, 32.375], ["M9", 101.000, 36.375], ["M9", 101.000, 40.375], ["M9", 101.000, 44.375], ["M9", 95.000, 32.375], ["M9", 95.000, 36.375], ["M9", 95.000, 40.375], ["M9", 95.000, 44.375], ["M9", 89.000, 32.375], ["M9", 89.000, 36.375], ["M9", 89.000, 40.375], ["M9", 89.000, 44.375], ["M9", 101.000, 82.375], ["M9", 101.000, 86.375], ["M9", 101.000, 90.375], ["M9", 101.000, 94.375], ["M9", 95.000, 82.375], ["M9", 95.000, 86.375], ["M9", 95.000, 90.375], ["M9", 95.000, 94.375], ["M9", 89.000, 82.375], ["M9", 89.000, 86.375], ["M9", 89.000, 90.375], ["M9", 89.000, 94.375], ["M9", 101.000, 132.375], ["M9", 101.000, 136.375], ["M9", 101.000, 140.375], ["M9", 101.000, 144.375], ["M9", 95.000, 132.375], ["M9", 95.000, 136.375], ["M9", 95.000, 140.375], ["M9", 95.000, 144.375], ["M9", 89.000, 132.375], ["M9", 89.000, 136.375], ["M9", 89.000, 140.375], ["M9", 89.000, 144.375], ["M9", 101.000, 182.375], ["M9", 101.000, 186.375], ["M9", 101.000, 190.375], ["M9", 101.000, 194.375], ["M9", 95.000, 182.375], ["M9", 95.000, 186.375], ["M9", 95.000, 190.375], ["M9", 95.000, 194.375], ["M9", 89.000, 182.375], ["M9", 89.000, 186.375], ["M9", 89.000, 190.375], ["M9", 89.000, 194.375], ["M9", 101.000, 232.375], ["M9", 101.000, 236.375], ["M9", 101.000, 240.375], ["M9", 101.000, 244.375], ["M9", 95.000, 232.375], ["M9", 95.000, 236.375], ["M9", 95.000, 240.375], ["M9", 95.000, 244.375], ["M9", 89.000, 232.375], ["M9", 89.000, 236.375], ["M9", 89.000, 240.375], ["M9", 89.000, 244.375], ["M9", 125.000, 7.375], ["M9", 125.000, 11.375], ["M9", 125.000, 15.375], ["M9", 125.000, 19.375], ["M9", 125.000, 7.375], ["M9", 125.000, 11.375], ["M9", 125.000, 15.375], ["M9", 125.000, 19.375], ["M9", 119.000, 7.375], ["M9", 119.000, 11.375], ["M9", 119.000, 15.375], ["M9", 119.000, 19.375], ["M9", 113.000, 7.375], ["M9", 113.000, 11.375], ["M9", 113.000, 15.375], ["M9", 113.000, 19.375], ["M9", 125.000, 57.375], ["M9", 125.000, 61.375], ["M9", 125.000, 65.375], ["M9", 125.000, 69.375], ["M9", 125.000, 57.375], ["M9", 125.000, 61.375], ["M9", 125.000, 65.375], ["M9", 125.000, 69.375], ["M9", 119.000, 57.375], ["M9", 119.000, 61.375], ["M9", 119.000, 65.375], ["M9", 119.000, 69.375], ["M9", 113.000, 57.375], ["M9", 113.000, 61.375], ["M9", 113.000, 65.375], ["M9", 113.000, 69.375], ["M9", 125.000, 157.375], ["M9", 125.000, 161.375], ["M9", 125.000, 165.375], ["M9", 125.000, 169.375], ["M9", 125.000, 157.375], ["M9", 125.000, 161.375], ["M9", 125.000, 165.375], ["M9", 125.000, 169.375], ["M9", 119.000, 157.375], ["M9", 119.000, 161.375], ["M9", 119.000, 165.375], ["M9", 119.000, 169.375], ["M9", 113.000, 157.375], ["M9", 113.000, 161.375], ["M9", 113.000, 165.375], ["M9", 113.000, 169.375], ["M9", 125.000, 207.375], ["M9", 125.000, 211.375], ["M9", 125.000, 215.375], ["M9", 125.000, 219.375], ["M9", 125.000, 207.375], ["M9", 125.000, 211.375], ["M9", 125.000, 215.375], ["M9", 125.000, 219.375], ["M9", 119.000, 207.375], ["M9", 119.000, 211.375], ["M9", 119.000, 215.375], ["M9", 119.000, 219.375], ["M9", 113.000, 207.375], ["M9", 113.000, 211.375], ["M9", 113.000, 215.375], ["M9", 113.000, 219.375], ["M9", 125.000, 257.375], ["M9", 125.000, 261.375], ["M9", 125.000, 265.375], ["M9", 125.000, 269.375], ["M9", 125.000, 257.375], ["M9", 125.000, 261.375], ["M9", 125.000, 265.375], ["M9", 125.000, 269.375], ["M9", 119.000, 257.375], ["M9", 119.000, 261.375], ["M9", 119.000, 265.375], ["M9", 119.000, 269.375], ["M9", 113.000, 257.375], ["M9", 113.000, 261.375], ["M9", 113.000, 265.375], ["M9", 113.000, 269.375], ["M9", 149.000, 32.375], ["M9", 149.000, 36.375], ["M9", 149.000, 40.375], ["M9", 149.000, 44.375], ["M9", 143.000, 32.375], ["M9", 143.000, 36.375], ["M9", 143.000, 40.375], ["M9", 143.000, 44.375], ["M9", 137.000, 32.375], ["M9", 137.000, 36.375], ["M9", 137.000, 40.375], ["M9", 137.000, 44.375], ["M9", 149.000, 82.375], ["M9", 149.000, 86.375], ["M9", 149.000, 90.375], ["M9", 149.000, 94.375], ["M9", 143.000, 82.375], ["M9", 143.000, 86.375], ["M9", 143.000, 90.375], ["M9", 143.000, 94.375], ["M9", 137.000, 82.375], ["M9", 137.000, 86.375], ["M9", 137.000, 90.375], ["M9", 137.000, 94.375], ["M9", 149.000, 132.375], ["M9", 149.000, 136.375], ["M9", 149.000, 140.375], ["M9", 149.000, 144.375], ["M9", 143.000, 132.375], ["M9", 143.000, 136.375], ["M9", 143.000, 140.375], ["M9", 143.000, 144.375], ["M9", 137.000, 132.375], ["M9", 137.000, 136.375], ["M9", 137.000, 140.375], ["M9", 137.000, 144.375], ["M9", 149.000, 182.375], ["M9", 149.000, 186.375], ["M9", 149.000, 190.375], ["M9", 149.000, 194.375], ["M9", 143.000, 182.375], ["M9", 143.000, 186.375], ["M9", 143.000, 190.375], ["M9", 143.000, 194.375], ["M9", 137.000, 182.375], ["M9", 137.000, 186.375], ["M9", 137.000, 190.375], ["M9", 137.000, 194.375], ["M9", 149.000, 232.375], ["M9", 149.000, 236.375], ["M9", 149.000, 240.375], ["M9", 149.000, 244.375], ["M9", 143.000, 232.375], ["M9", 143.000, 236.375], ["M9", 143.000, 240.375], ["M9", 143.000, 244.375], ["M9", 137.000, 232.375], ["M9", 137.000, 236.375], ["M9", 137.000, 240.375], ["M9", 137.000, 244.375], ["M9", 173.000, 7.375], ["M9", 173.000, 11.375], ["M9", 173.000, 15.375], ["M9", 173.000, 19.375], ["M9", 167.000, 7.375], ["M9", 167.000, 11.375], ["M9", 167.000, 15.375], ["M9", 167.000, 19.375], ["M9", 161.000, 7.375], ["M9", 161.000, 11.375], ["M9", 161.000, 15.375], ["M9", 161.000, 19.375], ["M9", 173.000, 57.375], ["M9", 173.000, 61.375], ["M9", 173.000, 65.375], ["M9", 173.000, 69.375], ["M9", 167.000, 57.375], ["M9", 167.000, 61.375], ["M9", 167.000, 65.375], ["M9", 167.000, 69.375], ["M9", 161.000, 57.375], ["M9", 161.000, 61.375], ["M9", 161.000, 65.375], ["M9", 161.000, 69.375], ["M9", 173.000, 107.375], ["M9", 173.000, 111.375], ["M9", 173.000, 115.375], ["M9", 173.000, 119.375], ["M9", 167.000, 107.375], ["M9", 167.000, 111.375], ["M9", 167.000, 115.375], ["M9", 167.000, 119.375], ["M9", 161.000, 107.375], ["M9", 161.000, 111.375], ["M9", 161.000, 115.375], ["M9", 161.000, 119.375], ["M9", 173.000, 157.375], ["M9", 173.000, 161.375], ["M9", 173.000, 165.375], ["M9", 173.000, 169.375], ["M9", 167.000, 157.375], ["M9", 167.000, 161.375], ["M9", 167.000, 165.375], ["M9", 167.000, 169.375], ["M9", 161.000, 157.375], ["M9", 161.000, 161.375], ["M9", 161.000, 165.375], ["M9", 161.000, 169.375], ["M9", 173.000, 207.375], ["M9", 173.000, 211.375], ["M9", 173.000, 215.375], ["M9", 173.000, 219.375], ["M9", 167.000, 207.375], ["M9", 167.000, 211.375], ["M9", 167.000, 215.375], ["M9", 167.000, 219.375], ["M9", 161.000, 207.375], ["M9", 161.000, 211.375], ["M9", 161.000, 215.375], ["M9", 161.000, 219.375], ["M9", 173.000, 257.375], ["M9", 173.000, 261.375], ["M9", 173.000, 265.375], ["M9", 173.000, 269.375], ["M9", 167.000, 257.375], ["M9", 167.000, 261.375], ["M9", 167.000, 265.375], ["M9", 167.000, 269.375], ["M9", 161.000, 257.375], ["M9", 161.000, 261.375], ["M9", 161.000, 265.375], ["M9", 161.000, 269.375], ["M9", 197.000, 32.375], ["M9", 197.000, 36.375], ["M9", 197.000, 40.375], ["M9", 197.000, 44.375], ["M9", 191.000, 32.375], ["M9", 191.000, 36.375], ["M9", 191.000, 40.375], ["M9", 191.000, 44.375], ["M9", 197.000, 82.375], ["M9", 197.000, 86.375], ["M9", 197.000, 90.375], ["M9", 197.000, 94.375], ["M9", 191.000, 82.375], ["M9", 191.000, 86.375], ["M9", 191.000, 90.375], ["M9", 191.000, 94.375], ["M9", 197.000, 132.375], ["M9", 197.000, 136.375], ["M9", 197.000, 140.375], ["M9", 197.000, 144.375], ["M9", 191.000, 132.375], ["M9", 191.000, 136.375], ["M9", 191.000, 140.375], ["M9", 191.000, 144.375], ["M9", 197.000, 182.375], ["M9", 197.000, 186.375], ["M9", 197.000, 190.375], ["M9", 197.000, 194.375], ["M9", 191.000, 182.375], ["M9", 191.000, 186.375], ["M9", 191.000, 190.375], ["M9", 191.000, 194.375], ["M9", 197.000, 232.375], ["M9", 197.000, 236.375], ["M9", 197.000, 240.375], ["M9", 197.000, 244.375], ["M9", 191.000, 232.375], ["M9", 191.000, 236.375], ["M9", 191.000, 240.375], ["M9", 191.000, 244.375]]
+sources.VSS = [["M9", 26.000, 32.375], ["M9", 26.000, 36.375], ["M9", 26.000, 40.375], ["M9", 26.000, 44.375], ["M9", 20.000, 32.375], ["M9", 20.000, 36.375], ["M9", 20.000, 40.375], ["M9", 20.000, 44.375], ["M9", 14.000, 32.375], ["M9", 14.000, 36.375], ["M9", 14.000, 40.375], ["M9", 14.000, 44.375], ["M9", 26.000, 82.375], ["M9", 26.000, 86.375], ["M9", 26.000, 90.375], ["M9", 26.000, 94.375], ["M9", 20.000, 82.375], ["M9", 20.000, 86.375], ["M9", 20.000, 90.375], ["M9", 20.000, 94.375], ["M9", 14.000, 82.375], ["M9", 14.000, 86.375], ["M9", 14.000, 90.375], ["M9", 14.000, 94.375], ["M9", 26.000, 132.375], ["M9", 26.000, 136.375], ["M9", 26.000, 140.375], ["M9", 26.000, 144.375], ["M9", 20.000, 132.375], ["M9", 20.000, 136.375], ["M9", 20.000, 140.375], ["M9", 20.000, 144.375], ["M9", 14.000, 132.375], ["M9", 14.000, 136.375], ["M9", 14.000, 140.375], ["M9", 14.000, 144.375], ["M9", 26.000, 182.375], ["M9", 26.000, 186.375], ["M9", 26.000, 190.375], ["M9", 26.000, 194.375], ["M9", 20.000, 182.375], ["M9", 20.000, 186.375], ["M9", 20.000, 190.375], ["M9", 20.000, 194.375], ["M9", 14.000, 182.375], ["M9", 14.000, 186.375], ["M9", 14.000, 190.375], ["M9", 14.000, 194.375], ["M9", 26.000, 232.375], ["M9", 26.000, 236.375], ["M9", 26.000, 240.375], ["M9", 26.000, 244.375], ["M9", 20.000, 232.375], ["M9", 20.000, 236.375], ["M9", 20.000, 240.375], ["M9", 20.000, 244.375], ["M9", 14.000, 232.375], ["M9", 14.000, 236.375], ["M9", 14.000, 240.375], ["M9", 14.000, 244.375], ["M9", 50.000, 7.375], ["M9", 50.000, 11.375], ["M9", 50.000, 15.375], ["M9", 50.000, 19.375], ["M9", 44.000, 7.375], ["M9", 44.000, 11.375], ["M9", 44.000, 15.375], ["M9", 44.000, 19.375], ["M9", 38.000, 7.375], ["M9", 38.000, 11.375], ["M9", 38.000, 15.375], ["M9", 38.000, 19.375], ["M9", 50.000, 57.375], ["M9", 50.000, 61.375], ["M9", 50.000, 65.375], ["M9", 50.000, 69.375], ["M9", 44.000, 57.375], ["M9", 44.000, 61.375], ["M9", 44.000, 65.375], ["M9", 44.000, 69.375], ["M9", 38.000, 57.375], ["M9", 38.000, 61.375], ["M9", 38.000, 65.375], ["M9", 38.000, 69.375], ["M9", 50.000, 107.375], ["M9", 50.000, 111.375], ["M9", 50.000, 115.375], ["M9", 50.000, 119.375], ["M9", 44.000, 107.375], ["M9", 44.000, 111.375], ["M9", 44.000, 115.375], ["M9", 44.000, 119.375], ["M9", 38.000, 107.375], ["M9", 38.000, 111.375], ["M9", 38.000, 115.375], ["M9", 38.000, 119.375], ["M9", 50.000, 157.375], ["M9", 50.000, 161.375], ["M9", 50.000, 165.375], ["M9", 50.000, 169.375], ["M9", 44.000, 157.375], ["M9", 44.000, 161.375], ["M9", 44.000, 165.375], ["M9", 44.000, 169.375], ["M9", 38.000, 157.375], ["M9", 38.000, 161.375], ["M9", 38.000, 165.375], ["M9", 38.000, 169.375], ["M9", 50.000, 207.375], ["M9", 50.000, 211.375], ["M9", 50.000, 215.375], ["M9", 50.000, 219.375], ["M9", 44.000, 207.375], ["M9", 44.000, 211.375], ["M9", 44.000, 215.375], ["M9", 44.000, 219.375], ["M9", 38.000, 207.375], ["M9", 38.000, 211.375], ["M9", 38.000, 215.375], ["M9", 38.000, 219.375], ["M9", 50.000, 257.375], ["M9", 50.000, 261.375], ["M9", 50.000, 265.375], ["M9", 50.000, 269.375], ["M9", 44.000, 257.375], ["M9", 44.000, 261.375], ["M9", 44.000, 265.375], ["M9", 44.000, 269.375], ["M9", 38.000, 257.375], ["M9", 38.000, 261.375], ["M9", 38.000, 265.375], ["M9", 38.000, 269.375], ["M9", 74.000, 32.375], ["M9", 74.000, 36.375], ["M9", 74.000, 40.375], ["M9", 74.000, 44.375], ["M9", 68.000, 32.375], ["M9", 68.000, 36.375], ["M9", 68.000, 40.375], ["M9", 68.000, 44.375], ["M9", 62.000, 32.375], ["M9", 62.000, 36.375], ["M9", 62.000, 40.375], ["M9", 62.000, 44.375], ["M9", 74.000, 82.375], ["M9", 74.000, 86.375], ["M9", 74.000, 90.375], ["M9", 74.000, 94.375], ["M9", 68.000, 82.375], ["M9", 68.000, 86.375], ["M9", 68.000, 90.375], ["M9", 68.000, 94.375], ["M9", 62.000, 82.375], ["M9", 62.000, 86.375], ["M9", 62.000, 90.375], ["M9", 62.000, 94.375], ["M9", 74.000, 132.375], ["M9", 74.000, 136.375], ["M9", 74.000, 140.375], ["M9", 74.000, 144.375], ["M9", 68.000, 132.375], ["M9", 68.000, 136.375], ["M9", 68.000, 140.375], ["M9", 68.000, 144.375], ["M9", 62.000, 132.375], ["M9", 62.000, 136.375], ["M9", 62.000, 140.375], ["M9", 62.000, 144.375], ["M9", 74.000, 182.375], ["M9", 74.000, 186.375], ["M9", 74.000, 190.375], ["M9", 74.000, 194.375], ["M9", 68.000, 182.375], ["M9", 68.000, 186.375], ["M9", 68.000, 190.375], ["M9", 68.000, 194.375], ["M9", 62.000, 182.375], ["M9", 62.000, 186.375], ["M9", 62.000, 190.375], ["M9", 62.000, 194.375], ["M9", 74.000, 232.375], ["M9", 74.000, 236.375], ["M9", 74.000, 240.375], ["M9", 74.000, 244.375], ["M9", 68.000, 232.375], ["M9", 68.000, 236.375], ["M9", 68.000, 240.375], ["M9", 68.000, 244.375], ["M9", 62.000, 232.375], ["M9", 62.000, 236.375], ["M9", 62.000, 240.375], ["M9", 62.000, 244.375], ["M9", 98.000, 7.375], ["M9", 98.000, 11.375], ["M9", 98.000, 15.375], ["M9", 98.000, 19.375], ["M9", 92.000, 7.375], ["M9", 92.000, 11.375], ["M9", 92.000, 15.375], ["M9", 92.000, 19.375], ["M9", 86.000, 7.375], ["M9", 86.000, 11.375], ["M9", 86.000, 15.375], ["M9", 86.000, 19.375], ["M9", 98.000, 57.375], ["M9", 98.000, 61.375], ["M9", 98.000, 65.375], ["M9", 98.000, 69.375], ["M9", 92.000, 57.375], ["M9", 92.000, 61.375], ["M9", 92.000, 65.375], ["M9", 92.000, 69.375], ["M9", 86.000, 57.375], ["M9", 86.000, 61.375], ["M9", 86.000, 65.375], ["M9", 86.000, 69.375], ["M9", 98.000, 107.375], ["M9", 98.000, 111.375], ["M9", 98.000, 115.375], ["M9", 98.000, 119.375], ["M9", 92.000, 107.375], ["M9", 92.000, 111.375], ["M9", 92.000, 115.375], ["M9", 92.000, 119.375], ["M9", 86.000, 107.375], ["M9", 86.000, 111.375], ["M9", 86.000, 115.375], ["M9", 86.000, 119.375], ["M9", 98.000, 157.375], ["M9", 98.000, 161.375], ["M9", 98.000, 165.375], ["M9", 98.000, 169.375], ["M9", 92.000, 157.375], ["M9", 92.000, 161.375], ["M9", 92.000, 165.375], ["M9", 92.000, 169.375], ["M9", 86.000, 157.375], ["M9", 86.000, 161.375], ["M9", 86.000, 165.375], ["M9", 86.000, 169.375], ["M9", 98.000, 207.375], ["M9", 98.000, 211.375], ["M9", 98.000, 215.375], ["M9", 98.000, 219.375], ["M9", 92.000, 207.375], ["M9", 92.000, 211.375], ["M9", 92.000, 215.375], ["M9", 92.000, 219.375], ["M9", 86.000, 207.375], ["M9", 86.000, 211.375], ["M9", 86.000, 215.375], ["M9", 86.000, 219.375], ["M9", 98.000, 257.375], ["M9", 98.000, 261.375], ["M9", 98.000, 265.375], ["M9", 98.000, 269.375], ["M9", 92.000, 257.375], ["M9", 92.000, 261.375], ["M9", 92.000, 265.375], ["M9", 92.000, 269.375], ["M9", 86.000, 257.375], ["M9", 86.000, 261.375], ["M9", 86.000, 265.375], ["M9", 86.000, 269.375], ["M9", 122.000, 32.375], ["M9", 122.000, 36.375], ["M9", 122.000, 40.375], ["M9", 122.000, 44.375], ["M9", 116.000, 32.375], ["M9", 116.000, 36.375], ["M9", 116.000, 40.375], ["M9", 116.000, 44.375], ["M9", 122.000, 132.375], ["M9", 122.000, 136.375], ["M9", 122.000, 140.375], ["M9", 122.000, 144.375], ["M9", 116.000, 132.375], ["M9", 116.000, 136.375], ["M9", 116.000, 140.375], ["M9", 116.000, 144.375], ["M9", 122.000, 182.375], ["M9", 122.000, 186.375], ["M9", 122.000, 190.375], ["M9", 122.000, 194.375], ["M9", 116.000, 182.375], ["M9", 116.000, 186.375], ["M9", 116.000, 190.375], ["M9", 116.000, 194.375], ["M9", 122.000, 232.375], ["M9", 122.000, 236.375], ["M9", 122.000, 240.375], ["M9", 122.000, 244.375], ["M9", 116.000, 232.375], ["M9", 116.000, 236.375], ["M9", 116.000, 240.375], ["M9", 116.000, 244.375], ["M9", 146.000, 7.375], ["M9", 146.000, 11.375], ["M9", 146.000, 15.375], ["M9", 146.000, 19.375], ["M9", 140.000, 7.375], ["M9", 140.000, 11.375], ["M9", 140.000, 15.375], ["M9", 140.000, 19.375], ["M9", 146.000, 57.375], ["M9", 146.000, 61.375], ["M9", 146.000, 65.375], ["M9", 146.000, 69.375], ["M9", 140.000, 57.375], ["M9", 140.000, 61.375], ["M9", 140.000, 65.375], ["M9", 140.000, 69.375], ["M9", 146.000, 107.375], ["M9", 146.000, 111.375], ["M9", 146.000, 115.375], ["M9", 146.000, 119.375], ["M9", 140.000, 107.375], ["M9", 140.000, 111.375], ["M9", 140.000, 115.375], ["M9", 140.000, 119.375], ["M9", 146.000, 157.375], ["M9", 146.000, 161.375], ["M9", 146.000, 165.375], ["M9", 146.000, 169.375], ["M9", 140.000, 157.375], ["M9", 140.000, 161.375], ["M9", 140.000, 165.375], ["M9", 140.000, 169.375], ["M9", 146.000, 207.375], ["M9", 146.000, 211.375], ["M9", 146.000, 215.375], ["M9", 146.000, 219.375], ["M9", 140.000, 207.375], ["M9", 140.000, 211.375], ["M9", 140.000, 215.375], ["M9", 140.000, 219.375], ["M9", 146.000, 257.375], ["M9", 146.000, 261.375], ["M9", 146.000, 265.375], ["M9", 146.000, 269.375], ["M9", 140.000, 257.375], ["M9", 140.000, 261.375], ["M9", 140.000, 265.375], ["M9", 140.000, 269.375], ["M9", 176.000, 32.375], ["M9", 176.000, 36.375], ["M9", 176.000, 40.375], ["M9", 176.000, 44.375], ["M9", 170.000, 32.375], ["M9", 170.000, 36.375], ["M9", 170.000, 40.375], ["M9", 170.000, 44.375], ["M9", 164.000, 32.375], ["M9", 164.000, 36.375], ["M9", 164.000, 40.375], ["M9", 164.000, 44.375], ["M9", 176.000, 82.375], ["M9", 176.000, 86.375], ["M9", 176.000, 90.375], ["M9", 176.000, 94.375], ["M9", 170.000, 82.375], ["M9", 170.000, 86.375], ["M9", 170.000, 90.375], ["M9", 170.000, 94.375], ["M9", 164.000, 82.375], ["M9", 164.000, 86.375], ["M9", 164.000, 90.375], ["M9", 164.000, 94.375], ["M9", 176.000, 132.375], ["M9", 176.000, 136.375], ["M9", 176.000, 140.375], ["M9", 176.000, 144.375], ["M9", 170.000, 132.375], ["M9", 170.000, 136.375], ["M9", 170.000, 140.375], ["M9", 170.000, 144.375], ["M9", 164.000, 132.375], ["M9", 164.000, 136.375], ["M9", 164.000, 140.375], ["M9", 164.000, 144.375], ["M9", 176.000, 182.375], ["M9", 176.000, 186.375], ["M9", 176.000, 190.375], ["M9", 176.000, 194.375], ["M9", 170.000, 182.375], ["M9", 170.000, 186.375], ["M9", 170.000, 190.375], ["M9", 170.000, 194.375], ["M9", 164.000, 182.375], ["M9", 164.000, 186.375], ["M9", 164.000, 190.375], ["M9", 164.000, 194.375], ["M9", 176.000, 232.375], ["M9", 176.000, 236.375], ["M9", 176.000, 240.375], ["M9", 176.000, 244.375], ["M9", 170.000, 232.375], ["M9", 170.000, 236.375], ["M9", 170.000, 240.375], ["M9", 170.000, 244.375], ["M9", 164.000, 232.375], ["M9", 164.000, 236.375], ["M9", 164.000, 240.375], ["M9", 164.000, 244.375], ["M9", 200.000, 7.375], ["M9", 200.000, 11.375], ["M9", 200.000, 15.375], ["M9", 200.000, 19.375], ["M9", 194.000, 7.375], ["M9", 194.000, 11.375], ["M9", 194.000, 15.375], ["M9", 194.000, 19.375], ["M9", 188.000, 7.375], ["M9", 188.000, 11.375], ["M9", 188.000, 15.375], ["M9", 188.000, 19.375], ["M9", 200.000, 57.375], ["M9", 200.000, 61.375], ["M9", 200.000, 65.375], ["M9", 200.000, 69.375], ["M9", 194.000, 57.375], ["M9", 194.000, 61.375], ["M9", 194.000, 65.375], ["M9", 194.000, 69.375], ["M9", 188.000, 57.375], ["M9", 188.000, 61.375], ["M9", 188.000, 65.375], ["M9", 188.000, 69.375], ["M9", 200.000, 107.375], ["M9", 200.000, 111.375], ["M9", 200.000, 115.375], ["M9", 200.000, 119.375], ["M9", 194.000, 107.375], ["M9", 194.000, 111.375], ["M9", 194.000, 115.375], ["M9", 194.000, 119.375], ["M9", 188.000, 107.375], ["M9", 188.000, 111.375], ["M9", 188.000, 115.375], ["M9", 188.000, 119.375], ["M9", 200.000, 157.375], ["M9", 200.000, 161.375], ["M9", 200.000, 165.375], ["M9", 200.000, 169.375], ["M9", 194.000, 157.375], ["M9", 194.000, 161.375], ["M9", 194.000, 165.375], ["M9", 194.000, 169.375], ["M9", 188.000, 157.375], ["M9", 188.000, 161.375], ["M9", 188.000, 165.375], ["M9", 188.000, 169.375], ["M9", 200.000, 207.375], ["M9", 200.000, 211.375], ["M9", 200.000, 215.375], ["M9", 200.000, 219.375], ["M9", 194.000, 207.375], ["M9", 194.000, 211.375], ["M9", 194.000, 215.375], ["M9", 194.000, 219.375], ["M9", 188.000, 207.375], ["M9", 188.000, 211.375], ["M9", 188.000, 215.375], ["M9", 188.000, 219.375], ["M9", 200.000, 257.375], ["M9", 200.000, 261.375], ["M9", 200.000, 265.375], ["M9", 200.000, 269.375], ["M9", 194.000, 257.375], ["M9", 194.000, 261.375], ["M9", 194.000, 265.375], ["M9", 194.000, 269.375], ["M9", 188.000, 257.375], ["M9", 188.000, 261.375], ["M9", 188.000, 265.375], ["M9", 188.000, 269.375]]
+sources.VDDA_TS = [["M9", 125.000, 98.148]]
