@@ -138,16 +138,17 @@ lanes, against the budgets.
      - high
      - A new macro arrangement for 56 macros in which stacks serve more than one lane, drawn as a row sketch with
        coordinates in the floorplan document and scripted by query.
-     - row sketch in *Floorplan*; floorplan check on the placed and routed layout; placement and routing run records
+     - row sketch in *Floorplan*; floorplan check on the routed layout (run ``six-7``); run records ``six-1`` to ``six-7``
+       and sign-off ``signoff-4`` in *Six-lane layout and closure*
    * - At six lanes the steering function is real arithmetic (four divisions by six and a five-digit sum) in series
        with the accept fan-out into staging, the slot map and six queues, estimated at 570 to 670 ps against 514 ps.
      - high
      - Lane and index are registered in a steering stage after the port skid buffer, and the lane is read from a
        constant table built from the digit rule. The register unit steers in a decode cycle of its own.
      - six-lane synthesis (run ``synth-6``, steering off the worst paths; ``synth-6a`` with the arithmetic form at
-       -16.8 ps); placement and sign-off slack; bench ``latency``
+       -16.8 ps); sign-off slack (``signoff-4``); bench ``latency`` (10 cycles)
    * - The bench and the reference model carried their own ``LANES`` = 4, and the per-macro permission test looped
        over ``SOURCES / LANES / 256`` macros, two at six lanes, so the third slice of every lane went untested.
      - medium
      - Bench and model take the lane count from one stated value; the loop uses the rounded-up macro count.
-     - bench at six lanes (``registers``); mutants at six lanes
+     - bench at six lanes (``registers``) and mutants at six lanes, both in ``signoff-4``

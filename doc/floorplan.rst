@@ -1,230 +1,366 @@
 Greenshank-PAU floorplan
 ========================
 
-The block is a column floorplan. Every SRAM has all its pins on one side edge, on M4, so the
-tables stand in vertical stacks and the logic of each lane runs in a vertical channel between
-two stacks whose pins face into it. Four lane channels cross the block from the south strip to
-the north edge; the sensor sits in the middle of lane 2's channel, which is exactly its keep-out
-wide. The fabric port column runs down the west edge and the memory port column down the east
-edge. Write data crosses the north part of the block from west to east, past the staging SRAMs
-that top every stack, and read data crosses the south part from east to west.
+The block is a column floorplan for six lanes, 56 SRAMs and the thermal sensor. Every SRAM has all
+its pins on one side edge, on M4, so the macros stand in vertical stacks that hang from the north
+edge, and the logic runs in vertical channels between two stacks whose pin edges face into it. Every
+pin edge of a macro faces a channel of logic. Where two stacks stand back to back their slots abut at
+the pinless edges, one mirrored (``MY``, pins east) and one not (``R0``, pins west).
+
+The arrangement follows the data flow. Requests and write data enter on the west edge and leave for
+the memory controller on the east edge, and read data and completions travel the other way. The
+fabric port column therefore runs down the west edge and the memory port column down the east edge,
+each at least 10 um wide, because every port has a register next to its pin. The sensor's centre
+is fixed at 60% of the width and 35% of the height. Its 6 um keep-out, 42.02 um wide in all, takes a
+column of its own in which no cell is placed, and no signal is routed on M1 to M5 over the sensor.
+West of that column there is room for three lane channels with a stack on each side (S1 to S6), and
+east of it for one more channel (S7 and S8) and the memory port column.
+
+Write data goes from the ingress through the staging SRAMs to the egress, so the eight staging slices
+stand near the middle of the width, in two stacks (Sa and Sb) at the north end of the sensor's column.
+Their pins face each other across a channel of their own. The write data crosses the north part of
+the block and the read data the south part, and the pins of each 512-bit field lie within the band
+that its bus crosses, so no data bit detours through a port column.
+
+Six lanes of eight macros do not divide evenly into four channels, so some stacks serve two lanes.
+Lanes 0, 2, 3 and 5 have all eight of their macros on one channel. Lane 1 has its tag ways, order
+state and third permission slice on channel 1, and its other two permission slices and its decoder on
+channel 2. Lane 4 has its tag ways and order state on channel 3, and its permission slices and decoder
+on the east channel. The two tag ways of a lane face each other across its channel, because the tag
+cycle compares the words of both and the compare sits between their read ports. A decoder is nearly
+twice a stack wide, so it stands below the foot of a stack and reaches behind it into the next slot,
+whose own stack ends higher up. Two decoders reach into the sensor's column south of the keep-out and
+one into the memory port column.
 
 ``make place`` draws the placed block in ``build/pnr/placed.png``.
 
 Outline
 -------
 
-The outline is a rectangle 1.3 times as tall as wide, sized for 62% utilisation, which is
-counted as cells, taps and macros over the core. The core is the whole die.
+The outline is a rectangle 1.3 times as tall as wide, sized for 62% utilisation, which is counted as
+cells, taps and macros over the core. The core is the whole die. The outline is fixed at RTL freeze,
+and for six lanes we derived it again from the first routed six-lane layout.
 
-.. list-table::
+.. list-table:: Area of the first routed six-lane layout
    :header-rows: 1
 
    * - Item
+     - Master, size (um)
+     - Instances
+     - Count
      - Area (um²)
-   * - 16 ``fakeram7_256x34`` (8.93 x 42)
-     - 6,001
-   * - 4 ``fakeram_256x64`` (16.72 x 42)
+   * - Permission slice
+     - ``fakeram7_256x34``, 8.93 x 42
+     - ``g_lane[L].u_lane.u_tables.g_permission[P].u_table.u_macro``
+     - 18
+     - 6,751
+   * - Decoder
+     - ``fakeram_256x64``, 16.72 x 42
+     - ``g_lane[L].u_lane.u_tables.u_decoder.u_macro``
+     - 6
+     - 4,213
+   * - Tag way
+     - ``fakeregfile_128x64``, 8.36 x 33.6
+     - ``g_lane[L].u_lane.g_way[W].u_way.u_table.u_macro``
+     - 12
+     - 3,371
+   * - Staging slice
+     - ``fakeregfile_128x64``, 8.36 x 33.6
+     - ``u_staging.g_macro[M].u_sram.u_macro``
+     - 8
+     - 2,247
+   * - Order state
+     - ``fakeregfile_64x64``, 8.36 x 28
+     - ``g_lane[L].u_lane.u_order.g_macro[M].u_table.u_macro``
+     - 12
      - 2,809
-   * - 16 ``fakeregfile_128x64`` (8.36 x 33.6)
-     - 4,494
-   * - 8 ``fakeregfile_64x64`` (8.36 x 28)
-     - 1,873
-   * - ``thermal_sensor`` (30.024 x 30.24)
+   * - Sensor
+     - ``thermal_sensor``, 30.024 x 30.24
+     - ``u_sensor``
+     - 1
      - 908
-   * - Cells after scan and repair (planned)
-     - 12,000
+   * - Cells, taps and buffers as routed
+     -
+     -
+     -
+     - 16,095
    * - Total
-     - 28,085
+     -
+     -
+     -
+     - 36,394
 
-At 62% the planned core needed 45,300 um², so the first outline was the square root of
-45,300 / 1.3, or 186.7 um, wide. Rounded to whole sites (0.054 um) and rows (0.27 um) it was
-186.03 x 241.92 um (3,445 sites by 896 rows, 45,004 um²), which gave 62.4% at the planned cell
-area. The first synthesized netlist (53,800 cells, 8,770 um² before scan) placed on it at
-11,360 um² of cells with taps, or 61.0%.
+The 16,095 um² of cells, taps and buffers and the 20,299 um² of macros and sensor need 58,700 um² at
+62%. At 1.3 times
+as tall as wide, in whole sites (0.054 um) and rows (0.27 um), that is 212.976 x 276.75 um, or
+3,944 sites by 1,025 rows and 58,941 um². The width is the setting ``DIE_WIDTH`` of the layout make
+file, and the floorplan stage makes the height from it. The first six-lane outline, 214.812 x
+279.18 um, came from the cell area scaled from the four-lane runs. The four-lane block had been frozen
+at 189.54 x 246.51 um.
 
-The outline is fixed at RTL freeze at 189.54 x 246.51 um (3,510 sites by 913 rows, 46,723 um²),
-worked out the same way from the routed area. The first routed layout had 12,679 um² of cells
-and taps after the clock tree and hold repair, and buffering every port adds about 180 um², so
-12,860 um² and 16,085 um² of macros and sensor give 46,690 um² over 0.62. That is 189.5 um of
-width and 1.3 times that in height, rounded to whole sites and rows. The width is the setting
-``DIE_WIDTH`` of the layout make file. The routed layout at RTL freeze has 61.5% utilisation,
-and 59.0% at placement before the tree and hold cells. The previous outline had 63.9% when
-routed.
+In run ``six-7`` at the frozen outline the placement stage reads 60.0% (15,061 um² of cells before the
+clock tree and hold cells), and ``scripts/check_floorplan.py`` reads 61.2% on its routed layout.
 
-The macros set a floor under this. A stack is 187.6 um of lane tables under 33.6 um of staging,
-so the die cannot be less than about 236 um tall (182 um wide) whatever the cell area.
+Row sketch
+----------
 
-Columns
--------
+The coordinates in this section were read from the floorplan stage's DEF
+(``build/pnr/1_floorplan.def``) at ``DIE_WIDTH`` = 212.976, the same in runs ``six-3`` to ``six-7``.
+They are in um from the south-west corner of the die. The floorplan stage prints the widths of the channels and port
+columns::
 
-Each lane owns one channel. Its west flank is mirrored (``MY``, pins east) and its east flank
-is not (``R0``, pins west), so the east flank of one lane and the west flank of the next stand
-back to back at their pinless edges. A stack is 8.93 um wide, the width of a permission slice;
-the narrower register files line up on the channel side. A decoder is twice a stack wide: it
-hangs over the stack behind its flank, whose slot at that height stays empty. Lanes 0 and 1 carry
-their decoder on the west flank and lanes 2 and 3 on the east flank, so the two outermost
-decoders overhang the port columns and the two inner ones overhang the neighbouring lane's
-empty slot. Stacks 3 and 4 have no decoder behind them, which leaves a 17.9 x 42 um opening
-between the channels of lanes 1 and 2 at decoder height.
+    lane channels 13.73 um west and 18.00 um east; port columns 12.00 um west, 28.33 um east
 
-The sensor channel is fixed by the sensor: its centre sits at 60% of the width and its keep-out
-is 6 um wide on each side, 42.02 um in all. The other channels are ``LANE_CHANNEL`` = 10 um
-wide, the least that two facing pin edges allow, and step out from the sensor channel by two
-stacks and a channel each. What is left at either edge is the port column. A lane is small (about
-1,700 flops and their logic after the first synthesis), while the port units hold the skid
-buffers and the completion queue (about 8,300 flops on the fabric side and 4,000 on the memory
-side), so the channels are kept narrow and the port columns get the rest. The port units still
-spill into the south strip and the sensor channel, which is what those spaces are for.
+The west port column is the setting ``WEST_COLUMN`` and the east channel ``EAST_CHANNEL``. The three
+west channels share what the port column and six stacks leave west of the keep-out, and the memory
+port column takes what is left at the east edge. The floorplan stage stops with an error if a west
+channel or the memory port column would be narrower than 10 um. Every stack slot is 8.93 um wide,
+the width of a permission slice, and the narrower register files line up with the slot's pin edge.
 
-.. list-table:: Columns from west to east in the routed layout at RTL freeze (x in um)
+.. list-table:: Columns from west to east (um)
    :header-rows: 1
 
    * - Column
-     - From
-     - To
-     - Contents
+     - x from
+     - x to
+     - Width
+     - Facing pin edges
    * - West port column
      - 0
-     - 28.05
-     - Fabric skid buffers and port registers, ingress steering, completion queue and merge
-   * - Stack 0 (lane 0, ``MY``)
-     - 28.05
-     - 36.98
-     - Decoder of lane 0 reaches west to 20.26
-   * - Channel of lane 0
-     - 36.98
-     - 46.98
-     - Lane 0 logic
-   * - Stacks 1 and 2 (lane 0 ``R0``, lane 1 ``MY``)
-     - 46.98
-     - 64.84
-     - Decoder of lane 1 spans both, 48.12 to 64.84
-   * - Channel of lane 1
-     - 64.84
-     - 74.84
-     - Lane 1 logic
-   * - Stacks 3 and 4 (lane 1 ``R0``, lane 2 ``MY``)
-     - 74.84
-     - 92.70
-     - Empty at decoder height
-   * - Channel of lane 2
-     - 92.70
-     - 134.72
-     - Sensor keep-out, lane 2 logic above and below it
-   * - Stacks 5 and 6 (lane 2 ``R0``, lane 3 ``MY``)
-     - 134.72
-     - 152.58
-     - Decoder of lane 2 spans both, 134.72 to 151.44
-   * - Channel of lane 3
-     - 152.58
-     - 162.58
-     - Lane 3 logic
-   * - Stack 7 (lane 3, ``R0``)
-     - 162.58
-     - 171.51
-     - Decoder of lane 3 reaches east to 179.30
+     - 12.000
+     - 12.00
+     -
+   * - S1
+     - 12.000
+     - 20.930
+     - 8.93
+     -
+   * - Channel 1
+     - 20.930
+     - 34.658
+     - 13.73
+     - S1, S2 and decoder 0 (lane 0, and lane 1's ways, order state and third permission slice)
+   * - S2 and S3, back to back
+     - 34.658
+     - 52.518
+     - 17.86
+     -
+   * - Channel 2
+     - 52.518
+     - 66.246
+     - 13.73
+     - S3, S4 and decoders 1 and 2 (lane 2, and lane 1's first two permission slices and decoder)
+   * - S4 and S5, back to back
+     - 66.246
+     - 84.106
+     - 17.86
+     -
+   * - Channel 3
+     - 84.106
+     - 97.834
+     - 13.73
+     - S5, S6 and decoder 3 (lane 3, and lane 4's ways and order state)
+   * - S6
+     - 97.834
+     - 106.764
+     - 8.93
+     -
+   * - Sensor column
+     - 106.764
+     - 148.788
+     - 42.02
+     - Sa and Sb across the staging channel (115.124 to 140.428, 25.30 um wide), north of the
+       keep-out
+   * - S7
+     - 148.788
+     - 157.718
+     - 8.93
+     -
+   * - East channel
+     - 157.718
+     - 175.718
+     - 18.00
+     - S7, S8 and decoders 4 and 5 (lane 5, and lane 4's permission slices and decoder)
+   * - S8
+     - 175.718
+     - 184.648
+     - 8.93
+     -
    * - East port column
-     - 171.51
-     - 189.54
-     - Memory skid buffers and port registers, egress, response decode
-
-Stacks hang from the north edge. Every macro origin sits on a multiple of 0.048 um, the M4 track
-pitch, so the pins line up with the tracks. Two macros of a stack stand at least one track
-(0.048 um) apart. Where they abutted, the wire into the lowest pin of the upper macro broke the
-M4 spacing to the lower one, at every permission and decoder boundary.
-
-.. list-table:: Rows of every stack in the routed layout at RTL freeze (y in um)
-   :header-rows: 1
-
-   * - Row
-     - From
-     - To
-     - West flank
-     - East flank
-   * - Staging
-     - 212.88
-     - 246.48
-     - Staging slice 2L
-     - Staging slice 2L+1
-   * - Order state
-     - 184.75
-     - 212.75
-     - Order macro 0
-     - Order macro 1
-   * - Tag table
-     - 151.06
-     - 184.66
-     - Way 0
-     - Way 1
-   * - Decoder
-     - 108.96
-     - 150.96
-     - Decoder (lanes 0, 1)
-     - Decoder (lanes 2, 3)
-   * - Upper permission
-     - 66.86
-     - 108.86
-     - Slice 1
-     - Slice 3
-   * - Lower permission
-     - 24.77
-     - 66.77
-     - Slice 0
-     - Slice 2
-   * - South strip
-     - 0
-     - 24.77
-     - Register unit, sensor controller, read-data pipeline stage
+     - 184.648
+     - 212.976
+     - 28.33
      -
 
-The two ways of a tag table face each other across the channel, so the tag compare and its
-bypass sit between the two read ports. In the routed layout at RTL freeze the sensor occupies
-98.70 to 128.72 by 71.14 to 101.38, beside the upper permission slices of lane 2, and its
-keep-out 92.70 to 134.72 by 65.14 to 107.38. Its pins are on its south edge, towards the sensor
-controller. Its abstract keeps the M5 obstruction 72 nm clear of each signal pin, which leaves
-the router room to reach the pins without spacing markers.
+Every stack hangs from the north edge, its top macro ending at 276.72 um, and the floorplan stage
+prints how far down each one reaches. The members are listed from north to south, with ``L`` the lane
+and the number the index in the instance names of the Outline table (way 1 of lane 0 is
+``g_lane[0].u_lane.g_way[1].u_way.u_table.u_macro``).
 
-Rows stay 1 um clear of every macro and 6 um clear of the sensor. Every row piece begins and ends
-with a tap cell, so the 8 um pieces left in each lane channel have taps too.
+.. list-table:: Macros and sensor by stack (um)
+   :header-rows: 1
+
+   * - Stack
+     - Orientation
+     - x
+     - y
+     - Macros
+     - Members from north to south
+   * - S1
+     - ``MY``
+     - 12.000 to 20.930
+     - 12.912 to 276.720
+     - 4 ``fakeram7_256x34``, 2 ``fakeregfile_128x64``, 1 ``fakeregfile_64x64``
+     - L0 way 0, L0 order 0, L0 permission 0, L1 way 0, L0 permission 1 and 2, L1 permission 2
+   * - S2
+     - ``R0``
+     - 34.658 to 43.018
+     - 125.040 to 276.720
+     - 2 ``fakeregfile_128x64``, 3 ``fakeregfile_64x64``
+     - L0 way 1, L0 order 1, L1 order 0, L1 way 1, L1 order 1
+   * - S3
+     - ``MY``
+     - 43.588 to 52.518
+     - 130.800 to 276.720
+     - 2 ``fakeram7_256x34``, 1 ``fakeregfile_128x64``, 1 ``fakeregfile_64x64``
+     - L2 way 0, L2 order 0, L1 permission 0 and 1
+   * - S4
+     - ``R0``
+     - 66.246 to 75.176
+     - 88.704 to 276.720
+     - 3 ``fakeram7_256x34``, 1 ``fakeregfile_128x64``, 1 ``fakeregfile_64x64``
+     - L2 way 1, L2 order 1, L2 permission 0 to 2
+   * - S5
+     - ``MY``
+     - 75.176 to 84.106
+     - 97.104 to 276.720
+     - 2 ``fakeram7_256x34``, 2 ``fakeregfile_128x64``, 1 ``fakeregfile_64x64``
+     - L3 way 0, L3 order 0, L3 permission 0 and 1, L4 way 0
+   * - S6
+     - ``R0``
+     - 97.834 to 106.764
+     - 82.944 to 276.720
+     - 1 ``fakeram7_256x34``, 2 ``fakeregfile_128x64``, 3 ``fakeregfile_64x64``
+     - L3 way 1, L3 order 1, L3 permission 2, L4 way 1, L4 order 0 and 1
+   * - Sa
+     - ``MY``
+     - 106.764 to 115.124
+     - 142.032 to 276.720
+     - 4 ``fakeregfile_128x64``
+     - Staging slices 0 to 3
+   * - Sb
+     - ``R0``
+     - 140.428 to 148.788
+     - 142.032 to 276.720
+     - 4 ``fakeregfile_128x64``
+     - Staging slices 4 to 7
+   * - S7
+     - ``MY``
+     - 148.788 to 157.718
+     - 88.704 to 276.720
+     - 3 ``fakeram7_256x34``, 1 ``fakeregfile_128x64``, 1 ``fakeregfile_64x64``
+     - L5 way 0, L5 order 0, L4 permission 0 to 2
+   * - S8
+     - ``R0``
+     - 175.718 to 184.648
+     - 88.704 to 276.720
+     - 3 ``fakeram7_256x34``, 1 ``fakeregfile_128x64``, 1 ``fakeregfile_64x64``
+     - L5 way 1, L5 order 1, L5 permission 0 to 2
+   * - Decoders 0 and 1, at the feet of S2 and S3
+     - ``R0``, ``MY``
+     - 34.658 to 51.378, 35.798 to 52.518
+     - 12.000 to 54.000, 54.096 to 96.096
+     - 2 ``fakeram_256x64``
+     - L0 decoder facing channel 1 below the L1 decoder facing channel 2
+   * - Decoders 2 and 3, at the feet of S4 and S6
+     - ``R0``
+     - 66.246 to 82.966, 97.834 to 114.554
+     - 12.000 to 54.000
+     - 2 ``fakeram_256x64``
+     - L2 decoder reaching behind S5, L3 decoder reaching into the sensor column
+   * - Decoders 4 and 5, at the feet of S7 and S8
+     - ``MY``, ``R0``
+     - 140.998 to 157.718, 175.718 to 192.438
+     - 12.000 to 54.000
+     - 2 ``fakeram_256x64``
+     - L4 decoder reaching into the sensor column, L5 decoder into the memory port column
+   * - Sensor
+     - ``R0``
+     - 112.764 to 142.788
+     - 81.744 to 111.984
+     - ``thermal_sensor``
+     - ``u_sensor``, keep-out 106.764 to 148.788 by 75.744 to 117.984
+
+The decoder row starts at ``DECODER_LOW`` = 12 um. Between its top and the foot of each stack the
+slot is left to cells, for example S4's from 54.0 to 88.7 um. S1 has no decoder under it and is the
+longest stack, seven macros down to 12.91 um.
+
+The ways of lanes 0, 2, 3 and 5 stand at the same height, at the top of their stacks. Lane 1's two
+ways are 14 um apart in height, and lane 4's are 42 um apart (way 0 in S5 from 97.10 to 130.70 um, way
+1 in S6 from 139.20 to 172.80 um), so lane 4's tag cycle carries the longest wires between its read
+ports.
+
+Every macro's y origin is a multiple of 0.048 um, the M4 pitch, so its pins lie on M4 tracks. Two
+macros of a stack stand at least two tracks (0.096 um) apart. Where they abutted, the wire into the
+lowest pin of the upper macro broke the M4 spacing to the lower one, and at one track apart their M4
+obstructions broke the 72 nm that wide M4 needs (*Global and detailed route*, section Detailed route).
+
+Rows stay 1 um clear of every macro and 6 um clear of the sensor. Every row piece begins and ends with
+a tap cell, so the short pieces between macros have taps too.
+
+Sensor
+~~~~~~
+
+The sensor's centre is at (127.78, 96.86) against (127.79, 96.86) for 60% and 35% of the die, because
+its origin sits on the M5 track grid. A placement blockage covers the keep-out, and routing blockages
+on M1 to M5 cover the sensor, on M5 from 0.216 um above its south edge so that the router can reach
+the signal pins there. Supply wires may still land on the sensor's own straps. The pins face the
+sensor controller to the south, and the sensor's abstract keeps its M5 obstruction 72 nm clear of
+each signal pin, which gives the router room to reach the pins without spacing markers.
 
 Pins
 ----
 
-.. list-table:: Pin edges in the routed layout at RTL freeze
+Pins of a data field are 0.096 um apart and alternate between M4 and M6 in bit order, so each layer
+carries every other bit at 0.192 um. Bit *i* of the write data enters and leaves at the same height
+on both edges, and the same holds for the read data, so each bit can cross the block on one M6 track.
+South pins stand at least 0.144 um apart (three M5 tracks), and groups that meet are pushed apart.
+
+.. list-table:: Pin edges in run ``six-5`` (212.976 um) (y or x in um)
    :header-rows: 1
 
    * - Edge
      - Ports, from north to south or from west to east
+     - Pins
      - Layers
    * - West
-     - ``fab_req_data`` (196.4 to 245.5, bit 0 at the north), the rest of ``fab_req_*`` below
-       it, ``fab_cpl_*`` headers, ``fab_cpl_data`` (1.0 to 50.1)
+     - ``fab_req_data`` (275.77 to 226.70, bit 0 at the north), the rest of ``fab_req_*`` (225.61 to
+       216.85), ``fab_cpl_*`` headers (54.35 to 51.13), ``fab_cpl_data`` (50.06 to 1.02, bit 0 at the
+       south)
+     - 1,150
      - M4 and M6
    * - East
-     - ``mem_req_data`` at the same heights as ``fab_req_data``, the rest of ``mem_req_*``,
-       ``mem_rsp_*`` headers, ``mem_rsp_data`` at the same heights as ``fab_cpl_data``
+     - ``mem_req_data`` at the heights of ``fab_req_data``, the rest of ``mem_req_*`` (225.61 to
+       218.32), ``mem_rsp_*`` headers (52.67 to 51.13), ``mem_rsp_data`` at the heights of
+       ``fab_cpl_data``
+     - 1,118
      - M4 and M6
    * - South
-     - Register port and ``clk_cfg``, ``rst_cfg_n`` and chain 14 from 22% of the width; core
-       clock, reset and ``scan_en`` at the centre; ``clk_ts``, ``rst_ts_n``, ``ts_alarm`` and
-       chain 15 under the sensor; the ends of chains 0 to 13 each at the middle of its
-       fourteenth of the width
+     - Ends of chains 0 to 13, each pair at the middle of its fourteenth of the width (7.60 to 205.50).
+       Register port with ``clk_cfg`` and ``rst_cfg_n`` from 76.67 (36% of the width) to 89.05, then
+       chain 14. ``clk_core``, ``rst_core_n`` and ``scan_en`` at the centre (106.48 to 106.76).
+       ``clk_ts``, ``rst_ts_n``, ``ts_alarm`` and chain 15 under the sensor's centre (127.79 to 128.36)
+     - 123
      - M5
-
-Pins of a field are 0.096 um apart and alternate between M4 and M6 in bit order, so each layer
-carries every other bit at 0.192 um. Bit *i* of the write data enters and leaves at the same
-height on both edges, and the same holds for the read data, so each bit can cross the block on
-one M6 track.
 
 Layers and power grid
 ---------------------
 
-Signals route on M2 to M7; M1 carries only the cells' own pins. M7 runs north to south, and
-every third M7 track is left out of the block's track grid (tracks at 0.016 and 0.080 um in
-every 0.192 um are kept) for chip routes that cross the block. M8 and M9 carry supply only.
+Signals route on M2 to M7, and M1 carries only the cells' own pins. M7 runs north to south, and every
+third M7 track is left out of the block's track grid (tracks at 0.016 and 0.080 um in every 0.192 um
+are kept) for chip routes that cross the block. M8 and M9 carry supply only.
 
-.. list-table::
+.. list-table:: Supply grid
    :header-rows: 1
 
    * - Layer
@@ -232,52 +368,97 @@ every 0.192 um are kept) for chip routes that cross the block. M8 and M9 carry s
    * - M1, M2
      - Rails along the rows, 0.018 um
    * - M5
-     - VDD and VSS straps, 0.216 um, 0.384 um apart, every 2.688 um; over the SRAMs 0.312 um
-       straps every 0.672 um instead
+     - VDD and VSS straps, 0.216 um, centres 0.384 um apart, a pair every 2.688 um. Over the SRAMs
+       0.312 um straps with centres 0.672 um apart, a pair every 1.344 um, instead
    * - M6
-     - VSS and VDD straps, 0.544 um, centres 2.6 um apart, every 7.296 um
+     - VSS and VDD straps, 0.544 um, centres 2.6 um apart, a pair every 7.296 um
    * - M7
-     - Only landings of the M6 to M8 stacks, 0.032 um wide on a kept track, every 5.376 um
-       along each M6 strap
+     - Only landings of the M6 to M8 stacks, 0.032 um wide on the kept track at 0.080 um, every
+       2.688 um along each M6 strap and every 1.344 um over the SRAMs
    * - M8
      - 1.6 um straps centred over the M6 straps, 1.0 um apart within a pair
    * - M9
-     - VSS and VDD straps, 2.4 um, 4.8 um apart, every 10.752 um; these are the block's
-       supply pins
+     - VDD and VSS straps, 1.96 um, alternating every 3.0 um with 1.04 um between them. These are
+       the block's supply pins
 
-The grid builder places a single via where two parallel straps overlap, so the M6 to M8 stacks
-are laid by the grid script: a column of seven cuts, whose M7 landing is exactly one track wide.
-The M8 straps keep M6's centres, so a stack adds no M6 metal outside the M6 strap. The pairs
-stand 2.6 um apart so that the two M8 straps of a pair keep the 1.0 um that wide M8 needs. At
-2.1 um their 0.5 um gap gave 41 router markers on M8.
+The grid builder places a single via where two parallel straps overlap, so the M6 to M8 stacks are
+laid by the grid script as a column of cuts 0.078 um apart, whose M7 landing is exactly one track
+wide. The M8 straps keep M6's centres, so a stack adds no M6 metal outside the M6 strap. The pairs
+stand 2.6 um apart so that the two M8 straps of a pair keep the 1.0 um that wide M8 needs. At 2.1 um
+their 0.5 um gap gave 41 router markers on M8 in the four-lane layout. Over the SRAMs, whose supply
+pins are M4 stripes across the whole macro, the closer M5 straps and stacks carry the macros' current.
 
-The sensor's VSS straps on M5 take vias from the core's M6 straps that cross it. Its VDDA
-straps are fed by ``VDDA_TS`` alone. Single-column stacks rise from them to three 1.0 um M8
-straps laid in the gaps between core pairs over the sensor, and these meet a 1.0 um M9 strap
-in the gap between two core M9 pairs. That strap is the ``VDDA_TS`` pin and carries its bump.
-At 1.0 um the ``VDDA_TS`` straps keep 1.0 um from the core straps. In the routed layout at RTL
-freeze the M9 strap spans 106.044 to 107.044 by 79.408 to 95.000, and the bump feeds it at
-(106.544, 87.204). No ``VDDA_TS`` shape touches ``VDD``.
+The sensor's VSS straps on M5 take vias from the core's M6 straps that cross it. Its VDDA straps are
+fed by ``VDDA_TS`` alone. Single-column stacks rise from them to 1.0 um M8 straps laid in the gaps
+between core pairs over the sensor, and these meet a 2.0 um M9 strap in the slot of the core M9 strap
+nearest the middle of the sensor's VDDA pins. That core strap is cut over the pins. The M9 strap is
+the ``VDDA_TS`` pin and carries its bump. In run ``six-7`` it spans 124.000 to
+126.000 by 86.704 to 109.592. No
+``VDDA_TS`` shape touches ``VDD``.
 
 Bumps
 -----
 
-VDD and VSS bumps alternate on a square 20 um grid over the block, centred on the die, and one
-bump for ``VDDA_TS`` sits over the sensor, where the grid leaves out the bumps within a pad of
-it (104 VDD and VSS bumps remain). The first choice was a 25 um grid, which met the drop in the
-first outline but read 2.54% on VDD and 2.74% on VSS at sign-off in the outline at freeze; the
-20 um grid reads 2.08% on the same layout. The bump pitch changes no geometry of the grid. Each bump feeds its net's M9
-straps at four points under its 16 um pad. The grid stage writes these points to
-``build/pnr/power_sources.toml`` in the form that the sign-off configuration takes under
-``[power]``.
+VDD and VSS bumps alternate on a square 25 um grid (``BUMP_PITCH``) over the block, centred on the
+die, and one bump for ``VDDA_TS`` sits over the sensor, where the grid leaves out the bumps within a
+pad of it. Each bump feeds its net's M9 straps at four points under its 16 um pad. The grid stage
+writes these points to ``build/pnr/power_sources.toml`` in the form that the sign-off configuration
+takes under ``[power]``. In run ``six-7`` it places 86 VDD and VSS bumps, and the
+``VDDA_TS`` bump at (125.00, 98.15).
 
-The flow estimates the static drop after placement, at the slow corner (0.63 V), with 3 mW in
-each SRAM, 0.5 mW in the sensor, and the cells' power at default activity (about 75 mW, half of
-it the flops' clock pins). These are estimates: the SRAM figure is the specification's, and
-sign-off takes the workload's activity at the typical corner instead. We chose the grid on the
-first synthesized netlist, placed:
+The flow estimates the static drop after placement, at the slow corner (0.63 V), with 3 mW in each
+SRAM, 0.5 mW in the sensor and the cells' power at default activity. These are estimates, since the
+SRAM figure is the specification's and sign-off takes the workload's activity instead.
 
-.. list-table::
+.. list-table:: Static drop
+   :header-rows: 1
+
+   * - Layout
+     - Grid
+     - Bumps
+     - VDD
+     - VSS
+     - ``VDDA_TS``
+     - Source
+   * - Four lanes at freeze
+     - 2.4 um M9 straps
+     - 25 um
+     - 2.54%
+     - 2.74%
+     -
+     - sign-off (run signoff-2)
+   * - Four lanes at freeze
+     - 2.4 um M9 straps
+     - 20 um
+     - 2.08% (worst rail)
+     -
+     - 0.31%
+     - sign-off (run ir-2)
+   * - Four lanes at freeze
+     - present
+     - 25 um
+     - 1.65%
+     - 1.70%
+     - 0.28%
+     - sign-off (*Greenshank-PAU integration notes*, section IR drop)
+   * - Six lanes at 212.976 um, placed
+     - present
+     - 25 um
+     - 1.09%
+     - 1.60%
+     - 0.26%
+     - the flow's estimate at placement
+
+The 25 um grid met the drop on the first four-lane outline, but the layout at freeze read 2.54% and
+2.74% at sign-off. A 20 um grid brought that to 2.08%. We then widened the M9 straps from 2.4 um to
+4.376 um and laid the M6 to M8 stacks twice as close, which holds the drop with 25 um bumps again,
+so the block asks the chip for no finer bump pitch. The six-lane figure is an estimate until a routed
+six-lane layout has been through sign-off.
+
+The rest of the grid was chosen on the first synthesized four-lane netlist, placed, with the M9 straps
+then 2.4 um wide and the M6 to M8 stacks every 5.376 um:
+
+.. list-table:: Grid trials on the first four-lane placement (flow estimate)
    :header-rows: 1
 
    * - M5 straps
@@ -316,58 +497,66 @@ first synthesized netlist, placed:
      - 1.64%
      - 1.84%
 
-The drop arises mostly in the crowded lane channels, on the M5 run from the rails to the nearest
-M6 strap. With the platform's thin M5 straps (0.12 um every 5.376 um) it read over 4%, and
-closer bumps barely moved it; close M5 straps halved it. Closer M6 straps and bumps then bring it
-to about two thirds of the 2.5% limit, which leaves room for the workload's higher activity.
-The M6 straps take 15% of the M6 tracks, which the buses can spare. ``VDDA_TS`` drops 0.20%.
-Before any cells were placed, the SRAMs alone had shown the same for the straps over the macros:
-with the core's thin M5 there the drop was 4.7%, and with the close 0.312 um straps 2.4%.
+The drop arises mostly in the crowded lane channels, on the M5 run from the rails to the nearest M6
+strap. With the platform's thin M5 straps (0.12 um every 5.376 um) it read over 4%, and closer bumps
+barely moved it, while close M5 straps halved it. The M6 straps take 15% of M6, which the buses can
+spare. Before any cells were placed, the SRAMs alone showed the same for the straps over the macros,
+4.7% with the core's thin M5 there and 2.4% with the close 0.312 um straps.
 
 Scan
 ----
 
-After the floorplan every DFFHQN flop becomes the SDFH of the same drive. SDFH has only QN, so
-each flop shifts in the complement of the one before it. After a first global placement the
-flops are stitched by location into 16 chains: 14 on ``clk_core``, one on ``clk_cfg`` and one on
-``clk_ts``. The core flops are cut into 28 strips of equal count from west to east, and chain
-*k* runs north up strip 2\ *k* and south down strip 2\ *k*\ +1, so it starts and ends at the
-south edge near its pins; the two other chains run the same way over their own flops. A flop
-whose D comes straight from a flop of another clock or from a reset port is the first stage of a
-synchroniser, and is moved off the end of its chain. The order is written to
-``build/pnr/scan_chains.txt``. ``scan_en`` gets its buffer tree from the load limits during
-placement repair.
+After the floorplan every DFFHQN flop becomes the SDFH of the same drive. SDFH has only QN, so each
+flop shifts in the complement of the one before it. After a first global placement the scan stage
+stitches the flops by location into 16 chains, 14 on ``clk_core``, one on ``clk_cfg`` and one on
+``clk_ts``. The core flops are cut into 28 strips of equal count from west to east, and chain *k* runs
+north up strip 2\ *k* and south down strip 2\ *k*\ +1, so it starts and ends at the south edge near
+its pins. The two other chains run the same way over their own flops. A flop whose D comes straight
+from a flop of another clock or from a reset port is the first stage of a synchroniser, and is moved
+off the end of its chain.
+
+The clock stage orders the chains again once the tree stands. The flops of each clock are put in the
+order of a walk down its tree, nearest load first, and the walk is cut into that clock's chains,
+each of which keeps its last flop and scan output from the scan stage. Flops of one leaf then follow
+each other, which saves most of the hold cells on scan inputs. On the first six-lane placement the
+reorder cut the hold cells of the clock stage from 13,797 to 2,821 (*Clock tree and hold repair*,
+section Scan chains reordered by leaf). The final order is written to ``build/pnr/scan_chains.txt``.
+``scan_en`` gets its buffer tree from the load limits during placement repair.
+
+In run ``six-7`` the chains hold 25,031 flops: 1,772 or 1,773 on each core chain,
+148 on chain 14 and 71 on chain 15. In run ``six-5``, 23,186 of the 25,009 links joined two flops on one
+leaf buffer.
 
 Placement
 ---------
 
 Global placement is timing- and routability-driven at a target density of 0.70
-(``PLACE_DENSITY``), with signals on M2 to M7 and clocks on M4 to M7. Design repair then sizes
-the nets to the library's limits, which also gives ``scan_en`` its buffer tree, and a setup
-repair with ideal clocks follows before detailed placement. Setup is read at the slow corner
-with the fast corner loaded. Hold is left to the clock-tree stage. Before the tree the worst hold misses are the sensor's
-``start`` (0.2 ns of hold at its pin) and the SRAM inputs (about 50 ps each), and the lane
-channels and port columns keep room for their delay cells.
+(``PLACE_DENSITY``), with signals on M2 to M7 and clocks on M4 to M7. Every port then gets a buffer of
+its own beside its pin. Design repair sizes the nets to the library's limits, which also gives
+``scan_en`` its buffer tree, and a setup repair with ideal clocks follows before detailed placement.
+Setup is read at the slow corner with the fast corner loaded. Hold is left to the clock-tree stage,
+where the SRAM inputs (about 50 ps of hold in their views) and the sensor's ``start`` (0.2 ns) get
+their delay cells. No unit is fenced, and in run ``six-5`` the placer spreads the ingress and the
+completion unit over most of the width.
 
 Clock trees
 -----------
 
-``clk_core`` enters at the middle of the south edge and reaches about 19,600 flops and 115 clock
-gates spread over the whole die. A trunk of two BUFx24 cells runs from the pin north to the
-centre of the flops (about 90 x 112 um), and the tree builder grows the leaf trees from there,
-with clock wires estimated on M5 and the skew bounded at 25 ps. The builder balances the gated
-branches against the free ones. ``clk_cfg`` (148 flops) and ``clk_ts`` (71 flops and the
-sensor) get trees of their own; a clock that were left without one would get a buffer at its
-pin.
+``clk_core`` enters at the middle of the south edge and reaches 24,806 flops and 161 clock gates
+spread over the whole die (run ``six-5``). A trunk of two BUFx24 cells runs from the pin
+towards the centre of the flops (109.8, 133.2), and the tree builder grows the leaf trees from there,
+with clock wires estimated on M5 and the skew bounded at 25 ps. ``clk_cfg`` (148 flops) and
+``clk_ts`` (71 flops and the sensor) get trees of their own. A clock that was left without one would
+get a buffer at its pin.
 
-The SRAM clock pins are taken off the clock before the tree is built, because the builder
-would put them on a macro tree of their own, clocked well ahead of the flops around them.
-Afterwards each SRAM gets a BUFx12 of its own beside its clock pins, fed from the net that
-drives the ungated leaf buffer nearest to it. An SRAM clock pin loads as much as fifty flop
-clock pins (25 fF), so it cannot simply join a leaf net: on the first tree that gave 240 ps of
-slew and clocked the SRAMs 160 ps late.
+The 88 SRAM clock pins (one on each single-port macro, two on each two-port one) are taken off the
+clock before the tree is built, because the builder would put them on a macro tree of their own,
+clocked well ahead of the flops around them. Afterwards each SRAM gets a BUFx12 of its own beside its
+clock pins, fed from the net that drives the ungated leaf buffer nearest to it. An SRAM clock pin
+loads as much as fifty flop clock pins (25 fF), so it cannot simply join a leaf net. On the first
+four-lane tree that gave 240 ps of slew and clocked the staging SRAMs 160 ps late (run clock-1).
 
-.. list-table:: Trees as built (slow corner, estimated wires)
+.. list-table:: Trees as built in run ``six-5`` (212.976 um) (estimated wires)
    :header-rows: 1
 
    * - Clock
@@ -375,75 +564,79 @@ slew and clocked the SRAMs 160 ps late.
      - Skew (ps)
      - Largest slew at a register (ps)
    * - ``clk_core``
-     - 329 to 349
-     - 19
-     - 40
+     - 306.1 to 323.8
+     - 17.8
+     - 39.7
    * - ``clk_cfg``
-     - 95 to 97
-     - 2
-     - 20
+     - 92.2 to 94.4
+     - 2.3
+     - 20.5
    * - ``clk_ts``
-     - 137 to 138
-     - 1
-     - 23
+     - 100.7 to 101.3
+     - 0.6
+     - 17.1
 
-On the routed layout, with extracted wires, ``scripts/check_clocks.py`` reads the flops of
-``clk_core`` at 308 to 335 ps (27 ps of skew) at the slow corner, and the 1,754 west and 1,120
-east port registers within 26 ps of each other, against the 35 ps window.
+On the routed layout of the same run, with extracted wires, ``scripts/check_clocks.py`` reads the
+flops of ``clk_core`` at 291.8 to 317.7 ps (25.9 ps of skew) at the slow corner, and the 1,754 west and
+1,120 east port registers within 23.7 ps of each other, against the 35 ps window.
 
-The constraints are read again once the tree stands, so that the port budgets count from the
-mean arrival at the registers. Setup repair follows, then hold repair at both corners with a
-margin of 4 ps over the views' own hold times (50 ps at the SRAM inputs, 0.2 ns at the sensor's
-``start``). Most of the hold cells go on scan inputs between flops of different leaves and on
-the SRAM inputs: about 12,500 cells (3.0% more cell area) after the tree and 3,000 more (0.6%)
-on the global routes. The platform bars its HB delay cells, and hold repair alone takes them
-back. Without them the same repair after the tree took 13,900 buffers (3.9%).
+The constraints are read again once the tree stands, so that the port budgets count from the mean
+arrival at the registers. Setup repair follows, then hold repair at both corners with a margin of 4 ps
+over the views' own hold times. Hold repair keeps the 5 ps setup margin too, because the read-data
+inputs from the memory port need delay cells on paths with little setup slack. The platform bars its
+HB delay cells, and hold repair alone takes them back, because buffers cost about a third more cell
+area for the same hold.
 
 Routing
 -------
 
-Signals route on M2 to M7 and clocks on M4 to M7. Global routing keeps the platform's quarter of
-every layer in reserve, except on M6. Over the stacks M6 is the only horizontal layer, and the
-write and read buses cross there on straight tracks, so M6 keeps 95% of what the grid leaves. With
-the stock reserve the buses overflowed it by 2,500 tracks over the stacks; with it, a handful of
-single gcell edges stay one track over the reserve with free tracks beside them, which the
-detailed route takes. The detailed route starts only where no gcell edge is short of real tracks.
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing keeps the platform's quarter of every
+layer in reserve, except on M6. Over the stacks M6 is the only horizontal layer, and the write and read
+buses cross there on straight tracks, so M6 keeps 95% of what the grid leaves. With the stock reserve
+2,515 gcell edges of the four-lane layout overflowed, nearly all on M6 over the stacks (run groute-1).
+With the 5% reserve, a handful of single gcell edges stay one track over it with free tracks beside
+them, which the detailed route takes. In run ``six-5`` (212.976 um) these are ten edges. The
+detailed route starts only where no gcell edge is short of real tracks. Hold repair on the global
+routes keeps 8 ps of setup margin.
 
-The SRAM pins are 24 nm squares on M4, 24 nm from the ends of the macro's own M4 supply stripes.
-The detailed route puts a V4 obstruction over the 0.1 um pin column of every SRAM, so that every
-pin leaves on M4 into the channel before it climbs. Without it the router dropped vias onto the
-pins, their M4 enclosures reached the stripes, and 2,500 violations stood along four stacks.
+The SRAM pins are 24 nm squares on M4, 24 nm from the ends of the macro's own M4 supply stripes. The
+detailed route puts a V4 obstruction over the 0.1 um pin column of every SRAM, so that every pin leaves
+on M4 into the channel before it climbs. Without it the router dropped vias onto the pins, their M4
+enclosures reached the stripes, and 2,470 markers stood along four stacks of the four-lane layout (run
+route-1). The detailed route of run ``six-5`` (212.976 um) ends with no router marker and no
+unrouted net.
 
-The routed stage extracts the wires with the platform's rules and via resistances, as sign-off
-does, and reads its own SPEF back for both corners before it times the layout: the timer sees no
-wires from an extraction until then. Where the routed layout still misses, ``make eco`` mends it on
-the routed database. It reads sign-off's SPEF where a run gave one (``ECO_SPEF_SLOW`` and
-``ECO_SPEF_FAST``), repairs setup and then hold to 3 ps, legalises only new and resized cells,
-takes the wires off every net at a new, resized or moved cell and routes these again. ``make final
-FINAL_FROM=8_eco`` then fills and streams the mended database.
+The routed stage extracts the wires with the platform's rules and via resistances, as sign-off does,
+and reads its own SPEF back for both corners before it times the layout, since the timer sees no wires
+from an extraction until then. Where the routed layout still misses, ``make eco`` mends it on the
+routed database. It reads sign-off's SPEF where a run gave one (``ECO_SPEF_SLOW`` and
+``ECO_SPEF_FAST``), repairs setup to a 12 ps margin and then hold to 3 ps with hold cells kept off
+paths within 8 ps of setup, legalises only new and resized cells, takes the wires off every net at a
+new, resized or moved cell and routes these again. ``make final FINAL_FROM=8_eco`` then fills and
+streams the mended database.
 
-``make final`` places plain fillers in every threshold voltage, writes ``build/pnr/final.odb``
-and ``final.def``, streams ``final.gds`` with KLayout from the platform's cell layouts (the SRAM
-views and the sensor stay empty) and draws ``final.png``. ``make handoff`` writes the views for
+``make final`` places plain fillers in every threshold voltage, writes ``build/pnr/final.odb``,
+``final.def`` and ``final.v``, streams ``final.gds`` with KLayout from the platform's cell layouts (the
+SRAM views and the sensor stay empty) and draws ``final.png``. ``make handoff`` writes the views for
 the chip into ``build/handoff``: the GDS, the netlist, a LEF abstract, the SDC, and a SPEF and a
-Liberty view for each corner, each corner in a session of its own and from a copy of the SDC
-without ``set_driving_cell``.
+Liberty view for each corner, each corner in a session of its own and from a copy of the SDC without
+``set_driving_cell``.
 
 Checks
 ------
 
-``scripts/check_floorplan.py build/pnr/7_route.def`` (``make check``) holds the routed design
-and the layout scripts to these targets: utilisation within 2 points of 62%, the outline's
-aspect, the sensor's centre, its keep-out free of cells under a placement blockage, its M1 to
-M5 routing blockages, every macro in ``R0`` or ``MY`` and fixed, the pin edges and the data
-fields' halves and layers, the 16 chains from ``scan_in`` to ``scan_out`` through every scan
-flop, signal layers ending at M7, the M7 reservation and no signal wire on M8 or M9. It fails
-on ``tests/cases/floorplan_bad.def``, a small layout that breaks most of these rules::
+``scripts/check_floorplan.py build/pnr/7_route.def`` (``make check``) holds the routed design and the
+layout scripts to these targets: utilisation within 2 points of 62%, the outline's aspect, the
+sensor's centre, its keep-out free of cells under a placement blockage, its M1 to M5 routing
+blockages, every macro in ``R0`` or ``MY`` and fixed, the pin edges and the data fields' halves and
+layers, the 16 chains from ``scan_in`` to ``scan_out`` through every scan flop, signal layers ending
+at M7, the M7 reservation and no signal wire on M8 or M9. It fails on
+``tests/cases/floorplan_bad.def``, a small layout that breaks most of these rules::
 
     python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def
 
-On the routed layout three more scripts hold what sign-off does not measure. Each fails on the
-small case beside it.
+On the routed layout three more scripts hold what sign-off does not measure. Each fails on the small
+case beside it.
 
 .. list-table::
    :header-rows: 1
@@ -452,13 +645,17 @@ small case beside it.
      - Targets
      - Fails on
    * - ``make layout-check`` (``scripts/check_layout.py``)
-     - SLVT at most 28% of the cells, utilisation within 2 points of 62%, no M7 wire on or across
-       a reserved track, no cell within 6 um of the sensor and no signal wire on M1 to M5 over it
+     - SLVT at most 28% of the cells, utilisation within 2 points of 62%, no M7 wire on or across a
+       reserved track, no cell within 6 um of the sensor and no signal wire on M1 to M5 over it
      - ``tests/cases/layout_bad.def``
    * - ``make clocks`` (``scripts/clock_arrivals.tcl``, then ``scripts/check_clocks.py``)
      - Insertion and skew of every clock at both corners on the routed extraction, and the port
        registers of both long edges within 35 ps of each other
      - ``tests/cases/clock_arrivals_bad.tsv``
-   * - ``python3 scripts/check_ir.py build/so_full/ir``
+   * - ``python3 scripts/check_ir.py build/signoff/greenshank_pau/ir``
      - Static drop on ``VDDA_TS`` at most 2% of the supply, from a sign-off run's results
      - ``tests/cases/ir_bad``
+
+On the routed layout of run ``six-7`` the floorplan check passes with 57 macros, 2,391 pins and 16
+chains over all 25,031 scan flops, the layout check passes at 11.7% SLVT and 61.2% utilisation, and
+the clock check passes with the port registers within 29.1 ps at the slow corner.

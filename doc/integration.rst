@@ -1,9 +1,9 @@
 Greenshank-PAU integration notes
 ================================
 
-Greenshank-PAU is one flat hard block of 189.54 x 246.51 um on ASAP7, one per fabric port. The fabric port's link layer
+Greenshank-PAU is one flat hard block of 212.976 x 276.75 um on ASAP7, one per fabric port. The fabric port's link layer
 sits against its west edge and the memory controller against its east edge. The register port, the over-temperature
-alarm, the clocks, resets and scan come in on the south edge. It holds 44 SRAMs and the sensor team's thermal sensor
+alarm, the clocks, resets and scan come in on the south edge. It holds 56 SRAMs and the sensor team's thermal sensor
 macro, which has its own analog supply. The design is described in *Greenshank-PAU design plan* and its layout in
 *Greenshank-PAU floorplan*. What is seen at the ports and registers, including the register map, is specified in
 *Greenshank-PAU interface*.
@@ -38,12 +38,12 @@ All signal pins are on the west, east and south edges. The north edge has none.
      - M9
 
 The data fields sit at the ends of the long edges, so that each bit crosses the block on one track. ``fab_req_data``
-occupies 196.4 to 245.5 um on the west edge, bit 0 at the north, and ``mem_req_data`` the same heights on the east
+occupies 226.7 to 275.8 um on the west edge, bit 0 at the north, and ``mem_req_data`` the same heights on the east
 edge. ``fab_cpl_data`` occupies 1.0 to 50.1 um on the west edge and ``mem_rsp_data`` the same heights on the east
 edge. The header and handshake fields of each interface sit next to their data field. The link layer and the memory
 controller should place their own port registers opposite these spans.
 
-On the south edge the register port, ``clk_cfg``, ``rst_cfg_n`` and scan chain 14 start at 22% of the width.
+On the south edge the register port, ``clk_cfg``, ``rst_cfg_n`` and scan chain 14 start at 36% of the width.
 ``clk_core``, ``rst_core_n`` and ``scan_en`` are at the middle. ``clk_ts``, ``rst_ts_n``, ``ts_alarm`` and chain 15 are
 under the sensor, near 60% of the width. The ends of core chains 0 to 13 are spread along the edge, one pair in each
 fourteenth of the width. The exact coordinates are in the placed DEF.
@@ -116,8 +116,8 @@ tables, and then sets ``CONTROL.enable``. Until then ``fab_req_ready`` stays 0.
 Scan
 ----
 
-The block has 16 full-scan chains with ``scan_en`` common to all. Chains 0 to 13 are on ``clk_core`` (1,399 flops each
-at the first placement), chain 14 on ``clk_cfg`` (148) and chain 15 on ``clk_ts`` (71). Shift runs at 10 ns on all
+The block has 16 full-scan chains with ``scan_en`` common to all. Chains 0 to 13 are on ``clk_core`` (1,772 or 1,773 flops
+each at RTL freeze), chain 14 on ``clk_cfg`` (148) and chain 15 on ``clk_ts`` (71). Shift runs at 10 ns on all
 three clocks. Every scan flop shifts in the complement of the flop before it, so the test patterns must account for
 the inversion along each chain. ``scan_en`` must be 0 in functional operation.
 
@@ -132,7 +132,7 @@ Supplies
      - Pin
    * - ``VDD``
      - cells and SRAMs
-     - M9 straps, 4.376 um wide, alternating with ``VSS`` every 5.376 um
+     - M9 straps, 1.96 um wide, alternating with ``VSS`` every 3.0 um
    * - ``VSS``
      - cells, SRAMs and the sensor
      - M9 straps, as ``VDD``
@@ -167,8 +167,8 @@ Sensor and alarm
 
 The sensor macro (master ``thermal_sensor``, instance ``u_sensor``, 30.024 x 30.24 um) is placed with its centre at 60%
 of the block's width from the west edge and 35% of its height from the south edge, over the lane tables where the
-chip's thermal model puts the hot spot. In the routed layout at RTL freeze it occupies 98.70 to 128.72 um by 71.14 to
-101.38 um, and a 6 um keep-out around it is free of cells. No signal is routed on M1 to M5 over it.
+chip's thermal model puts the hot spot. In the routed layout at RTL freeze it occupies 112.76 to 142.79 um by 81.74 to
+111.98 um, and a 6 um keep-out around it is free of cells. No signal is routed on M1 to M5 over it.
 
 The sensor team supplies no layout. The block carries the macro as a black box with views we wrote from the data sheet
 figures: ``views/thermal_sensor.lef`` and ``views/thermal_sensor_ss.lib``, ``_tt.lib`` and ``_ff.lib``. The sensor's

@@ -577,7 +577,7 @@ The register port raises a request only while that domain's synchronised acknowl
 the counters do not cross, because the counters count in ``clk_core``. The sensor's outputs are timed to ``clk_ts`` by
 its data sheet and enter ``pau_ts_ctrl`` without a synchroniser.
 
-Clock gates (``pau_clock_gate``, 115 in the first synthesis) sit only on inner registers: the H1 and H2 data, the queue
+Clock gates (``pau_clock_gate``, 161 at six lanes) sit only on inner registers: the H2 data, the queue
 entries, the H3 registers, the overflow keys, the line register, the table read-back, the response results, the
 read-data pipeline and the completion queue. Their test enable is ``scan_en``, so every gated flop shifts. Port
 registers are never gated and use a load-enable multiplexer instead. A gate adds 40 to 55 ps at SS, and the port
@@ -664,11 +664,13 @@ Tag cycle. A path that starts at an SRAM has no clock-to-Q but 240 ps of access 
 688 - 240 - 34 - 20 = 394 ps for logic and wire. The tag cycle spends it on the bypass multiplexer, two 26-bit key
 compares, the hit and full decision and the H1 and H2 enables. Everything that does not need the read word is kept
 out of it: the bypass set compares, the H2 stall and H0's address choice come from flops, H1 takes H2's planned insert
-even when H2 stalls, and the late decision drives a clock-gate enable instead of the multiplexers of wide registers.
-The two ways face each other across the lane's channel, so the compare sits between their read ports. At the first
-placement (ideal clocks) the worst H1-cycle path ran from lane 2's decoder through the segment-limit compare into H2,
-at +4.2 ps. No path from a tag way was among the ten worst, so every tag-cycle path had more than 21 ps of slack.
-These figures rest on the typical-only SRAM Liberty and are estimates.
+even when H2 stalls, and the H2 outcome is registered as hit and check apart. At four lanes the late decision drove
+the clock-gate enable of the H1 data. At six lanes that gate's enable had to arrive some 150 ps before the flops' own
+clock edge, since a gate sits near the root of its branch, and the first routed layout missed by 29 ps there. The H1
+data now load through an enable, the 25 bits of the last MiB are no longer among them (H0 keeps only the carry of the
+low line bits, and H1 increments the MiB above), and the lane queues move by pointers with a wrap bit, so the pop
+changes no fill count. The two ways face each other across the lane's channel, so the compare sits between their read
+ports. These figures rest on the typical-only SRAM Liberty and are estimates.
 
 Port budgets. Budgets count from the mean clock arrival at the port registers. The block's share of each period is
 what is left after the external delay and the setup uncertainty:
@@ -725,13 +727,14 @@ the clock-tree stage.
 Floorplan
 ---------
 
-The floorplan is in *Greenshank-PAU floorplan*. In short, the die is 189.54 x 246.51 um and is fixed at RTL freeze. Every
-SRAM has all its pins on one side edge, so the macros stand in vertical stacks and each lane's logic runs in a channel
-between two stacks whose pins face into it. A stack hangs from the north edge with the staging slice at the top, then
-order state, tag way, decoder and two permission slices. The sensor sits in lane 2's channel at 60% of the width and 35%
-of the height, and its keep-out is that channel's width. The fabric port column runs down the west edge, the memory port
-column down the east edge, and the register unit and sensor controller sit in a strip along the south edge. Write data
-crosses the north part and read data the south part, each bit at the same height on both edges.
+The floorplan is in *Greenshank-PAU floorplan*. In short, the die is 212.976 x 276.75 um and is fixed at RTL freeze.
+Every SRAM has all its pins on one side edge, so the macros stand in vertical stacks, in mirrored pairs, with logic
+channels between stacks whose pins face into them. At six lanes a stack no longer belongs to one lane: three west
+channels and one east channel serve the six lanes, lanes 1 and 4 span two channels, the decoder copies sit at the south
+ends of the stacks, and the eight staging macros stand in two stacks above the sensor, on the write-data path. The
+sensor sits at 60% of the width and 35% of the height, with its 6 um keep-out. The fabric port column runs down the
+west edge and the memory port column down the east edge. Write data crosses the north part and read data the south
+part, each bit at the same height on both edges.
 
 Changes from the architecture
 -----------------------------
@@ -755,8 +758,8 @@ Changes from the architecture
        request falls.
      - A stale sensor acknowledge could still complete a new access after a short reset (derived under Resets).
    * - Column floorplan instead of macro rows.
-     - Every SRAM pin is on one edge, so a row faces a channel with one side only. Columns put each lane's tables
-       against its own logic and make the sensor keep-out one lane's channel.
+     - Every SRAM pin is on one edge, so a row faces a channel with one side only. Columns put the tables against the
+       logic that reads them. At six lanes the channels are shared between lanes (*Design review*, six-lane review).
    * - Sweep of 128 cycles instead of 256.
      - One pass over the 128 sets writes every way word, and the 64 order words are written in the same pass.
    * - The memory response port is a register with a credit ready, not a skid buffer.
@@ -770,8 +773,9 @@ The review table is in *Design review*.
 RTL freeze
 ----------
 
-The RTL is frozen as of the change that built the order-state write mask from fixed byte offsets, the last change the
-sign-off runs called for. At freeze the bench covers 99.7% of the lines and branches and catches 28 of 30 mutants and 19
-of 20 in control logic. The outline is frozen with it at 189.54 x 246.51 um, worked out from the routed area at 62% as
-the floorplan document derives. From here on a change to the RTL needs a reason from a report, a review or a failing
-test, and the frozen design's RTL and scripts stay as they are, so that an ECO is a script on its database.
+The four-lane RTL was frozen once, and the outline with it at 189.54 x 246.51 um. The move to six lanes reopened both.
+The RTL is frozen again as of the change that adds the carry of the low line bits in H0 (4e0e9b5), the last change
+that the six-lane layout runs called for (*Six-lane layout and closure*). The outline is frozen with it at
+212.976 x 276.75 um (58,941 um²), worked out from the first routed six-lane area at 62% as the floorplan document
+derives. From here on a change to the RTL needs a reason from a report, a review or a failing test, and the frozen
+design's RTL and scripts stay as they are, so that an ECO is a script on its database.
