@@ -23,3 +23,12 @@ route-5,2026-12-22,e84bd1f,detailed route,18.5,0.0,-2.7,14,0,46723,outline froze
 eco-2,2026-12-22,e84bd1f,ECO,11.3,0.0,6.4,,0,46723,hold to a 3 ps margin on the routed stage's extraction: 2944 hold cells; 0 markers; utilisation 61.5%
 signoff-2,2026-12-22,84788e8,sign-off,1.6,0.0,4.8,14,0,46723,layout at freeze: slack, electrical, crossings, routing, drc, lvs, gatesim, mutants pass; ir 2.54% VDD and 2.74% VSS with 25 um bumps
 ir-2,2026-12-22,84788e8,sign-off ir,,,,,,46723,20 um bumps on the same layout: worst drop 2.08%; VDDA_TS 0.31%
+synth-6b,2026-12-22,4e0e9b5,synthesis,,,,,,31814,LANES=6 at freeze: 71979 cells (25031 registers); estimate +3 ps; equivalence with the RTL proved in 19 s
+six-1,2026-12-22,64cc100,ECO,-29.4,-192.0,8.9,,0,59971,first six-lane flow in CI at 214.812 x 279.18 um: H1 clock-gate enable and queue count after the late pop; equivalence without an answer
+six-2,2026-12-22,f085d21,ECO,-1.4,-1.4,7.3,,0,59971,H1 data by load enable; H2 outcome split; pointer queues (last-MiB change not yet in); ECO margin 3 ps gave -3.5 and 12 ps -1.4
+six-3,2026-12-22,f085d21,ECO,11.8,0.0,9.6,,0,58941,netlist of six-2 at 212.976 x 276.75 um re-derived at 62%; routed 61.7% (16095 um2 cells; 20299 um2 macros)
+six-4,2026-12-22,7800cd5,ECO,-3.0,-3.0,9.3,,0,58941,last MiB as a 39-bit sum in H1: that sum into h2_check_ok misses
+six-5,2026-12-22,f485462,ECO,2.7,0.0,6.8,,0,58941,last MiB by incremented upper part; hold repair keeps 8 ps of setup (a port buffer had become a delay cell)
+signoff-3,2026-12-22,f485462,sign-off,,,,,39,58941,complete run on six-5: slack and the rest pass; drc M9.W.5 on the 4.376 um M9 straps
+six-6,2026-12-22,529ce8e,ECO,-6.5,-6.5,7.3,,0,58941,unread header bits dropped; port buffers kept out of ECO hold repair; M9 straps 1.96 um
+six-7,2026-12-22,4e0e9b5,ECO,1.6,0.0,8.5,,0,58941,carry of the low line bits in H0; routed 61.2%; SLVT 11.7%; port registers within 29.1 ps (slow)
