@@ -442,18 +442,34 @@ SRAM figure is the specification's and sign-off takes the workload's activity in
      - 0.28%
      - sign-off (*Greenshank-PAU integration notes*, section IR drop)
    * - Six lanes at 212.976 um, placed
-     - present
+     - 4.376 um M9 straps
      - 25 um
      - 1.09%
      - 1.60%
      - 0.26%
-     - the flow's estimate at placement
+     - the flow's estimate at placement (run ``six-5``)
+   * - Six lanes at 212.976 um, routed
+     - 4.376 um M9 straps
+     - 25 um
+     - 1.38%
+     - 1.24%
+     - 0.36%
+     - sign-off (run ``signoff-3``)
+   * - Six lanes at freeze, routed
+     - present (1.96 um M9 straps)
+     - 25 um
+     - 1.36%
+     - 1.43%
+     - 0.36%
+     - sign-off (run ``signoff-4``)
 
 The 25 um grid met the drop on the first four-lane outline, but the layout at freeze read 2.54% and
 2.74% at sign-off. A 20 um grid brought that to 2.08%. We then widened the M9 straps from 2.4 um to
-4.376 um and laid the M6 to M8 stacks twice as close, which holds the drop with 25 um bumps again,
-so the block asks the chip for no finer bump pitch. The six-lane figure is an estimate until a routed
-six-lane layout has been through sign-off.
+4.376 um and laid the M6 to M8 stacks twice as close, which held the drop with 25 um bumps again. The
+deck's rule M9.W.5 then flagged the 4.376 um straps (39 markers in ``signoff-3``), so the M9 straps
+are now 1.96 um wide every 3.0 um. Each bump then lands on more straps, and the six-lane layout at
+freeze reads 1.43% at worst with 25 um bumps, so the block asks the chip for no finer bump pitch. The
+SRAM and sensor powers are the specification's, so every figure here is an estimate.
 
 The rest of the grid was chosen on the first synthesized four-lane netlist, placed, with the M9 straps
 then 2.4 um wide and the M6 to M8 stacks every 5.376 um:

@@ -186,13 +186,10 @@ The block's limits are a static drop of 2.5% on ``VDD`` and ``VSS`` and 2% on ``
 points down to the cells. The chip's drop from its supplies to those bumps adds to the block's, so the chip's own
 share must come out of the chip-level limit, and the two must not be judged separately.
 
-With 25 um bumps the four-lane layout at RTL freeze, with the present grid laid in place of the earlier one, read 1.65%
-on ``VDD``, 1.70% on ``VSS`` and 0.28% on ``VDDA_TS`` at sign-off, at the workload's power with the 3 mW added to each
-SRAM. The same layout with
-the earlier grid read 2.54% and 2.74%. On the first six-lane placement the router's own grid analysis, with the kit's
-resistances and each instance at the four-lane power of its master, reads 1.77% on both rails and 0.20% on
-``VDDA_TS`` with 25 um bumps. The six-lane figures are estimates until a routed six-lane layout has been through
-sign-off.
+With 25 um bumps the six-lane layout at RTL freeze reads 1.36% on ``VDD``, 1.43% on ``VSS`` and 0.36% on ``VDDA_TS``
+at sign-off (run ``signoff-4``), at the workload's power with the 3 mW added to each SRAM and 0.5 mW in the sensor.
+These rest on the specification's SRAM and sensor powers and are estimates. The four-lane layout with an earlier,
+narrower M9 grid had read 2.54% and 2.74% with the same bumps.
 
 Hand-off views
 --------------

@@ -1,6 +1,95 @@
 Testbench, coverage and mutants
 ===============================
 
+Function at six lanes
+---------------------
+
+The bench changes were made on 8f51de2, with ``LANES`` = 6, and the figures below come from the complete sign-off run
+``signoff-4`` on the RTL at freeze (4e0e9b5, run at 5189967). Before the changes the bench and the model
+each carried their own ``LANES`` = 4, and the first workload run stopped at the ``ID`` read (0x5041_0006 against
+0x5041_0004) and then at every line, whose ``mem_req_id`` lane no longer matched the bench's four-lane steering::
+
+    BENCH FAIL at 4125.075 ns, cycle 5819: request 0 (read src 0xc16 ...): mem_req_id 0x10e0, expected lane 3 set 0x0e
+
+The lane count now comes from ``LANES`` in ``rtl/pau_pkg.sv`` alone. The bench package takes ``pau_pkg::LANES``, the
+model reads the same line, and the vectors in ``tests/cases`` were written again by ``python3 model/pau_model.py``
+and name the lane count they were made at. The bench refuses vectors whose workload rows are not on the lanes it
+expects. The per-macro permission test loops over the rounded-up macro count, three a lane, so the third slice
+(indices 512 to 682) is now written and read. The workload source list has eight sources a lane (48), and the stray
+responses include an overflow id for a lane that does not exist.
+
+Three checks were added, written from the interface specification (*Lanes*). The workload run measures a second
+window with every source on lanes 0 to 3. The latency run sends two 2-line reads of one lane back to back, and a read
+right behind a rejected header, on every lane, and checks each line's cycle against the issue rule. The full-sets run
+holds the memory port with three 8-line reads on every lane and checks, while it drains, that a backlogged lane sees
+at most five lines of other lanes between two of its own.
+
+``lock``, ``design``, ``bench`` (17 of 17 items), ``coverage`` and ``mutants`` pass. The same checks passed with
+``--only`` on every RTL change since (commands as in CI, each with its own ``--out``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four lanes (bench at 47587e7, record below)
+     - Six lanes
+   * - ``lines_per_cycle``, sources on every lane (goal at least 0.98)
+     - 0.999
+     - 0.999
+   * - ``lines_per_cycle_four_lanes``, sources on lanes 0 to 3
+     - not measured
+     - 0.995
+   * - ``first_request_cycles`` (limit 12)
+     - 9
+     - 10
+   * - Lines covered (bar 90%)
+     - 99.7%
+     - 99.4%
+   * - Branches covered (bar 90%)
+     - 99.7%
+     - 98.7%
+   * - Mutants, all modules (bar 26 of 30)
+     - 28 of 30
+     - 27 of 30
+   * - Mutants, control logic (bar 14 of 20)
+     - 19 of 20
+     - 19 of 20 (one more proved equivalent)
+
+Four lanes at a quarter line a cycle each match the egress exactly, so the four-lane window has no slack, and every
+cycle in which one of them does not issue shows in the figure. The sign-off run starts the bench from a random state
+and gives 0.995, and the simulator gives 0.999. With sources on every lane the six lanes have half a line a cycle to
+spare. The latency is one cycle longer than at four lanes because of the
+registered steering stage. Every lane gives 10 cycles for reads and writes, and two back-to-back 2-line reads of one
+lane leave at 10, 14, 18 and 22.
+
+Five lines and four branches are not covered: the two branches in ``pau_core_regs.sv`` at lines 187 and 195 with
+their lines (a register request that falls in the one core cycle of the DECODE or EXECUTE state, reachable only by a
+register-port reset in that cycle), and the else arms of ``pau_lane_tables.sv`` lines 78 and 110, which pick the last
+permission macro for an index past the lane's last source, on lookup and on read-back. No source gives such an index
+at six lanes (index 682 is in macro 2). None is excluded.
+
+The fairness check and the issue-timing check now catch the two four-lane survivors that changed what the ports show:
+an egress arbiter that favours lanes, and ``h1_fresh`` stuck at 0. Four mutants survive at six lanes. Each stays
+listed as a miss.
+
+- ``pau_response.sv`` line 68, the response register loading every cycle. We read every user of that register: the
+  way read address takes ``rsp_id`` only when a response read is granted (``way_read``, which needs ``rsp_valid``),
+  the check registers of ``pau_lane_response.sv`` are used only in the cycle after a valid response, and the
+  read-data stages load only when the stage before is valid. In each cycle in which any of these looks at the
+  register it holds the accepted beat in both designs, so we take the mutant to be equivalent. This is a reading of
+  the RTL, not a proof by a tool.
+- ``pau_core_regs.sv`` line 249, ``!table_write`` stuck at 0: a table write also loads the word read back into the
+  register read data. The interface specification defines ``cfg_rdata`` for reads only, so no test may check it on a
+  write.
+- ``pau_clock_gate.sv`` line 9, one status-queue gate clocked on the falling edge. The entry's data are steady for the
+  whole cycle in a simulation without delays, so only timing can tell, as static timing of a netlist with the fault
+  would.
+- ``pau_core_regs.sv`` line 195 (control), the DECODE-state branch for a request that falls. It is the uncovered branch
+  above, and no bench run resets the register port in that one core cycle.
+
+Four lanes
+----------
+
 The twelve runs of the testbench pass under the sign-off command in Verilator and in the simulator. The first mutant
 run stopped before drawing a mutant: with no mutant on, ten runs failed on the RTL as the mutation flow reads it::
 

@@ -32,3 +32,4 @@ six-5,2026-12-22,f485462,ECO,2.7,0.0,6.8,,0,58941,last MiB by incremented upper 
 signoff-3,2026-12-22,f485462,sign-off,,,,,39,58941,complete run on six-5: slack and the rest pass; drc M9.W.5 on the 4.376 um M9 straps
 six-6,2026-12-22,529ce8e,ECO,-6.5,-6.5,7.3,,0,58941,unread header bits dropped; port buffers kept out of ECO hold repair; M9 straps 1.96 um
 six-7,2026-12-22,4e0e9b5,ECO,1.6,0.0,8.5,,0,58941,carry of the low line bits in H0; routed 61.2%; SLVT 11.7%; port registers within 29.1 ps (slow)
+signoff-4,2026-12-22,5189967,sign-off,7.0,0.0,6.1,,0,58941,complete run with --record on six-7: SIGNOFF PASS (28 checks); drop 1.36% VDD / 1.43% VSS / 0.36% VDDA_TS with 25 um bumps
