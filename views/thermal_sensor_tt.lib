@@ -45,6 +45,9 @@ library (thermal_sensor_tt) {
   }
 
   /* The data sheet gives one figure for each constraint and delay, so every corner carries the same numbers. */
+  /* The data sheet gives outputs valid 1.2 ns after the clock edge and no output hold, so each output has two arcs.
+     The latest change (1.2 ns) bounds setup and the earliest (0 ns, at the edge) bounds hold. No mode is ever set,
+     so a timer keeps both arcs and takes the later one for setup and the earlier one for hold. */
   /* Output transition (40 ps) and load limit (30 fF) are not in the data sheet and are our own assumption. */
   cell (thermal_sensor) {
     area : 900;
@@ -52,6 +55,13 @@ library (thermal_sensor_tt) {
     dont_touch : true;
     dont_use : true;
     interface_timing : true;
+
+    mode_definition (output_change) {
+      mode_value (latest) {
+      }
+      mode_value (earliest) {
+      }
+    }
 
     pg_pin (VDDA) {
       voltage_name : VDDA;
@@ -107,11 +117,30 @@ library (thermal_sensor_tt) {
         related_pin : "clk";
         timing_type : rising_edge;
         timing_sense : non_unate;
+        mode (output_change, "latest");
         cell_rise (scalar) {
           values ("1200");
         }
         cell_fall (scalar) {
           values ("1200");
+        }
+        rise_transition (scalar) {
+          values ("40");
+        }
+        fall_transition (scalar) {
+          values ("40");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        mode (output_change, "earliest");
+        cell_rise (scalar) {
+          values ("0");
+        }
+        cell_fall (scalar) {
+          values ("0");
         }
         rise_transition (scalar) {
           values ("40");
@@ -131,11 +160,30 @@ library (thermal_sensor_tt) {
         related_pin : "clk";
         timing_type : rising_edge;
         timing_sense : non_unate;
+        mode (output_change, "latest");
         cell_rise (scalar) {
           values ("1200");
         }
         cell_fall (scalar) {
           values ("1200");
+        }
+        rise_transition (scalar) {
+          values ("40");
+        }
+        fall_transition (scalar) {
+          values ("40");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        mode (output_change, "earliest");
+        cell_rise (scalar) {
+          values ("0");
+        }
+        cell_fall (scalar) {
+          values ("0");
         }
         rise_transition (scalar) {
           values ("40");
@@ -155,11 +203,30 @@ library (thermal_sensor_tt) {
         related_pin : "clk";
         timing_type : rising_edge;
         timing_sense : non_unate;
+        mode (output_change, "latest");
         cell_rise (scalar) {
           values ("1200");
         }
         cell_fall (scalar) {
           values ("1200");
+        }
+        rise_transition (scalar) {
+          values ("40");
+        }
+        fall_transition (scalar) {
+          values ("40");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        mode (output_change, "earliest");
+        cell_rise (scalar) {
+          values ("0");
+        }
+        cell_fall (scalar) {
+          values ("0");
         }
         rise_transition (scalar) {
           values ("40");
