@@ -228,7 +228,8 @@ puts [format "VDDA_TS M9 strap %.3f %.3f %.3f %.3f" [expr {$m9_x0 / double($dbu)
 # Bumps
 # VDD and VSS bumps alternate on a square grid over the block, and VDDA_TS has one bump of
 # its own over the sensor, where the grid leaves out the bumps within a pad of it. A bump
-# feeds its net's M9 straps at four points under its 16 um pad. The points go to the sign-off
+# feeds its net's M9 straps at four points under its 16 um pad. A strap cut in two by the
+# sensor's own strap counts once, so no point is listed twice. The points go to the sign-off
 # configuration as power sources, and to the flow's own drop estimate.
 set bump_pitch $::env(BUMP_PITCH)
 set pad 16.0
@@ -262,7 +263,7 @@ for {set column 0} {$column < $columns} {incr column} {
         }
         set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
         set points {}
-        foreach strap [dict get $m9_straps $net_name] {
+        foreach strap [lsort -real -unique [dict get $m9_straps $net_name]] {
             if {abs($strap - $x) <= $pad / 2} {
                 foreach dy {-6 -2 2 6} {
                     lappend points [list $strap [expr {$y + $dy}]]
