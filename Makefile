@@ -34,20 +34,24 @@ bench: bench-sim
 early: $(BUILD)/pnr/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/placed.def --out $(BUILD)/early
 
-# Floorplan and scan targets, on the routed layout since utilisation counts the tree and hold cells
-check: $(BUILD)/pnr/7_route.odb
-	python3 scripts/check_floorplan.py $(BUILD)/pnr/7_route.def
+# Floorplan and scan targets, on the final layout since utilisation counts the tree and hold cells
+check: $(BUILD)/pnr/final.def
+	python3 scripts/check_floorplan.py $(BUILD)/pnr/final.def
 
 # Every stage from a clean build, the own checks, the hand-off views and the full sign-off run
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/handoff $(BUILD)/abstract_check $(BUILD)/lef_check
 	$(MAKE) route
 	$(MAKE) eco
-	$(MAKE) final FINAL_FROM=8_eco
-	$(MAKE) check layout-check clocks reset-x
+	$(MAKE) final
+	$(MAKE) equiv-synth equiv-placed
+	$(MAKE) check layout-check clocks reset-x view-test clock-gate-test
 	$(MAKE) scan-shift SCAN_DATABASE=$(PNR_DIR)/final.odb
 	$(MAKE) handoff
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/greenshank_pau
+	$(MAKE) abstract-check timing-abstract-check timing-abstract-check-bad
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/greenshank_pau
 	python3 scripts/check_ir.py $(BUILD)/signoff/greenshank_pau/ir
 
 ci:

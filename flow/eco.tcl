@@ -32,6 +32,81 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 12 -skip_pin_swap
+
+# Useful skew at the tag ways
+# A tag way's read data starts the tag cycle, and its address and write data end the cycle
+# before it, so one way can be short on one side while the other has slack to spare. Each way's
+# own clock buffer takes the size that leaves the most setup slack on its worse side: a
+# stronger one clocks the way earlier, a weaker one later. Hold into the way is kept above
+# the repair margin.
+proc way_slack {macro} {
+    set inputs [get_pins -of_objects $macro -filter "direction == input"]
+    set out [get_property [lindex [find_timing_paths -from $macro -path_delay max] 0] slack]
+    set in [get_property [lindex [find_timing_paths -to $inputs -path_delay max] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -to $inputs -path_delay min] 0] slack]
+    list [expr {min($out, $in)}] $hold
+}
+set way_buffers {BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+foreach macro [get_cells -hierarchical *g_way*u_macro] {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins \
+        [get_full_name $macro]/rclk]] -filter "direction == output"]]
+    set original [get_property $driver ref_name]
+    set best $original
+    lassign [way_slack $macro] best_slack
+    foreach size $way_buffers {
+        set candidate ${size}_ASAP7_75t_SL
+        if {$candidate eq $original} {
+            continue
+        }
+        replace_cell $driver [get_lib_cells */$candidate]
+        lassign [way_slack $macro] slack hold
+        if {$slack > $best_slack + 0.5 && $hold > 10} {
+            set best $candidate
+            set best_slack $slack
+        }
+    }
+    replace_cell $driver [get_lib_cells */$best]
+    if {$best ne $original} {
+        puts [format "%s clock buffer %s to %s, worse side %.1f ps" [get_full_name $macro] $original \
+            $best $best_slack]
+    }
+}
+
+# Setup margin in SLVT
+# The tag cycle (tag way read, key compare, hit decision) and a few neighbours end within a
+# few picoseconds of the clock at SS. Every LVT and RVT cell on a path with less than 18 ps
+# goes to its SLVT twin, flops and clock gates included, which stay LVT elsewhere. A twin has
+# the same footprint, so nothing moves. Each round is timed again, since faster cells can
+# bring other paths under the margin.
+set slvt_margin 18
+set slvt_cells 0
+for {set round 0} {$round < 3} {incr round} {
+    set swapped 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+            -slack_max $slvt_margin] {
+        foreach point [get_property $path points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell eq ""} {
+                continue
+            }
+            set master [get_property $cell ref_name]
+            if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem vt]} {
+                continue
+            }
+            set twin [get_lib_cells -quiet */${stem}SL]
+            if {$twin ne ""} {
+                replace_cell $cell $twin
+                incr swapped
+            }
+        }
+    }
+    puts "SLVT round $round: $swapped cells"
+    incr slvt_cells $swapped
+    if {$swapped == 0} {
+        break
+    }
+}
+repair_timing -setup -setup_margin $slvt_margin -skip_pin_swap
 # Hold repair once resized a fabric input's port buffer into a delay cell that drove 14 fF,
 # and that input then missed setup by 13 ps. The buffers at the input ports keep their cells.
 set port_buffers {}

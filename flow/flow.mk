@@ -78,8 +78,8 @@ $(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb flow/eco.tcl
 	$(call run_stage,flow/eco.tcl,8_eco,PNR_THREADS=$(ROUTE_THREADS))
 	cat $(PNR_DIR)/reports/eco_summary.txt
 
-# Fill and final database, from the routed database or from the ECO stage's
-FINAL_FROM ?= 7_route
+# Fill and final database, from the ECO stage by default
+FINAL_FROM ?= 8_eco
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def: $(PNR_DIR)/$(FINAL_FROM).odb flow/final.tcl
 	$(call run_stage,flow/final.tcl,final,FINAL_FROM=$(FINAL_FROM))
 
@@ -93,9 +93,9 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/final.def IMAGE=$@ $(VIEWER) -exit flow/picture.tcl \
 		> $(PNR_DIR)/final_picture.log 2>&1 || { tail -10 $(PNR_DIR)/final_picture.log; exit 1; }
 
-# Targets that sign-off does not measure, on the routed layout
-$(PNR_DIR)/reports/clock_arrivals.tsv: $(PNR_DIR)/7_route.odb scripts/clock_arrivals.tcl
-	DB=$(PNR_DIR)/7_route.odb SPEF_SLOW=$(PNR_DIR)/7_route.spef SPEF_FAST=$(PNR_DIR)/7_route.spef OUT=$@ \
+# Targets that sign-off does not measure, on the routed and the final layout
+$(PNR_DIR)/reports/clock_arrivals.tsv: $(PNR_DIR)/8_eco.odb scripts/clock_arrivals.tcl
+	DB=$(PNR_DIR)/8_eco.odb SPEF_SLOW=$(PNR_DIR)/8_eco.spef SPEF_FAST=$(PNR_DIR)/8_eco.spef OUT=$@ \
 		$(PNR) -exit scripts/clock_arrivals.tcl > $(PNR_DIR)/clock_arrivals.log 2>&1 || \
 		{ tail -20 $(PNR_DIR)/clock_arrivals.log; exit 1; }
 
@@ -103,8 +103,8 @@ $(PNR_DIR)/reports/clock_arrivals.tsv: $(PNR_DIR)/7_route.odb scripts/clock_arri
 clocks: $(PNR_DIR)/reports/clock_arrivals.tsv
 	python3 scripts/check_clocks.py $<
 
-layout-check: $(PNR_DIR)/7_route.odb
-	python3 scripts/check_layout.py $(PNR_DIR)/7_route.def
+layout-check: $(PNR_DIR)/final.def
+	python3 scripts/check_layout.py $(PNR_DIR)/final.def
 
 .PHONY: floorplan grid scan place clock groute route eco final
 floorplan: $(PNR_DIR)/1_floorplan.odb
