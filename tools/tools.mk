@@ -79,3 +79,8 @@ SCAN_SIMULATOR := $(SIM) sim -nospecify --threads 2 --build-threads 2 --seed 1 -
 # Passes on exit 0 with RESET X PASS as the last line.
 RESET_X_SIM = $(SIM) sim -v $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/pau_tb_pkg.sv tests/reset_x_tb.sv \
 	--top reset_x_tb --seed 1 -nospecify
+
+# Clock gate unit testbench
+# Takes the wrapper's source as its argument, so the bad copy runs the same way.
+CLOCK_GATE_SIM = $(SIM) sim -v $(CELL_MODELS) models/icg_lvt.sv $(1) tests/clock_gate_tb.sv --top clock_gate_tb \
+	--seed 1 --threads 1
