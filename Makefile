@@ -51,8 +51,9 @@ signoff:
 	$(MAKE) scan-shift SCAN_DATABASE=$(PNR_DIR)/final.odb
 	$(MAKE) handoff
 	$(MAKE) abstract-check timing-abstract-check timing-abstract-check-bad
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/greenshank_pau
-	python3 scripts/check_ir.py $(BUILD)/signoff/greenshank_pau/ir
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	python3 scripts/check_ir.py $(SIGNOFF_OUT)/ir
+	$(MAKE) sensor-timing
 
 ci:
 	bash .ci/run
@@ -125,6 +126,20 @@ view-test: tests/check_sensor_views.py $(SENSOR_VIEWS) $(SENSOR_VIEWS_BAD)
 		[ $$status -ne 0 ] && [ "$$(echo "$$output" | tail -1)" = "SENSOR VIEWS FAIL" ] && \
 		echo "$$output" | grep -q '^FAIL ss done earliest change' && echo "view test rejects the bad copy"
 
+# Worst slack through each sensor pin at SS and FF, on the sign-off run's extraction
+SIGNOFF_OUT := $(BUILD)/signoff/greenshank_pau
+SENSOR_TIMING := $(BUILD)/sensor_timing
+
+.PHONY: sensor-timing
+sensor-timing: $(PNR_DIR)/final.odb scripts/sensor_timing.tcl
+	mkdir -p $(SENSOR_TIMING)
+	for process in SS FF; do \
+		PROCESS=$$process DATABASE=$(PNR_DIR)/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/$$process.spef \
+			OUT=$(SENSOR_TIMING)/$$process.tsv $(PNR) -exit scripts/sensor_timing.tcl \
+			> $(SENSOR_TIMING)/$$process.log 2>&1 || { tail -20 $(SENSOR_TIMING)/$$process.log; exit 1; }; \
+		cat $(SENSOR_TIMING)/$$process.tsv; \
+	done
+
 # Scan shift through every chain of the layout's netlist
 SCAN_DATABASE ?= $(BUILD)/pnr/5_clock.odb
 
@@ -196,3 +211,15 @@ reset-x: $(RTL_FILES) $(MACRO_MODELS) tb/pau_tb_pkg.sv tests/reset_x_tb.sv
 	$(RESET_X_SIM) > $(BUILD)/reset_x/reset_x.log 2>&1; status=$$?; last=$$(tail -1 $(BUILD)/reset_x/reset_x.log); \
 		echo "$$last"; [ $$status -eq 0 ] && [ "$$last" = "RESET X PASS" ]
 
+# Clock gate wrapper alone on the kit's cell model, then the bad copy clocked on the inverted clock
+.PHONY: clock-gate-test
+clock-gate-test: rtl/pau_clock_gate.sv tests/cases/clock_gate_inverted.sv models/icg_lvt.sv tests/clock_gate_tb.sv
+	mkdir -p $(BUILD)/clock_gate
+	$(call CLOCK_GATE_SIM,rtl/pau_clock_gate.sv) > $(BUILD)/clock_gate/wrapper.log 2>&1; status=$$?; \
+		last=$$(tail -1 $(BUILD)/clock_gate/wrapper.log); echo "$$last"; \
+		[ $$status -eq 0 ] && [ "$$last" = "CLOCK GATE PASS" ]
+	$(call CLOCK_GATE_SIM,tests/cases/clock_gate_inverted.sv) > $(BUILD)/clock_gate/inverted.log 2>&1; \
+		status=$$?; last=$$(tail -1 $(BUILD)/clock_gate/inverted.log); echo "$$last"; \
+		[ $$status -eq 0 ] && [ "$${last#CLOCK GATE FAIL}" != "$$last" ] && \
+		grep -q 'gated clock rose 5.000 ns after' $(BUILD)/clock_gate/inverted.log && \
+		echo "the testbench rejects the gate clocked on the inverted clock"

@@ -287,13 +287,18 @@ Register port
      - Access done.
    * - ``cfg_rdata[31:0]``
      - out
-     - Read data, valid while ``cfg_ack`` is 1.
+     - Read data of a read, valid while ``cfg_ack`` is 1.
 
 All are on ``clk_cfg``. The handshake is four-phase: the requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata``, and holds them until ``cfg_ack`` rises; it then lowers ``cfg_req``, and the unit lowers ``cfg_ack`` one or
 more cycles later. A new request may rise once ``cfg_ack`` is 0. Registers in the core and sensor domains are reached
 through a synchronised handshake, so an access takes about 4 ``clk_core`` plus 4 ``clk_cfg`` cycles to the core and about
 4 ``clk_ts`` cycles to the sensor domain. A table access also waits for a cycle in which the lane does not read that table.
+
+A write returns no data, so ``cfg_rdata`` is free while ``cfg_ack`` acknowledges a write and the requester must ignore
+it, as on other request/acknowledge register ports. The unit leaves there whatever its read path holds, which can be
+the data of an earlier access or the register's value before the write. A defined value would serve no requester and
+would cost every write a read of the addressed word.
 
 ``alarm`` port
 --------------
@@ -434,19 +439,28 @@ Resets of one domain
      - Effect
    * - ``rst_core_n``
      - All request state is cleared: queues, tag tables, overflow tables, order state, staged beats, free map,
-       ``CONTROL`` and the counters. The tag tables and order state are then swept to zero (128 cycles), and
-       ``STATUS`` bit 0 rises at its end. Until then ``fab_req_ready``, ``mem_rsp_ready``, ``fab_cpl_valid`` and
-       ``mem_req_valid`` are 0, and the fabric port stays closed until software sets ``enable``. Requests in flight are
-       lost: the fabric and the memory controller are reset with the core domain. A register access to the core
-       domain is not acknowledged until the sweep has ended, and is then performed.
+       ``CONTROL``, the held low word of a decoder write and the counters. The tag tables and order state are then
+       swept to zero (128 cycles), and ``STATUS`` bit 0 rises at its end. Until then ``fab_req_ready``,
+       ``mem_rsp_ready``, ``fab_cpl_valid`` and ``mem_req_valid`` are 0, and the fabric port stays closed until
+       software sets ``enable``. Requests in flight are lost: the fabric and the memory controller are reset with the
+       core domain. A register access to the core domain is not acknowledged until the sweep has ended, and is then
+       performed. An access that is already in flight when the reset comes is acknowledged once. If the acknowledge
+       reaches the register port before the sweep has ended, the access was performed before the reset acted, so a
+       ``CONTROL`` write is undone by the reset, and a read returns the value from before the reset, or 0 when the
+       reset cleared the read data on its way to the register port. Otherwise the access is performed after the
+       sweep. A table write takes effect either way.
    * - ``rst_cfg_n``
      - ``cfg_ack`` falls and an access in progress is abandoned: it may or may not have been performed. For 40
        ``clk_cfg`` cycles after the reset ends no access is started, so that a stale acknowledge from another domain has
-       cleared; a request raised during that time is served after it. Core and sensor state is unchanged.
+       cleared; a request raised during that time is served after it. An abandoned access that was performed has
+       taken effect by then. Core and sensor state is unchanged.
    * - ``rst_ts_n``
      - ``TS_INTERVAL`` and ``TS_CODE`` are cleared, ``start`` and ``ts_alarm`` are held at 0. A register access to the
-       sensor domain is not acknowledged until the reset has ended, and is then performed. The sensor macro has no
-       reset, so a conversion running when the reset came can still deliver its code afterwards.
+       sensor domain is not acknowledged until the reset has ended, and is then performed. An access that is already
+       in flight when the reset comes is either performed before the reset acts and acknowledged before the reset
+       ends, or performed and acknowledged after the reset has ended. A ``TS_INTERVAL`` write of the first kind is
+       cleared by the reset. The sensor macro has no reset, so a conversion running when the reset came can still
+       deliver its code afterwards.
 
 Collisions on one resource
 --------------------------

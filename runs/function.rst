@@ -1,6 +1,98 @@
 Testbench, coverage and mutants
 ===============================
 
+Resets in flight and the clock gate
+-----------------------------------
+
+The reset runs were extended from the interface specification (*Resets of one domain*) on fc97611, with the RTL at
+freeze. Each domain's reset now falls alone in mid-traffic while a register access is in flight, at points spread
+over the access, and accesses are raised in every ``clk_cfg`` cycle after the reset ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Added
+   * - ``reset_core``
+     - 24 core resets during a permission write, a permission read, a ``CONTROL`` read or a ``CONTROL`` write, from 0
+       to 64 cycles after the request. 24 accesses raised 0 to 23 ``clk_cfg`` cycles after the release.
+   * - ``reset_cfg``
+     - 18 core-domain accesses abandoned, from the cycle before the request to past the acknowledge. 11 accesses
+       raised 34 to 44 cycles after the release, around the end of the quiet time. 36 register-port resets of a core
+       access that waits for the sweep, 15 ns before the sweep ends, over 36 release phases of the core reset.
+   * - ``reset_ts``
+     - 20 sensor resets during a ``TS_INTERVAL`` write or read. 28 accesses raised 0 to 27 ``clk_cfg`` cycles after
+       the release.
+
+The specification said nothing of an access already in flight when the core or sensor reset comes, and the first run
+showed why it must. A read caught by the core reset came back as 0, although its acknowledge arrived before the
+sweep ended::
+
+    permission read, core reset 36 cycles after the request: acknowledged 12 cycles after the release, before the sweep ended, read 0x00000000
+
+The reset clears the core domain's read data while the acknowledge is still crossing to the register port. The
+interface specification now gives the outcome of an access in flight for both domains, says that a core reset clears
+the held low decoder word, and that an abandoned access has taken effect by the end of the register port's quiet
+time. It also states that ``cfg_rdata`` is free while a write is acknowledged (*Register port*). Each run checks that
+its resets caught accesses on both sides, for example 14 acknowledged before the sweep ended and 10 after it in the
+core run, and 10 and 10 in the sensor run.
+
+The figures come from the sign-off run with ``--only design,bench,coverage,mutants`` on fc97611 with these bench
+changes, which takes the bench in Verilator. ``make bench`` passed all twelve runs in the simulator as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-4``
+     - This run
+   * - ``bench`` items
+     - 17 of 17
+     - 17 of 17
+   * - Lines covered (bar 90%)
+     - 99.4% (778 of 783)
+     - 99.9% (782 of 783)
+   * - Branches covered (bar 90%)
+     - 98.7% (307 of 311)
+     - 99.4% (309 of 311)
+   * - Mutants, all modules (bar 26 of 30)
+     - 27 of 30
+     - 27 of 30
+   * - Mutants, control logic (bar 14 of 20)
+     - 19 of 20 (one more proved equivalent)
+     - 19 of 20 (one more proved equivalent)
+
+The register-port resets at the sweep's end take ``pau_core_regs.sv`` lines 187 and 195, the request falling in the
+DECODE or the EXECUTE cycle, so only the two else arms of ``pau_lane_tables.sv`` (lines 78 and 110, with line 79)
+stay uncovered, for the reason given below. The same four mutants survive, and each stays listed as a miss.
+
+- ``pau_core_regs.sv`` line 195 (control). The mutant holds the EXECUTE case match at 1 in the logic of
+  ``table_addr`` alone, so ``table_addr`` reloads its EXECUTE value in every state while the synchronised request is
+  high. The lanes look at ``table_addr`` only while their ``table_req`` is 1. That bit is set in EXECUTE, with
+  ``table_addr``, and cleared before TABLE is left, and in TABLE the command does not change (it loads in IDLE only,
+  and the registered steering follows the same address), so the value reloaded is the value held. No port can see
+  the difference. The ``reset_cfg`` run now takes the branch at line 195 and the mutant survives it, as this reading
+  predicts. This is a reading of the RTL, not a proof by a tool, and the sign-off run lists it as a survivor.
+- ``pau_core_regs.sv`` line 249, ``!table_write`` stuck at 0. With the mutant a table write loads the word read back
+  from the table into the read data, which only the acknowledge of a write shows. The specification now leaves
+  ``cfg_rdata`` free on a write, so no test may check it.
+- ``pau_clock_gate.sv`` line 9, one clock gate of lane 4's status queue on the inverted clock. The unit testbench of
+  the wrapper (``tests/clock_gate_tb.sv``, ``make clock-gate-test``) moves the enables while the clock is high and
+  checks every edge of the gated clock. It passes on the wrapper and fails on ``tests/cases/clock_gate_inverted.sv``,
+  the wrapper with the mutant's inverted clock::
+
+      CLOCK GATE PASS
+      CLOCK GATE FAIL at 45.000 ns: gated clock rose 5.000 ns after the clock's rising edge
+      CLOCK GATE FAIL at 50.000 ns: gated clock fell 0.000 ns after the clock's rising edge, not at its falling edge
+      CLOCK GATE FAIL at 50.125 ns: gated clock 0 with clock 1 and held enable 1
+
+  At the block's ports it cannot be seen without delays. The inverted gate loads its queue entry at the falling
+  edge in the middle of the push cycle, with the data that the rising edge would take, since these are steady for
+  the whole cycle. A push needs a free entry, so the entry is never at the head while it loads, and it is read from
+  the next rising edge on as before. The mutant run uses the top-level testbench alone, so it counts as a survivor
+  there. Static timing of a netlist with the fault would show it.
+- ``pau_response.sv`` line 68, as below.
+
 Function at six lanes
 ---------------------
 
