@@ -152,3 +152,36 @@ lanes, against the budgets.
      - medium
      - Bench and model take the lane count from one stated value; the loop uses the rounded-up macro count.
      - bench at six lanes (``registers``) and mutants at six lanes, both in ``signoff-4``
+
+Review of the block at the six-lane freeze
+------------------------------------------
+
+The block as signed off at the six-lane freeze was read once for its hand-off: the sensor views, the hand-off
+scripts, the sign-off records and the layout picture. No flow was run for that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The sensor views gave 1.2 ns as both the earliest and the latest change of ``code``, ``done`` and ``alarm``.
+       The data sheet gives only "valid 1.2 ns after the clock edge" and no output hold, so hold at the capturing
+       flops was credited with about 1.08 ns that nothing promises (FF hold slack about +1,090 ps).
+     - high
+     - Each output has a latest arc at 1.2 ns and an earliest arc at the clock edge (0 ns) at every corner, told
+       apart by a Liberty mode. The flow repairs hold at the capturing flops. The integration notes list the
+       assumption for the sensor team to confirm.
+     - ``make view-test`` (the views against the data sheet figures, failing on the old form in
+       ``tests/cases/``); sensor interface record at SS and FF in *Sensor interface, keep-out and supply*; project
+       fault ``sensor_early_arc_at_latest``
+   * - The block's abstract was written with ``write_abstract_lef -bloat_occupied_layers``, which obstructs the whole of
+       every layer that carries a shape. The block routes on M7, so the abstract blocked all of M7, including the
+       one track in three reserved for the chip's routes over the block.
+     - high
+     - The M7 obstruction is the whole layer less a 0.096 um strip over each reserved track, which covers every M7
+       shape of the block because the block keeps off those tracks.
+     - ``make abstract-check`` (every reserved track open over the block, every M7 shape of the routed layout
+       covered, failing on the bloated form); project fault ``abstract_m7_bloated``

@@ -46,7 +46,7 @@ controller should place their own port registers opposite these spans.
 On the south edge the register port, ``clk_cfg``, ``rst_cfg_n`` and scan chain 14 start at 36% of the width.
 ``clk_core``, ``rst_core_n`` and ``scan_en`` are at the middle. ``clk_ts``, ``rst_ts_n``, ``ts_alarm`` and chain 15 are
 under the sensor, near 60% of the width. The ends of core chains 0 to 13 are spread along the edge, one pair in each
-fourteenth of the width. The exact coordinates are in the placed DEF.
+fourteenth of the width. The exact coordinates of every pin are in the LEF abstract, ``handoff/greenshank_pau.lef``.
 
 Port timing
 -----------
@@ -113,16 +113,66 @@ requests in flight are lost.
 After power-up and after every core reset, software waits for ``STATUS`` bit 0, writes the permission and decoder
 tables, and then sets ``CONTROL.enable``. Until then ``fab_req_ready`` stays 0.
 
+The chip's clock tree balances against the block's insertion delay, the arrival at the block's registers measured
+from its clock pin. ``make clocks`` reads it on the final layout with its own extraction (run ``margin-3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Insertion at SS, min / mean / max
+     - Insertion at FF, min / mean / max
+   * - ``clk_core``
+     - 24,812
+     - 303.9 / 319.9 / 342.7 ps
+     - 198.1 / 209.5 / 232.0 ps
+   * - ``clk_cfg``
+     - 148
+     - 110.8 / 111.5 / 112.0 ps
+     - 73.3 / 73.9 / 74.5 ps
+   * - ``clk_ts``
+     - 71
+     - 107.4 / 108.4 / 109.0 ps
+     - 69.0 / 69.5 / 70.2 ps
+
+The port budgets count from the mean, and the port registers of ``clk_core`` lie within 26.7 ps of it at SS and 24.3 ps
+at FF. The SRAMs hang on the same tree. The tag ways' own clock buffers are sized for useful skew, so a way is clocked
+up to about 20 ps from its neighbours. That is inside the block and needs nothing from the chip.
+
 Scan
 ----
 
-The block has 16 full-scan chains with ``scan_en`` common to all. Chains 0 to 13 are on ``clk_core`` (1,772 or 1,773 flops
-each at RTL freeze), chain 14 on ``clk_cfg`` (148) and chain 15 on ``clk_ts`` (71). Shift runs at 10 ns on all
-three clocks. Every scan flop shifts in the complement of the flop before it, so the test patterns must account for
-the inversion along each chain. ``scan_en`` must be 0 in functional operation.
+The block has 16 full-scan chains with ``scan_en`` common to all. Shift runs at 10 ns on all three clocks, and every
+scan port has 3.0 ns outside the block.
 
-Supplies
---------
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+     - Ports
+   * - 0 to 13
+     - ``clk_core``
+     - 1,772 or 1,773
+     - ``scan_in[0]`` to ``scan_in[13]``, ``scan_out[0]`` to ``scan_out[13]``, spread along the south edge
+   * - 14
+     - ``clk_cfg``
+     - 148
+     - ``scan_in[14]``, ``scan_out[14]``, beside the register port
+   * - 15
+     - ``clk_ts``
+     - 71
+     - ``scan_in[15]``, ``scan_out[15]``, under the sensor
+
+The chain lengths are those of the final layout (``build/pnr/scan_chains.txt``), where the chains are ordered along
+the clock tree. Every scan flop shifts in the complement of the flop before it, so the test patterns must account for
+the inversion along each chain. ``scan_en`` must be 0 in functional operation. No chain ends on a synchroniser's
+first stage.
+
+Supplies, bumps and drop
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -138,90 +188,254 @@ Supplies
      - M9 straps, as ``VDD``
    * - ``VDDA_TS``
      - the sensor's analog supply only
-     - one M9 strap over the sensor
+     - one M9 strap over the sensor, 124.0 to 126.0 um by 86.704 to 109.592 um
 
 ``VDDA_TS`` must be fed from a dedicated bump of its own and never tied to ``VDD``, inside the block or outside it.
 Inside the block it has its own stack from its M9 strap down to the sensor's straps, and no ``VDDA_TS`` shape touches
 ``VDD``. The sensor shares ``VSS`` with the core.
 
 The block needs ``VDD`` and ``VSS`` bumps alternating on a square grid of 25 um pitch or finer, centred on the block,
-and one ``VDDA_TS`` bump over the sensor, where the grid leaves out the core bumps within a pad of it. Each bump feeds
-its net's M9 straps at four points under its 16 um pad. The grid stage writes these feed points to
-``build/pnr/power_sources.toml``. A chip bump plan that departs from this must be checked again against the block's
-drop.
+and one ``VDDA_TS`` bump over the sensor at (125.0, 98.15) um. The grid leaves out the core bumps within a pad of the
+sensor's bump, since their pads would overlap it. With 16 um pads that gives 86 core bumps on the 25 um grid. Each
+bump feeds its net's M9 straps at four points under its pad. The grid stage writes these feed points to
+``build/pnr/power_sources.toml``, and the sign-off configuration holds the same list.
+
+The specification's static drop limits are 2.5% on ``VDD`` and ``VSS`` and 2% on ``VDDA_TS``, from the supply to the
+cells. The block's own part is measured from its bump feed points down to the cells, at the workload's power with 3 mW
+in each SRAM and 0.5 mW in the sensor (sign-off run ``signoff-5``). The chip's grid and package must keep their drop, from
+the supply to the block's bumps, within the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Limit
+     - Block, bumps to cells
+     - Left for the chip's grid and package
+   * - ``VDD``
+     - 2.5%
+     - 1.36%
+     - 1.14%
+   * - ``VSS``
+     - 2.5%
+     - 1.43%
+     - 1.07%
+   * - ``VDDA_TS``
+     - 2%
+     - 0.36%
+     - 1.64%
+
+These rest on the specification's SRAM and sensor powers and are estimates. A chip bump plan with a coarser pitch or
+other pad positions must be checked again against the block's drop.
 
 Metal layers
 ------------
 
-The block routes signals on M2 to M7 and keeps M8 and M9 for its supply grid. Chip routes must not use M8 or M9 over the
-block.
+The block routes signals on M2 to M7 and keeps M8 and M9 for its supply grid. Chip routes must not use M8 or M9 over
+the block, and M1 to M6 belong to the block.
 
-M7 runs north to south. One track in three is reserved for chip routes that cross the block: of the tracks at 0.016,
-0.080 and 0.144 um in every 0.192 um, the block uses only the first two, and the third is free over the whole block.
-The block's own M7 shapes are the landings of its M6 to M8 supply stacks, and they too lie on the first two tracks only.
-A chip route that crosses the block uses the free tracks and nothing else, since M1 to M6 belong to the block and the
-sensor forbids signal routing on M1 to M5 above it in any case.
+M7 runs north to south on a 0.064 um grid of tracks. One track in three is reserved for chip routes that cross the
+block: of the tracks at 0.016, 0.080 and 0.144 um in every 0.192 um, the block uses only the first two, and the third
+(x = 0.144 + 0.192 k um, 1,109 tracks) is free over the whole block. The LEF abstract gives it so. Its M7 obstruction is
+the whole layer less a 0.096 um strip centred on each reserved track, which is a 0.032 um wire with 0.032 um of
+spacing on each side. The obstruction's pieces carry ``DESIGNRULEWIDTH 0.032``, so a router keeps the spacing of a thin
+wire from them and can use the free track. Every M7 shape of the block lies under the obstruction: ``make
+abstract-check`` shows both on the routed layout. The sensor forbids signal routing on M1 to M5 above it in any case.
 
 Sensor and alarm
 ----------------
 
 The sensor macro (master ``thermal_sensor``, instance ``u_sensor``, 30.024 x 30.24 um) is placed with its centre at 60%
 of the block's width from the west edge and 35% of its height from the south edge, over the lane tables where the
-chip's thermal model puts the hot spot. In the routed layout at RTL freeze it occupies 112.76 to 142.79 um by 81.74 to
-111.98 um, and a 6 um keep-out around it is free of cells. No signal is routed on M1 to M5 over it.
-
-The sensor team supplies no layout. The block carries the macro as a black box with views we wrote from the data sheet
-figures: ``views/thermal_sensor.lef`` and ``views/thermal_sensor_ss.lib``, ``_tt.lib`` and ``_ff.lib``. The sensor's
-own layout must be merged in at chip level under the same master name.
+chip's thermal model puts the hot spot. It occupies 112.76 to 142.79 um by 81.74 to 111.98 um, and a 6 um keep-out
+around it is free of cells. No signal is routed on M1 to M5 over it.
 
 The block starts conversions at the interval set in ``TS_INTERVAL`` and captures each code, which software reads in
 ``TS_CODE``. The sensor's over-temperature alarm is registered on ``clk_ts`` and leaves on ``ts_alarm`` for the chip's
 thermal controller. ``ts_alarm`` changes only after a rising edge of ``clk_ts``, so a controller on another clock must
 synchronise it. It is 0 while the sensor domain is in reset.
 
-IR drop
--------
+The sensor team supplies no layout. The block carries the macro as a black box, and its layout must be merged in at
+chip level under the same master name.
 
-The block's limits are a static drop of 2.5% on ``VDD`` and ``VSS`` and 2% on ``VDDA_TS``, measured from its bump feed
-points down to the cells. The chip's drop from its supplies to those bumps adds to the block's, so the chip's own
-share must come out of the chip-level limit, and the two must not be judged separately.
+Sensor views
+~~~~~~~~~~~~
 
-With 25 um bumps the six-lane layout at RTL freeze reads 1.36% on ``VDD``, 1.43% on ``VSS`` and 0.36% on ``VDDA_TS``
-at sign-off (run ``signoff-4``), at the workload's power with the 3 mW added to each SRAM and 0.5 mW in the sensor.
-These rest on the specification's SRAM and sensor powers and are estimates. The four-lane layout with an earlier,
-narrower M9 grid had read 2.54% and 2.74% with the same bumps.
+We wrote the sensor's views (``views/thermal_sensor.lef`` and the SS, TT and FF Liberty files) from the few figures
+of its data sheet: a 30 x 30 um macro, outputs valid 1.2 ns after the rising edge of ``clk``, and 0.4 ns of setup and
+0.2 ns of hold at ``start``. Everything else in them is our own assumption and must be confirmed by the sensor team
+before the chip is signed off. ``make view-test`` holds the views to the data sheet figures.
+
+Timing
+^^^^^^
+
+Each output (``code[11:0]``, ``done``, ``alarm``) has two arcs from the rising edge of ``clk``, told apart by the
+Liberty mode ``output_change``. The ``latest`` arc gives 1.2 ns and bounds setup. The ``earliest`` arc gives 0 ns and
+bounds hold. The data sheet gives no output hold time, so we take the earliest change at the clock edge. The flow
+sets no mode, so the timer keeps both arcs and uses the later one for setup and the earlier one for hold. The data
+sheet gives one figure for each delay and constraint, so the three corners carry the same numbers.
+
+The sensor team must confirm the following:
+
+* The minimum clock-to-output delay. Any figure above 0 ns only adds hold margin at the capturing flops.
+* That the outputs change only after a rising edge of ``clk`` and ``start`` is sampled only on it.
+* That 1.2 ns, 0.4 ns and 0.2 ns hold at every corner, from SS (0.63 V, 100 C) to FF (0.77 V, 0 C).
+
+Electrical assumptions
+^^^^^^^^^^^^^^^^^^^^^^
+
+None of these figures is in the data sheet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumed in the views
+   * - Output transition
+     - 40 ps rising and falling on every output, whatever the load
+   * - Output load
+     - at most 30 fF on each output (``max_capacitance``)
+   * - Input capacitance
+     - 1.0 fF on ``clk``, 0.5 fF on ``start``
+   * - Input transition
+     - up to 320 ps (the library's ``default_max_transition``). The arcs are scalar, so delays and constraints do
+       not change with the input transition in that range.
+   * - Interface supply
+     - every signal pin relates to ``VDDA`` and ``VSS``, with ``VDDA`` at the corner's core voltage (0.63, 0.70 and
+       0.77 V)
+
+The sensor team must confirm the output drive and transition, the input capacitance, the input transition range over
+which the setup and hold figures hold, and the level of ``VDDA``. Note that the interface pins are driven from and
+into core logic on ``VDD`` with no level shifter, which is correct only while ``VDDA`` stays at the core voltage.
+
+Pins
+^^^^
+
+The macro is 30.024 x 30.24 um, the data sheet's 30 x 30 um rounded up to 556 placement sites and 112 rows. Every
+signal pin is a 0.024 x 0.192 um rectangle on M5 at the south edge (y from 0 to 0.192 um), centred on an M5 track of
+0.048 um pitch from the macro's origin, so the router reaches it straight up from below. Coordinates are from the macro's origin at its lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Layer
+     - Centre x (um)
+   * - ``clk``
+     - input
+     - M5
+     - 7.776
+   * - ``start``
+     - input
+     - M5
+     - 8.736
+   * - ``done``
+     - output
+     - M5
+     - 9.696
+   * - ``alarm``
+     - output
+     - M5
+     - 10.656
+   * - ``code[0]`` to ``code[11]``
+     - output
+     - M5
+     - 11.616 to 22.176, 0.96 um apart in bit order
+
+The supply pins are two M5 stripes each, 0.984 um wide, from y = 1.2 to 29.04 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Use
+     - Stripes, x (um)
+     - Block net
+   * - ``VDDA``
+     - power (the analog supply)
+     - 4.308 to 5.292 and 18.708 to 19.692
+     - ``VDDA_TS``
+   * - ``VSS``
+     - ground
+     - 10.308 to 11.292 and 24.708 to 25.692
+     - ``VSS``
+
+The views give the analog supply its own pin, ``VDDA``, and no ``VDD`` pin, so it can never be joined to the core
+supply by name. The sensor team must confirm the pin names, the positions and layers of every pin and stripe, and that
+its layout has no other supply or signal pin. Its layout is merged at chip level under the master name
+``thermal_sensor`` and must match the abstract exactly.
+
+Keep-out and blockage
+^^^^^^^^^^^^^^^^^^^^^
+
+The abstract blocks all of M1 to M4 over the macro, and all of M5 except its pins and stripes. M5 stays 72 nm clear of
+each signal pin. The block adds a placement blockage over the macro and 6 um around it, and a routing blockage on each
+of M1 to M5 over the macro. The block may route signals on M6 and M7 over the sensor, and its M8 and M9 supply straps
+cross it. The sensor team must confirm that 6 um free of cells is enough on every side, and that signal routing on
+M6 and above over the sensor is acceptable.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final layout into ``build/handoff/``. Each corner's timing view and SPEF come
-from a session of their own, from an SDC without the driving cells, so that the fast view keeps fast delays.
+from a session of their own, and the timing views from an SDC without the driving cells. The LEF abstract and the
+three timing views are also kept in the repository in ``handoff/``, each opened by a line that names the command, and
+sign-off compares them with the ones just built. ``make handoff-commit`` renews those copies after a layout change.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-   * - GDS
-     - ``greenshank_pau.gds`` (the sensor and the SRAMs stand as empty cells, to be merged at chip level)
-   * - LEF abstract of the block
-     - ``greenshank_pau.lef``
-   * - Liberty timing abstract, slow and fast
-     - ``greenshank_pau_slow.lib``, ``greenshank_pau_fast.lib``
-   * - Netlist
-     - ``greenshank_pau.v``, the final layout's, with scan
-   * - SPEF, slow and fast
-     - ``greenshank_pau_slow.spef``, ``greenshank_pau_fast.spef``
-   * - SDC
-     - ``greenshank_pau.sdc``, written from the functional constraints
+     - File in ``build/handoff/``
+   * - GDS, with fill cells and taps
+     - ``greenshank_pau.gds``, top cell ``greenshank_pau``. The SRAMs and the sensor stand as empty cells, to be merged
+       at chip level. It has no metal fill.
+   * - LEF abstract
+     - ``greenshank_pau.lef``, class BLOCK, 212.976 x 276.75 um
+   * - Liberty timing abstract at SS, TT and FF
+     - ``greenshank_pau_slow.lib``, ``greenshank_pau_typical.lib``, ``greenshank_pau_fast.lib``
+   * - Netlist without and with supply pins
+     - ``greenshank_pau.v``, ``greenshank_pau_pg.v``
+   * - SPEF at SS, TT and FF
+     - ``greenshank_pau_slow.spef``, ``greenshank_pau_typical.spef``, ``greenshank_pau_fast.spef``. The kit has one
+       extraction model, so the three carry the same extraction.
+   * - SDC of the functional and the scan shift mode
+     - ``greenshank_pau_func.sdc``, ``greenshank_pau_shift.sdc``, written out from the constraints
    * - Sensor views
      - ``views/`` in the repository, written from the data sheet
 
-Open
-----
+Using the timing abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block is not signed off. Its open items are listed in the sign-off pending list of the repository, and the README
-gives the figures of the last runs. The routed layout at RTL freeze has no router marker, meets setup and hold on its
-own extraction after the ECO stage, and passes the own checks of port-register skew, SLVT share, utilisation, M7
-reservation, keep-out and scan shift. The timing abstracts rest on the platform's typical-only SRAM Liberty, so their
-arcs through the SRAMs are estimates.
+Each Liberty file holds one corner. Load only that corner's file with the chip's libraries of the same corner, and
+time each corner in a session of its own. With several corners loaded the fast view can take the slow delays.
+
+- The views were written without a driving cell on the block's inputs, so the chip's own driver counts once, in the
+  chip's timing.
+- The views hold no on-chip variation of their own. Apply the chip's 5% derate to the block's instance too. Without
+  it the outputs read 15 to 30 ps optimistic at SS.
+- The clock-to-output arcs and the input constraints include the block's clock insertion delay, so the chip must
+  propagate its clocks to the block's clock pins and not add the insertion again.
+- The reset inputs and ``scan_en`` are bounded inside the block by a maximum delay that ignores clock latency. The
+  abstract's setup arcs on these pins include the capture clock's insertion, so at the chip they read about 290 ps
+  (``rst_core_n``, ``scan_en``) and 90 ps (``rst_cfg_n``, ``rst_ts_n``) optimistic at SS. Time them at the chip with the
+  same maximum delays from the pin, as the block's SDC does.
+- The SRAMs' Liberty is typical only, with a 10% derate in the constraints, so arcs through the SRAMs are estimates.
+- The writer leaves out the block's clock-to-clock maximum delays and its hold false paths between the asynchronous
+  clocks, which are inside the block and need nothing from the chip.
+
+``make timing-abstract-check`` compares the abstract with the flat timing of the routed block, port group by port group,
+at SS and FF. On the final layout of run ``margin-3`` every group's worst slack agrees within 0.7 ps, and single ports
+within 11.5 ps (the long fabric input nets, whose wire the abstract folds into a load on the pin).
+
+Known limits
+------------
+
+- Timing through the SRAMs, the power and the drop rest on the platform's typical-only SRAM Liberty and on the
+  specification's SRAM and sensor powers, so those figures are estimates.
+- The sensor views rest on the data sheet's few figures and the assumptions listed above, which the sensor team must
+  confirm. Hold at the sensor's capturing flops at FF is 13 to 19 ps with the earliest output change at the clock edge.
+- The GDS has fill cells but no metal fill. The kit's density rules on M5 were not measured.
+- Setup at SS closes with 17.6 ps on the flow's extraction and 21.0 ps at sign-off, with most of the tightest paths in
+  the tag cycle. Small changes to the layout have moved the figure by up to about 9 ps.
