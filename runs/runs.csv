@@ -33,7 +33,7 @@ signoff-3,2026-12-22,f485462,sign-off,,,,,39,58941,complete run on six-5: slack 
 six-6,2026-12-22,529ce8e,ECO,-6.5,-6.5,7.3,,0,58941,unread header bits dropped; port buffers kept out of ECO hold repair; M9 straps 1.96 um
 six-7,2026-12-22,4e0e9b5,ECO,1.6,0.0,8.5,,0,58941,carry of the low line bits in H0; routed 61.2%; SLVT 11.7%; port registers within 29.1 ps (slow)
 signoff-4,2026-12-22,5189967,sign-off,7.0,0.0,6.1,,0,58941,complete run with --record on six-7: SIGNOFF PASS (28 checks); drop 1.36% VDD / 1.43% VSS / 0.36% VDDA_TS with 25 um bumps
-margin-1,2026-12-23,c742cc3,ECO,10.2,0.0,9.1,,0,58941,frozen scripts with the sensor's earliest output change at the clock edge
-margin-2,2026-12-23,c742cc3,ECO,13.6,0.0,9.1,,0,58941,ECO takes cells on paths within 18 ps to SLVT (135 cells)
+margin-1,2026-12-23,d2c0441,ECO,10.2,0.0,9.1,,0,58941,frozen scripts with the sensor's earliest output change at the clock edge
+margin-2,2026-12-23,d2c0441,ECO,13.6,0.0,9.1,,0,58941,ECO (uncommitted step of fc97611) takes cells on paths within 18 ps to SLVT (135 cells)
 margin-3,2026-12-23,fc97611,ECO,17.6,0.0,8.9,,0,58941,and sizes each tag way's clock buffer for useful skew (7 of 12 ways); SLVT 14.9%
 signoff-5,2026-12-23,fc97611,sign-off,21.0,0.0,7.3,,0,58941,complete run on margin-3 without --record: 30 checks pass; faults failed on a fault command that printed its text without the fault
