@@ -69,6 +69,60 @@ equiv-placed: $(EQUIV_DATABASE) $(SYNTH_NETLIST)
 	cd "$$(realpath $(PLACED_CHECK))" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; grep 'Verdict' eqcheck.out; exit $$status
 
+# Equivalence of the surviving response-register mutant with the RTL
+# The unit is the response port and the lanes, the register's only readers, on the core clock
+# alone. The checker takes only a netlist as the second design, so the mutant unit is synthesized
+# first. The mutant changes when a register loads, so registers are matched freely and both designs
+# are compared after a reset. Scan is held off, since the read-data stages load in every scan cycle.
+# The unit keeps lane 0 alone by default. With all six lanes (MUTANT_LANES=6) the search for a
+# register relation ran out of its budget without an answer.
+MUTANT_CHECK := $(abspath $(BUILD))/equiv_mutant
+MUTANT_PATCH := tests/cases/response_mutant.patch
+MUTANT_UNIT := tests/cases/response_unit.sv
+MUTANT_LANES ?= 1
+MUTANT_PARAMETERS = -G UNIT_LANES=$(MUTANT_LANES)
+MUTANT_SOURCES := $(filter-out rtl/greenshank_pau.sv,$(RTL_FILES)) $(MUTANT_UNIT)
+MUTANT_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA, \
+		$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib*))) \
+	$(foreach sram,fakeram7_256x34 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64, \
+		$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
+
+.PHONY: equiv-mutant
+equiv-mutant: $(RTL_FILES) $(MUTANT_PATCH) $(MUTANT_UNIT)
+	rm -rf $(MUTANT_CHECK)
+	mkdir -p $(MUTANT_CHECK)/mutant $(MUTANT_CHECK)/check/in
+	cp --parents $(MUTANT_SOURCES) $(MUTANT_CHECK)/mutant
+	patch -d $(MUTANT_CHECK)/mutant -p1 < $(MUTANT_PATCH)
+	cd $(MUTANT_CHECK)/mutant && $(SYNTH) --top pau_response_unit $(MUTANT_PARAMETERS) $(addprefix --lib ,$(MUTANT_LIBERTY)) \
+		--threads 4 --same-polarity --keep-power-up --registers keep --stages $(MUTANT_CHECK)/check/in/stages \
+		-o $(MUTANT_CHECK)/check/in/mutant.v $(MUTANT_SOURCES) > $(MUTANT_CHECK)/synth.log 2>&1
+	$(SYNTH) ref --top pau_response_unit $(MUTANT_PARAMETERS) $(addprefix --lib ,$(MUTANT_LIBERTY)) \
+		-o $(MUTANT_CHECK)/check/in/reference.v $(MUTANT_SOURCES) > $(MUTANT_CHECK)/reference.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/mutant.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: pau_response_unit"; \
+	  echo "verilog_design2_top: pau_response_unit"; \
+	  printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(MUTANT_LIBERTY) | sed 's/, $$//')"; \
+	  echo "registers: free"; \
+	  echo "mode: reset"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 2"; \
+	  echo "unset_registers: chosen_after_reset"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: report.json"; \
+	  echo "trace_vcd: difference.vcd"; \
+	  echo "log_file: eqcheck.log"; } > $(MUTANT_CHECK)/check/job.yaml
+	cd "$$(realpath $(MUTANT_CHECK)/check)" && /usr/bin/time -f 'wall %e s, peak %M kB' \
+		$(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; grep -E 'Verdict|^wall' eqcheck.out; exit $$status
+
 # Scan shift simulation
 # The script appends a Tcl file to the router command, and the sources and plusargs to the
 # simulator command.
