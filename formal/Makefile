@@ -8,8 +8,9 @@ CC ?= cc
 CFLAGS = -O2 -mcx16
 RUMURFLAGS = --threads $(THREADS)
 
-MODELS = messages pipeline
-FAULTS = messages_early_reuse messages_fabric_copy pipeline_h2_bypass pipeline_stale_read
+MODELS = messages pipeline collision
+FAULTS = messages_early_reuse messages_fabric_copy pipeline_h2_bypass pipeline_stale_read \
+	collision_no_stall collision_planned_entry collision_check_set
 
 .PHONY: model model-faults clean
 .SECONDARY:
@@ -50,6 +51,9 @@ $(BUILD)/messages.m: messages.m | $(BUILD)
 $(BUILD)/pipeline.m: pipeline.m | $(BUILD)
 	cp $< $@
 
+$(BUILD)/collision.m: collision.m | $(BUILD)
+	cp $< $@
+
 $(BUILD)/messages_early_reuse.m: messages.m | $(BUILD)
 	sed 's/^  WAIT_FOR_EVERY_COPY: true;/  WAIT_FOR_EVERY_COPY: false;/' $< > $@
 	grep -q '^  WAIT_FOR_EVERY_COPY: false;' $@
@@ -65,6 +69,18 @@ $(BUILD)/pipeline_h2_bypass.m: pipeline.m | $(BUILD)
 $(BUILD)/pipeline_stale_read.m: pipeline.m | $(BUILD)
 	sed 's/^  REREAD_ON_STALL: true;/  REREAD_ON_STALL: false;/' $< > $@
 	grep -q '^  REREAD_ON_STALL: false;' $@
+
+$(BUILD)/collision_no_stall.m: collision.m | $(BUILD)
+	sed 's/^  COLLISION_STALL: true;/  COLLISION_STALL: false;/' $< > $@
+	grep -q '^  COLLISION_STALL: false;' $@
+
+$(BUILD)/collision_planned_entry.m: collision.m | $(BUILD)
+	sed 's/^  PLANNED_ENTRY_TAKEN: true;/  PLANNED_ENTRY_TAKEN: false;/' $< > $@
+	grep -q '^  PLANNED_ENTRY_TAKEN: false;' $@
+
+$(BUILD)/collision_check_set.m: collision.m | $(BUILD)
+	sed 's/^  CHECK_COMPARES_SET: true;/  CHECK_COMPARES_SET: false;/' $< > $@
+	grep -q '^  CHECK_COMPARES_SET: false;' $@
 
 # The message model ends in a state with no enabled rule only when it is stuck. The
 # pipeline model always has an idle cycle enabled, so a stall that nothing can end

@@ -164,12 +164,19 @@ The fairness check and the issue-timing check now catch the two four-lane surviv
 an egress arbiter that favours lanes, and ``h1_fresh`` stuck at 0. Four mutants survive at six lanes. Each stays
 listed as a miss.
 
-- ``pau_response.sv`` line 68, the response register loading every cycle. We read every user of that register: the
-  way read address takes ``rsp_id`` only when a response read is granted (``way_read``, which needs ``rsp_valid``),
-  the check registers of ``pau_lane_response.sv`` are used only in the cycle after a valid response, and the
-  read-data stages load only when the stage before is valid. In each cycle in which any of these looks at the
-  register it holds the accepted beat in both designs, so we take the mutant to be equivalent. This is a reading of
-  the RTL, not a proof by a tool.
+- ``pau_response.sv`` line 68, the response register loading every cycle. The register drives ``rsp_id`` and
+  ``rsp_error`` directly, so the module alone differs at its ports, and only the lanes, its only readers, can hide it.
+  ``make equiv-mutant`` applies ``tests/cases/response_mutant.patch`` to a copy of the RTL, synthesizes the mutant in
+  the unit ``tests/cases/response_unit.sv`` (the response port and the lanes, core clock only), and proves that
+  netlist against the unchanged RTL with the registers matched freely, from a reset of two cycles, with ``scan_en``
+  held at 0 and registers without a reset allowed any value after it. With lane 0 alone (the default) the checker
+  proves the two equivalent in 283 s (exit 0, 4 min 45 s for the whole target, 2 GB). With all six lanes it ran out of
+  its 900 s budget at 645 s with no difference and no proof (exit 2), as it did at 1,190 s when registers without a
+  reset had to keep their power-up value. A first six-lane run reported a difference on a bit of a lane's ``line``
+  while ``line_valid`` was 0, because synthesis had made that unreset bit a constant, and synthesis now keeps power-up
+  values. Compared at the top level, where the other two clock domains take part, the checker found no register
+  relation in 808 s (exit 2). Lanes 1 to 5 differ from lane 0 only in the lane number that they match in the id, but
+  that is a reading, not a proof, so the mutant stays listed as a survivor until the six-lane unit is decided.
 - ``pau_core_regs.sv`` line 249, ``!table_write`` stuck at 0: a table write also loads the word read back into the
   register read data. The interface specification defines ``cfg_rdata`` for reads only, so no test may check it on a
   write.
