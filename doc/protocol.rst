@@ -192,7 +192,8 @@ Counterexamples
 ---------------
 
 Each variant below carries one known fault and is caught. Each trace is written as a testbench scenario. The
-scenarios of the three collision-model variants are not yet in the testbench.
+scenarios of the three collision-model variants are in the testbench's ``fullsets`` run, which sweeps the colliding
+cycle over a window because it depends on pipeline depths that the interface does not fix.
 
 .. list-table::
    :header-rows: 1
