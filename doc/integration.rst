@@ -136,6 +136,28 @@ from its clock pin. ``make clocks`` reads it on the final layout with its own ex
      - 107.4 / 108.4 / 109.0 ps
      - 69.0 / 69.5 / 70.2 ps
 
+Sign-off's own extraction gives nearly the same means, with TT as well (run ``signoff-5``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean insertion at SS
+     - at TT
+     - at FF
+   * - ``clk_core``
+     - 317.6 ps
+     - 246.9 ps
+     - 208.6 ps
+   * - ``clk_cfg``
+     - 111.1 ps
+     - 86.9 ps
+     - 73.8 ps
+   * - ``clk_ts``
+     - 107.7 ps
+     - 82.5 ps
+     - 69.4 ps
+
 The port budgets count from the mean, and the port registers of ``clk_core`` lie within 26.7 ps of it at SS and 24.3 ps
 at FF. The SRAMs hang on the same tree. The tag ways' own clock buffers are sized for useful skew, so a way is clocked
 up to about 20 ps from its neighbours. That is inside the block and needs nothing from the chip.
