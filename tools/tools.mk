@@ -80,6 +80,7 @@ MUTANT_CHECK := $(abspath $(BUILD))/equiv_mutant
 MUTANT_PATCH := tests/cases/response_mutant.patch
 MUTANT_UNIT := tests/cases/response_unit.sv
 MUTANT_LANES ?= 1
+MUTANT_BUDGET_S ?= 900
 MUTANT_PARAMETERS = -G UNIT_LANES=$(MUTANT_LANES)
 MUTANT_SOURCES := $(filter-out rtl/greenshank_pau.sv,$(RTL_FILES)) $(MUTANT_UNIT)
 MUTANT_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA, \
@@ -115,7 +116,8 @@ equiv-mutant: $(RTL_FILES) $(MUTANT_PATCH) $(MUTANT_UNIT)
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: 4"; \
-	  echo "budget_wall_s: 900"; \
+	  echo "budget_wall_s: $(MUTANT_BUDGET_S)"; \
+	  echo "budget_rss_gb: 14"; \
 	  echo "report_json: report.json"; \
 	  echo "trace_vcd: difference.vcd"; \
 	  echo "log_file: eqcheck.log"; } > $(MUTANT_CHECK)/check/job.yaml
