@@ -172,7 +172,9 @@ listed as a miss.
   held at 0 and registers without a reset allowed any value after it. With lane 0 alone (the default) the checker
   proves the two equivalent in 283 s (exit 0, 4 min 45 s for the whole target, 2 GB). With all six lanes it ran out of
   its 900 s budget at 645 s with no difference and no proof (exit 2), as it did at 1,190 s when registers without a
-  reset had to keep their power-up value. A first six-lane run reported a difference on a bit of a lane's ``line``
+  reset had to keep their power-up value. Given 2,700 s (``make equiv-mutant MUTANT_LANES=6 MUTANT_BUDGET_S=2700``)
+  it stopped at 1,752 s, when the search for a register relation had used its share, again with no relation and no
+  difference (exit 2, 3.2 GB). A first six-lane run reported a difference on a bit of a lane's ``line``
   while ``line_valid`` was 0, because synthesis had made that unreset bit a constant, and synthesis now keeps power-up
   values. Compared at the top level, where the other two clock domains take part, the checker found no register
   relation in 808 s (exit 2). Lanes 1 to 5 differ from lane 0 only in the lane number that they match in the id, but
