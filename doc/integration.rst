@@ -448,8 +448,8 @@ time each corner in a session of its own. With several corners loaded the fast v
   clocks, which are inside the block and need nothing from the chip.
 
 ``make timing-abstract-check`` compares the abstract with the flat timing of the routed block, port group by port group,
-at SS and FF. On the final layout of run ``margin-3`` every group's worst slack agrees within 0.7 ps, and single ports
-within 11.5 ps (the long fabric input nets, whose wire the abstract folds into a load on the pin).
+at SS and FF. On the final layout of run ``release-1`` every group's worst slack agrees within 0.6 ps, and single ports
+within 9.0 ps (the long fabric input nets, whose wire the abstract folds into a load on the pin).
 
 Known limits
 ------------

@@ -37,3 +37,5 @@ margin-1,2026-12-23,d2c0441,ECO,10.2,0.0,9.1,,0,58941,frozen scripts with the se
 margin-2,2026-12-23,d2c0441,ECO,13.6,0.0,9.1,,0,58941,ECO (uncommitted step of fc97611) takes cells on paths within 18 ps to SLVT (135 cells)
 margin-3,2026-12-23,fc97611,ECO,17.6,0.0,8.9,,0,58941,and sizes each tag way's clock buffer for useful skew (7 of 12 ways); SLVT 14.9%
 signoff-5,2026-12-23,fc97611,sign-off,21.0,0.0,7.3,,0,58941,complete run on margin-3 without --record: 30 checks pass; faults failed on a fault command that printed its text without the fault
+signoff-6,2026-12-23,a3538f0,sign-off,21.0,0.0,7.3,,0,58941,make signoff --record from an empty build: SIGNOFF PASS (30 checks); flow as margin-3 exactly; wrote runs/signoff.csv
+release-1,2026-12-23,cf757b0,sign-off,21.0,0.0,7.3,,0,58941,make signoff --release from an empty build with no earlier build products on the machine: SIGNOFF PASS (31 checks; 4 faults; record within 2%); pending empty; 76 min

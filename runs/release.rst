@@ -1,0 +1,83 @@
+Release 1.0 runs
+================
+
+The release layout is the one of run ``margin-3``: the frozen RTL of 4e0e9b5, the sensor views with the earliest output
+change at the clock edge, and the ECO with useful skew at the tag ways and SLVT on the tag cycle. Two sign-off runs
+judge it. Timing through the SRAMs rests on the typical-only SRAM Liberty, and power and drop on the specification's
+SRAM and sensor figures, so those figures are estimates.
+
+Record run
+----------
+
+Run ``signoff-6`` is ``make signoff SIGNOFF_FLAGS=--record`` at commit a3538f0 in an empty build folder. It ran every
+stage from synthesis to the final layout, both equivalence checks, the floorplan, layout and clock checks, the
+four-state reset check, the sensor view test, the clock gate testbench, the scan shift through all 16 chains, the
+hand-off views with the abstract and timing abstract checks, the full sign-off run and the sensor interface timing.
+The flow reproduced the figures of ``margin-3`` exactly (ECO setup +17.6 ps, hold +8.9 ps), and the views it built
+equal the committed ones. The sign-off summary::
+
+    PASS  rebuilt      4 of 4 items passed, 6 s
+    PASS  bench        17 of 17 items passed, 223 s
+    PASS  mutants      2 of 2 items passed, 910 s
+    PASS  drc          3 of 3 items passed, 931 s
+    PASS  ir           3 of 3 items passed, 1263 s
+    PASS  routing      6 of 6 items passed, 1506 s
+    PASS  clocks       22 of 22 items passed, 2902 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 39 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS greenshank_pau: 30 passed; not applicable: frozen, antenna, levels, record
+
+and the project's own lines that followed it::
+
+    PASS VDDA_TS: worst drop 2.54 mV (0.36%) at u_sensor (124.7640, 96.8640), 2.54 mV at the sensor's pins, limit 2% of 0.7 V over 1 nodes
+    done	hold	13.0	u_ts_ctrl.captured$_DFFE_PP_/D
+
+Its main figures: setup at SS +21.0 ps (func), +477.5 ps (shift); hold at FF +7.3 ps; drop 1.43% worst of ``VDD`` and
+``VSS``; die area 58,941.1 um²; coverage 99.9% of lines and 99.4% of branches; mutants 90% and 95% of control.
+``runs/signoff.csv`` holds what the command wrote, committed in cf757b0.
+
+Release run
+-----------
+
+Run ``release-1`` is ``make signoff SIGNOFF_FLAGS=--release`` in an empty build folder on a machine with no earlier build products, started at
+cf757b0. It rebuilt every stage and ran every project check again, then the sign-off command with the release bars,
+which add the release fault (the tag lookup without its bypass mux, which only the full bench run shows) and compare
+the run's figures with ``runs/signoff.csv``. The flow gave the same figures as ``margin-3`` and ``signoff-6`` (ECO
+setup +17.6 ps, hold +8.9 ps), and the whole target took 76 minutes. The sign-off summary::
+
+    PASS  rebuilt      4 of 4 items passed, 7 s
+    PASS  equiv        6 of 6 items passed, 286 s
+    PASS  bench        17 of 17 items passed, 287 s
+    PASS  slack        36 of 36 items passed, 871 s
+    PASS  drc          3 of 3 items passed, 921 s
+    PASS  mutants      2 of 2 items passed, 971 s
+    PASS  ir           3 of 3 items passed, 1428 s
+    PASS  routing      6 of 6 items passed, 1690 s
+    PASS  clocks       22 of 22 items passed, 3350 s
+    PASS  constrained  19 of 19 items passed, 3489 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 550 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS greenshank_pau: 31 passed; not applicable: frozen, antenna, levels
+
+``signoff/pending`` was empty. The four faults each failed the check they aim at::
+
+    lookup_bypass_removed       caught by bench:run/test=workload: BENCH FAIL at 6561.908 ns, cycle 9256: request 2820
+                                ... line 0: mem_req_id 0x08e0 is still outstanding for request 2819
+    cell_in_sensor_keepout      the command exited with 1 and printed 'FAIL sensor keep-out cells'
+    abstract_m7_bloated         the command exited with 1 and printed 'FAIL reserved M7 tracks'
+    sensor_early_arc_at_latest  the command exited with 1 and printed 'FAIL ss done earliest change'
+
+The project's own lines after it gave the sensor-supply drop and the sensor interface as in ``signoff-6``::
+
+    PASS VDDA_TS: worst drop 2.54 mV (0.36%) at u_sensor (124.7640, 96.8640), 2.54 mV at the sensor's pins, limit 2% of 0.7 V over 1 nodes
+    done	hold	13.0	u_ts_ctrl.captured$_DFFE_PP_/D
+
+The figures equal those of ``signoff-6``: setup at SS +21.0 ps, hold at FF +7.3 ps, 71,979 synthesized cells, die
+area 58,941 um². Antenna is not applicable because the kit has no antenna rules, and ``frozen`` because this is not an
+ECO configuration.
+
+The commits between cf757b0 and the release commit 573554f change only documents, run records and the time budget
+of ``make equiv-mutant``, which ``make signoff`` does not run.
