@@ -7,6 +7,10 @@ source's permission entry, translates its address through the segment decoder, a
 registers, fully enough to write a testbench from. The sizing parameter ``LANES`` is 6, and it is set in one place,
 ``LANES`` in ``rtl/pau_pkg.sv``, which the testbench package and the reference model read.
 
+This is the interface of release 1.1. It differs from release 1.0 only in the sensor domain: release 1.1 adds the
+threshold alarm (``TS_THRESHOLD``, ``TS_CODE`` bit 18 and the second source of ``ts_alarm``), and the text marks
+each place where release 1.0 behaved otherwise.
+
 Clocks and resets
 -----------------
 
@@ -303,7 +307,9 @@ would cost every write a read of the addressed word.
 ``alarm`` port
 --------------
 
-``ts_alarm`` is the sensor's over-temperature alarm, registered on ``clk_ts``. It is 0 while ``clk_ts`` is in reset.
+``ts_alarm`` is the registered OR of the sensor's own over-temperature alarm and the threshold alarm (see *Threshold
+alarm*), on ``clk_ts``. It is 0 while ``clk_ts`` is in reset. In release 1.0 it was the sensor's alarm alone, which is
+also what release 1.1 gives while the threshold alarm is disabled.
 
 Registers
 ---------
@@ -378,7 +384,14 @@ Addresses are word addresses. An address not listed reads 0 and ignores writes; 
      - ``TS_CODE``
      - sensor
      - RO
-     - Bits 11:0 the last code, bit 16 a code has been captured since sensor reset, bit 17 the registered alarm.
+     - Bits 11:0 the last code, bit 16 a code has been captured since sensor reset, bit 17 the registered alarm
+       (``ts_alarm``), bit 18 the threshold alarm. Bit 18 is present from release 1.1 and read 0 in release 1.0.
+   * - 0x0102
+     - ``TS_THRESHOLD``
+     - sensor
+     - RW
+     - Bits 11:0 ``threshold``, bit 16 ``enable``, other bits read 0. Cleared by sensor reset. Present from release
+       1.1; in release 1.0 the address was unmapped.
    * - 0x1000 to 0x1FFF
      - ``PERMISSION[src]``
      - core
@@ -429,6 +442,67 @@ The sensor controller starts a conversion every ``TS_INTERVAL`` cycles of ``clk_
 the sensor, unless one is still running. It captures ``code`` on the cycle that ``done`` is 1. The sensor's ``alarm`` is
 registered onto ``ts_alarm``.
 
+Threshold alarm
+~~~~~~~~~~~~~~~
+
+From release 1.1 the chip's thermal controller can also be alarmed at a temperature that software sets. The threshold
+alarm is 1 while ``enable`` is 1, a code has been captured since sensor reset (``TS_CODE`` bit 16), and the last
+captured code is at or above ``threshold``. It is 0 otherwise. ``ts_alarm`` is 1 in the cycle after one in which the
+sensor's ``alarm`` or the threshold alarm is 1. ``TS_CODE`` bit 18 reads the threshold alarm itself, and bit 17 reads
+``ts_alarm``, so software can tell which source raised the pin. The code is taken to rise with temperature, which the
+sensor's data sheet does not state (see the integration notes).
+
+With ``enable`` at 0 the threshold alarm is 0, and every port and every register of release 1.0 behaves exactly as in
+release 1.0. ``TS_THRESHOLD`` can be written and read back either way, so a threshold can be set before it is enabled.
+
+Timing is counted in ``clk_ts`` rising edges. Let edge *n* be the one that captures a code (``done`` is 1 in the cycle
+before it) or performs a ``TS_THRESHOLD`` write. From edge *n* the threshold alarm and ``TS_CODE`` bit 18 give the new
+comparison, and ``ts_alarm`` follows at edge *n* + 1. Examples, with ``enable`` at 1 and ``threshold`` at 0x400:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event at edge *n*
+     - Threshold alarm from edge *n*
+     - ``ts_alarm`` from edge *n* + 1 (sensor ``alarm`` at 0)
+   * - Code 0x400 captured
+     - 1
+     - 1
+   * - Code 0x3ff captured
+     - 0
+     - 0
+   * - ``TS_THRESHOLD`` written with ``enable`` 0, while the alarm is up
+     - 0
+     - 0
+   * - ``TS_THRESHOLD`` written with threshold 0 and ``enable`` 1, no code captured since sensor reset
+     - 0 (until the first capture, then 1 for every code)
+     - 0
+   * - Code 0x3ff captured and ``TS_THRESHOLD`` written with threshold 0x3ff at the same edge
+     - 1 (the new code against the new threshold)
+     - 1
+
+A register write to the sensor domain is performed at the ``clk_ts`` edge that raises the domain's acknowledge, and
+the acknowledge then passes a two-flop synchroniser on ``clk_cfg`` before ``cfg_ack`` rises. The new setting is
+therefore in force when ``cfg_ack`` rises, and ``ts_alarm`` follows at most one ``clk_ts`` cycle later. A ``TS_CODE``
+read returns bits 17 and 18 as they stand at the edge that performs the read.
+
+A ``TS_THRESHOLD`` write in flight when a reset of one domain comes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Outcome of the write
+   * - ``rst_ts_n``
+     - As for every sensor register write (see *Resets of one domain*): performed before the reset acts, acknowledged
+       before the reset ends and then cleared by it, or performed and acknowledged once the reset has ended. Either
+       way ``TS_THRESHOLD`` holds 0 or the written value after the access, and never a mix. The threshold alarm is 0
+       during the reset and until a code has been captured after it.
+   * - ``rst_cfg_n``
+     - The access is abandoned. Because the held command is not reset, the write is either performed with its own
+       data or not at all, and it has taken effect by the end of the 40-cycle quiet interval. ``TS_THRESHOLD`` and
+       the alarms are not reset.
+
 Resets of one domain
 --------------------
 
@@ -455,11 +529,11 @@ Resets of one domain
        cleared; a request raised during that time is served after it. An abandoned access that was performed has
        taken effect by then. Core and sensor state is unchanged.
    * - ``rst_ts_n``
-     - ``TS_INTERVAL`` and ``TS_CODE`` are cleared, ``start`` and ``ts_alarm`` are held at 0. A register access to the
-       sensor domain is not acknowledged until the reset has ended, and is then performed. An access that is already
-       in flight when the reset comes is either performed before the reset acts and acknowledged before the reset
-       ends, or performed and acknowledged after the reset has ended. A ``TS_INTERVAL`` write of the first kind is
-       cleared by the reset. The sensor macro has no reset, so a conversion running when the reset came can still
+     - ``TS_INTERVAL``, ``TS_CODE`` and ``TS_THRESHOLD`` are cleared, ``start`` and ``ts_alarm`` are held at 0. A
+       register access to the sensor domain is not acknowledged until the reset has ended, and is then performed. An
+       access that is already in flight when the reset comes is either performed before the reset acts and
+       acknowledged before the reset ends, or performed and acknowledged after the reset has ended. A
+       ``TS_INTERVAL`` or ``TS_THRESHOLD`` write of the first kind is cleared by the reset. The sensor macro has no reset, so a conversion running when the reset came can still
        deliver its code afterwards.
 
 Collisions on one resource
@@ -494,3 +568,7 @@ Collisions on one resource
      - The beats are taken and their slots freed.
    * - Write line issued before its beat has arrived
      - Never: the line waits for its beat.
+   * - ``TS_THRESHOLD`` write at the ``clk_ts`` edge that captures a code
+     - Both take effect at that edge; the threshold alarm compares the new code with the new threshold.
+   * - Captured code equal to ``threshold``
+     - The threshold alarm is 1 (at or above).
