@@ -50,24 +50,28 @@ PLACED_CHECK := $(SYNTH_DIR)/eqcheck_placed
 EQUIV_DATABASE ?= $(BUILD)/pnr/8_eco.odb
 SYNTH_LIBERTY = $(shell sed -n "s/^liberty_files: \[\(.*\)\]/\1/p" $(SYNTH_DIR)/eqcheck/job.yaml | tr -d "',")
 
-.PHONY: equiv-placed
-equiv-placed: $(EQUIV_DATABASE) $(SYNTH_NETLIST)
-	mkdir -p $(PLACED_CHECK)/in
-	printf 'read_db %s\nwrite_verilog %s\n' $(EQUIV_DATABASE) $(PLACED_CHECK)/placed.v \
-		> $(PLACED_CHECK)/write_netlist.tcl
-	$(PNR) -exit $(PLACED_CHECK)/write_netlist.tcl > $(PLACED_CHECK)/write_netlist.log 2>&1
+# Arguments: layout database, check folder, synthesis folder (for its job and stages), RTL files
+define EQUIV_LAYOUT
+	mkdir -p $(2)/in
+	printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2)/placed.v > $(2)/write_netlist.tcl
+	$(PNR) -exit $(2)/write_netlist.tcl > $(2)/write_netlist.log 2>&1
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 		text = re.sub(r"^ *(TAPCELL|FILLER|DECAP)\w* \S+ \(\);\n", "", text, flags=re.M); \
 		text = re.sub(r"(,\s*scan_out\b(?=\s*\))|\bscan_out,\s*)", "", text, count=1); \
 		print(re.sub(r"output (\[15:0\] )?scan_out;", r"wire \1scan_out;", text), end="")' \
-		$(PLACED_CHECK)/placed.v > $(PLACED_CHECK)/in/greenshank_pau.v
+		$(2)/placed.v > $(2)/in/greenshank_pau.v
 	$(SYNTH) ref --top greenshank_pau $(addprefix --lib ,$(SYNTH_LIBERTY)) --remove-port scan_out \
-		-o $(PLACED_CHECK)/in/reference.v $(RTL_FILES) > $(PLACED_CHECK)/reference.log 2>&1
-	rm -rf $(PLACED_CHECK)/in/stages
-	cp -r $(SYNTH_DIR)/eqcheck/in/stages $(PLACED_CHECK)/in/stages
-	{ cat $(SYNTH_DIR)/eqcheck/job.yaml; echo 'constants: {scan_en: 0}'; } > $(PLACED_CHECK)/job.yaml
-	cd "$$(realpath $(PLACED_CHECK))" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
+		-o $(2)/in/reference.v $(4) > $(2)/reference.log 2>&1
+	rm -rf $(2)/in/stages
+	cp -r $(3)/eqcheck/in/stages $(2)/in/stages
+	{ cat $(3)/eqcheck/job.yaml; echo 'constants: {scan_en: 0}'; } > $(2)/job.yaml
+	cd "$$(realpath $(2))" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; grep 'Verdict' eqcheck.out; exit $$status
+endef
+
+.PHONY: equiv-placed
+equiv-placed: $(EQUIV_DATABASE) $(SYNTH_NETLIST)
+	$(call EQUIV_LAYOUT,$(EQUIV_DATABASE),$(PLACED_CHECK),$(SYNTH_DIR),$(RTL_FILES))
 
 # Equivalence of the surviving response-register mutant with the RTL
 # The unit is the response port and the lanes, the register's only readers, on the core clock
