@@ -17,6 +17,8 @@ MACRO_MODELS := models/fakeram7_256x34.sv models/fakeram_256x64.sv models/fakere
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco1/eco1.mk
+include tools/eco1.mk
 
 .PHONY: all synth equiv model bench early check signoff ci handoff
 all: place
