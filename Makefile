@@ -144,11 +144,12 @@ sensor-timing: $(PNR_DIR)/final.odb scripts/sensor_timing.tcl
 
 # Scan shift through every chain of the layout's netlist
 SCAN_DATABASE ?= $(BUILD)/pnr/5_clock.odb
+SCAN_OUT ?= $(BUILD)/scan
 
 .PHONY: scan-shift
 scan-shift: $(SCAN_DATABASE) tests/scan_shift_tb.sv scripts/scan_shift.py $(MACRO_MODELS)
 	SCAN_ROUTER='$(SCAN_ROUTER)' SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_shift.py \
-		--database $(SCAN_DATABASE) --chains $(PNR_DIR)/scan_chains.txt --out $(BUILD)/scan \
+		--database $(SCAN_DATABASE) --chains $(PNR_DIR)/scan_chains.txt --out $(SCAN_OUT) \
 		--models $(MACRO_MODELS)
 
 # Timing abstract against the flat layout at SS and FF
@@ -207,10 +208,11 @@ timing-abstract-check-bad: $(TIMING_ABSTRACT_DIR)/greenshank_pau_slow.lib $(ABST
 		echo "the check rejects the abstract without that arc"
 
 # No control output unknown after each domain's reset, from an all-X start
+RESET_X_DIR ?= $(BUILD)/reset_x
 .PHONY: reset-x
 reset-x: $(RTL_FILES) $(MACRO_MODELS) tb/pau_tb_pkg.sv tests/reset_x_tb.sv
-	mkdir -p $(BUILD)/reset_x
-	$(RESET_X_SIM) > $(BUILD)/reset_x/reset_x.log 2>&1; status=$$?; last=$$(tail -1 $(BUILD)/reset_x/reset_x.log); \
+	mkdir -p $(RESET_X_DIR)
+	$(RESET_X_SIM) > $(RESET_X_DIR)/reset_x.log 2>&1; status=$$?; last=$$(tail -1 $(RESET_X_DIR)/reset_x.log); \
 		echo "$$last"; [ $$status -eq 0 ] && [ "$$last" = "RESET X PASS" ]
 
 # Clock gate wrapper alone on the kit's cell model, then the bad copy clocked on the inverted clock

@@ -8,6 +8,29 @@ macro, which has its own analog supply. The design is described in *Greenshank-P
 *Greenshank-PAU floorplan*. What is seen at the ports and registers, including the register map, is specified in
 *Greenshank-PAU interface*.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO, made on release 1.0's routed layout. It adds a threshold alarm that
+software sets: the register ``TS_THRESHOLD`` at 0x0102, ``TS_CODE`` bit 18, and ``ts_alarm`` as the registered OR of
+the sensor's own alarm and the threshold alarm (*Greenshank-PAU interface*, section *Threshold alarm*). For the chip
+this means the following.
+
+* The pins, their order and shapes, the outline, the placement of every release 1.0 cell, the clock tree and the
+  supply layers M8 and M9 with their vias are those of release 1.0, and sign-off holds them so. The abstract's pins and
+  obstructions are unchanged.
+* ``ts_alarm`` now has two sources. It is still one register on ``clk_ts`` next to the pin, with the same 16 ns
+  budget. The chip's thermal controller sees no difference until software enables the threshold.
+* Scan chain 15 (``clk_ts``) is 85 flops long, 14 more than in release 1.0. The other chains are unchanged.
+* Software written for release 1.0 must not write 0x0102, which was an unmapped address and is now ``TS_THRESHOLD``.
+* At power-up ``rst_cfg_n`` must have acted before ``rst_ts_n`` ends, or ``ts_alarm`` can stay unknown (the interface's
+  *Clocks and resets*). Holding all three resets low together serves.
+* The threshold is compared on the assumption that the sensor's code rises with temperature, which the data sheet
+  does not say. The sensor team must confirm it (see *Sensor and alarm*).
+
+The hand-off views of release 1.1 are built by ``make eco1-handoff`` into ``build/eco1/handoff/``, with the same files
+as release 1.0's, and its LEF and Liberty are kept in ``handoff/eco1/``.
+
 Pins
 ----
 
@@ -185,11 +208,12 @@ scan port has 3.0 ns outside the block.
      - ``scan_in[14]``, ``scan_out[14]``, beside the register port
    * - 15
      - ``clk_ts``
-     - 71
+     - 85 (71 in release 1.0)
      - ``scan_in[15]``, ``scan_out[15]``, under the sensor
 
-The chain lengths are those of the final layout (``build/pnr/scan_chains.txt``), where the chains are ordered along
-the clock tree. Every scan flop shifts in the complement of the flop before it, so the test patterns must account for
+The chain lengths are those of the final layout (``build/pnr/scan_chains.txt``, and for release 1.1
+``build/eco1/pnr/scan_chains.txt``), where the chains are ordered along the clock tree. The ECO of release 1.1 puts its
+14 new flops into chain 15 as one run, beside the chain's flops nearest them. Every scan flop shifts in the complement of the flop before it, so the test patterns must account for
 the inversion along each chain. ``scan_en`` must be 0 in functional operation. No chain ends on a synchroniser's
 first stage.
 
@@ -299,6 +323,8 @@ sheet gives one figure for each delay and constraint, so the three corners carry
 
 The sensor team must confirm the following:
 
+* That the code rises with temperature. The threshold alarm of release 1.1 is raised by a code at or above the
+  threshold, so a code that falls with temperature would raise it when the sensor is cool and never when it is hot.
 * The minimum clock-to-output delay. Any figure above 0 ns only adds hold margin at the capturing flops.
 * That the outputs change only after a rising edge of ``clk`` and ``start`` is sampled only on it.
 * That 1.2 ns, 0.4 ns and 0.2 ns hold at every corner, from SS (0.63 V, 100 C) to FF (0.77 V, 0 C).
@@ -458,6 +484,8 @@ Known limits
   specification's SRAM and sensor powers, so those figures are estimates.
 - The sensor views rest on the data sheet's few figures and the assumptions listed above, which the sensor team must
   confirm. Hold at the sensor's capturing flops at FF is 13 to 19 ps with the earliest output change at the clock edge.
+- The threshold alarm of release 1.1 takes the sensor's code to rise with temperature, which the data sheet does not
+  state.
 - The GDS has fill cells but no metal fill. The kit's density rules on M5 were not measured.
 - Setup at SS closes with 17.6 ps on the flow's extraction and 21.0 ps at sign-off, with most of the tightest paths in
   the tag cycle. Small changes to the layout have moved the figure by up to about 9 ps.

@@ -34,7 +34,10 @@ Clocks and resets
      - Resets of the three domains, active low, asynchronous to every clock. Each passes a two-flop synchroniser,
        so the domain's registers take their reset values at the third rising edge of its clock after the reset
        falls, and leave reset at the third edge after it rises. Each must be held low for at least four cycles of
-       its clock. Outputs are undefined before the first reset has acted.
+       its clock. Outputs are undefined before the first reset has acted. At power-up ``rst_cfg_n`` must have acted
+       before ``rst_ts_n`` ends (holding all three low together serves), because the sensor domain takes its register
+       requests from the register port. Otherwise the sensor registers, and from release 1.1 ``ts_alarm``, can stay
+       unknown until the first write to ``TS_THRESHOLD`` or the next sensor reset.
    * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, in, out
      - Full scan, 16 chains. ``scan_en`` is 0 in functional operation.
@@ -446,14 +449,22 @@ Threshold alarm
 ~~~~~~~~~~~~~~~
 
 From release 1.1 the chip's thermal controller can also be alarmed at a temperature that software sets. The threshold
-alarm is 1 while ``enable`` is 1, a code has been captured since sensor reset (``TS_CODE`` bit 16), and the last
-captured code is at or above ``threshold``. It is 0 otherwise. ``ts_alarm`` is 1 in the cycle after one in which the
-sensor's ``alarm`` or the threshold alarm is 1. ``TS_CODE`` bit 18 reads the threshold alarm itself, and bit 17 reads
-``ts_alarm``, so software can tell which source raised the pin. The code is taken to rise with temperature, which the
-sensor's data sheet does not state (see the integration notes).
+alarm is 1 while ``TS_THRESHOLD`` bit 16 (``enable``, not to be confused with ``CONTROL`` bit 0) is 1, a code has been
+captured since sensor reset (``TS_CODE`` bit 16), and the last captured code is at or above ``threshold``. It is 0
+otherwise. ``ts_alarm`` is 1 in the cycle after one in which the sensor's ``alarm`` or the threshold alarm is 1.
+``TS_CODE`` bit 18 reads the threshold alarm itself, and bit 17 reads ``ts_alarm``, so software can tell which source
+raised the pin: bit 17 at 1 with bit 18 at 0 is the sensor's own alarm. While bit 18 is 1, bit 17 is 1 whatever the
+sensor's alarm does, so to see the sensor's alarm alone software clears ``enable`` and reads ``TS_CODE`` again at
+least two ``clk_ts`` cycles later. The code is taken to rise with temperature, which the sensor's data sheet does not
+state (see the integration notes).
 
 With ``enable`` at 0 the threshold alarm is 0, and every port and every register of release 1.0 behaves exactly as in
-release 1.0. ``TS_THRESHOLD`` can be written and read back either way, so a threshold can be set before it is enabled.
+release 1.0, except at address 0x0102 itself. ``TS_THRESHOLD`` can be written and read back either way, so a threshold
+can be set before it is enabled. Release 1.0 answered 0x0102 in the register port as an unmapped address (reads 0,
+writes ignored, acknowledged within a few ``clk_cfg`` cycles, even during a sensor reset). Release 1.1 stores the
+write, and the access waits for ``clk_ts`` and for the end of a sensor reset like the other sensor registers. Software
+written for release 1.0 must therefore not write 0x0102: a word such as 0xFFFF_FFFF would set a threshold of 0xFFF
+and enable it.
 
 Timing is counted in ``clk_ts`` rising edges. Let edge *n* be the one that captures a code (``done`` is 1 in the cycle
 before it) or performs a ``TS_THRESHOLD`` write. From edge *n* the threshold alarm and ``TS_CODE`` bit 18 give the new
@@ -477,14 +488,17 @@ comparison, and ``ts_alarm`` follows at edge *n* + 1. Examples, with ``enable`` 
    * - ``TS_THRESHOLD`` written with threshold 0 and ``enable`` 1, no code captured since sensor reset
      - 0 (until the first capture, then 1 for every code)
      - 0
-   * - Code 0x3ff captured and ``TS_THRESHOLD`` written with threshold 0x3ff at the same edge
+   * - Code 0x3ff captured and ``TS_THRESHOLD`` written with 0x0001_03FF (threshold 0x3ff, ``enable`` 1) at the
+       same edge
      - 1 (the new code against the new threshold)
      - 1
 
 A register write to the sensor domain is performed at the ``clk_ts`` edge that raises the domain's acknowledge, and
 the acknowledge then passes a two-flop synchroniser on ``clk_cfg`` before ``cfg_ack`` rises. The new setting is
 therefore in force when ``cfg_ack`` rises, and ``ts_alarm`` follows at most one ``clk_ts`` cycle later. A ``TS_CODE``
-read returns bits 17 and 18 as they stand at the edge that performs the read.
+read returns every field as it stood before the edge that performs the read, so a read at the capture edge *n* still
+returns the old code and its comparison. Bit 17 is a register of the OR of both alarms, so it follows bit 18 one cycle
+later, and a read at edge *n* + 1 can show bit 18 at 1 with bit 17 still 0, or the reverse when the alarm falls.
 
 A ``TS_THRESHOLD`` write in flight when a reset of one domain comes:
 

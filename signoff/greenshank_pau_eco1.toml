@@ -13,6 +13,43 @@ synth = "build/eco1/synth/greenshank_pau.v"
 def = "$def"
 gds = "$gds"
 
+# ECO 1 against the released layout
+# The start is release 1.0's final layout, which make rebuilds from release 1.0's RTL and scripts.
+# Only the supply layers above the signal layers are held whole: the change routes its nets on
+# M2 to M7 among the released wires.
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the new flops are new sinks of the clk_ts tree, and the old cones' gates drive nothing after the change"
+except = [
+    # The 14 new flops are new sinks of the clk_ts tree
+    "u_ts_ctrl.threshold*", "u_ts_ctrl.read_value[18]*",
+    # Gates of the changed registers' old cones, which drive nothing once the new cones are in
+    # (the ECO stage's reports/removed.txt)
+    "_077445_", "_077467_", "_077468_", "_077469_", "_077470_", "_077471_", "_077472_", "_077473_",
+    "_077474_", "_077954_", "_077955_", "_078064_", "_078065_", "_078066_", "_078067_", "_078068_",
+    "_078069_", "_078070_", "_078071_", "_078072_", "_078073_", "_078074_", "_078075_", "_078103_",
+    "_078104_", "_078105_", "_078106_", "_078107_", "_078108_", "_078109_", "_078110_", "_078111_",
+    "_078112_", "_078113_", "_078114_", "_078115_", "_078116_", "_078117_", "_078118_", "_078119_",
+    "_078120_", "_078937_", "_078938_", "_078939_", "_078940_", "_078941_", "_078942_", "_078943_",
+    "_078944_", "_078945_", "_078946_", "_079756_", "_079757_", "_079758_", "_079759_", "_079760_",
+    "_079762_", "_079763_", "_079764_", "_079765_", "_079766_", "_079767_", "_080339_", "_080343_",
+    "_080344_", "_080347_", "_080348_", "_080350_", "_080354_", "_080355_", "_093876_", "_093877_",
+    "_093878_", "_093882_", "_093889_", "_093890_", "_093891_", "_093892_", "_093893_", "_094433_",
+    "_094691_", "_104958_", "_105625_", "_105626_", "_105627_", "_105806_", "_105807_", "_105808_",
+    "_105809_", "_105810_", "_105811_", "_105812_", "_105813_", "_105814_", "_105815_", "_105816_",
+    "_105817_", "_105818_", "_105819_", "_105820_", "_105967_", "_105968_", "_105969_", "_105970_",
+    "_105971_", "_105972_", "_105973_", "_105974_", "_105975_", "_105976_", "_105977_", "_105978_",
+    "_105979_", "_105980_", "_105981_", "_110952_", "_110953_", "_110954_", "_110955_", "_110956_",
+    "_110957_", "_110958_", "_110959_", "_110960_", "_110961_", "_110962_", "_110963_", "_110964_",
+    "_110965_", "_110966_", "_110967_", "_110968_", "_110969_", "_110970_", "_110971_", "_110972_",
+    "_110973_", "_110974_", "_110975_", "_111048_", "_111049_", "_111050_", "_111051_", "_111052_",
+    "_111053_", "_111054_", "_111055_", "_111056_", "_111057_", "_111058_", "_111059_", "_111165_",
+    "hold22284", "rebuffer12055", "rebuffer12056", "rebuffer3738", "rebuffer4568", "rebuffer4569", "rebuffer9797", "rebuffer9798",
+    "rebuffer9799", "rebuffer9801", "rebuffer9802", "rebuffer9806", "rebuffer9807", "rebuffer9808",
+]
+
 # Modes
 [[mode]]
 name = "func"
@@ -90,3 +127,51 @@ scheme = "qualified"
 from = ["u_cfg_port.cmd_write", "u_cfg_port.cmd_addr", "u_cfg_port.cmd_wdata", "u_core_regs.core_rdata", "u_ts_ctrl.read_value"]
 reason = "the command is held while its request is high and the read data while its acknowledge is high; each side loads them only after the synchronised handshake"
 
+# Hand-off views of release 1.1
+# The abstract and the timing views of the ECO layout are committed in handoff/eco1/, apart from
+# release 1.0's, and make eco1-handoff writes them again from the ECO's final layout.
+[[rebuilt]]
+committed = "handoff/eco1/greenshank_pau.lef"
+built = "build/eco1/handoff/greenshank_pau.lef"
+
+[[rebuilt]]
+committed = "handoff/eco1/greenshank_pau_*.lib"
+built = "build/eco1/handoff/greenshank_pau_*.lib"
+
+# Targets of the ECO
+# The estimate comes from the difference of the two synthesized netlists: the changed and new
+# registers' cones hold 330 gates, and with the 14 new flops that is 344 cells. They make 344
+# nets of their own and read 177 nets that the layout already has, 521 nets in all. The stage
+# may add and reroute at most twice that, and moves no start cell.
+[[goal]]
+figure = "cells_added"
+max = 688
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1042
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Faults of the ECO
+# Each must turn a passing check or test into a failing one.
+[[fault]]
+name = "threshold_above"
+patch = "tests/cases/fault_threshold_above.patch"
+fails = "bench"
+
+[[fault]]
+name = "cell_in_sensor_keepout"
+build = "python3 tests/cases/fault_keepout.py build/eco1/pnr/final.def"
+command = "python3 scripts/check_layout.py build/eco1/pnr/final.def"
+says = "FAIL sensor keep-out cells"
+needs = ["build/eco1/pnr/final.def"]
+
+[[fault]]
+name = "abstract_m7_bloated"
+build = "cp build/eco1/handoff/work/greenshank_pau_bloated.lef build/eco1/handoff/greenshank_pau.lef"
+command = "python3 scripts/check_abstract.py build/eco1/handoff/greenshank_pau.lef build/eco1/pnr/final.def"
+says = "FAIL reserved M7 tracks"
+needs = ["build/eco1/handoff/work/greenshank_pau_bloated.lef", "build/eco1/handoff/greenshank_pau.lef", "build/eco1/pnr/final.def"]

@@ -45,3 +45,56 @@ $(ECO1_PNR)/final.gds: $(ECO1_PNR)/final.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(ECO1_PNR)/final.def -rd gds_file=$@ > $(ECO1_PNR)/gds.log 2>&1 || \
 		{ tail -20 $(ECO1_PNR)/gds.log; exit 1; }
 	tail -1 $(ECO1_PNR)/gds.log
+
+# Picture of the sensor corner, with the new cells marked
+$(ECO1_PNR)/sensor_corner.png: $(ECO1_PNR)/final.def eco/eco1/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO1_PNR)/final.def IMAGE=$@ $(VIEWER) -exit eco/eco1/picture.tcl \
+		> $(ECO1_PNR)/picture.log 2>&1 || { tail -10 $(ECO1_PNR)/picture.log; exit 1; }
+
+# The block's own targets, run on the ECO layout
+# A sub-make takes the ECO's folders for the layout, the hand-off views and the sign-off output;
+# the ECO layout itself is never rebuilt there.
+ECO1_HANDOFF := $(ECO1)/handoff
+ECO1_SIGNOFF_CONFIG := signoff/greenshank_pau_eco1.toml
+ECO1_SIGNOFF_OUT := $(BUILD)/signoff/greenshank_pau_eco1
+ECO1_LAYOUT = PNR_DIR=$(ECO1_PNR) HANDOFF_DIR=$(ECO1_HANDOFF) TIMING_ABSTRACT_DIR=$(ECO1_HANDOFF) \
+	TIMING_LAYOUT=$(ECO1_PNR)/final.odb ABSTRACT_CHECK=$(ECO1)/abstract_check LEF_CHECK_DIR=$(ECO1)/lef_check \
+	SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) SENSOR_TIMING=$(ECO1)/sensor_timing COMMITTED_VIEWS=handoff/eco1 \
+	-o $(ECO1_PNR)/final.odb -o $(ECO1_PNR)/final.def -o $(ECO1_PNR)/final.gds -o $(ECO1_PNR)/final.v
+
+.PHONY: eco1-handoff eco1-handoff-commit eco1-abstract eco1-checks eco1-sensor-timing eco1-signoff
+eco1-handoff: $(ECO1_PNR)/final.gds $(ECO1_PNR)/final.odb $(ECO1_PNR)/final.def
+	$(MAKE) handoff $(ECO1_LAYOUT)
+
+eco1-handoff-commit:
+	$(MAKE) handoff-commit $(ECO1_LAYOUT)
+
+eco1-abstract: $(ECO1_PNR)/final.odb $(ECO1_PNR)/final.def
+	$(MAKE) abstract-check timing-abstract-check timing-abstract-check-bad $(ECO1_LAYOUT)
+
+eco1-sensor-timing: $(ECO1_PNR)/final.odb
+	$(MAKE) sensor-timing $(ECO1_LAYOUT)
+
+# Floorplan and layout targets, clock arrivals, the four-state reset check on the changed RTL and
+# the scan shift through the ECO layout's chains
+eco1-checks: $(ECO1_PNR)/final.def $(ECO1_PNR)/final.odb $(ECO1_SOURCES)/patched
+	python3 scripts/check_floorplan.py $(ECO1_PNR)/final.def
+	python3 scripts/check_layout.py $(ECO1_PNR)/final.def
+	DB=$(ECO1_PNR)/final.odb SPEF_SLOW=$(ECO1_PNR)/final.spef SPEF_FAST=$(ECO1_PNR)/final.spef \
+		OUT=$(ECO1_PNR)/reports/clock_arrivals.tsv $(PNR) -exit scripts/clock_arrivals.tcl \
+		> $(ECO1_PNR)/clock_arrivals.log 2>&1 || { tail -20 $(ECO1_PNR)/clock_arrivals.log; exit 1; }
+	python3 scripts/check_clocks.py $(ECO1_PNR)/reports/clock_arrivals.tsv
+	$(MAKE) reset-x RTL_FILES="$(ECO1_RTL_FILES)" RESET_X_DIR=$(ECO1)/reset_x
+	$(MAKE) scan-shift SCAN_DATABASE=$(ECO1_PNR)/final.odb SCAN_OUT=$(ECO1)/scan $(ECO1_LAYOUT)
+
+# The ECO from the released layout to its sign-off, with the own checks
+eco1-signoff:
+	rm -rf $(ECO1) $(ECO1_SIGNOFF_OUT)
+	$(MAKE) eco1
+	$(MAKE) eco1-equiv-synth eco1-equiv
+	$(MAKE) eco1-checks
+	$(MAKE) eco1-handoff
+	$(MAKE) eco1-abstract
+	signoff run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT)
+	python3 scripts/check_ir.py $(ECO1_SIGNOFF_OUT)/ir
+	$(MAKE) eco1-sensor-timing

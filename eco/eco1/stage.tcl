@@ -508,6 +508,10 @@ foreach inst [$block getInsts] {
         lappend hold_cells $inst
     }
 }
+set index 0
+foreach inst $hold_cells {
+    $inst rename eco1_hold[incr index]
+}
 puts "ECO: [llength $hold_cells] hold cells"
 if {[llength $hold_cells] > 0} {
     legalise $hold_cells
