@@ -14,7 +14,10 @@ stage from synthesis to the final layout, both equivalence checks, the floorplan
 four-state reset check, the sensor view test, the clock gate testbench, the scan shift through all 16 chains, the
 hand-off views with the abstract and timing abstract checks, the full sign-off run and the sensor interface timing.
 The flow reproduced the figures of ``margin-3`` exactly (ECO setup +17.6 ps, hold +8.9 ps), and the views it built
-equal the committed ones. The sign-off summary::
+equal the committed ones. Of the run's 34 check lines only the ten below were kept; the lines of the other 21 checks that passed
+(lock, size, structure, design, crossings, equiv, coverage, rtl, grid, placement, lvs, gatesim, electrical,
+parasitics, corners, slack, macros, power, exceptions, sdc, constrained) and of the three checks that did not apply
+(frozen, antenna, levels) were not. The last line counts them::
 
     PASS  rebuilt      4 of 4 items passed, 6 s
     PASS  bench        17 of 17 items passed, 223 s
@@ -44,17 +47,37 @@ Run ``release-1`` is ``make signoff SIGNOFF_FLAGS=--release`` in an empty build 
 cf757b0. It rebuilt every stage and ran every project check again, then the sign-off command with the release bars,
 which add the release fault (the tag lookup without its bypass mux, which only the full bench run shows) and compare
 the run's figures with ``runs/signoff.csv``. The flow gave the same figures as ``margin-3`` and ``signoff-6`` (ECO
-setup +17.6 ps, hold +8.9 ps), and the whole target took 76 minutes. The sign-off summary::
+setup +17.6 ps, hold +8.9 ps), and the whole target took 76 minutes. The whole sign-off summary, one line a check::
 
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
     PASS  rebuilt      4 of 4 items passed, 7 s
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  structure    6 of 6 items passed, 52 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 134 s
+    PASS  crossings    6 of 6 items passed, 202 s
     PASS  equiv        6 of 6 items passed, 286 s
     PASS  bench        17 of 17 items passed, 287 s
+    PASS  coverage     3 of 3 items passed, 304 s
+    PASS  rtl          6 of 6 items passed, 414 s
+    PASS  grid         9 of 9 items passed, 633 s
+    PASS  placement    4 of 4 items passed, 668 s
+    PASS  lvs          7 of 7 items passed, 704 s
+    PASS  gatesim      24 of 24 items passed, 762 s
+    PASS  electrical   13 of 13 items passed, 859 s
+    PASS  parasitics   3 of 3 items passed, 865 s
+    PASS  corners      11 of 11 items passed, 869 s
     PASS  slack        36 of 36 items passed, 871 s
+    PASS  macros       23 of 23 items passed, 916 s
     PASS  drc          3 of 3 items passed, 921 s
     PASS  mutants      2 of 2 items passed, 971 s
+    PASS  power        5 of 5 items passed, 1043 s
     PASS  ir           3 of 3 items passed, 1428 s
     PASS  routing      6 of 6 items passed, 1690 s
+    PASS  exceptions   3 of 3 items passed, 3348 s
     PASS  clocks       22 of 22 items passed, 3350 s
+    PASS  sdc          22 of 22 items passed, 3361 s
     PASS  constrained  19 of 19 items passed, 3489 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        4 of 4 items passed, 0 s

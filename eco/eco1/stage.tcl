@@ -611,8 +611,8 @@ puts $summary "fill cells given way [llength $freed]"
 puts $summary "nets routed again [dict size $touched]"
 puts $summary "router violations $violations"
 puts $summary "unrouted nets $unrouted"
-puts $summary [format "setup WNS before %.1f ps" [lindex $before_figures 0]]
-puts $summary [format "hold WNS before %.1f ps" [lindex $before_figures 1]]
+puts $summary [format "start setup WNS %.1f ps" [lindex $before_figures 0]]
+puts $summary [format "start hold WNS %.1f ps" [lindex $before_figures 1]]
 puts $summary [format "setup WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "setup TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
