@@ -40,8 +40,9 @@ early: $(BUILD)/pnr/placed.def
 check: $(BUILD)/pnr/final.def
 	python3 scripts/check_floorplan.py $(BUILD)/pnr/final.def
 
-# Every stage from a clean build, the own checks, the hand-off views and the full sign-off run
-# SIGNOFF_FLAGS takes --record or --release.
+# Every stage from a clean build, the own checks, the hand-off views and the full sign-off run,
+# for release 1.0 and then for ECO 1 on its final layout
+# SIGNOFF_FLAGS takes --record or --release, for both; ECO1_SIGNOFF_FLAGS can set ECO 1's apart.
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/handoff $(BUILD)/abstract_check $(BUILD)/lef_check
@@ -56,6 +57,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	python3 scripts/check_ir.py $(SIGNOFF_OUT)/ir
 	$(MAKE) sensor-timing
+	$(MAKE) eco1-signoff
 
 ci:
 	bash .ci/run

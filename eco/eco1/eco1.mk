@@ -57,6 +57,7 @@ $(ECO1_PNR)/sensor_corner.png: $(ECO1_PNR)/final.def eco/eco1/picture.tcl
 ECO1_HANDOFF := $(ECO1)/handoff
 ECO1_SIGNOFF_CONFIG := signoff/greenshank_pau_eco1.toml
 ECO1_SIGNOFF_OUT := $(BUILD)/signoff/greenshank_pau_eco1
+ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO1_LAYOUT = PNR_DIR=$(ECO1_PNR) HANDOFF_DIR=$(ECO1_HANDOFF) TIMING_ABSTRACT_DIR=$(ECO1_HANDOFF) \
 	TIMING_LAYOUT=$(ECO1_PNR)/final.odb ABSTRACT_CHECK=$(ECO1)/abstract_check LEF_CHECK_DIR=$(ECO1)/lef_check \
 	SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) SENSOR_TIMING=$(ECO1)/sensor_timing COMMITTED_VIEWS=handoff/eco1 \
@@ -95,6 +96,6 @@ eco1-signoff:
 	$(MAKE) eco1-checks
 	$(MAKE) eco1-handoff
 	$(MAKE) eco1-abstract
-	signoff run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT)
+	signoff run $(ECO1_SIGNOFF_CONFIG) $(ECO1_SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT)
 	python3 scripts/check_ir.py $(ECO1_SIGNOFF_OUT)/ir
 	$(MAKE) eco1-sensor-timing

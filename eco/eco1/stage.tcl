@@ -107,7 +107,10 @@ proc eco_register {name master d qn} {
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_L$} $master -> drive]} {
         error "$name is a $master, which has no scan twin"
     }
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_L] $name]
+    # Bus bits in a flat name are escaped, as in the rest of the layout, so that the DEF and the
+    # netlist written from it name the flop alike.
+    set escaped [string map {[ \\[ ] \\]} $name]
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_L] $escaped]
     [$inst findITerm D] connect [layout_net $d]
     [$inst findITerm QN] connect [layout_net $qn]
     lappend added $inst
@@ -476,10 +479,11 @@ global_connect
 reroute
 elapsed "global route (end)"
 
-# Hold at the change
+# Repair at the change
 # Repair may add buffers on the nets of the change alone, and may resize none of the start
-# cells, so every other net and every start cell is held. Hold is mended to the block's margin
-# of 3 ps against global-route wires, as in the block's own ECO stage.
+# cells, so every other net and every start cell is held. Slew and load get a margin of 20%,
+# since sign-off's extraction read a few of the new nets' slews up to 3% over the global-route
+# estimate. Hold is mended to the block's margin of 3 ps, as in the block's own ECO stage.
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach net [$block getNets] {
@@ -494,6 +498,7 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -setup_margin 8 -hold_margin 3
 foreach net [$block getNets] {
     $net setDoNotTouch 0
@@ -510,9 +515,9 @@ foreach inst [$block getInsts] {
 }
 set index 0
 foreach inst $hold_cells {
-    $inst rename eco1_hold[incr index]
+    $inst rename eco1_repair[incr index]
 }
-puts "ECO: [llength $hold_cells] hold cells"
+puts "ECO: [llength $hold_cells] repair cells"
 if {[llength $hold_cells] > 0} {
     legalise $hold_cells
     foreach inst $hold_cells {
@@ -568,6 +573,7 @@ read_spef -corner slow $eco_dir/final.spef
 read_spef -corner fast $eco_dir/final.spef
 report_checks -path_delay min -group_path_count 10 -sort_by_slack > $reports/eco1_hold.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack > $reports/eco1_setup.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco1_electrical.rpt
 elapsed "extraction and timing"
 
 # Record of the change
@@ -603,7 +609,7 @@ set summary [open $reports/eco1_summary.txt w]
 puts $summary "cells added [llength $added]"
 puts $summary "registers added [llength $new_registers]"
 puts $summary "registers reconnected [llength $changed_registers]"
-puts $summary "hold cells [llength $hold_cells]"
+puts $summary "repair cells [llength $hold_cells]"
 puts $summary "gates removed [llength $removed]"
 puts $summary "start cells resized $resized"
 puts $summary "start cells moved $moved"
