@@ -30,3 +30,16 @@ eco1-bench: $(ECO1_SOURCES)/patched $(MACRO_MODELS)
 		status=$$?; last=$$(tail -1 $(ECO1)/bench/$$name.log); echo "$$name: $$last"; \
 		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
 	done
+
+# Release 1.0's testbench, unchanged, on the changed RTL
+# Its registers run checks that 0x0102 reads 0 as an unmapped address, which release 1.1 maps to
+# TS_THRESHOLD, so that run fails there; the target reports every run and fails with it.
+eco1-bench-released: $(ECO1_SOURCES)/patched $(MACRO_MODELS)
+	mkdir -p $(ECO1)/bench_released
+	failed=0; for run in $(ECO1_RUNS); do \
+		plusargs=$$(echo $$run | tr '@' ' '); name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
+		$(SIM) sim -v $(CELL_MODELS) $(MACRO_MODELS) $(ECO1_RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) \
+			--seed 1 $$plusargs +period_ns=$(CORE_PERIOD_NS) > $(ECO1)/bench_released/$$name.log 2>&1; \
+		status=$$?; last=$$(tail -1 $(ECO1)/bench_released/$$name.log); echo "$$name: $$last"; \
+		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; echo "$$failed runs failed"; [ $$failed -eq 0 ]
