@@ -185,3 +185,70 @@ scripts, the sign-off records and the layout picture. No flow was run for that r
        shape of the block because the block keeps off those tracks.
      - ``make abstract-check`` (every reserved track open over the block, every M7 shape of the routed layout
        covered, failing on the bloated form); project fault ``abstract_m7_bloated``
+
+Review of the threshold alarm (release 1.1)
+-------------------------------------------
+
+The threshold alarm of release 1.1 was reviewed once, from the requirements, the interface document and the RTL change
+alone. The reviewer worked the sensor and register-port resets through every phase of a ``TS_THRESHOLD`` write, a write
+at a capture edge, codes at and below the threshold, threshold 0, the enable cleared while the alarm is up, the release
+1.0 behaviour with the enable at 0, the address decode, and the scan and reset behaviour of the new flops, in a small
+simulation of the two changed modules of their own. These cases were found sound. The faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With the threshold alarm up, ``TS_CODE`` bit 17 is 1 whatever the sensor's own alarm does, so software cannot
+       see the sensor's alarm while the threshold alarm holds.
+     - medium
+     - The interface document says that bit 17 names the sensor's alarm only while bit 18 is 0, and how software sees
+       the sensor's alarm alone (clear ``enable``, read again two ``clk_ts`` cycles later). No register bit was added:
+       the change request fixes the fields of ``TS_CODE``, and the pin is the OR of both sources either way.
+     - bench ``sensor`` (both sources, bits 17 and 18 read at each step)
+   * - A ``TS_CODE`` read at a capture edge returns the old code, and bits 17 and 18 of one read can be a cycle apart,
+       which the document did not say.
+     - low
+     - The document says that a read returns every field as it stood before its edge, and that bit 17 follows bit 18
+       one cycle later.
+     - bench ``sensor`` (reads compared with a reference of the sensor registers at every ``clk_ts`` edge)
+   * - ``enable`` named both ``CONTROL`` bit 0 and ``TS_THRESHOLD`` bit 16.
+     - low
+     - The document names the threshold's bit as ``TS_THRESHOLD`` bit 16 wherever the two could be confused.
+     - document only
+   * - The example of a write at a capture edge gave the threshold but not the written word, whose bit 16 decides the
+       outcome.
+     - low
+     - The example gives the word, 0x0001_03FF.
+     - bench ``sensor`` (write at the capture edge)
+   * - 0x0102 was unmapped in release 1.0 and answered in the register port at once, also during a sensor reset;
+       software of release 1.0 that writes it now sets and can enable a threshold.
+     - low
+     - The interface document and the integration notes say so, and that release 1.0 software must not write 0x0102.
+     - bench ``registers`` (the unmapped-address check moves to 0x0103); release 1.0's unchanged bench on the changed
+       RTL fails at its 0x0102 check, as listed in the ECO record
+   * - At power-up, a sensor reset that ends before the register-port reset has acted leaves the register request
+       unknown, so the threshold registers and, after the first capture, ``ts_alarm`` can stay unknown. Release 1.0
+       kept ``ts_alarm`` at 0 in that order.
+     - low
+     - The interface document gives the power-up order: ``rst_cfg_n`` must have acted before ``rst_ts_n`` ends, which
+       holding all three resets low together gives.
+     - four-state reset check on the changed RTL (all resets together)
+   * - The 14 new flops must join the ``clk_ts`` scan chain, which the RTL change cannot show.
+     - medium
+     - The ECO stage stitches them into chain 15 as one run (85 flops).
+     - scan shift through all 16 chains of the ECO layout; floorplan check of the chains
+   * - New bits cross from ``clk_cfg`` into the sensor domain (``cmd_wdata[16]``, ``cmd_wdata[11:0]`` into the
+       threshold) and back (``ts_rdata[18]``); a crossing list that named only release 1.0's bits would leave them
+       unjudged.
+     - low
+     - The crossing entries name the whole held command and read-data registers, so the new bits are covered.
+     - sign-off ``crossings`` on the ECO layout
+   * - The alarm's direction rests on the code rising with temperature, which the data sheet does not state.
+     - medium
+     - Listed in the integration notes for the sensor team to confirm. No polarity bit was added.
+     - none; the sensor team's statement closes it
