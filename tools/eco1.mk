@@ -11,6 +11,7 @@ $(ECO1_NETLIST): $(ECO1_SOURCES)/patched constraints/func.sdc constraints/common
 # Equivalence of the changed RTL with its synthesized netlist and with the ECO layout's netlist
 .PHONY: eco1-equiv-synth eco1-equiv
 eco1-equiv-synth: $(ECO1_NETLIST)
+	cp $(ECO1_NETLIST) $(ECO1)/synth/eqcheck/in/greenshank_pau.v
 	cd "$$(realpath $(ECO1)/synth/eqcheck)" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; grep 'Verdict' eqcheck.out; exit $$status
 
