@@ -311,13 +311,15 @@ would cost every write a read of the addressed word.
 --------------
 
 ``ts_alarm`` is the registered OR of the sensor's own over-temperature alarm and the threshold alarm (see *Threshold
-alarm*), on ``clk_ts``. It is 0 while ``clk_ts`` is in reset. In release 1.0 it was the sensor's alarm alone, which is
+alarm*), on ``clk_ts``. It is 0 while the sensor domain is in reset. In release 1.0 it was the sensor's alarm alone, which is
 also what release 1.1 gives while the threshold alarm is disabled.
 
 Registers
 ---------
 
-Addresses are word addresses. An address not listed reads 0 and ignores writes; the access is still acknowledged.
+Addresses are word addresses. An address not listed reads 0 and ignores writes; the access is still acknowledged, by
+the register port itself, so it waits for no other domain and for no domain's reset. Bits that a register's
+description leaves out read 0.
 
 .. list-table::
    :header-rows: 1
