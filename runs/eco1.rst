@@ -39,9 +39,9 @@ The stage reads the released final layout and its own extraction, starts an incr
    15 as one run, ordered by place, after the chain flop nearest them (``u_ts_ctrl.code[10]``), so the chain grows from
    71 to 85 flops;
 5. ends the incremental global route for every net at a new cell, a moved D pin or a moved scan input;
-6. repairs hold on the nets of the change alone: every other net and every start cell is marked do-not-touch, so repair
-   can only add buffers there (to 3 ps, as the block's own ECO stage does), and the added buffer is legalised the same
-   way;
+6. repairs slew and load (with a 20% margin) and hold (to 3 ps, as the block's own ECO stage does) on the nets of the
+   change alone: every other net and every start cell is marked do-not-touch, so repair can only add buffers there, and
+   the added buffers (``eco1_repair*``) are legalised the same way;
 7. runs the detailed router, which routes the touched nets on M2 to M7 between the released wires, with the M7 track
    grid that leaves every third track to the chip and the sensor's M1 to M5 obstructions, both kept in the database;
 8. fills the gaps again (new fill cells are named ``ECO1_FILLER_*``), writes the database, DEF and netlist, and
@@ -53,7 +53,8 @@ Results
 -------
 
 Stage figures from ``build/eco1/pnr/reports/eco1_summary.txt`` and sign-off's ``frozen`` check, which compares the
-final DEF with release 1.0's (run ``eco1-dev``, the stage at commit edd6aaa on release 1.0's build):
+final DEF with release 1.0's (run ``eco1-record`` at commit 60033a0, on release 1.0's build of run
+``release-1``):
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +65,8 @@ final DEF with release 1.0's (run ``eco1-dev``, the stage at commit edd6aaa on r
      - Sign-off ``frozen``
    * - Cells added
      - 344
-     - 345 (330 cone gates, 14 flops, 1 hold buffer)
-     - 345
+     - 349 (330 cone gates, 14 flops, 4 slew buffers, 1 hold buffer)
+     - 349
    * - Cells removed
      - (not estimated)
      - 166
@@ -80,31 +81,30 @@ final DEF with release 1.0's (run ``eco1-dev``, the stage at commit edd6aaa on r
      - 0
    * - Nets routed again
      - 521
-     - 529 (wires destroyed by the stage)
-     - 876 (nets whose wires differ, neighbours the router moved included)
+     - 533 (wires taken off by the stage)
+     - 868 (nets whose wires differ, neighbours that the router moved included)
    * - Fill cells
      - 
-     - 6,270 gave way, 2,363 new
+     - 6,303 gave way, 5,755 new
      - (not counted)
 
-Run time of each step on 8 threads (``reports/steps.txt``)::
+Run time of each step on 8 threads (``reports/steps.txt``; the step named hold repair holds the slew repair too)::
 
-    read released layout              2.0 s
-    global route (start)              0.6 s
+    read released layout              1.3 s
+    global route (start)              0.5 s
     patch and sweep                   0.0 s
-    placement                         1.2 s
+    placement                         0.7 s
     clock and scan                    0.1 s
-    global route (end)                0.7 s
-    hold repair                       4.7 s
-    detailed route                    2.9 s
-    fill                              0.2 s
-    write                             1.2 s
-    extraction and timing             4.1 s
+    global route (end)                0.6 s
+    hold repair                       4.6 s
+    detailed route                    2.1 s
+    fill                              0.1 s
+    write                             0.7 s
+    extraction and timing             2.5 s
 
 Synthesis of the changed RTL takes about a minute, the GDS about 40 s.
 
-Timing before and after, on the stage's own extraction (SS for setup, FF for hold, both corners loaded as in the
-block's flow):
+Timing before and after:
 
 .. list-table::
    :header-rows: 1
@@ -112,12 +112,18 @@ block's flow):
    * - Figure
      - Release 1.0 layout
      - ECO 1 layout
-   * - Setup WNS, func
+   * - Setup WNS, func, stage's own extraction (SS)
      - +17.6 ps
      - +17.6 ps
-   * - Hold WNS, func
+   * - Hold WNS, func, stage's own extraction (FF)
      - +8.9 ps
-     - +8.3 ps (``u_sensor`` ``done`` to ``u_ts_ctrl.captured``, whose clock leaf took new flops)
+     - +8.2 ps (``u_sensor`` ``done`` to ``u_ts_ctrl.captured``, whose clock leaf took new flops)
+   * - Sign-off setup, func, SS
+     - +21.0 ps (``release-1``)
+     - +21.0 ps (``eco1-record``)
+   * - Sign-off hold, func, FF
+     - +7.3 ps (``release-1``)
+     - +7.3 ps (``eco1-record``)
    * - Router violations, unrouted nets
      - 0, 0
      - 0, 0
@@ -125,6 +131,31 @@ block's flow):
 The layout's netlist is proved equal to the changed RTL by ``make eco1-equiv`` in 25 s (register matching free,
 ``scan_en`` held at 0). The floorplan and layout checks, the clock checks, the four-state reset check on the changed
 RTL and the scan shift through all 16 chains (chain 15 at 85 flops) pass on the ECO layout (``make eco1-checks``).
+
+Function
+--------
+
+The changed testbench (``eco/eco1/tb.patch``) keeps release 1.0's twelve runs and their names, and adds a reference of
+the sensor registers at every ``clk_ts`` edge that checks ``ts_alarm`` and every sensor register read in all runs. The
+``sensor`` and ``reset_ts`` runs then work the threshold cases of the interface document and of the review: codes at,
+just below and above a threshold of 0x400, threshold 0 before any capture, the enable cleared while the alarm is up,
+writes at the capture edge, both alarm sources told apart by bits 17 and 18, the enable at 0 giving release 1.0's
+outputs, sensor resets in mid-conversion with a ``TS_THRESHOLD`` write or ``TS_CODE`` read in flight, and accesses in
+the first clk_cfg cycles after a sensor reset ends. ``reset_cfg`` abandons six ``TS_THRESHOLD`` writes. On the changed
+RTL sign-off's bench, coverage and mutant checks pass (``eco1-record``): 17 of 17 items, 99.9% of lines and 99.4% of
+branches, 27 of 30 mutants and 20 of 20 in control logic. The survivors are three of release 1.0's four
+(``pau_core_regs.sv:249``, ``pau_response.sv:68``, ``pau_clock_gate.sv:9``); the fourth was not drawn. The two mutants
+drawn in the threshold logic were caught, and a draw with another seed, run once, caught its two as well; its
+survivors lay outside the change, one of them (``pau_cfg_port.sv:93``, the last address of the core counters) in the
+answer to an unlisted address, which the interface document now specifies but no test reaches. The ECO's fault, the
+comparison at "above" in place of "at or above", fails the ``sensor`` and ``reset_ts`` runs.
+
+Release 1.0's testbench, unchanged, on the changed RTL (``make eco1-bench-released``): eleven runs pass and
+``registers`` fails at its one check of 0x0102 as an unmapped address, which release 1.1 maps::
+
+    BENCH FAIL at 7721.370 ns, cycle 10891: register 0x0102 read 0x00000005, expected 0x00000000 (mask 0xffffffff)
+
+That run stays as it is, a listed miss that shows the only change release 1.0 software can see.
 
 .. image:: eco1_sensor_corner.png
 

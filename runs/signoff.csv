@@ -17,3 +17,21 @@ greenshank_pau,setup_slack_ns,0.020953
 greenshank_pau,synth_cells,71979
 greenshank_pau,timed_endpoints,136254
 greenshank_pau,wire_length_um,1.09262e+06
+greenshank_pau_eco1,bench_first_request_cycles,10
+greenshank_pau_eco1,bench_lines_per_cycle,0.999
+greenshank_pau_eco1,bench_lines_per_cycle_four_lanes,0.995
+greenshank_pau_eco1,bench_window_from_ns,4873
+greenshank_pau_eco1,bench_window_to_ns,6575
+greenshank_pau_eco1,cell_area_um2,15528.3
+greenshank_pau_eco1,core_area_um2,58941.1
+greenshank_pau_eco1,die_area_um2,58941.1
+greenshank_pau_eco1,excepted_endpoints,51096
+greenshank_pau_eco1,exceptions,17
+greenshank_pau_eco1,hold_slack_ns,0.007283
+greenshank_pau_eco1,max_delays_ns,55.709
+greenshank_pau_eco1,period_ns,0.709
+greenshank_pau_eco1,power_mw,567.616
+greenshank_pau_eco1,setup_slack_ns,0.020953
+greenshank_pau_eco1,synth_cells,71627
+greenshank_pau_eco1,timed_endpoints,136324
+greenshank_pau_eco1,wire_length_um,1.09715e+06
