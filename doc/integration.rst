@@ -475,7 +475,8 @@ time each corner in a session of its own. With several corners loaded the fast v
 
 ``make timing-abstract-check`` compares the abstract with the flat timing of the routed block, port group by port group,
 at SS and FF. On the final layout of run ``release-1`` every group's worst slack agrees within 0.6 ps, and single ports
-within 9.0 ps (the long fabric input nets, whose wire the abstract folds into a load on the pin).
+within 9.0 ps (the long fabric input nets, whose wire the abstract folds into a load on the pin). The views of release
+1.1 agree as closely (groups within 0.6 ps, single ports within 9 ps, run ``eco1-record``).
 
 Known limits
 ------------

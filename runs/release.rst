@@ -1,5 +1,5 @@
-Release 1.0 runs
-================
+Release runs
+============
 
 The release layout is the one of run ``margin-3``: the frozen RTL of 4e0e9b5, the sensor views with the earliest output
 change at the clock edge, and the ECO with useful skew at the tag ways and SLVT on the tag cycle. Two sign-off runs
@@ -104,3 +104,73 @@ ECO configuration.
 
 The commits between cf757b0 and the release commit 573554f change only documents, run records and the time budget
 of ``make equiv-mutant``, which ``make signoff`` does not run.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with ECO 1 (see *ECO 1: the threshold alarm*). Its configuration,
+``signoff/greenshank_pau_eco1.toml``, includes the locked ECO limits, names the patched design, the resynthesized
+netlist and the ECO's final layout, and holds the layout to release 1.0's in its ``[frozen]`` table.
+
+Run ``eco1-record`` is ``make eco1-signoff ECO1_SIGNOFF_FLAGS=--record`` at commit 60033a0 on the build of release 1.0
+that run ``release-1`` had left. It rebuilt the patched sources, their synthesis, the ECO stage, both equivalence
+checks, the ECO layout's own checks, its hand-off views with the abstract and timing abstract checks, and then ran the
+sign-off command with ``--record``, which wrote the ``greenshank_pau_eco1`` rows of ``runs/signoff.csv``. The whole
+sign-off summary::
+
+    PASS  lock         2 of 2 items passed, 3 s
+    PASS  rebuilt      4 of 4 items passed, 5 s
+    PASS  size         2 of 2 items passed, 42 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 84 s
+    PASS  design       14 of 14 items passed, 231 s
+    PASS  placement    4 of 4 items passed, 266 s
+    PASS  frozen       11 of 11 items passed, 295 s
+    PASS  equiv        6 of 6 items passed, 298 s
+    PASS  bench        17 of 17 items passed, 383 s
+    PASS  crossings    6 of 6 items passed, 384 s
+    PASS  coverage     3 of 3 items passed, 402 s
+    PASS  lvs          7 of 7 items passed, 448 s
+    PASS  grid         9 of 9 items passed, 619 s
+    PASS  parasitics   3 of 3 items passed, 638 s
+    PASS  electrical   13 of 13 items passed, 639 s
+    PASS  slack        36 of 36 items passed, 643 s
+    PASS  corners      11 of 11 items passed, 643 s
+    PASS  rtl          6 of 6 items passed, 965 s
+    PASS  gatesim      24 of 24 items passed, 1011 s
+    PASS  drc          3 of 3 items passed, 1019 s
+    PASS  macros       23 of 23 items passed, 1020 s
+    PASS  power        5 of 5 items passed, 1076 s
+    PASS  mutants      2 of 2 items passed, 1089 s
+    PASS  ir           3 of 3 items passed, 1407 s
+    PASS  routing      6 of 6 items passed, 1590 s
+    PASS  exceptions   3 of 3 items passed, 2641 s
+    PASS  clocks       22 of 22 items passed, 2642 s
+    PASS  sdc          22 of 22 items passed, 2646 s
+    PASS  constrained  19 of 19 items passed, 2690 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 732 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS greenshank_pau_eco1: 31 passed; not applicable: antenna, levels, record
+
+Its drop analysis ran without the block's bump points, which the configuration then lacked: with each supply fed over
+its whole M9 pins it read 0.94% on ``VDD`` and 0.26% on ``VDDA_TS``, which says nothing of the bumps. The points were
+added in b5fd733, and run ``eco1-ir`` (``--only ir`` on the same build) gave the drop with them, the same as release 1.0's::
+
+    pass drop/VDD: 1.3574 % (at most 2.5), 9.5 mV at g_lane[3].u_lane.u_order.g_macro[0].u_table.u_macro (79.926, 228.912)
+    pass drop/VDDA_TS: 0.36329 % (at most 2.5), 2.54 mV at u_sensor (124.764, 96.864)
+    pass drop/VSS: 1.4273 % (at most 2.5), 9.99 mV at g_lane[4].u_lane.u_order.g_macro[1].u_table.u_macro (102.014, 96.864)
+    PASS VDDA_TS: worst drop 2.54 mV (0.36%) at u_sensor (124.7640, 96.8640), 2.54 mV at the sensor's pins, limit 2% of 0.7 V over 1 nodes
+
+The drop figure is not among the recorded ones, so the record stands.
+
+The project's own lines after the sign-off run, the sensor interface at FF (SS has more margin on every pin)::
+
+    start	hold	25.8	u_sensor/start
+    code	hold	15.1	u_ts_ctrl.code[1]$_DFFE_PP_/D
+    done	hold	8.4	u_ts_ctrl.captured$_DFFE_PP_/D
+    alarm	hold	18.7	u_ts_ctrl.ts_alarm$_DFF_P_/D
+
+Hold at the ``done`` capture fell from 13.0 ps in release 1.0 to 8.4 ps, because the 14 new flops load the clock
+leaves of ``clk_ts`` that also clock ``u_ts_ctrl.captured``.

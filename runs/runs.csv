@@ -39,3 +39,5 @@ margin-3,2026-12-23,fc97611,ECO,17.6,0.0,8.9,,0,58941,and sizes each tag way's c
 signoff-5,2026-12-23,fc97611,sign-off,21.0,0.0,7.3,,0,58941,complete run on margin-3 without --record: 30 checks pass; faults failed on a fault command that printed its text without the fault
 signoff-6,2026-12-23,a3538f0,sign-off,21.0,0.0,7.3,,0,58941,make signoff --record from an empty build: SIGNOFF PASS (30 checks); flow as margin-3 exactly; wrote runs/signoff.csv
 release-1,2026-12-23,cf757b0,sign-off,21.0,0.0,7.3,,0,58941,make signoff --release from an empty build with no earlier build products on the machine: SIGNOFF PASS (31 checks; 4 faults; record within 2%); pending empty; 76 min
+eco1-record,2026-12-23,60033a0,sign-off,21.0,0.0,7.3,,0,58941,ECO 1 on release 1.0's build with --record: SIGNOFF PASS greenshank_pau_eco1 (31 checks); 349 cells added, 166 removed, 0 moved, 868 nets rerouted; drop analysed without the bump points (see eco1-ir)
+eco1-ir,2026-12-23,b5fd733,sign-off,,,,,,58941,ECO 1 drop with the block's bump points (--only ir on the eco1-record build): VDD 1.36%, VSS 1.43%, VDDA_TS 0.36%
