@@ -174,3 +174,92 @@ The project's own lines after the sign-off run, the sensor interface at FF (SS h
 
 Hold at the ``done`` capture fell from 13.0 ps in release 1.0 to 8.4 ps, because the 14 new flops load the clock
 leaves of ``clk_ts`` that also clock ``u_ts_ctrl.captured``.
+
+Release run of both
+-------------------
+
+Run ``release-2`` is ``make signoff SIGNOFF_FLAGS=--release`` at commit b5fd733 in a fresh clone with an empty build
+folder. It rebuilt release 1.0 from synthesis to its final layout and ran its own checks, hand-off views and sign-off
+with the release bars, and then ran ECO 1 on that layout: the patched sources, their synthesis, the ECO stage, both
+equivalence checks, the ECO layout's own checks, its hand-off views with their checks, its sign-off with the release
+bars and the sensor interface timing. ``signoff/pending`` was empty. The whole target took 120 minutes, and the
+record check found every main figure within 2% of ``runs/signoff.csv`` (release 1.0's hold at FF read +7.26 ps
+against +7.28 ps). Release 1.0's whole summary::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 3 s
+    PASS  rebuilt      4 of 4 items passed, 5 s
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  structure    6 of 6 items passed, 42 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 155 s
+    PASS  crossings    6 of 6 items passed, 167 s
+    PASS  equiv        6 of 6 items passed, 219 s
+    PASS  bench        17 of 17 items passed, 230 s
+    PASS  coverage     3 of 3 items passed, 262 s
+    PASS  rtl          6 of 6 items passed, 279 s
+    PASS  lvs          7 of 7 items passed, 464 s
+    PASS  placement    4 of 4 items passed, 490 s
+    PASS  grid         9 of 9 items passed, 608 s
+    PASS  parasitics   3 of 3 items passed, 818 s
+    PASS  electrical   13 of 13 items passed, 818 s
+    PASS  slack        36 of 36 items passed, 822 s
+    PASS  corners      11 of 11 items passed, 822 s
+    PASS  drc          3 of 3 items passed, 873 s
+    PASS  gatesim      24 of 24 items passed, 883 s
+    PASS  power        5 of 5 items passed, 892 s
+    PASS  macros       23 of 23 items passed, 942 s
+    PASS  mutants      2 of 2 items passed, 948 s
+    PASS  ir           3 of 3 items passed, 1192 s
+    PASS  routing      6 of 6 items passed, 1379 s
+    PASS  exceptions   3 of 3 items passed, 2856 s
+    PASS  clocks       22 of 22 items passed, 2856 s
+    PASS  sdc          22 of 22 items passed, 2860 s
+    PASS  constrained  19 of 19 items passed, 2912 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 387 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS greenshank_pau: 31 passed; not applicable: frozen, antenna, levels
+
+and ECO 1's::
+
+    PASS  lock         2 of 2 items passed, 3 s
+    PASS  rebuilt      4 of 4 items passed, 5 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    6 of 6 items passed, 54 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    6 of 6 items passed, 182 s
+    PASS  design       14 of 14 items passed, 237 s
+    PASS  frozen       11 of 11 items passed, 285 s
+    PASS  equiv        6 of 6 items passed, 337 s
+    PASS  placement    4 of 4 items passed, 342 s
+    PASS  lvs          7 of 7 items passed, 423 s
+    PASS  grid         9 of 9 items passed, 455 s
+    PASS  parasitics   3 of 3 items passed, 665 s
+    PASS  electrical   13 of 13 items passed, 665 s
+    PASS  slack        36 of 36 items passed, 669 s
+    PASS  corners      11 of 11 items passed, 669 s
+    PASS  bench        17 of 17 items passed, 736 s
+    PASS  coverage     3 of 3 items passed, 772 s
+    PASS  gatesim      24 of 24 items passed, 888 s
+    PASS  rtl          6 of 6 items passed, 908 s
+    PASS  macros       23 of 23 items passed, 958 s
+    PASS  drc          3 of 3 items passed, 970 s
+    PASS  mutants      2 of 2 items passed, 1036 s
+    PASS  power        5 of 5 items passed, 1086 s
+    PASS  ir           3 of 3 items passed, 1392 s
+    PASS  routing      6 of 6 items passed, 1613 s
+    PASS  exceptions   3 of 3 items passed, 2555 s
+    PASS  clocks       22 of 22 items passed, 2556 s
+    PASS  sdc          22 of 22 items passed, 2559 s
+    PASS  constrained  19 of 19 items passed, 2607 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 642 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS greenshank_pau_eco1: 32 passed; not applicable: antenna, levels
+
+The project's own lines after each: the ``VDDA_TS`` drop was 2.54 mV (0.36%) for both, and the sensor interface's
+least hold at FF 13.0 ps (release 1.0, ``done``) and 8.4 ps (release 1.1, ``done``). Both sets of committed views
+equal the built ones (``rebuilt``), and every fault of both configurations failed its check (``faults``).

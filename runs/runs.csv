@@ -41,3 +41,4 @@ signoff-6,2026-12-23,a3538f0,sign-off,21.0,0.0,7.3,,0,58941,make signoff --recor
 release-1,2026-12-23,cf757b0,sign-off,21.0,0.0,7.3,,0,58941,make signoff --release from an empty build with no earlier build products on the machine: SIGNOFF PASS (31 checks; 4 faults; record within 2%); pending empty; 76 min
 eco1-record,2026-12-23,60033a0,sign-off,21.0,0.0,7.3,,0,58941,ECO 1 on release 1.0's build with --record: SIGNOFF PASS greenshank_pau_eco1 (31 checks); 349 cells added, 166 removed, 0 moved, 868 nets rerouted; drop analysed without the bump points (see eco1-ir)
 eco1-ir,2026-12-23,b5fd733,sign-off,,,,,,58941,ECO 1 drop with the block's bump points (--only ir on the eco1-record build): VDD 1.36%, VSS 1.43%, VDDA_TS 0.36%
+release-2,2026-12-23,b5fd733,sign-off,21.0,0.0,7.3,,0,58941,make signoff --release from an empty build in a fresh clone: SIGNOFF PASS greenshank_pau (31 checks) and greenshank_pau_eco1 (32 checks; 3 faults; record within 2%); pending empty; 120 min
