@@ -12,7 +12,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 # Synthesis
 # The script pins its own thread count, and writes the reports and the equivalence job beside
 # the netlist.
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc constraints/common.sdc tools/synth.tcl \
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/core_period.sdc constraints/func.sdc constraints/common.sdc tools/synth.tcl \
 		views/thermal_sensor_ss.lib views/thermal_sensor.lef
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || \
