@@ -23,7 +23,7 @@ set_timing_derate -late 1.10 -cell_delay $macro_cells
 
 # Resets
 # Bound rst_core_n by one core period to keep its route short. It enters only its two-flop synchroniser.
-set_max_delay -ignore_clock_latency 709 -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 # No hold check on rst_core_n, because its synchroniser absorbs a change next to the clock edge.
 set_false_path -hold -from [get_ports rst_core_n]
 # Bound rst_cfg_n by one register-port period to keep its route short. It enters only its two-flop synchroniser.
@@ -45,12 +45,12 @@ set_false_path -hold -from [get_ports scan_en]
 # Register port to core
 # Bound the held command by one core period. The core samples it two synchroniser stages after the
 # request, so this keeps it well ahead of the request.
-set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # No hold check into the core, because the command stays held while the request crosses.
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # Bound the acknowledge and read data by one core period, which keeps the held data ahead of the
 # synchronised acknowledge.
-set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # No hold check into the register port, because the read data stays held until the request falls.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 

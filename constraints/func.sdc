@@ -1,7 +1,8 @@
 # Greenshank-PAU functional mode, in ps and fF
 
 # Clocks
-create_clock -name clk_core -period 709 [get_ports clk_core]
+source [file join [file dirname [info script]] core_period.sdc]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg -period 5000 [get_ports clk_cfg]
 create_clock -name clk_ts -period 40000 [get_ports clk_ts]
 

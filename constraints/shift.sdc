@@ -1,6 +1,7 @@
 # Greenshank-PAU scan shift mode, in ps and fF
 
 # Clocks
+source [file join [file dirname [info script]] core_period.sdc]
 # The tester shifts every chain at 100 MHz.
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]

@@ -29,7 +29,7 @@ PNR_NETLIST = $(SYNTH_NETLIST)
 export PNR_DIR PNR_NETLIST PNR_THREADS DIE_WIDTH WEST_COLUMN EAST_CHANNEL DECODER_LOW PLACE_DENSITY \
 	BUMP_PITCH
 
-LAYOUT_SETUP := flow/setup.tcl constraints/func.sdc constraints/common.sdc views/thermal_sensor.lef \
+LAYOUT_SETUP := flow/setup.tcl constraints/core_period.sdc constraints/func.sdc constraints/common.sdc views/thermal_sensor.lef \
 	views/thermal_sensor_ss.lib views/thermal_sensor_ff.lib
 
 # Each stage leaves its database as .odb and DEF; the log stays beside them.
