@@ -34,15 +34,14 @@ foreach inst [$block getInsts] {
 
 # Route
 set_routing_layers -signal M2-M7 -clock M4-M7
+file delete -force $reports/route_drc.rpt
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -or_seed 1 -verbose 1
 
 # Checks
 check_antennas -report_file $reports/route_antenna.rpt
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-    set violations [regexp -all -line {^violation type} [read [open $reports/route_drc.rpt]]]
-}
+source flow/violations.tcl
+set violations [router_violations $reports/route_drc.rpt]
 set unrouted 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1

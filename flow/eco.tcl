@@ -162,6 +162,7 @@ puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Route
+file delete -force $reports/eco_drc.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -or_seed 1 -verbose 1
 
@@ -170,10 +171,8 @@ write_db $::env(PNR_DIR)/8_eco.odb
 write_def $::env(PNR_DIR)/8_eco.def
 
 # Checks after the ECO
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-    set violations [regexp -all -line {^violation type} [read [open $reports/eco_drc.rpt]]]
-}
+source flow/violations.tcl
+set violations [router_violations $reports/eco_drc.rpt]
 set unrouted 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
