@@ -10,7 +10,9 @@ RUMURFLAGS = --threads $(THREADS)
 
 MODELS = messages pipeline collision
 FAULTS = messages_early_reuse messages_fabric_copy pipeline_h2_bypass pipeline_stale_read \
-	collision_no_stall collision_planned_entry collision_check_set
+	pipeline_fresh_unregistered \
+	collision_no_stall collision_planned_entry collision_check_set collision_fresh_unregistered \
+	collision_address_unregistered
 
 .PHONY: model model-faults clean
 .SECONDARY:
@@ -70,6 +72,10 @@ $(BUILD)/pipeline_stale_read.m: pipeline.m | $(BUILD)
 	sed 's/^  REREAD_ON_STALL: true;/  REREAD_ON_STALL: false;/' $< > $@
 	grep -q '^  REREAD_ON_STALL: false;' $@
 
+$(BUILD)/pipeline_fresh_unregistered.m: pipeline.m | $(BUILD)
+	sed 's/^  FRESH_FROM_REGISTER: true;/  FRESH_FROM_REGISTER: false;/' $< > $@
+	grep -q '^  FRESH_FROM_REGISTER: false;' $@
+
 $(BUILD)/collision_no_stall.m: collision.m | $(BUILD)
 	sed 's/^  COLLISION_STALL: true;/  COLLISION_STALL: false;/' $< > $@
 	grep -q '^  COLLISION_STALL: false;' $@
@@ -81,6 +87,14 @@ $(BUILD)/collision_planned_entry.m: collision.m | $(BUILD)
 $(BUILD)/collision_check_set.m: collision.m | $(BUILD)
 	sed 's/^  CHECK_COMPARES_SET: true;/  CHECK_COMPARES_SET: false;/' $< > $@
 	grep -q '^  CHECK_COMPARES_SET: false;' $@
+
+$(BUILD)/collision_fresh_unregistered.m: collision.m | $(BUILD)
+	sed 's/^  FRESH_FROM_REGISTER: true;/  FRESH_FROM_REGISTER: false;/' $< > $@
+	grep -q '^  FRESH_FROM_REGISTER: false;' $@
+
+$(BUILD)/collision_address_unregistered.m: collision.m | $(BUILD)
+	sed 's/^  ADDRESS_FROM_REGISTER: true;/  ADDRESS_FROM_REGISTER: false;/' $< > $@
+	grep -q '^  ADDRESS_FROM_REGISTER: false;' $@
 
 # The message model ends in a state with no enabled rule only when it is stuck. The
 # pipeline model always has an idle cycle enabled, so a stall that nothing can end

@@ -16,6 +16,8 @@ const
   COLLISION_STALL: true;
   PLANNED_ENTRY_TAKEN: true;
   CHECK_COMPARES_SET: true;
+  ADDRESS_FROM_REGISTER: true;
+  FRESH_FROM_REGISTER: true;
 
 type
   key_t: 0..KEYS-1;
@@ -87,6 +89,9 @@ var
     sequence: seq_t;
   end;
   h2: h2_t;
+
+  -- H0 reads for H1 rather than for the queue head (a register, false while H1 is empty)
+  read_h1: boolean;
 
   r0: record
     valid: boolean;
@@ -267,9 +272,13 @@ var
   src: source_t;
   h1_go: boolean;
   target_h1: boolean;
+  address_h1: boolean;
+  fresh_h1: boolean;
+  read_key: key_t;
   response_read: boolean;
   header_read: boolean;
   head_pop: boolean;
+  h1_next_valid: boolean;
   h1_next_fresh: boolean;
   h1_next_full_stall: boolean;
   h2_next: h2_t;
@@ -476,13 +485,26 @@ begin
     r0.key := response_key;
   end;
 
-  -- H0 read and the H1 and H2 registers. H0 picks its address from flops only, so in the
-  -- first cycle of a full-set stall it reads for the next header and that read is lost.
+  -- H0 read and the H1 and H2 registers. H0 picks its address from the read_h1 register,
+  -- which takes this cycle's H2 stall as its guess for the next cycle. When H2 starts to
+  -- stall, and in the first cycle of a full-set stall, H0 reads for the queue head and
+  -- that read is lost. When the stall ends, the header that follows H1 arrives stale. The
+  -- unregistered select of release 1.1 is kept for the fault variants, which mix the two.
   target_h1 := h1.valid & (!h1.fresh | h2_stall | h1.full_stall);
-  header_read := !response_read & (target_h1 | h0.valid);
+  address_h1 := (ADDRESS_FROM_REGISTER ? read_h1 : target_h1);
+  fresh_h1 := (FRESH_FROM_REGISTER ? read_h1 : target_h1);
+  header_read := !response_read & (address_h1 | h0.valid);
+  undefine read_key;
+  if header_read & address_h1 then
+    read_key := h1.header.key;
+  elsif header_read then
+    read_key := h0.header.key;
+  end;
   head_pop := h0.valid & (!h1.valid | h1_go);
-  h1_next_fresh := header_read & (head_pop != target_h1);
+  h1_next_valid := head_pop | (h1.valid & !h1_go);
+  h1_next_fresh := header_read & (head_pop != fresh_h1);
   h1_next_full_stall := h1.valid & !h1_go & (h1.fresh ? (!h2_stall & full & !hit) : h1.full_stall);
+  read_h1 := h1_next_valid & (!h1_next_fresh | h2_stall | h1_next_full_stall);
 
   if !h2_stall then
     h2 := h2_next;
@@ -493,13 +515,13 @@ begin
     undefine h0;
     h0.valid := false;
   end;
-  h1.valid := head_pop | (h1.valid & !h1_go);
+  h1.valid := h1_next_valid;
   if h1.valid then
     h1.fresh := h1_next_fresh;
     h1.full_stall := h1_next_full_stall;
     if h1_next_fresh then
-      for w: way_t do h1.words[w] := clean(table_before[way_place(w, set_of(h1.header.key))]); end;
-      h1.sequence := order_before[source_of(h1.header.key)];
+      for w: way_t do h1.words[w] := clean(table_before[way_place(w, set_of(read_key))]); end;
+      h1.sequence := order_before[source_of(read_key)];
     else
       undefine h1.words;
       undefine h1.sequence;
@@ -656,6 +678,7 @@ begin
   h1.valid := false;
   undefine h2;
   h2.valid := false;
+  read_h1 := false;
   undefine r0;
   r0.valid := false;
   undefine r1;

@@ -12,9 +12,11 @@ const
   SEQ_MODULO: 2;
   SERIALS: 2;
 
-  -- Fault selection, both true in the design
+  -- Fault selection, all true in the design
   BYPASS_LAST_WRITE: true;
   REREAD_ON_STALL: true;
+  ADDRESS_FROM_REGISTER: true;
+  FRESH_FROM_REGISTER: true;
 
 type
   key_t: 0..KEYS-1;
@@ -81,6 +83,7 @@ var
   h1: record
     valid: boolean;
     fresh: boolean;
+    full_stall: boolean;
     header: header_t;
     words: array [way_t] of tag_t;
     sequence: seq_t;
@@ -92,6 +95,9 @@ var
     place: place_t;
     base: seq_t;
   end;
+
+  -- H0 reads for H1 rather than for the queue head (a register, false while H1 is empty)
+  read_h1: boolean;
 
   r0: record
     valid: boolean;
@@ -262,6 +268,15 @@ var
   chosen: boolean;
   place: place_t;
   read_port_busy: boolean;
+  target_h1: boolean;
+  address_h1: boolean;
+  fresh_h1: boolean;
+  header_read: boolean;
+  read_header: header_t;
+  head_pop: boolean;
+  h1_next_valid: boolean;
+  h1_next_fresh: boolean;
+  h1_next_full_stall: boolean;
   h2_next: record valid: boolean; header: header_t; insert: boolean; place: place_t; base: seq_t; end;
   way_written: array [way_t] of boolean;
   job: job_t;
@@ -477,25 +492,54 @@ begin
     end;
   end;
 
-  if h1.valid & !h1_moves then
-    if REREAD_ON_STALL then
-      h1.fresh := !read_port_busy;
-      if !read_port_busy then
-        for w: way_t do h1.words[w] := tag_of(table_before[w]); end;
-        h1.sequence := order_before[source_of(h1.header.key)];
-      end;
-    end;
-  elsif h0.valid & !read_port_busy then
-    h1.valid := true;
-    h1.fresh := true;
+  -- H0 reads for H1 or for the queue head as the read_h1 register says, which takes
+  -- this cycle's H2 stall as its guess for the next cycle. A read for a header that
+  -- does not hold H1 at the next edge is lost, and H1 reads again. The unregistered
+  -- select of release 1.1 is kept for the fault variants, which mix the two. The head
+  -- stays in the queue while the response path has the read port, where the RTL moves
+  -- it into H1 stale, to keep the state count down.
+  target_h1 := h1.valid & (!h1.fresh | h2_stall | h1.full_stall);
+  address_h1 := (ADDRESS_FROM_REGISTER ? read_h1 : target_h1);
+  fresh_h1 := (FRESH_FROM_REGISTER ? read_h1 : target_h1);
+  header_read := !read_port_busy & (address_h1 | h0.valid);
+  undefine read_header;
+  if header_read & address_h1 then
+    read_header := h1.header;
+  elsif header_read then
+    read_header := h0.header;
+  end;
+  head_pop := h0.valid & (!h1.valid | h1_moves) & !read_port_busy;
+  h1_next_valid := head_pop | (h1.valid & !h1_moves);
+  h1_next_fresh := header_read & (head_pop != fresh_h1);
+  h1_next_full_stall := h1.valid & !h1_moves & (h1.fresh ? !h2_stall : h1.full_stall);
+  read_h1 := h1_next_valid & (!h1_next_fresh | h2_stall | h1_next_full_stall);
+
+  -- The model has no permission or decoder words, which a read for another header would
+  -- get wrong, so the header that was read is compared directly.
+  if h1_next_fresh then
+    assert read_header.serial = (head_pop ? h0.header.serial : h1.header.serial)
+      "H1 takes words read for another header";
+  end;
+
+  if head_pop then
     h1.header := h0.header;
-    for w: way_t do h1.words[w] := tag_of(table_before[w]); end;
-    h1.sequence := order_before[source_of(h0.header.key)];
     undefine h0;
     h0.valid := false;
-  else
+  end;
+  if !h1_next_valid then
     undefine h1;
     h1.valid := false;
+  elsif REREAD_ON_STALL | head_pop then
+    h1.valid := true;
+    h1.fresh := h1_next_fresh;
+    h1.full_stall := h1_next_full_stall;
+    if h1_next_fresh then
+      for w: way_t do h1.words[w] := tag_of(table_before[w]); end;
+      h1.sequence := order_before[source_of(read_header.key)];
+    else
+      undefine h1.words;
+      undefine h1.sequence;
+    end;
   end;
 
   -- Fabric port header or later write beat
@@ -549,12 +593,12 @@ begin
          forall f: flight_t do !memory[f].valid end & beats_owed = 0;
 end;
 
--- A header offered while H0 stays busy is not taken, as with the port's ready low.
--- To keep the state count down, only the first key is written and the third key
--- (the other source) reads one line.
+-- A header offered while H0 stays busy is not taken, as with the port's ready low,
+-- so none is offered while a stale H1 holds H0. To keep the state count down, only
+-- the first key is written and the third key (the other source) reads one line.
 function offered(k: key_t; write: boolean; lines: lines_t): boolean;
 begin
-  return (k = 0 | !write) & (k != 2 | lines = 1);
+  return (k = 0 | !write) & (k != 2 | lines = 1) & (!h0.valid | !h1.valid | h1.fresh);
 end;
 
 ruleset k: key_t; write: boolean; lines: lines_t do
@@ -631,6 +675,7 @@ begin
   h1.valid := false;
   undefine h2;
   h2.valid := false;
+  read_h1 := false;
   undefine r0;
   r0.valid := false;
   undefine r1;
