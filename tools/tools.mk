@@ -144,3 +144,7 @@ RESET_X_SIM = $(SIM) sim -v $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/pau_t
 # Takes the wrapper's source as its argument, so the bad copy runs the same way.
 CLOCK_GATE_SIM = $(SIM) sim -v $(CELL_MODELS) models/icg_lvt.sv $(1) tests/clock_gate_tb.sv --top clock_gate_tb \
 	--seed 1 --threads 1
+
+# Core counter unit testbench
+# Takes the core registers' source as its argument, so the bad copy runs the same way.
+COUNTER_SIM = $(SIM) sim rtl/pau_pkg.sv rtl/pau_sync.sv $(1) tests/counter_tb.sv --top counter_tb --seed 1 --threads 1
