@@ -54,7 +54,7 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) final
 	$(MAKE) equiv-synth equiv-placed
-	$(MAKE) check layout-check clocks reset-x view-test clock-gate-test
+	$(MAKE) check layout-check clocks reset-x view-test clock-gate-test counter-test
 	$(MAKE) scan-shift SCAN_DATABASE=$(PNR_DIR)/final.odb
 	$(MAKE) handoff
 	$(MAKE) abstract-check pin-check timing-abstract-check timing-abstract-check-bad
@@ -130,6 +130,18 @@ abstract-check: $(PNR_DIR)/final.def scripts/check_abstract.py tests/cases/abstr
 	! python3 scripts/check_abstract.py tests/cases/abstract_uncovered.lef tests/cases/abstract_small.def \
 		> $(LEF_CHECK_DIR)/uncovered.txt
 	grep '^FAIL M7 shapes covered' $(LEF_CHECK_DIR)/uncovered.txt
+
+# Pins of the abstract against release 1.1's, so that either grade's GDS drops into the chip
+# unchanged, and the same check on a copy with fab_req_valid moved by two tracks
+PIN_TABLE := tests/cases/release_1_1_pins.tsv
+
+.PHONY: pin-check
+pin-check: $(HANDOFF_DIR)/greenshank_pau.lef scripts/check_pins.py $(PIN_TABLE) tests/cases/pin_moved.py
+	mkdir -p $(LEF_CHECK_DIR)
+	python3 scripts/check_pins.py compare $(PIN_TABLE) $(HANDOFF_DIR)/greenshank_pau.lef
+	python3 tests/cases/pin_moved.py $(HANDOFF_DIR)/greenshank_pau.lef $(LEF_CHECK_DIR)/pin_moved.lef
+	! python3 scripts/check_pins.py compare $(PIN_TABLE) $(LEF_CHECK_DIR)/pin_moved.lef > $(LEF_CHECK_DIR)/pin_moved.txt
+	grep -q '^FAIL pin fab_req_valid: ' $(LEF_CHECK_DIR)/pin_moved.txt && echo "the check rejects the moved pin"
 
 # Sensor views against the data sheet figures, and the test's bad copy of the SS view
 SENSOR_VIEWS := views/thermal_sensor.lef views/thermal_sensor_ss.lib views/thermal_sensor_tt.lib \
@@ -230,6 +242,20 @@ reset-x: $(RTL_FILES) $(MACRO_MODELS) tb/pau_tb_pkg.sv tests/reset_x_tb.sv
 	mkdir -p $(RESET_X_DIR)
 	$(RESET_X_SIM) > $(RESET_X_DIR)/reset_x.log 2>&1; status=$$?; last=$$(tail -1 $(RESET_X_DIR)/reset_x.log); \
 		echo "$$last"; [ $$status -eq 0 ] && [ "$$last" = "RESET X PASS" ]
+
+# Core counters read at every edge around the wrap of the low half, then the bad copy whose read
+# leaves out the pending carry
+.PHONY: counter-test
+counter-test: rtl/pau_pkg.sv rtl/pau_sync.sv rtl/pau_core_regs.sv tests/cases/core_regs_no_carry_add.sv tests/counter_tb.sv
+	mkdir -p $(BUILD)/counter
+	$(call COUNTER_SIM,rtl/pau_core_regs.sv) > $(BUILD)/counter/real.log 2>&1; status=$$?; \
+		last=$$(tail -1 $(BUILD)/counter/real.log); echo "$$last"; \
+		[ $$status -eq 0 ] && [ "$$last" = "COUNTER PASS" ]
+	$(call COUNTER_SIM,tests/cases/core_regs_no_carry_add.sv) > $(BUILD)/counter/no_carry_add.log 2>&1; \
+		status=$$?; last=$$(tail -1 $(BUILD)/counter/no_carry_add.log); echo "$$last"; \
+		[ $$status -eq 0 ] && [ "$${last#COUNTER FAIL}" != "$$last" ] && \
+		grep -q 'read 0x00000000 at edge 65537, expected 0x00010000' $(BUILD)/counter/no_carry_add.log && \
+		echo "the testbench rejects the counter read without the pending carry"
 
 # Clock gate wrapper alone on the kit's cell model, then the bad copy clocked on the inverted clock
 .PHONY: clock-gate-test
