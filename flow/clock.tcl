@@ -57,9 +57,12 @@ detailed_placement
 # Trees
 # Clock wires are estimated on M5, as set up with the libraries. Skew is bounded, because the
 # builder otherwise spends it on data paths and the port registers of both edges must stay
-# within 35 ps of the mean arrival.
+# within 5% of the period of the mean arrival. The two largest buffers keep the mean insertion
+# at release 1.1's, which the chip's tree is balanced against: with BUFx12 the largest, the
+# 666 ps layout came out 26 ps later at SS and 13 ps later at FF.
 clock_tree_synthesis -root_buf $trunk_cell \
-    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
+        BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
     -max_skew 25 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # SRAMs onto the register tree
@@ -108,6 +111,18 @@ dict for {sram pins} $sram_pins {
         if {$distance < $best_distance} {
             set best $net
             set best_distance $distance
+        }
+    }
+    # A tag way starts the tag cycle, whose hit decision then fans out to the H1 registers,
+    # and on the register tree it came out some 55 ps after the flops it feeds (trial at
+    # 666 ps). It hangs one level higher, beside the driver of the nearest leaf buffer.
+    if {[string match *g_way* [$sram getName]]} {
+        set driver [$best getFirstOutput]
+        if {$driver ne "NULL"} {
+            set parent [[[$driver getInst] findITerm A] getNet]
+            if {$parent ne "NULL" && [$parent getSigType] eq "CLOCK"} {
+                set best $parent
+            }
         }
     }
     set box [$sram getBBox]
