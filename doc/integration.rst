@@ -4,32 +4,89 @@ Greenshank-PAU integration notes
 Greenshank-PAU is one flat hard block of 212.976 x 276.75 um on ASAP7, one per fabric port. The fabric port's link layer
 sits against its west edge and the memory controller against its east edge. The register port, the over-temperature
 alarm, the clocks, resets and scan come in on the south edge. It holds 56 SRAMs and the sensor team's thermal sensor
-macro, which has its own analog supply. The design is described in *Greenshank-PAU design plan* and its layout in
+macro, which has its own analog supply. The block comes in two speed grades, with ``clk_core`` at 1.41 GHz or
+1.5 GHz, on one outline and one set of pins. The design is described in *Greenshank-PAU design plan* and its layout in
 *Greenshank-PAU floorplan*. What is seen at the ports and registers, including the register map, is specified in
 *Greenshank-PAU interface*.
 
-Release 1.1
------------
+Speed grades
+------------
 
-Release 1.1 is release 1.0 with one functional ECO, made on release 1.0's routed layout. It adds a threshold alarm that
-software sets: the register ``TS_THRESHOLD`` at 0x0102, ``TS_CODE`` bit 18, and ``ts_alarm`` as the registered OR of
-the sensor's own alarm and the threshold alarm (*Greenshank-PAU interface*, section *Threshold alarm*). For the chip
-this means the following.
+The two grades differ only in the period of ``clk_core``. Ports, pins, registers and cycle behaviour are the same, and
+so is the throughput of one 64-byte line per cycle.
 
-* The pins, their order and shapes, the outline, the placement of every release 1.0 cell, the clock tree and the
-  supply layers M8 and M9 with their vias are those of release 1.0, and sign-off holds them so. The abstract's pins and
-  obstructions are unchanged.
-* ``ts_alarm`` now has two sources. It is still one register on ``clk_ts`` next to the pin, with the same 16 ns
-  budget. The chip's thermal controller sees no difference until software enables the threshold.
-* Scan chain 15 (``clk_ts``) is 85 flops long, 14 more than in release 1.0. The other chains are unchanged.
-* Software written for release 1.0 must not write 0x0102, which was an unmapped address and is now ``TS_THRESHOLD``.
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_core``
+     - Bandwidth
+     - Layout
+   * - 1.41 GHz
+     - 709 ps
+     - 90 GB/s
+     - release 1.1, or release 2.0
+   * - 1.5 GHz
+     - 666 ps
+     - 96 GB/s
+     - release 2.0
+
+Release 2.0 is one layout, built at 666 ps and signed off at both periods. It is a drop-in for release 1.1, so the
+chip can take either GDS with nothing changed on its side. These are the same in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Held at
+   * - Outline
+     - 212.976 x 276.75 um
+   * - Signal pins
+     - the same names, edges, positions, layers and order (see *Pins*)
+   * - Supplies and bumps
+     - ``VDD``, ``VSS`` and ``VDDA_TS`` with their M9 pins, the core bump grid and the sensor's own bump (see
+       *Supplies, bumps and drop*)
+   * - Sensor
+     - place and 6 um keep-out, no signal routing on M1 to M5 above it (see *Sensor and alarm*)
+   * - M7
+     - one track in three reserved for chip routes over the whole block (see *Metal layers*)
+   * - Scan ports
+     - 16 chains on the same ports, ``scan_en`` common to all
+   * - ``clk_core`` mean insertion
+     - within 10 ps of release 1.1's, which is 317.6 ps at SS and 208.6 ps at FF, so the chip's clock tree needs no
+       change
+   * - External delays and uncertainties
+     - as in *Port timing*, at both grades
+
+At 666 ps the block keeps 325 ps of each fabric port's period and 290 ps of each memory port's, where it keeps 368 and
+333 ps at 709 ps. The chip's side of each interface has the same external delay at both grades. The SDC written out
+with the release 2.0 views carries ``clk_core`` at 666 ps, the period the layout is built for, so a chip of the
+1.41 GHz grade times the block with its own 709 ps clock. Note that the view ``greenshank_pau_fast.lib`` is the FF
+corner, not the 1.5 GHz grade.
+
+Figures of the 2.0 layout follow its release run.
+
+Threshold alarm
+---------------
+
+Software can set a threshold on the sensor's code that raises ``ts_alarm``. The register ``TS_THRESHOLD`` at 0x0102
+holds the threshold and its enable, ``TS_CODE`` bit 18 reads the threshold alarm, and ``ts_alarm`` is the registered
+OR of the sensor's own alarm and the threshold alarm (*Greenshank-PAU interface*, section *Threshold alarm*). The
+threshold alarm first appeared in release 1.1, where it was made on release 1.0's routed layout with the pins,
+outline, clock tree and supply layers left as they were. In release 2.0 it is part of the RTL. For the chip this
+means the following.
+
+* ``ts_alarm`` has two sources. It is one register on ``clk_ts`` next to the pin, with the 16 ns budget. Until
+  software enables the threshold it carries the sensor's own alarm alone.
+* Scan chain 15 (``clk_ts``) holds the threshold alarm's 14 flops.
+* Software written for release 1.0, where 0x0102 was an unmapped address, must not write it. A word such as
+  0xFFFF_FFFF would set a threshold of 0xFFF and enable it.
 * At power-up ``rst_cfg_n`` must have acted before ``rst_ts_n`` ends, or ``ts_alarm`` can stay unknown (the interface's
   *Clocks and resets*). Holding all three resets low together serves.
 * The threshold is compared on the assumption that the sensor's code rises with temperature, which the data sheet
   does not say. The sensor team must confirm it (see *Sensor and alarm*).
 
-The hand-off views of release 1.1 are built by ``make eco1-handoff`` into ``build/eco1/handoff/``, with the same files
-as release 1.0's, and its LEF and Liberty are kept in ``handoff/eco1/``.
+The hand-off views of release 1.1 are built from its release commit (b5fd733).
 
 Pins
 ----
@@ -114,7 +171,7 @@ Clocks and resets
      - Reset
      - Domain
    * - ``clk_core``
-     - 709 ps (1.41 GHz)
+     - 709 ps (1.41 GHz) or 666 ps (1.5 GHz)
      - ``rst_core_n``
      - datapath, lanes, SRAMs, core registers
    * - ``clk_cfg``
@@ -137,7 +194,8 @@ After power-up and after every core reset, software waits for ``STATUS`` bit 0, 
 tables, and then sets ``CONTROL.enable``. Until then ``fab_req_ready`` stays 0.
 
 The chip's clock tree balances against the block's insertion delay, the arrival at the block's registers measured
-from its clock pin. ``make clocks`` reads it on the final layout with its own extraction (run ``margin-3``):
+from its clock pin. ``make clocks`` reads it on the final layout with its own extraction. The figures below are those
+of release 1.0's layout (run ``margin-3``), whose clock tree release 1.1 keeps:
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +239,8 @@ Sign-off's own extraction gives nearly the same means, with TT as well (run ``si
      - 82.5 ps
      - 69.4 ps
 
+Release 2.0 holds the mean of ``clk_core`` within 10 ps of these sign-off figures at SS and FF.
+
 The port budgets count from the mean, and the port registers of ``clk_core`` lie within 26.7 ps of it at SS and 24.3 ps
 at FF. The SRAMs hang on the same tree. The tag ways' own clock buffers are sized for useful skew, so a way is clocked
 up to about 20 ps from its neighbours. That is inside the block and needs nothing from the chip.
@@ -208,13 +268,13 @@ scan port has 3.0 ns outside the block.
      - ``scan_in[14]``, ``scan_out[14]``, beside the register port
    * - 15
      - ``clk_ts``
-     - 85 (71 in release 1.0)
+     - 85
      - ``scan_in[15]``, ``scan_out[15]``, under the sensor
 
-The chain lengths are those of the final layout (``build/pnr/scan_chains.txt``, and for release 1.1
-``build/eco1/pnr/scan_chains.txt``), where the chains are ordered along the clock tree. The ECO of release 1.1 puts its
-14 new flops into chain 15 as one run, beside the chain's flops nearest them. Every scan flop shifts in the complement of the flop before it, so the test patterns must account for
-the inversion along each chain. ``scan_en`` must be 0 in functional operation. No chain ends on a synchroniser's
+The chain lengths are those of release 1.1's layout, where the chains are ordered along the clock tree. The final
+layout writes them to ``build/pnr/scan_chains.txt``, and the lengths of release 2.0 may differ, with the same ports.
+Every scan flop shifts in the complement of the flop before it, so the test patterns must account for the inversion
+along each chain. ``scan_en`` must be 0 in functional operation. No chain ends on a synchroniser's
 first stage.
 
 Supplies, bumps and drop
@@ -323,8 +383,8 @@ sheet gives one figure for each delay and constraint, so the three corners carry
 
 The sensor team must confirm the following:
 
-* That the code rises with temperature. The threshold alarm of release 1.1 is raised by a code at or above the
-  threshold, so a code that falls with temperature would raise it when the sensor is cool and never when it is hot.
+* That the code rises with temperature. The threshold alarm is raised by a code at or above the threshold, so a code
+  that falls with temperature would raise it when the sensor is cool and never when it is hot.
 * The minimum clock-to-output delay. Any figure above 0 ns only adds hold margin at the capturing flops.
 * That the outputs change only after a rising edge of ``clk`` and ``start`` is sampled only on it.
 * That 1.2 ns, 0.4 ns and 0.2 ns hold at every corner, from SS (0.63 V, 100 C) to FF (0.77 V, 0 C).
@@ -485,8 +545,8 @@ Known limits
   specification's SRAM and sensor powers, so those figures are estimates.
 - The sensor views rest on the data sheet's few figures and the assumptions listed above, which the sensor team must
   confirm. Hold at the sensor's capturing flops at FF is 13 to 19 ps with the earliest output change at the clock edge.
-- The threshold alarm of release 1.1 takes the sensor's code to rise with temperature, which the data sheet does not
-  state.
+- The threshold alarm takes the sensor's code to rise with temperature, which the data sheet does not state.
 - The GDS has fill cells but no metal fill. The kit's density rules on M5 were not measured.
-- Setup at SS closes with 17.6 ps on the flow's extraction and 21.0 ps at sign-off, with most of the tightest paths in
-  the tag cycle. Small changes to the layout have moved the figure by up to about 9 ps.
+- At 709 ps, setup at SS on release 1.1's layout closes with 17.6 ps on the flow's extraction and 21.0 ps at
+  sign-off, with most of the tightest paths in the tag cycle. Small changes to the layout have moved the figure by up
+  to about 9 ps.

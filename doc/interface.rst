@@ -7,9 +7,7 @@ source's permission entry, translates its address through the segment decoder, a
 registers, fully enough to write a testbench from. The sizing parameter ``LANES`` is 6, and it is set in one place,
 ``LANES`` in ``rtl/pau_pkg.sv``, which the testbench package and the reference model read.
 
-This is the interface of release 1.1. It differs from release 1.0 only in the sensor domain: release 1.1 adds the
-threshold alarm (``TS_THRESHOLD``, ``TS_CODE`` bit 18 and the second source of ``ts_alarm``), and the text marks
-each place where release 1.0 behaved otherwise.
+The block comes in two speed grades, which differ only in the period of ``clk_core`` (see *Speed grades*).
 
 Clocks and resets
 -----------------
@@ -22,7 +20,8 @@ Clocks and resets
      - Description
    * - ``clk_core``
      - in
-     - Core clock, 709 ps (1.41 GHz). Fabric, memory and scan ports are timed on it.
+     - Core clock, 709 ps (1.41 GHz) or 666 ps (1.5 GHz) by speed grade. Fabric, memory and scan ports are timed
+       on it.
    * - ``clk_cfg``
      - in
      - Register port clock, 5 ns (200 MHz).
@@ -36,13 +35,35 @@ Clocks and resets
        falls, and leave reset at the third edge after it rises. Each must be held low for at least four cycles of
        its clock. Outputs are undefined before the first reset has acted. At power-up ``rst_cfg_n`` must have acted
        before ``rst_ts_n`` ends (holding all three low together serves), because the sensor domain takes its register
-       requests from the register port. Otherwise the sensor registers, and from release 1.1 ``ts_alarm``, can stay
-       unknown until the first write to ``TS_THRESHOLD`` or the next sensor reset.
+       requests from the register port. Otherwise the sensor registers and ``ts_alarm`` can stay unknown until the
+       first write to ``TS_THRESHOLD`` or the next sensor reset.
    * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, in, out
      - Full scan, 16 chains. ``scan_en`` is 0 in functional operation.
 
 The three clocks are asynchronous to each other. Every port is registered on its own clock next to its pin.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is offered with ``clk_core`` at either of two periods. Both grades have the same ports, pins, registers and
+cycle behaviour, so every cycle count in this document holds at either one, and so does the throughput in lines per
+cycle. Only the time per cycle differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_core``
+     - Bandwidth at one 64-byte line per cycle
+   * - 1.41 GHz
+     - 709 ps
+     - 90 GB/s
+   * - 1.5 GHz
+     - 666 ps
+     - 96 GB/s
+
+``clk_cfg`` and ``clk_ts`` are the same at both grades.
 
 Fabric request port
 -------------------
@@ -103,7 +124,8 @@ sources each (indices 0 to 255, 256 to 511 and 512 to 682), so a register write 
 source of the same macro.
 
 A lane issues at most one line every four cycles, and the egress passes one line a cycle to the memory port. With
-sources spread evenly over the six lanes the unit sustains one line a cycle. Sources on four lanes alone still give
+sources spread evenly over the six lanes the unit sustains one line a cycle, which is 90 GB/s at 1.41 GHz and
+96 GB/s at 1.5 GHz. Sources on four lanes alone still give
 4 x 1/4 = 1.0 line a cycle of lane capacity, so the unit holds one line a cycle with two lanes idle.
 
 Timing of line requests
@@ -311,8 +333,8 @@ would cost every write a read of the addressed word.
 --------------
 
 ``ts_alarm`` is the registered OR of the sensor's own over-temperature alarm and the threshold alarm (see *Threshold
-alarm*), on ``clk_ts``. It is 0 while the sensor domain is in reset. In release 1.0 it was the sensor's alarm alone, which is
-also what release 1.1 gives while the threshold alarm is disabled.
+alarm*), on ``clk_ts``. It is 0 while the sensor domain is in reset. While the threshold alarm is disabled it carries
+the sensor's alarm alone.
 
 Registers
 ---------
@@ -390,13 +412,12 @@ description leaves out read 0.
      - sensor
      - RO
      - Bits 11:0 the last code, bit 16 a code has been captured since sensor reset, bit 17 the registered alarm
-       (``ts_alarm``), bit 18 the threshold alarm. Bit 18 is present from release 1.1 and read 0 in release 1.0.
+       (``ts_alarm``), bit 18 the threshold alarm.
    * - 0x0102
      - ``TS_THRESHOLD``
      - sensor
      - RW
-     - Bits 11:0 ``threshold``, bit 16 ``enable``, other bits read 0. Cleared by sensor reset. Present from release
-       1.1; in release 1.0 the address was unmapped.
+     - Bits 11:0 ``threshold``, bit 16 ``enable``, other bits read 0. Cleared by sensor reset.
    * - 0x1000 to 0x1FFF
      - ``PERMISSION[src]``
      - core
@@ -444,29 +465,26 @@ Sensor
 ------
 
 The sensor controller starts a conversion every ``TS_INTERVAL`` cycles of ``clk_ts`` by a one-cycle ``start`` pulse to
-the sensor, unless one is still running. It captures ``code`` on the cycle that ``done`` is 1. The sensor's ``alarm`` is
-registered onto ``ts_alarm``.
+the sensor, unless one is still running. It captures ``code`` on the cycle that ``done`` is 1. The sensor's ``alarm``,
+ORed with the threshold alarm, is registered onto ``ts_alarm``.
 
 Threshold alarm
 ~~~~~~~~~~~~~~~
 
-From release 1.1 the chip's thermal controller can also be alarmed at a temperature that software sets. The threshold
-alarm is 1 while ``TS_THRESHOLD`` bit 16 (``enable``, not to be confused with ``CONTROL`` bit 0) is 1, a code has been
-captured since sensor reset (``TS_CODE`` bit 16), and the last captured code is at or above ``threshold``. It is 0
-otherwise. ``ts_alarm`` is 1 in the cycle after one in which the sensor's ``alarm`` or the threshold alarm is 1.
-``TS_CODE`` bit 18 reads the threshold alarm itself, and bit 17 reads ``ts_alarm``, so software can tell which source
-raised the pin: bit 17 at 1 with bit 18 at 0 is the sensor's own alarm. While bit 18 is 1, bit 17 is 1 whatever the
-sensor's alarm does, so to see the sensor's alarm alone software clears ``enable`` and reads ``TS_CODE`` again at
-least two ``clk_ts`` cycles later. The code is taken to rise with temperature, which the sensor's data sheet does not
-state (see the integration notes).
+The chip's thermal controller can also be alarmed at a temperature that software sets. This threshold alarm first
+appeared in release 1.1. It is 1 while ``TS_THRESHOLD`` bit 16 (``enable``, not to be confused with ``CONTROL`` bit 0)
+is 1, a code has been captured since sensor reset (``TS_CODE`` bit 16), and the last captured code is at or above
+``threshold``. It is 0 otherwise. ``ts_alarm`` is 1 in the cycle after one in which the sensor's ``alarm`` or the
+threshold alarm is 1. ``TS_CODE`` bit 18 reads the threshold alarm itself, and bit 17 reads ``ts_alarm``, so software
+can tell which source raised the pin: bit 17 at 1 with bit 18 at 0 is the sensor's own alarm. While bit 18 is 1, bit 17
+is 1 whatever the sensor's alarm does, so to see the sensor's alarm alone software clears ``enable`` and reads
+``TS_CODE`` again at least two ``clk_ts`` cycles later. The code is taken to rise with temperature, which the sensor's
+data sheet does not state (see the integration notes).
 
-With ``enable`` at 0 the threshold alarm is 0, and every port and every register of release 1.0 behaves exactly as in
-release 1.0, except at address 0x0102 itself. ``TS_THRESHOLD`` can be written and read back either way, so a threshold
-can be set before it is enabled. Release 1.0 answered 0x0102 in the register port as an unmapped address (reads 0,
-writes ignored, acknowledged within a few ``clk_cfg`` cycles, even during a sensor reset). Release 1.1 stores the
-write, and the access waits for ``clk_ts`` and for the end of a sensor reset like the other sensor registers. Software
-written for release 1.0 must therefore not write 0x0102: a word such as 0xFFFF_FFFF would set a threshold of 0xFFF
-and enable it.
+With ``enable`` at 0 the threshold alarm is 0, ``TS_CODE`` bit 18 reads 0 and ``ts_alarm`` follows the sensor's
+alarm alone. ``TS_THRESHOLD`` can be written and read back either way, so a threshold can be set before it is enabled.
+An access to ``TS_THRESHOLD`` waits for ``clk_ts`` and for the end of a sensor reset, like those to the other sensor
+registers.
 
 Timing is counted in ``clk_ts`` rising edges. Let edge *n* be the one that captures a code (``done`` is 1 in the cycle
 before it) or performs a ``TS_THRESHOLD`` write. From edge *n* the threshold alarm and ``TS_CODE`` bit 18 give the new

@@ -3,7 +3,8 @@ Greenshank-PAU design plan
 
 Greenshank-PAU is the peer access unit of one fabric port. Requests and write data flow west to east, from the fabric
 port through the ingress, the lanes and the egress to the memory controller. Read data and completions flow east to west.
-The block is one flat level on ASAP7 at 1.41 GHz with six lanes, 56 SRAMs and the thermal sensor macro.
+The block is one flat level on ASAP7 at 1.41 GHz with six lanes, 56 SRAMs and the thermal sensor macro. A second
+speed grade runs ``clk_core`` at 1.5 GHz on the same outline and pins (see *Speed grade*).
 What is seen at the ports and registers is specified in *Greenshank-PAU interface*, which binds where the two differ.
 
 Each request is steered by its source ID to one of ``LANES`` lanes. A lane checks the source's permission word, maps the
@@ -95,7 +96,7 @@ synchronous and active low (``rst_n``), one per clock domain, from ``pau_reset_s
      - Core side of the register handshake, ``CONTROL``, ``STATUS``, counters, table accesses to the lanes.
    * - ``pau_ts_ctrl``
      - ts
-     - Sensor side of the register handshake, conversion control, code capture, alarm register.
+     - Sensor side of the register handshake, conversion control, code capture, threshold alarm, alarm register.
    * - ``pau_sync``
      - any
      - Two-flop synchroniser without reset.
@@ -530,7 +531,7 @@ The block has three clocks, asynchronous to each other:
      - Period
      - Logic
    * - ``clk_core``
-     - 709 ps
+     - 709 ps, or 666 ps at the 1.5 GHz grade
      - all of the datapath, the lanes, the SRAMs, ``pau_core_regs``
    * - ``clk_cfg``
      - 5 ns
@@ -542,7 +543,8 @@ The block has three clocks, asynchronous to each other:
 Only the register unit crosses between them, by four-phase handshakes. Each request and acknowledge passes a
 ``pau_sync``. The command and the read data are held while their handshake signal is high, and are loaded only after
 the synchronised handshake, which makes them qualified crossings. The constraints bound each held bus by one period of
-the faster of its two clocks, so it settles well before the request is seen.
+the faster of its two clocks, so it settles well before the request is seen. The core period in these bounds is the
+grade's own (709 or 666 ps), from the same variable that sets the clock.
 
 .. list-table::
    :header-rows: 1
@@ -556,12 +558,12 @@ the faster of its two clocks, so it settles well before the request is seen.
      - ``clk_core``
      - ``core_req``
      - ``cmd_write``, ``cmd_addr``, ``cmd_wdata``
-     - 709 ps
+     - one core period
    * - ``clk_core``
      - ``clk_cfg``
      - ``core_ack``
      - ``core_rdata``
-     - 709 ps
+     - one core period
    * - ``clk_cfg``
      - ``clk_ts``
      - ``ts_req``
@@ -581,12 +583,12 @@ Clock gates (``pau_clock_gate``, 161 at six lanes) sit only on inner registers: 
 entries, the H3 registers, the overflow keys, the line register, the table read-back, the response results, the
 read-data pipeline and the completion queue. Their test enable is ``scan_en``, so every gated flop shifts. Port
 registers are never gated and use a load-enable multiplexer instead. A gate adds 40 to 55 ps at SS, and the port
-registers of both long edges must arrive within 5% of the period (35 ps) of the mean.
+registers of both long edges must arrive within 5% of the period (35 ps, or 33 ps at 666 ps) of the mean.
 
 ``clk_core`` enters at the middle of the south edge. Its tree is a trunk from the pin to the centre of the sinks with
 leaf trees below it, skew bounded for the port-register window, and every SRAM clock pin on an ungated leaf of the
-register tree, so that the SRAMs are clocked with the flops around them. No clock tree has been built in a recorded run
-yet.
+register tree, so that the SRAMs are clocked with the flops around them. The insertion delays of the released tree
+are given in *Greenshank-PAU integration notes*, section Clocks and resets.
 
 Resets
 ------
@@ -611,7 +613,7 @@ scan flops have no reset pin. A raw reset enters only its synchroniser. What eac
      - ``cfg_ack``, ``cfg_rdata``, the access state, ``core_req`` and ``ts_req``. A 40-cycle quiet counter is loaded.
      - The held command and the acknowledge synchronisers, which another domain may still be using.
    * - ``rst_ts_n``
-     - ``TS_INTERVAL``, the conversion state, the code, ``start``, the handshake and ``ts_alarm``.
+     - ``TS_INTERVAL``, ``TS_THRESHOLD``, the conversion state, the code, ``start``, the handshake and ``ts_alarm``.
      - The sensor macro, which has no reset.
 
 The quiet interval covers the slowest stale acknowledge. After a register-port reset drops ``ts_req``, the sensor side
@@ -654,7 +656,8 @@ and take the fabric ports' 320 ps, which keeps the chain ends next to their pins
 Timing budgets
 --------------
 
-All budgets are at SS, 0.63 V, 100 C with 5% OCV, 21 ps of setup uncertainty and 8 ps of hold uncertainty.
+All budgets are at SS, 0.63 V, 100 C with 5% OCV, 21 ps of setup uncertainty and 8 ps of hold uncertainty. They are
+given here at the specification's 709 ps. The same budgets at 666 ps are in *Speed grade*.
 
 Stage budget. A core register-to-register path has 709 - 21 = 688 ps before OCV, clock-to-Q and setup. The LVT scan
 flops have 77 to 94 ps of clock-to-Q and 19 to 34 ps of setup at SS, and OCV takes about 30 ps of a full path, so about
@@ -770,12 +773,164 @@ Changes from the architecture
 
 The review table is in *Design review*.
 
+Speed grade
+-----------
+
+Release 2.0 adds a 1.5 GHz grade, with ``clk_core`` at 666 ps (96 GB/s at one line per cycle). We build the layout
+once, at 666 ps, and sign that one layout off twice. As ``greenshank_pau`` it is held to the specification's limits at
+709 ps, and as ``greenshank_pau_fast`` to the 1.5 GHz grade's limits, which differ from the specification's only in
+the core period. The constraints read the core period from the variable ``CORE_PERIOD``, which the flow and each
+sign-off configuration's modes set, so both grades read one set of constraints. The crossing bounds take the same
+variable, and so must our clock and skew scripts. If the 1.5 GHz grade misses a limit, the block still stands signed off at
+1.41 GHz on the same layout, and the miss is listed against ``greenshank_pau_fast``.
+
+The function is release 1.1's, threshold alarm included, and the interface is the same at both grades. The cycle
+behaviour may change only within the specification. An idle header must still reach the memory port within 12
+cycles, the unit must still carry at least 0.98 lines per cycle, hit or duplicate must still be decided in the tag
+cycle with both earlier writes bypassed, and later headers of a lane must still wait behind one that waits for a full
+set.
+
+What stays the same for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.5 GHz layout is a drop-in for the 1.41 GHz one, so the chip can take either GDS unchanged. Everything the chip
+sees is held as it is in release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Held at
+   * - Outline
+     - 212.976 x 276.75 um
+   * - Signal pins
+     - the same names, edges, positions, layers and order
+   * - Supplies and bumps
+     - ``VDD``, ``VSS`` and ``VDDA_TS`` with their M9 pins, the core bump grid and the sensor's own bump
+   * - Sensor
+     - centre at 60% of the width and 35% of the height, 6 um keep-out, no signal routing on M1 to M5 above it
+   * - M7
+     - one track in three free for chip routes over the whole block
+   * - Scan ports
+     - 16 chains on the same ports, ``scan_en`` common to all
+   * - ``clk_core`` mean insertion
+     - within 10 ps of release 1.1's, which is 317.6 ps at SS and 208.6 ps at FF
+
+The chip's clock tree is balanced against the block's mean ``clk_core`` arrival. A mean 10 ps later at FF would take
+10 ps of hold from every fabric and memory input register and 10 ps of setup from the neighbouring blocks, and the
+chip would have to rebuild its tree. The mean of the 2.0 layout is read at SS and FF and held to these figures.
+
+Inside the outline the floorplan may move macros to shorten the tag cycle's wires, with the way pins facing the
+lookup logic, but the pins, the sensor and the grid stay where they are. SLVT goes where the 666 ps paths need it,
+under the 28% cap. Every other clock, budget and limit is the specification's, unchanged. That covers the
+uncertainties, the external delays, scan shift at 100 MHz, the drop limits, the SLVT cap and the frozen utilisation.
+
+Budgets at 666 ps
+~~~~~~~~~~~~~~~~~
+
+The budgets of *Timing budgets* carry over with the shorter period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at SS
+     - At 709 ps
+     - At 666 ps
+   * - Register to register, before OCV, clock-to-Q and setup
+     - 709 - 21 = 688 ps
+     - 666 - 21 = 645 ps
+   * - Left for logic and wire after 94 ps clock-to-Q, 34 ps setup and 30 ps OCV
+     - about 530 ps
+     - about 490 ps
+   * - Tag cycle, left for logic and wire after 240 ps SRAM access, setup and OCV (estimate)
+     - about 394 ps
+     - about 351 ps
+   * - Fabric ports (and core scan ports), pin to register
+     - 709 - 320 - 21 = 368 ps
+     - 666 - 320 - 21 = 325 ps
+   * - Memory ports, pin to register
+     - 709 - 355 - 21 = 333 ps
+     - 666 - 355 - 21 = 290 ps
+   * - Port registers from the mean clock arrival, 5% of the period
+     - 35 ps
+     - 33 ps
+
+The port budgets still leave only a short wire after clock-to-Q or setup, so the port registers stay within about
+20 um of their pins. We keep a setup margin at SS of at least 2% of the period, 13 ps, in the flow and at sign-off.
+
+Dynamic power rises with the clock, by at most 709 / 666, or 6.5%. The static drop of release 1.1 (1.36% on ``VDD``,
+1.43% on ``VSS``) therefore rises to at most about 1.45% and 1.53%, against 2.5%. The sensor supply does not change.
+These figures rest on the specification's SRAM power and are estimates.
+
+Release 1.0 closed setup at SS with +17.6 ps in the flow and +21.0 ps at sign-off. With the same path delays the
+shorter period leaves about -25 ps and -22 ps, so about 39 ps must be found in the flow to reach the margin. The
+tightest endpoints are in the tag cycle (the way read to the H1 fields and to the header queue's read pointer), the
+32-bit core counters, the completion port's data registers and a decoder chip enable. Repair alone cannot find that
+much on these paths, so each needs its cause removed in the RTL.
+
+RTL changes for 666 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every change keeps the cycle behaviour within the specification, as above. Two cures for the tag cycle's wide hold
+enable are ruled out because they break the lane. Capturing H1 whatever the outcome loses a header that finds its
+set full, and replaying a full-set header from H2 behind later ones lets later headers of its lane pass it.
+Registering the ways' write ports would leave the H1 bypass one write short, so a third copy of a key could be
+inserted a second time. A change of the stalls, re-reads or bypasses is run through the pipeline and collision models
+of *Replay and ordering models* before it goes into the RTL.
+
+We built release 1.1's RTL at 666 ps through placement and the clock tree and grouped the worst 100 endpoints at SS
+by cause (run record *Speed grade*). Each change below answers one group of that report or of the layout runs after
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause in the report
+     - Change
+   * - Way read, compare and hit decision, then five buffers to the load enables of about 100 H1 registers (-29 ps)
+     - The decision is cloned per group of about a dozen H1 registers, each clone made from its own copies of
+       ``h1_valid`` and ``h1_fresh``. H1's 38-bit offset, placed near H2 and the decoder, is taken from the queue head
+       at every edge and held apart, and a register of the decision picks between the two a cycle later.
+   * - H2 outcome and the response path reaching the tables' address pins through the H0 read select (-30 ps)
+     - The select is a register, ``read_h1``, set a cycle ahead from this cycle's H2 stall. H1's freshness follows
+       it exactly, so an H2 stall costs one more cycle and H1 never decides on words read for another header.
+   * - The H2 insert bypass selecting the whole way word ahead of the key compare (-69 ps after the first two)
+     - Each bypass source is compared with H1's key on its own, and the bypass picks one valid and one match bit.
+   * - Decoder word to the segment checks in one cycle (-39 ps)
+     - The entry, domain and limit checks go to H2 in three registers and are joined there.
+   * - Queue head to the ways' address through the key hash (-27 ps), and to the line carry (-21 ps)
+     - A queue entry carries its tag set and the carry of its low line bits, worked out on the way in.
+   * - Register decode ``access_addr`` to ``source_lane`` (-20 ps) and the 32-bit counters (about -31 ps)
+     - The decode is registered a cycle earlier. Counters count with a registered carry between the halves and a
+       read returns the high half plus the pending carry, so a read in the cycle after the low half wraps is exact.
+   * - Completion merge from the lanes' status queues to the port registers (-8 ps)
+     - The merge picks its source a cycle ahead from registers.
+   * - Line engine address from the queue head (-5 ps)
+     - Later lines of a request add one to the previous line's address.
+
+Two layout causes followed in the routed runs. The tag ways were clocked about 55 ps after the H1 registers they
+feed, so they now hang one level higher in the tree. With that the tree came out 26 ps later than release 1.1's at SS,
+and the two largest clock buffers bring it back. Idle latency stays at 10 cycles.
+
+Both lane models take the registered read select. It is a flop that takes this cycle's H2 stall as its guess for the
+next cycle, and H1's freshness is computed from the same flop, so a read made for the queue head while H1 stays, or
+for H1 while the head moves up, is thrown away and H1 reads again. The collision model follows the RTL cycle by cycle
+and takes H1's words from the set that was actually addressed. Fault variants that take the address or the freshness
+from the unregistered select are caught in both models. The models check safety only and count no cycles, so the
+cycle that an H2 stall now costs is left to the latency and throughput runs. The cloned decision, the taken and held
+offset and the compare-then-select bypass change no cycle and are not modelled.
+
 RTL freeze
 ----------
 
 The four-lane RTL was frozen once, and the outline with it at 189.54 x 246.51 um. The move to six lanes reopened both.
-The RTL is frozen again as of the change that adds the carry of the low line bits in H0 (4e0e9b5), the last change
-that the six-lane layout runs called for (*Six-lane layout and closure*). The outline is frozen with it at
+The RTL was frozen again as of the change that adds the carry of the low line bits in H0 (4e0e9b5), the last change
+that the six-lane layout runs called for (*Six-lane layout and closure*). The outline was frozen with it at
 212.976 x 276.75 um (58,941 um²), worked out from the first routed six-lane area at 62% as the floorplan document
-derives. From here on a change to the RTL needs a reason from a report, a review or a failing test, and the frozen
-design's RTL and scripts stay as they are, so that an ECO is a script on its database.
+derives. From then on a change to the RTL needed a reason from a report, a review or a failing test, and the frozen
+design's RTL and scripts stayed as they were, so that release 1.1's threshold alarm was made as an ECO script on
+release 1.0's database. Releases 1.0 and 1.1 still build from their own commits (573554f and b5fd733).
+
+The threshold alarm is now part of the RTL, and the 1.5 GHz grade reopened the RTL for the changes that its timing
+called for (see *Speed grade*). The RTL of release 2.0 is frozen as of the change listed there (c500424), and the
+outline stays frozen. A later change needs a reason from a report, a review or a failing test.
