@@ -42,3 +42,9 @@ release-1,2026-12-23,cf757b0,sign-off,21.0,0.0,7.3,,0,58941,make signoff --relea
 eco1-record,2026-12-23,60033a0,sign-off,21.0,0.0,7.3,,0,58941,ECO 1 on release 1.0's build with --record: SIGNOFF PASS greenshank_pau_eco1 (31 checks); 349 cells added, 166 removed, 0 moved, 868 nets rerouted; drop analysed without the bump points (see eco1-ir)
 eco1-ir,2026-12-23,b5fd733,sign-off,,,,,,58941,ECO 1 drop with the block's bump points (--only ir on the eco1-record build): VDD 1.36%, VSS 1.43%, VDDA_TS 0.36%
 release-2,2026-12-23,b5fd733,sign-off,21.0,0.0,7.3,,0,58941,make signoff --release from an empty build in a fresh clone: SIGNOFF PASS greenshank_pau (31 checks) and greenshank_pau_eco1 (32 checks; 3 faults; record within 2%); pending empty; 120 min
+grade-trial,2026-12-23,2ca8c63,clock tree,-38.9,-4181.4,4.7,,,58941,release 1.1's RTL at 666 ps; worst 100 endpoints grouped by cause in runs/speed_grade.rst
+grade-3,2026-12-23,c500424,routed,-25.4,-1020.1,7.2,,0,58941,666 ps RTL changes before the layout ones; tag cycle of lanes 2 and 3 left
+grade-4,2026-12-23,c500424,routed,13.8,0.0,4.8,,0,58941,tag ways one level higher in the tree; table reads chosen from registers failed the bench registers run (watchdog)
+grade-5,2026-12-23,c500424,routed,-16.4,-206.7,7.5,,0,58941,table reads as before; offset registers far from the ways
+grade-6,2026-12-23,c500424,routed,19.1,0.0,9.6,,0,58941,H1 offset taken and held; mean insertion 343.9/222.0 ps fails the 10 ps window
+grade-7,2026-12-23,5b02b89,routed,13.0,0.0,8.0,,0,58941,BUFx16f and BUFx24 in the tree: mean insertion 319.1/211.6 ps; layout of release 2.0
