@@ -252,3 +252,47 @@ simulation of the two changed modules of their own. These cases were found sound
      - medium
      - Listed in the integration notes for the sensor team to confirm. No polarity bit was added.
      - none; the sensor team's statement closes it
+
+Review of the 1.5 GHz speed grade
+---------------------------------
+
+The plan's speed-grade section was reviewed once, from the requirements, the plan, the two grades' limits and the
+block as released (1.0 and 1.1), mainly against the budgets. Nothing was run for that review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - Two cures for the H1 hold break the lane. Capturing H1 whatever the outcome loses a header that finds its set
+       full while the next one is at the queue head. Replaying a full-set header from H2 behind later ones lets a
+       later header of its lane pass it.
+     - high
+     - Neither is used. The decision is cloned per group of H1 registers, each clone from its own copies of
+       ``h1_valid`` and ``h1_fresh``, and H1's offset is taken every edge and picked by a register of the decision, so
+       no header is lost and the lane's order stays. No stall or replay changed for it.
+     - locked bench ``fullsets``, ``latency`` and ``ordering``; equivalence of both netlists with the RTL
+   * - Registering the tag ways' write ports leaves the bypass one write short: a third copy of a key reads a word
+       that neither bypass covers and is inserted a second time.
+     - high
+     - The write ports stay as they were. Only the H0 read select is a register, and H1's freshness follows it, so
+       idle latency stays at 10 cycles.
+     - locked bench ``duplicates``; pipeline and collision models with three new fault variants
+   * - The plan did not say which testbench is locked. Release 1.0's bench fails on the merged RTL at 0x0102, which
+       would block sign-off and leave the threshold alarm untested.
+     - high
+     - The locked bench is release 1.0's with release 1.1's testbench change applied.
+     - lock check; bench 17 of 17 on the merged RTL; fault ``threshold_above``
+   * - A counter with a registered carry between its halves reads 65,536 low for a cycle after the low half wraps.
+       The locked bench reads counters only after traffic stops.
+     - medium
+     - A read returns the high half plus the pending carry, on the read path.
+     - ``make counter-test`` (fails on the copy without the carry add)
+   * - The drop-in list held pins and outline but not the clock insertion delay, against which the chip's tree is
+       balanced.
+     - medium
+     - The mean ``clk_core`` insertion must stay within 10 ps of release 1.1's at SS and FF, and the clock script
+       holds it there, with the period taken from ``CORE_PERIOD``. Release 2.0 reads 319.1 ps and 211.6 ps.
+     - ``make clocks`` (fails on a table 15 ps late); integration notes
