@@ -296,3 +296,40 @@ block as released (1.0 and 1.1), mainly against the budgets. Nothing was run for
      - The mean ``clk_core`` insertion must stay within 10 ps of release 1.1's at SS and FF, and the clock script
        holds it there, with the period taken from ``CORE_PERIOD``. Release 2.0 reads 319.1 ps and 211.6 ps.
      - ``make clocks`` (fails on a table 15 ps late); integration notes
+
+Review of the changed lane pipeline
+-----------------------------------
+
+The lane's header pipeline as changed for 666 ps was reviewed once, from the requirements, the interface document and
+the change alone, on paper. The reviewer worked three copies of one key across a one- and a two-cycle H2 stall, a full
+set freed by a response in the cycle it is found full and in the cycle after, a response write against an insert in
+H2, a core reset in the middle of a stall with the first header after it, and scan loads followed by a functional
+reset. It also checked that the group copies equal ``h1_valid`` and ``h1_fresh`` at every edge, that the taken and
+held offset behaves as a load-enable register, that comparing each bypass source before selecting equals the old
+select-then-compare, that H1 never decides on words read for another header, and that the tag set and line carry in
+the queue entry equal what H0 and H1 worked out before. These were found sound. The faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - An H2 stall now costs the headers behind it one more cycle: after a one-cycle write-port collision the header
+       in H1 moves a cycle later and the next one decides a cycle later, because the read select learns of the stall
+       and of its end a cycle late. The stalled header itself still waits one cycle.
+     - low
+     - Accepted, as the price of keeping the stall off the tables' address pins. No timed rule of the interface
+       document breaks, since the header behind a collision always waits for the stalled header's lines anyway.
+     - none measures the cycles; bench ``latency`` and ``workload`` hold the limits (10 cycles, 0.999 lines per
+       cycle)
+   * - A comment above the H2 stall still says that H0 re-reads for H1 in the same cycle.
+     - low
+     - To be reworded at the next RTL change; the comment at H0 gives the behaviour.
+     - none (comment only)
+   * - Synthesis could merge each group's copies of ``h1_valid`` and ``h1_fresh`` with the originals, which would undo
+       the fan-out split.
+     - low
+     - The synthesis script keeps equal registers. The synthesized netlist holds six copies a lane (36 of each).
+     - synthesized netlist; setup at 666 ps
