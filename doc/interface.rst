@@ -431,8 +431,9 @@ description leaves out read 0.
        held; a write to the high word writes the 64-bit entry, with the held low word, to every lane's copy. Reads
        return lane 0's copy.
 
-Counters are 32 bits, wrap, count in ``clk_core`` beside their events, and are cleared by core reset. Permission and
-decoder contents are kept across a core reset and are undefined after power-up.
+Counters are 32 bits, wrap, count in ``clk_core`` beside their events, and are cleared by core reset. A read returns
+the exact count, also in the cycle after the low half wraps. Permission and decoder contents are kept across a core
+reset and are undefined after power-up.
 
 Decoder entry:
 
