@@ -59,6 +59,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the 16 chains are stitched after the first global placement"
 
+# Registers that synthesis moved
+# Synthesis folds each counter's registered carry into its high half and the read add into the
+# read data, so these registers hold other values than the RTL's from cycle to cycle. The
+# equivalence checker proves the synthesized netlist equal to the RTL with registers free.
+[[retimed]]
+registers = ["u_core_regs.counter_high*", "u_core_regs.counter_carry*", "u_core_regs.core_rdata*"]
+reason = "synthesis folds the counters' registered carry into the high halves and the read add into the read data; proved equal to the RTL by make equiv-synth"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
