@@ -11,3 +11,7 @@ vars = { CORE_PERIOD = "666" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD = "666" }
+
+# The workload runs at this grade's period, so power is judged at 1.5 GHz.
+[power]
+workload = "test=workload +period_ns=0.666"
