@@ -60,11 +60,13 @@ chip can take either GDS with nothing changed on its side. These are the same in
 
 At 666 ps the block keeps 325 ps of each fabric port's period and 290 ps of each memory port's, where it keeps 368 and
 333 ps at 709 ps. The chip's side of each interface has the same external delay at both grades. The SDC written out
-with the release 2.0 views carries ``clk_core`` at 666 ps, the period the layout is built for, so a chip of the
-1.41 GHz grade times the block with its own 709 ps clock. Note that the view ``greenshank_pau_fast.lib`` is the FF
-corner, not the 1.5 GHz grade.
+with the release 2.0 views carries ``clk_core`` at 666 ps, the period the layout is built for, and
+``greenshank_pau_func_709ps.sdc`` carries it at 709 ps for a chip of the 1.41 GHz grade. Note that the view
+``greenshank_pau_fast.lib`` is the FF corner, not the 1.5 GHz grade.
 
-Figures of the 2.0 layout follow its release run.
+Release 2.0's layout, from the flow's own extraction (run ``grade-7``), puts the mean ``clk_core`` insertion at
+319.1 ps at SS and 211.6 ps at FF, 1.5 and 3.0 ps after release 1.1's, and the port registers of both long edges
+within 24.5 ps (SS) and 16.3 ps (FF) of it, against 33.3 ps. Sign-off's own extraction (run ``record-666``) gives 317.1 ps at SS and 211.0 ps at FF. At the workload of 666 ps the block takes 592 mW at TT, an estimate on the specification's SRAM power, and the static drop stays within the limits (``record-666``).
 
 Threshold alarm
 ---------------

@@ -48,3 +48,6 @@ grade-4,2026-12-23,c500424,routed,13.8,0.0,4.8,,0,58941,tag ways one level highe
 grade-5,2026-12-23,c500424,routed,-16.4,-206.7,7.5,,0,58941,table reads as before; offset registers far from the ways
 grade-6,2026-12-23,c500424,routed,19.1,0.0,9.6,,0,58941,H1 offset taken and held; mean insertion 343.9/222.0 ps fails the 10 ps window
 grade-7,2026-12-23,5b02b89,routed,13.0,0.0,8.0,,0,58941,BUFx16f and BUFx24 in the tree: mean insertion 319.1/211.6 ps; layout of release 2.0
+release-3,2026-12-23,5905ccf,final,13.0,0.0,8.0,,0,58941,make signoff from an empty build: every stage and own check passed; sign-off step refused --record with --release
+record-666,2026-12-23,5905ccf,sign-off,,,,,0,58941,signoff --record greenshank_pau_fast on the release-3 build: SIGNOFF PASS (30 checks)
+record-709,2026-12-23,5905ccf,sign-off,,,,,0,58941,signoff --record greenshank_pau on the release-3 build: stopped before it ended at the end of the session; no check failed until then

@@ -7,110 +7,123 @@ and retries by their outstanding tag, and issues 64-byte line reads and writes i
 controller on its east edge. Completions go back to the fabric. It is one flat block on ASAP7 at 1.41 GHz with 56 SRAMs
 and the thermal sensor macro of another team.
 
-![Release layout, six lanes](runs/release.png)
+![Release 2.0 layout, six lanes](runs/release2.png)
 
-The picture is release 1.0's layout. Release 1.1 adds a programmable over-temperature threshold by a functional ECO on
-that layout, whose 349 new cells sit in the sensor corner ([runs/eco1.rst](runs/eco1.rst)); at this scale the two look
-the same.
+The picture is release 2.0's layout, built at 666 ps.
 
 The ports and registers are specified in [doc/interface.rst](doc/interface.rst), the inside in
 [doc/plan.rst](doc/plan.rst) and [doc/floorplan.rst](doc/floorplan.rst), the protocol models in
 [doc/protocol.rst](doc/protocol.rst), the plan reviews in [doc/design_review.rst](doc/design_review.rst) and the
 integration notes in [doc/integration.rst](doc/integration.rst). Run records are in [runs/](runs/): the six-lane
 closure in [runs/six_lanes.rst](runs/six_lanes.rst), the setup margin work in [runs/margin.rst](runs/margin.rst), the
-sensor interface in [runs/sensor.rst](runs/sensor.rst) and the release runs in [runs/release.rst](runs/release.rst).
+sensor interface in [runs/sensor.rst](runs/sensor.rst), the threshold alarm's ECO in [runs/eco1.rst](runs/eco1.rst), the
+1.5 GHz grade in [runs/speed_grade.rst](runs/speed_grade.rst) and the release runs in [runs/release.rst](runs/release.rst).
+
+## Speed grades
+
+Release 2.0 is one layout, built with `clk_core` at 666 ps, signed off twice: `signoff/greenshank_pau.toml` at the
+specification's 709 ps (1.41 GHz, 90 GB/s at one line per cycle) and `signoff/greenshank_pau_fast.toml` at 666 ps (1.5
+GHz, 96 GB/s) with the limits of the fast grade. Both read one functional SDC, whose core period comes from
+`CORE_PERIOD`, set by each configuration's modes and by the make files. Outline, pins, supplies, bumps, sensor place and
+keep-out, M7 reservation, scan ports and the mean `clk_core` insertion are release 1.1's, so the chip can take either
+grade's GDS unchanged.
 
 ## Targets and results
 
-The layout handed over is release 1.1: release 1.0's layout (run `margin-3`, rebuilt by `make signoff` in runs
-`signoff-6` and `release-1`) with ECO 1, the programmable threshold alarm, made on it as a scripted stage. Figures come
-from the runs named: `eco1-record` is the ECO's sign-off run with `--record` on release 1.0's build, `eco1-ir` its drop
-analysis with the block's bumps, and `release-2` is `make signoff SIGNOFF_FLAGS=--release` from an empty build (see
-[runs/release.rst](runs/release.rst)). Release 1.0's own figures are in the same record. Timing rests on the platform's
+Figures come from the runs named: `release-3` is `make signoff` on commit 5905ccf from an empty build, with the sign-off runs `record-709` and
+`record-666` on its build, and `grade-7` is the flow run of the same layout (see
+[runs/release.rst](runs/release.rst) and [runs/speed_grade.rst](runs/speed_grade.rst)). Timing rests on the platform's
 typical-only SRAM Liberty with a 10% derate, and power and drop on the specification's SRAM and sensor figures, so those
 figures are estimates.
 
-| Target | Limit | Measured, release 1.1 | Run |
-|---|---|---|---|
-| Sustained lines per cycle, sources spread evenly | at least 0.98 | 0.999 | `eco1-record`, bench `workload` |
-| Lines per cycle, sources on four of the six lanes | (shows the spare lanes) | 0.995 | `eco1-record`, bench `workload` |
-| Header to first memory line, idle | at most 12 cycles | 10 | `eco1-record`, bench `latency` |
-| Testbench items (changed testbench) | all pass | 17 of 17 | `eco1-record` |
-| Mutants caught | 85%, 70% control | 27 of 30 (90%), 20 of 20 (100%) | `eco1-record` |
-| Coverage, lines and branches | 90% | 99.9%, 99.4% | `eco1-record` |
-| Protocol models | no error | no error in three models (messages, pipeline, collision), 7 of 7 fault variants caught | `make model`, `make -C formal model-faults`, 58d8d14 |
-| Synthesized cells of the changed RTL (LANES = 6) | at most 160,000 | 71,627 | `eco1-record` |
-| Equivalence of the changed RTL with its synthesized netlist and with the ECO layout | proved | proved | `make eco1-equiv-synth eco1-equiv`, `eco1-record` |
-| ECO: start cells moved / cells added / nets rerouted | 0 / at most 688 / at most 1,042 (twice the estimate of 344 and 521) | 0 / 349 / 868 (166 cells removed, none resized) | `eco1-record` |
-| ECO: frozen ports, pins, pin order, outline, placement, clock tree, M8, M9 and their vias | unchanged | unchanged (14 new clock sinks, 166 removed gates listed) | `eco1-record` |
-| Setup / hold WNS after the ECO stage, own extraction | 0 ps | +17.6 / +8.2 ps (release 1.0: +17.6 / +8.9 ps) | `eco1-record` |
-| Sign-off slack, func at SS / TT / FF | 0 ps | setup +21.0 / +113.3 / +153.1 ps, hold +21.2 / +12.8 / +7.3 ps | `eco1-record` |
-| Sign-off slack, scan shift | 0 ps | setup +438.1 ps (SS), hold +7.3 ps (FF) | `eco1-record` |
-| Router markers, DRC, LVS | 0, pass, pass | 0, pass, pass | `eco1-record` |
-| Die area (frozen outline) | 58,940 to 58,942 um² | 58,941.1 um² (212.976 x 276.75 um) | `eco1-record` |
-| Port registers from the mean clock arrival | within 35 ps | 26.6 ps (SS), 24.3 ps (FF) | `make eco1-checks`, `eco1-record` |
-| Static IR drop VDD and VSS / VDDA_TS, 25 um bumps | 2.5% / 2% | 1.36%, 1.43% / 0.36% | `eco1-ir` |
-| Utilisation | 62% | 61.5% | `make eco1-checks`, `eco1-record` |
-| SLVT share | at most 28% | 14.8% | `make eco1-checks`, `eco1-record` |
-| Scan chains shifted | 16 of 16 | 16 of 16 (chain 15 at 85 flops) | `make eco1-checks`, `eco1-record` |
-| Four-state reset check on the changed RTL | no unknown control output | pass | `make eco1-checks`, `eco1-record` |
-| Sensor keep-out and M1 to M5 blockage | no cell, no wire | none | `make eco1-checks`, `eco1-record` |
-| Sensor interface at SS and FF | met | worst hold +8.4 ps (FF, `done`) | `make eco1-sensor-timing`, `eco1-record` |
-| Sensor views against the data sheet | pass | pass | `make view-test` |
-| Abstract: reserved M7 tracks open, M7 shapes covered | pass | 1,109 of 1,109 tracks open, 0 shapes uncovered | `make eco1-abstract`, `eco1-record` |
-| Timing abstract against flat timing, per port group | within 15 ps | within 0.6 ps (group worst), 9 ps (single port) | `make eco1-abstract`, `eco1-record` |
+| Target | Limit | 709 ps grade | 666 ps grade | Run |
+|---|---|---|---|---|
+| Sustained lines per cycle, sources spread evenly | at least 0.98 | 0.999 | 0.999 | `record-666`, bench `workload` |
+| Lines per cycle, sources on four of the six lanes | (shows the spare lanes) | 0.995 | 0.995 | `record-666`, bench `workload` |
+| Header to first memory line, idle | at most 12 cycles | 10 | 10 | `record-666`, bench `latency` |
+| Locked testbench items | all pass | 17 of 17 | 17 of 17 | `record-666` |
+| Mutants caught | 85%, 70% control | 90%, 90% | 90%, 90% | `record-666` |
+| Coverage, lines and branches | 90% | 99.9%, 99.4% | 99.9%, 99.4% | `record-666` |
+| Protocol models | no error | no error in three models, 10 of 10 fault variants caught | same | `make model`, `make -C formal model-faults` on f8ebcda |
+| Synthesized cells (LANES = 6) | at most 160,000 | 73,188 | 73,188 | `record-666` |
+| Equivalence of the synthesized and the ECO netlist with the RTL | proved | proved | proved | `make equiv-synth equiv-placed`, `record-666` |
+| Setup / hold WNS after the ECO stage, flow extraction at 666 ps | +13 ps / 0 ps | +56.0 / +8.0 ps (709 ps) | +13.0 / +8.0 ps | `grade-7` |
+| Sign-off slack, func: setup SS / TT / FF | 0 ps | not measured: the record run at 709 ps was stopped before it ended | +6.9 ps / +90.6 ps / +129.8 ps | `record-666` |
+| Sign-off slack, func: hold SS / TT / FF | 0 ps | not measured: the record run at 709 ps was stopped before it ended | +22.8 ps / +12.6 ps / +7.7 ps | `record-666` |
+| Sign-off slack, scan shift: setup SS / hold FF | 0 ps | not measured: the record run at 709 ps was stopped before it ended | +432.4 ps / +7.7 ps | `record-666` |
+| Mean `clk_core` insertion, sign-off extraction, SS / FF | within 10 ps of 317.6 / 208.6 ps | 317.1 / 211.0 ps | same layout | `record-666`; flow: 319.1 / 211.6 ps, `make clocks` |
+| Port registers from the mean clock arrival | within 5% of the period (35.5 / 33.3 ps) | 24.5 ps (SS), 16.3 ps (FF) | same layout | `make clocks`, `record-666` |
+| Router markers, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | `record-666` |
+| Die area (frozen outline) | 58,940 to 58,942 um² | 58,941.1 um² | same layout | `record-666` |
+| Pins against release 1.1's abstract | equal | 2,394 of 2,394 equal | same layout | `make pin-check` |
+| Power, workload activity, TT | (estimate) | not measured: the record run at 709 ps was stopped before it ended | 592 mW at 666 ps | `record-666` |
+| Static IR drop VDD, VSS / VDDA_TS, 25 um bumps | 2.5% / 2% | not measured: the record run at 709 ps was stopped before it ended | 1.42%, 1.49% / 0.36% | `record-666`, `scripts/check_ir.py` |
+| Utilisation | 62% | 61.6% | same layout | `record-666`, `make layout-check` |
+| SLVT share | at most 28% | 11.0% | same layout | `make layout-check` |
+| Scan chains shifted | 16 of 16 | 16 of 16 | same layout | `make scan-shift` |
+| Four-state reset check | no unknown control output | pass | same RTL | `make reset-x` |
+| Sensor keep-out and M1 to M5 blockage | no cell, no wire | none | same layout | `make layout-check`, `record-666` |
+| Sensor interface at SS and FF | met | worst hold +12.7 ps (FF, `code`), setup over 38 ns | same layout | `make sensor-timing` |
+| Abstract: reserved M7 tracks open, M7 shapes covered | pass | 1,109 of 1,109 open, 0 uncovered | same layout | `make abstract-check` |
+| Timing abstract against flat timing, per port group | within 15 ps | within 1.0 ps (group), 4.8 ps (single port) | same layout | `make timing-abstract-check` |
 
 ## Status
 
 The block has six lanes (`LANES` = 6 in `rtl/pau_pkg.sv`, the one place that sets it). The RTL in `rtl/` is release
-1.0's, frozen at 4e0e9b5, and the outline with it at 212.976 x 276.75 um (58,941 um²). The locked limits hold that
-rectangle's area as a goal. Release 1.1's change lives in `eco/eco1/` as patches that make applies to a copy in
-`build/eco1/src/`, and as a stage on release 1.0's final layout; it has its own sign-off configuration,
-`signoff/greenshank_pau_eco1.toml`, with the same limits.
+2.0's: release 1.1's function with the threshold alarm, and the changes that 666 ps called for, frozen at c500424. The
+outline stays frozen at 212.976 x 276.75 um (58,941 um²), which the locked limits hold as a goal.
 
-Both releases are signed off: `make signoff SIGNOFF_FLAGS=--release` from an empty build rebuilds release 1.0, runs ECO
-1 on it and ends in SIGNOFF PASS for both configurations with `signoff/pending` empty (run `release-2`).
+The 1.5 GHz grade is signed off: `signoff run signoff/greenshank_pau_fast.toml --record` on the build of run
+`release-3` gave `SIGNOFF PASS greenshank_pau_fast: 30 passed` (run `record-666`). The specification's grade is
+not signed off at release 2.0: its record run on the same build (`record-709`) had passed 24 checks when it was
+stopped, before crossings of the clocks, constraints, faults and record had ended, and `signoff/pending` lists it.
+Release 1.1 (b5fd733) stays the signed-off layout of the 1.41 GHz grade until that run is made. The runs with
+`--release` are not made.
 
-Closed: the specification at six lanes, the review table with the freeze review's findings on the sensor views and
-the abstract, the protocol models, the RTL at full size, the testbench with coverage and mutants, the constraints by
-mode, synthesis with equivalence to the RTL, the floorplan for 56 macros, the grid with 25 um bumps, scan stitching by
-clock leaf, the clock tree, routing with no router marker, the ECO stage with the setup margin above 14 ps in the flow
-and at sign-off, GDS, the hand-off views with their checks, the project faults, the scan shift through all 16 chains,
-the four-state reset check, port-register skew, SLVT share, utilisation, the M7 reservation, the keep-out, the sensor
-interface and the sensor-supply drop; for release 1.1 the threshold alarm in the specification, its review, the RTL
-and testbench patches, the ECO stage with its equivalence proof, its own checks, sign-off and hand-off views.
+Closed: the specification at six lanes with the threshold alarm and both speed grades, the review tables (with the
+speed grade's findings and the review of the changed pipeline), the protocol models with the registered read select,
+the RTL at full size, the locked testbench with coverage and mutants, the counter unit test, constraints by mode with
+the period variable, synthesis with equivalence to the RTL, the floorplan for 56 macros, the grid with 25 um bumps,
+scan stitching by clock leaf, the clock tree with release 1.1's insertion, routing with no router marker, the ECO stage,
+GDS, the hand-off views with their checks and the pin comparison with release 1.1, the project faults, the scan shift
+through all 16 chains, the four-state reset check, port-register skew, SLVT share, utilisation, the M7 reservation, the
+keep-out, the sensor interface and the sensor-supply drop.
 
 Open and known weaknesses:
 
-- Release 1.0's testbench, run unchanged on release 1.1's RTL (`make eco1-bench-released`), passes eleven of its twelve
-  runs; `registers` fails at its check that 0x0102 reads 0 as an unmapped address, which release 1.1 maps to
-  `TS_THRESHOLD`. The run stays as a listed miss ([runs/eco1.rst](runs/eco1.rst)).
+- The specification's grade (709 ps) is not signed off on the 2.0 layout: its record run was stopped before it ended,
+  and `signoff/pending` lists it. The runs with `--release` of both configurations are not made.
+- The flow's setup margin at 666 ps is 13.0 ps, exactly the aim, and small RTL changes moved the routed figure by up to
+  40 ps before the last layout change ([runs/speed_grade.rst](runs/speed_grade.rst)).
+- Two control mutants of the registered read select survive (`pau_lane_lookup.sv:191` and `:193`). They only make H1
+  read again more often and cost cycles that the line engine hides; only a cycle-counting unit test could catch them,
+  and none is written. An H2 stall now costs the headers behind it one more cycle, which no run measures.
+- A comment above the H2 stall in `pau_lane_lookup.sv` still says that H0 re-reads for H1 in the same cycle; the
+  behaviour is given at H0 and in the plan.
 - The threshold alarm takes the sensor's code to rise with temperature, which the data sheet does not state; the
   sensor team must confirm it. While the threshold alarm is up, `TS_CODE` bit 17 cannot show the sensor's own alarm
   (the interface document gives the software procedure).
 - A mutant drawn only with another seed (`pau_cfg_port.sv:93`, the answer to an unlisted address during a core reset)
-  survives; the interface document now specifies the behaviour, but no test reaches it.
-- ECO 1's new flops load existing leaves of the `clk_ts` tree, so hold at the sensor's `done` capture flop fell from
-  +13.0 to +8.4 ps at FF.
-
-- Four mutants survive at six lanes ([runs/function.rst](runs/function.rst)). The response register loading every
-  cycle (`pau_response.sv:68`) is proved equivalent by the equivalence checker with lane 0, but with six lanes it
-  found no register relation, with a budget of 900 s and again of 2,700 s. A write acknowledge's `cfg_rdata`
-  (`pau_core_regs.sv:249`) is left free by the specification. The inverted clock of a clock gate
-  (`pau_clock_gate.sv:9`) is caught by the gate's unit testbench, which sign-off's mutant run does not use, and the
-  top-level bench cannot see it in zero-delay simulation. The reset-timing branch of the register unit
-  (`pau_core_regs.sv:195`) is now reached by the reset tests, and by reading the RTL the mutant changes no output,
-  which no tool has proved.
-- The pipeline models are cut down: the collision model has one overflow entry, not eight (the state space is given
-  in doc/protocol.rst).
-- The sensor views rest on the data sheet's few figures. The earliest output change is taken at the clock edge, and
-  the output drive, loads and pin positions are our assumptions, listed in the integration notes for the sensor team
-  to confirm. Hold at the sensor's capturing flops is 13 to 19 ps at FF.
+  survives; the behaviour is specified, but the locked testbench does not reach it.
+- Mutants that survive from release 1.0 ([runs/function.rst](runs/function.rst)): the response register loading every
+  cycle (`pau_response.sv:68`, proved equivalent with lane 0, undecided with six lanes), a write acknowledge's
+  `cfg_rdata` (`pau_core_regs.sv`, left free by the specification), and the inverted clock of a clock gate
+  (`pau_clock_gate.sv:9`, caught by the gate's unit testbench, not by zero-delay simulation).
+- The pipeline models are cut down: the collision model has one overflow entry, not eight.
+- The sensor views rest on the data sheet's few figures; the earliest output change is taken at the clock edge, and
+  output drive, loads and pin positions are our assumptions, listed in the integration notes.
 - The SRAM Liberty is typical-only, so timing through the SRAMs and the power and drop figures are estimates.
 - The GDS has fill cells but no metal fill, and the kit's M5 density rule was not measured.
-- Small layout changes have moved the setup figure by up to about 9 ps between otherwise equal runs
-  ([runs/margin.rst](runs/margin.rst)).
 - The testbench and the reset-X bench repeat the DUT hookup, and the four SRAM models share their shape.
+
+## Release 2.0
+
+Release 2.0 is commit 5905ccf. Its run `release-3` is `make signoff` from an empty build: every stage, the own
+checks and the hand-off views passed, and its sign-off step stopped at once, because the command writes the
+record only in a run of its own. The two configurations were then run with `--record` on that build, side by
+side: `record-666` ended in SIGNOFF PASS, and `record-709` was stopped before it ended, at the end of the
+working session. The release runs with `--release` remain to be made. The summaries are in
+[runs/release.rst](runs/release.rst).
 
 ## Release 1.0
 
@@ -119,21 +132,22 @@ folder, started at cf757b0, since when only documents, run records and the time 
 changed. It rebuilt every stage, ran the project's own checks and the hand-off views, and the sign-off command with the
 release bars ended in `SIGNOFF PASS greenshank_pau: 31 passed; not applicable: frozen, antenna, levels`, with all four
 project faults caught and the figures within 2% of `runs/signoff.csv`, which run `signoff-6` recorded. The summaries
-of both runs are in [runs/release.rst](runs/release.rst). Later commits leave release 1.0's RTL, testbench and layout scripts as they were; the make files gained
-ECO 1's targets, and the recipe of the layout equivalence became a make function, so `make` still rebuilds release
-1.0's database.
+of both runs are in [runs/release.rst](runs/release.rst). Release 1.0 builds from its own commit: `git checkout 573554f`
+and `make signoff`.
 
 ## Release 1.1
 
 Release 1.1 is release 1.0 with ECO 1: `TS_THRESHOLD` at 0x0102, `TS_CODE` bit 18 and `ts_alarm` as the OR of the
 sensor's alarm and the threshold alarm, specified in [doc/interface.rst](doc/interface.rst) and reviewed once (rows in
-[doc/design_review.rst](doc/design_review.rst)). `make eco1` synthesizes the patched RTL with the block's script, copies
+[doc/design_review.rst](doc/design_review.rst)). At that commit `make eco1` synthesizes the patched RTL with the block's script, copies
 the 68 changed and new registers' cones into release 1.0's final layout, removes the 166 gates that then drive nothing,
 places the 349 new cells with every other cell locked, stitches the 14 new flops into chain 15 and routes only the
 touched nets ([runs/eco1.rst](runs/eco1.rst)). The pins, outline, placement, clock tree and supply layers are release
 1.0's, and sign-off's `frozen` check holds them so. The ECO's sign-off was recorded in run `eco1-record`; release 1.1
 is commit b5fd733, whose run `release-2` gave SIGNOFF PASS for both configurations from an empty build. The
-summaries are in [runs/release.rst](runs/release.rst).
+summaries are in [runs/release.rst](runs/release.rst). Release 1.1 builds from its own commit: `git checkout b5fd733`
+and `make signoff`, which rebuilds release 1.0 and runs the ECO on it. At head the ECO's patches, stage and
+configuration are retired, since its change is in the RTL.
 
 ## Hand-off views
 
@@ -143,10 +157,9 @@ on the west and east edges and on M5 on the south edge), the supply grid on M1 t
 `VDDA_TS` pins on M9, and fill and tap cells. The 56 SRAMs and the sensor stand in it as empty cells to be merged at
 chip level. The LEF abstract (`greenshank_pau.lef`) and the Liberty timing views at SS, TT and FF
 (`greenshank_pau_slow.lib`, `_typical.lib`, `_fast.lib`) are also committed in [handoff/](handoff/), and sign-off
-compares them with the ones just built. `make eco1-handoff` builds release 1.1's views from the ECO layout into
-`build/eco1/handoff/`, and its LEF and Liberty are committed in [handoff/eco1/](handoff/eco1/). The netlist with and
-without supply pins, SPEF at each corner and the SDC of
-the functional and the scan shift mode stay build products. [doc/integration.rst](doc/integration.rst) says how to use
+compares them with the ones just built. The abstract's pins equal release 1.1's (`make pin-check`). The netlist with
+and without supply pins, SPEF at each corner and the SDC of the functional mode at both grades and of the scan shift
+mode stay build products. [doc/integration.rst](doc/integration.rst) says how to use
 them, with the bumps, the drop share, the clock insertion delay and the M7 reservation.
 
 ## Building
@@ -168,21 +181,18 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make abstract-check` | Abstract against the M7 reservation and the routed M7 shapes, and its bad inputs |
 | `make timing-abstract-check`, `make timing-abstract-check-bad` | Timing abstract against flat timing per port group at SS and FF, and the abstract with an arc removed |
 | `make view-test` | Sensor views against the data sheet figures, and the bad copy |
-| `make clocks`, `make layout-check` | Port-register skew, SLVT share, utilisation, M7 reservation, sensor keep-out |
+| `make clocks`, `make layout-check` | Port-register skew and mean insertion against release 1.1's, SLVT share, utilisation, M7 reservation, sensor keep-out |
 | `make sensor-timing` | Worst slack through each sensor pin at SS and FF, on the sign-off extraction |
 | `make bench` | The twelve testbench runs in the simulator |
-| `make clock-gate-test` | Unit testbench of the clock gate wrapper, and its bad copy |
+| `make clock-gate-test`, `make counter-test` | Unit testbenches of the clock gate wrapper and of the counter read at the wrap, each with its bad copy |
+| `make pin-check` | Abstract's pins against release 1.1's pin table, and a copy with a moved pin |
+| `make violations-test` | Router violation count of the route and ECO stages, and a missing report |
 | `make reset-x` | Four-state reset check |
 | `make scan-shift` | Scan shift through every chain of the layout's netlist |
 | `make check` | Floorplan and scan targets on the final layout |
 | `make model` | Protocol models (outside CI, about five minutes) |
-| `make eco1` | Release 1.1: the patched sources, their synthesis, the ECO stage on the final layout, GDS and the picture of the sensor corner |
-| `make eco1-equiv-synth`, `make eco1-equiv` | Changed RTL against its synthesized netlist and against the ECO layout's netlist |
-| `make eco1-checks`, `make eco1-handoff`, `make eco1-abstract`, `make eco1-sensor-timing` | The own checks, hand-off views, abstract checks and sensor interface timing on the ECO layout |
-| `make eco1-bench`, `make eco1-bench-released` | The changed testbench on the changed RTL, and release 1.0's testbench on it unchanged |
-| `make eco1-signoff` | ECO 1 from release 1.0's final layout to its sign-off run, with its own checks |
-| `make signoff` | Every stage of both releases from a clean build, the own checks, the hand-off views and both sign-off runs (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff` | Every stage from a clean build, the own checks, the hand-off views and the sign-off runs of both grades (`SIGNOFF_FLAGS=--record` or `--release`) |
 
-The test command, which CI runs, is `bash .ci/run`. Besides release 1.0's steps it runs ECO 1's function checks, its
-stage and the equivalence of its layout with the changed RTL; ECO 1's own layout checks, hand-off views and sign-off run
-in `make signoff`, which takes about two and a half hours.
+The test command, which CI runs, is `bash .ci/run`: the function checks, synthesis and the flow at full size at 666 ps
+through detailed routing and the ECO stage, the own checks and their bad inputs, the hand-off views, the early
+sign-off run and the equivalence of both netlists with the RTL. `make signoff` takes about two hours.
