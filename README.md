@@ -93,7 +93,8 @@ Open and known weaknesses:
 
 - The specification's grade (709 ps) is not signed off on the 2.0 layout: its record run was stopped before it ended,
   and `signoff/pending` lists it. The runs with `--release` of both configurations are not made.
-- The flow's setup margin at 666 ps is 13.0 ps, exactly the aim, and small RTL changes moved the routed figure by up to
+- Sign-off reads setup at SS at 666 ps as +6.9 ps (`record-666`), under the aim of 13 ps (2% of the period), though the
+  flow's extraction reads +13.0 ps; the aim is missed at sign-off and stays open. The flow's margin is exactly the aim, and small RTL changes moved the routed figure by up to
   40 ps before the last layout change ([runs/speed_grade.rst](runs/speed_grade.rst)).
 - Two control mutants of the registered read select survive (`pau_lane_lookup.sv:191` and `:193`). They only make H1
   read again more often and cost cycles that the line engine hides; only a cycle-counting unit test could catch them,
