@@ -148,3 +148,8 @@ CLOCK_GATE_SIM = $(SIM) sim -v $(CELL_MODELS) models/icg_lvt.sv $(1) tests/clock
 # Core counter unit testbench
 # Takes the core registers' source as its argument, so the bad copy runs the same way.
 COUNTER_SIM = $(SIM) sim rtl/pau_pkg.sv rtl/pau_sync.sv $(1) tests/counter_tb.sv --top counter_tb --seed 1 --threads 1
+
+# Lane lookup unit testbench
+# Takes the lookup's source as its argument, so the bad copies run the same way.
+LOOKUP_SIM = $(SIM) sim -v $(CELL_MODELS) models/icg_lvt.sv rtl/pau_pkg.sv rtl/pau_clock_gate.sv rtl/pau_lane_fifo.sv \
+	$(1) tests/lookup_tb.sv --top lookup_tb --seed 1 --threads 1
