@@ -54,7 +54,7 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) final
 	$(MAKE) equiv-synth equiv-placed
-	$(MAKE) check layout-check clocks reset-x view-test clock-gate-test counter-test
+	$(MAKE) check layout-check clocks reset-x view-test clock-gate-test counter-test lookup-test
 	$(MAKE) scan-shift SCAN_DATABASE=$(PNR_DIR)/final.odb
 	$(MAKE) handoff
 	$(MAKE) abstract-check pin-check timing-abstract-check timing-abstract-check-bad
@@ -260,6 +260,30 @@ counter-test: rtl/pau_pkg.sv rtl/pau_sync.sv rtl/pau_core_regs.sv tests/cases/co
 		[ $$status -eq 0 ] && [ "$${last#COUNTER FAIL}" != "$$last" ] && \
 		grep -q 'read 0x00000000 at edge 65537, expected 0x00010000' $(BUILD)/counter/no_carry_add.log && \
 		echo "the testbench rejects the counter read without the pending carry"
+
+# Lane lookup's header stages counted cycle by cycle, then the two bad copies whose full-set stall
+# register reads as 1, or takes a full set seen in an H2 stall. Each must fail with its own first miss.
+LOOKUP_BAD := full_stall_stuck h2_stall_term_stuck
+LOOKUP_MISS_full_stall_stuck := line queue stall of one cycle: header 4 entered the line engine in cycle 9, expected cycle 8
+LOOKUP_MISS_h2_stall_term_stuck := full set seen in a line queue stall: cycle 6: H0 read the set of header 3, expected the set of header 4
+
+define LOOKUP_REJECT
+	$(call LOOKUP_SIM,tests/cases/lookup_$(1).sv) > $(BUILD)/lookup_test/$(1).log 2>&1; status=$$?; \
+		first=$$(grep -m1 '^ERROR' $(BUILD)/lookup_test/$(1).log); echo "$$first"; \
+		[ $$status -ne 0 ] && [ "$$(tail -1 $(BUILD)/lookup_test/$(1).log)" != "LOOKUP PASS" ] && \
+			echo "$$first" | grep -qF '$(LOOKUP_MISS_$(1))' && \
+			echo "the testbench rejects lookup_$(1)"
+
+endef
+
+.PHONY: lookup-test
+lookup-test: rtl/pau_pkg.sv rtl/pau_clock_gate.sv rtl/pau_lane_fifo.sv rtl/pau_lane_lookup.sv models/icg_lvt.sv \
+		$(foreach name,$(LOOKUP_BAD),tests/cases/lookup_$(name).sv) tests/lookup_tb.sv
+	mkdir -p $(BUILD)/lookup_test
+	$(call LOOKUP_SIM,rtl/pau_lane_lookup.sv) > $(BUILD)/lookup_test/real.log 2>&1; status=$$?; \
+		last=$$(tail -1 $(BUILD)/lookup_test/real.log); echo "$$last"; \
+		[ $$status -eq 0 ] && [ "$$last" = "LOOKUP PASS" ]
+	$(foreach name,$(LOOKUP_BAD),$(call LOOKUP_REJECT,$(name)))
 
 # Clock gate wrapper alone on the kit's cell model, then the bad copy clocked on the inverted clock
 .PHONY: clock-gate-test
