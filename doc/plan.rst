@@ -256,10 +256,17 @@ entry, no hit). Every hold re-reads the ways, the order state and the tables at 
 decision made on an older read would miss writes that have left the H3 register. H1 decides only on a read made in the
 previous cycle.
 
-An H2 stall is known from flops, so H0 re-reads for H1 in the same cycle and H1 is fresh again in the next one. A full
-set is found in the tag cycle itself, too late to steer H0's address multiplexer, so in the first cycle of a full-set
-stall H0 reads for the next header in the queue. That read is thrown away. From the next cycle on, H1 re-reads its own
-set in every cycle and decides again in every cycle until an entry is freed. Later headers of the lane wait behind it.
+H0's read select is a register (``read_h1``), set a cycle ahead from flops: H1 holds a header and either H2 stalls,
+the read is stale or a full-set stall goes on. In the first cycle of an H2 stall H0 still reads for the queue head, so
+that read is thrown away, H0 re-reads for H1 in the next cycle and H1 is fresh again in the one after. An H2 stall
+therefore costs H1 one more cycle than the stall itself. A full set is found in the tag cycle, too late for the select
+as well, so in the first cycle of a full-set stall H0 reads for the next header in the queue and that read is thrown
+away. From the next cycle on, H1 re-reads its own set in every cycle and decides again in every cycle until an entry is
+freed, and the header that moves up after it loses one cycle to the same late select. Later headers of the lane wait
+behind it. A full set that H1 sees while H2 stalls starts no full-set stall, since H1 decides only on the read after
+the stall. The lookup unit testbench counts these cycles (streaming, one-cycle and three-cycle H2 stalls, a response
+read, a full set, and a full set seen during a stall), since the lanes' four cycles a line hide them from the
+top-level testbench.
 
 The response path has priority on the read ports. In a cycle in which it reads a way, H0 reads nothing. A header
 that moves into H1 in that cycle arrives stale and re-reads in the next cycle, and a header already held in H1
