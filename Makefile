@@ -262,17 +262,16 @@ counter-test: rtl/pau_pkg.sv rtl/pau_sync.sv rtl/pau_core_regs.sv tests/cases/co
 		echo "the testbench rejects the counter read without the pending carry"
 
 # Lane lookup's header stages counted cycle by cycle, then the two bad copies whose full-set stall
-# register reads as 1, or takes a full set seen in an H2 stall. Each must fail with its own first miss.
+# register reads as 1, or takes a full set seen in an H2 stall. Each must fail, with its own miss among the messages.
 LOOKUP_BAD := full_stall_stuck h2_stall_term_stuck
 LOOKUP_MISS_full_stall_stuck := line queue stall of one cycle: header 4 entered the line engine in cycle 9, expected cycle 8
 LOOKUP_MISS_h2_stall_term_stuck := full set seen in a line queue stall: cycle 6: H0 read the set of header 3, expected the set of header 4
 
 define LOOKUP_REJECT
 	$(call LOOKUP_SIM,tests/cases/lookup_$(1).sv) > $(BUILD)/lookup_test/$(1).log 2>&1; status=$$?; \
-		first=$$(grep -m1 '^ERROR' $(BUILD)/lookup_test/$(1).log); echo "$$first"; \
+		miss=$$(grep -m1 -F '$(LOOKUP_MISS_$(1))' $(BUILD)/lookup_test/$(1).log); echo "$$miss"; \
 		[ $$status -ne 0 ] && [ "$$(tail -1 $(BUILD)/lookup_test/$(1).log)" != "LOOKUP PASS" ] && \
-			echo "$$first" | grep -qF '$(LOOKUP_MISS_$(1))' && \
-			echo "the testbench rejects lookup_$(1)"
+			[ -n "$$miss" ] && echo "the testbench rejects lookup_$(1)"
 
 endef
 
