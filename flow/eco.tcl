@@ -27,11 +27,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Sign-off read hold at the fast corner up to 2 ps worse than the routed stage had, so hold is
-# mended to 3 ps here. Hold cells keep off paths within 8 ps of setup.
+# Sign-off's extraction read the input paths up to 16 ps slower than this stage's, so setup is
+# repaired to 24 ps here to leave the plan's 13 ps at sign-off. Sign-off read hold at the fast
+# corner up to 2 ps worse than the routed stage had, so hold is mended to 3 ps. Hold cells keep
+# off paths within 8 ps of setup.
+set setup_margin 24
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 12 -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
 # Useful skew at the tag ways
 # A tag way's read data starts the tag cycle, and its address and write data end the cycle
@@ -72,6 +75,47 @@ foreach macro [get_cells -hierarchical *g_way*u_macro] {
     }
 }
 
+# Delay cells on input paths
+# The tree stage's hold repair, on placement wires and the unrouted tree, left the memory and
+# fabric inputs 30 to 40 ps of hold slack at FF but under 20 ps of setup at SS, which sign-off
+# reads about 10 ps lower still. On each input path with less than the margin of setup, every
+# delay cell steps down to the next smaller one, and at the end to a buffer, as long as the
+# worst hold path through it keeps the hold margin at FF. A step that gains no setup is undone.
+set input_hold_margin 12
+set delay_steps {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
+proc hold_through {cell} {
+    set pins [get_pins -of_objects $cell -filter "direction == output"]
+    get_property [lindex [find_timing_paths -through $pins -path_delay min -corner fast] 0] slack
+}
+proc setup_through {cell} {
+    set pins [get_pins -of_objects $cell -filter "direction == output"]
+    get_property [lindex [find_timing_paths -through $pins -path_delay max -corner slow] 0] slack
+}
+set trimmed 0
+set input_ports [get_ports -filter "direction == input"]
+foreach path [find_timing_paths -from $input_ports -path_delay max -corner slow -group_path_count 2000 \
+        -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq "" || ![regexp {^(HB[1-4]xp67)_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> size vt]} {
+            continue
+        }
+        set step [lsearch $delay_steps $size]
+        while {$step < [llength $delay_steps] - 1} {
+            set master [get_property $cell ref_name]
+            set setup [setup_through $cell]
+            replace_cell $cell [get_lib_cells */[lindex $delay_steps [expr {$step + 1}]]_ASAP7_75t_$vt]
+            if {[hold_through $cell] < $input_hold_margin || [setup_through $cell] <= $setup} {
+                replace_cell $cell [get_lib_cells */$master]
+                break
+            }
+            incr step
+            incr trimmed
+        }
+    }
+}
+puts "delay cells stepped down on input paths: $trimmed"
+
 # Setup margin in SLVT
 # The tag cycle (tag way read, key compare, hit decision) and a few neighbours end within a
 # few picoseconds of the clock at SS. Every LVT and RVT cell on a path with less than 18 ps
@@ -106,7 +150,7 @@ for {set round 0} {$round < 3} {incr round} {
         break
     }
 }
-repair_timing -setup -setup_margin $slvt_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 # Hold repair once resized a fabric input's port buffer into a delay cell that drove 14 fF,
 # and that input then missed setup by 13 ps. The buffers at the input ports keep their cells.
 set port_buffers {}
