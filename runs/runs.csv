@@ -51,3 +51,7 @@ grade-7,2026-12-23,5b02b89,routed,13.0,0.0,8.0,,0,58941,BUFx16f and BUFx24 in th
 release-3,2026-12-23,5905ccf,final,13.0,0.0,8.0,,0,58941,make signoff from an empty build: every stage and own check passed; sign-off step refused --record with --release
 record-666,2026-12-23,5905ccf,sign-off,,,,,0,58941,signoff --record greenshank_pau_fast on the release-3 build: SIGNOFF PASS (30 checks)
 record-709,2026-12-23,5905ccf,sign-off,,,,,0,58941,signoff --record greenshank_pau on the release-3 build: stopped before it ended at the end of the session; no check failed until then
+slack-666,2026-12-23,ad4d9c3,sign-off,6.9,,7.7,,,58941,slack-only sign-off at 666 ps of the release-3 layout rebuilt: all 179 endpoints under 20 ps are input ports
+margin-1,2026-12-23,ad4d9c3,routed,15.3,0.0,8.9,,0,58941,ECO copy repairing setup to 24 ps: sign-off setup +13.1 ps and hold +8.5 ps at 666 ps
+margin-2,2026-12-23,ad4d9c3,routed,14.7,0.0,8.5,,0,58941,ECO copy stepping down 697 delay cells on input paths with repair to 12 ps: sign-off +6.6 / +8.5 ps
+margin-3,2026-12-23,b8e37ea,routed,18.3,0.0,8.8,,0,58941,ECO copy with both: sign-off +14.9 / +8.5 ps at 666 ps; SLVT 10.1%; the ECO stage of release 2.0

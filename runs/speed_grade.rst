@@ -135,15 +135,69 @@ On ``grade-7`` sign-off's slack, clocks and electrical checks of ``greenshank_pa
 items, run ``grade-7-slack``). The locked bench passes 17 of 17 on the final RTL with idle latency 10 cycles and 0.999
 lines per cycle, coverage and mutants pass, and both the synthesized and the ECO netlists are proved equal to the RTL.
 
+Sign-off margin at 666 ps
+-------------------------
+
+The record run of ``grade-7`` read setup at SS +6.9 ps at sign-off against +13.0 ps in the flow, under the plan's
+13 ps. A slack-only sign-off run (``slack-666``) put all 179 endpoints under 20 ps on input ports, and no register
+path under 22.8 ps::
+
+    80 mem_rsp_data -> u_response.response
+    48 mem_req_ready -> u_egress.u_port.out_data
+    22 mem_rsp_valid -> u_response.response
+    18 fab_req_data -> u_ingress.u_port.out_data
+
+The worst, ``fab_req_src[6]`` to ``u_ingress.u_port.out_data[594]``, read +23.1 ps in the flow and +6.9 ps at
+sign-off. Its port buffer is a delay cell (HB1xp67) that drives a long wire, and sign-off's extraction gave that wire
+10.9 fF against the flow's 9.8 fF, which with the slower slew downstream cost 11 ps. Of the 1,200 input port buffers,
+638 were delay cells, and on the 200 worst input paths the flow found 30 to 40 ps of hold slack at FF (198 of them
+above 25 ps) beside 16 to 20 ps of setup at SS. The tree stage had mended hold on placement wires and the unrouted
+tree, and overshot.
+
+Two changes went into the ECO stage. Setup is repaired to 24 ps, which covers the extraction difference, and on every
+input path under that margin each delay cell steps down to the next smaller one while its worst hold path keeps
+12 ps at FF. Each part was tried on a copy of the routed database and judged by a slack-only sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ECO stage
+     - flow setup / hold (ps)
+     - sign-off setup / hold at 666 ps (ps)
+   * - ``grade-7``
+     - repair to 12 ps, SLVT below 18 ps
+     - +13.0 / +8.0
+     - +6.9 / +7.7
+   * - ``margin-1``
+     - repair to 24 ps
+     - +15.3 / +8.9
+     - +13.1 / +8.5
+   * - ``margin-2``
+     - delay cells stepped down (697), repair to 12 ps
+     - +14.7 / +8.5
+     - +6.6 / +8.5
+   * - ``margin-3``
+     - delay cells stepped down (406), repair to 24 ps
+     - +18.3 / +8.8
+     - +14.9 / +8.5
+
+The delay cells alone leave the fabric input ``fab_req_src[6]`` where it was, since its port buffer holds hold at
+12 ps, and the repair alone stops at the memory response inputs. Together they clear 2% of the period (13.3 ps). The
+SLVT share fell from 11.0% to 10.1%, since fewer paths stay under the 18 ps swap margin after the repair.
+``margin-3`` is the ECO stage of release 2.0, and ``release-4`` below rebuilt it with the committed script.
+
 Misses and weaknesses
 ---------------------
 
-- Two new control mutants survive in ``pau_lane_lookup.sv`` (lines 191 and 193: ``h1_full_stall`` stuck at 1, and the
-  H2 stall term of its next state stuck at 1). Both only make H1 read again more often. Freshness stays exact, so no
-  answer changes, and the extra cycle hides behind the line engine's four cycles a line. Only a unit test that counts
-  H1's cycles could catch them, and none is written.
-- An H2 stall now costs one more cycle, since the read select sees it a cycle late. No bench run measures that cost.
-- The setup margin at 666 ps is 13.0 ps in the flow, exactly the aim. Run-to-run placement moved the routed figure
-  between -25 and +19 ps for small RTL changes before the offset change, so later RTL changes need a new layout run.
+- Two new control mutants survive the locked testbench in ``pau_lane_lookup.sv`` (lines 191 and 193:
+  ``h1_full_stall`` stuck at 1, and the H2 stall term of its next state stuck at 1). Both only make H1 read again
+  more often, and the extra cycle hides behind the line engine's four cycles a line. The lookup unit testbench
+  (``make lookup-test``) counts H1's cycles and rejects exact copies of both. The sign-off mutant run still lists
+  them as survivors, since it runs only the top-level testbench.
+- An H2 stall now costs one more cycle, since the read select sees it a cycle late. The lookup unit testbench
+  measures it on the unit; no top-level run measures its cost in throughput.
+- Run-to-run placement moved the routed figure between -25 and +19 ps for small RTL changes before the offset change,
+  so later RTL changes need a new layout run.
 - The ingress steering change was tried on a copy and made its own group worse (-63 ps against -11 ps); it was not
   taken, and the steering stage was not on the routed list.
