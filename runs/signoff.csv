@@ -17,39 +17,21 @@ greenshank_pau,setup_slack_ns,0.057948
 greenshank_pau,synth_cells,73188
 greenshank_pau,timed_endpoints,139164
 greenshank_pau,wire_length_um,1.10002e+06
-greenshank_pau_eco1,bench_first_request_cycles,10
-greenshank_pau_eco1,bench_lines_per_cycle,0.999
-greenshank_pau_eco1,bench_lines_per_cycle_four_lanes,0.995
-greenshank_pau_eco1,bench_window_from_ns,4873
-greenshank_pau_eco1,bench_window_to_ns,6575
-greenshank_pau_eco1,cell_area_um2,15528.3
-greenshank_pau_eco1,core_area_um2,58941.1
-greenshank_pau_eco1,die_area_um2,58941.1
-greenshank_pau_eco1,excepted_endpoints,51096
-greenshank_pau_eco1,exceptions,17
-greenshank_pau_eco1,hold_slack_ns,0.007283
-greenshank_pau_eco1,max_delays_ns,55.709
-greenshank_pau_eco1,period_ns,0.709
-greenshank_pau_eco1,power_mw,567.616
-greenshank_pau_eco1,setup_slack_ns,0.020953
-greenshank_pau_eco1,synth_cells,71627
-greenshank_pau_eco1,timed_endpoints,136324
-greenshank_pau_eco1,wire_length_um,1.09715e+06
 greenshank_pau_fast,bench_first_request_cycles,10
 greenshank_pau_fast,bench_lines_per_cycle,0.999
 greenshank_pau_fast,bench_lines_per_cycle_four_lanes,0.995
 greenshank_pau_fast,bench_window_from_ns,4873
 greenshank_pau_fast,bench_window_to_ns,6575
-greenshank_pau_fast,cell_area_um2,15586.1
+greenshank_pau_fast,cell_area_um2,15590.5
 greenshank_pau_fast,core_area_um2,58941.1
 greenshank_pau_fast,die_area_um2,58941.1
 greenshank_pau_fast,excepted_endpoints,52232
 greenshank_pau_fast,exceptions,17
-greenshank_pau_fast,hold_slack_ns,0.007667
+greenshank_pau_fast,hold_slack_ns,0.008495
 greenshank_pau_fast,max_delays_ns,55.666
 greenshank_pau_fast,period_ns,0.666
-greenshank_pau_fast,power_mw,592.047
-greenshank_pau_fast,setup_slack_ns,0.006913
+greenshank_pau_fast,power_mw,591.965
+greenshank_pau_fast,setup_slack_ns,0.014948
 greenshank_pau_fast,synth_cells,73188
 greenshank_pau_fast,timed_endpoints,139164
-greenshank_pau_fast,wire_length_um,1.09989e+06
+greenshank_pau_fast,wire_length_um,1.10002e+06
