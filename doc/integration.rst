@@ -64,9 +64,12 @@ with the release 2.0 views carries ``clk_core`` at 666 ps, the period the layout
 ``greenshank_pau_func_709ps.sdc`` carries it at 709 ps for a chip of the 1.41 GHz grade. Note that the view
 ``greenshank_pau_fast.lib`` is the FF corner, not the 1.5 GHz grade.
 
-Release 2.0's layout, from the flow's own extraction (run ``grade-7``), puts the mean ``clk_core`` insertion at
-319.1 ps at SS and 211.6 ps at FF, 1.5 and 3.0 ps after release 1.1's, and the port registers of both long edges
-within 24.5 ps (SS) and 16.3 ps (FF) of it, against 33.3 ps. Sign-off's own extraction (run ``record-666``) gives 317.1 ps at SS and 211.0 ps at FF. At the workload of 666 ps the block takes 592 mW at TT, an estimate on the specification's SRAM power, and the static drop stays within the limits (``record-666``).
+Release 2.0's layout, from the flow's own extraction (``make clocks`` on run ``build-4``), puts the mean ``clk_core``
+insertion at 319.1 ps at SS and 211.6 ps at FF, 1.5 and 3.0 ps after release 1.1's, and the port registers of both
+long edges within 24.7 ps (SS) and 16.6 ps (FF) of it, against 33.3 ps. Sign-off's own extraction (run
+``record-709-b``) gives 317.0 ps at SS, 247.5 ps at TT and 210.9 ps at FF. At the workload the block takes 567 mW at
+709 ps and 592 mW at 666 ps, at TT, estimates on the specification's SRAM power, and the static drop on VDD and
+VSS is 1.36% and 1.43% at 709 ps and 1.42% and 1.49% at 666 ps (``record-709-b``, ``record-666-b``).
 
 Threshold alarm
 ---------------

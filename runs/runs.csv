@@ -55,3 +55,6 @@ slack-666,2026-12-23,ad4d9c3,sign-off,6.9,,7.7,,,58941,slack-only sign-off at 66
 margin-1,2026-12-23,ad4d9c3,routed,15.3,0.0,8.9,,0,58941,ECO copy repairing setup to 24 ps: sign-off setup +13.1 ps and hold +8.5 ps at 666 ps
 margin-2,2026-12-23,ad4d9c3,routed,14.7,0.0,8.5,,0,58941,ECO copy stepping down 697 delay cells on input paths with repair to 12 ps: sign-off +6.6 / +8.5 ps
 margin-3,2026-12-23,b8e37ea,routed,18.3,0.0,8.8,,0,58941,ECO copy with both: sign-off +14.9 / +8.5 ps at 666 ps; SLVT 10.1%; the ECO stage of release 2.0
+build-4,2026-12-24,b8e37ea,final,18.3,0.0,8.8,,0,58941,route from 9f8e517's scripts and the ECO stage at 24 ps with the delay cells stepped down; own checks and hand-off views pass; SLVT 10.1%
+record-709-b,2026-12-24,2c7dd89,sign-off,57.9,,8.5,,0,58941,signoff --record greenshank_pau on build-4: 30 checks passed; record failed only on the pending row it made obsolete
+record-666-b,2026-12-24,2c7dd89,sign-off,14.9,,8.5,,0,58941,signoff --record greenshank_pau_fast on build-4: SIGNOFF PASS (30 checks)
