@@ -185,7 +185,8 @@ input path under that margin each delay cell steps down to the next smaller one 
 The delay cells alone leave the fabric input ``fab_req_src[6]`` where it was, since its port buffer holds hold at
 12 ps, and the repair alone stops at the memory response inputs. Together they clear 2% of the period (13.3 ps). The
 SLVT share fell from 11.0% to 10.1%, since fewer paths stay under the 18 ps swap margin after the repair.
-``margin-3`` is the ECO stage of release 2.0. Run ``build-4`` rebuilt it with the committed script and read the same +18.3 ps and +8.8 ps in the flow; its sign-off runs are in the release record.
+``margin-3`` is the ECO stage of release 2.0. Run ``build-4`` rebuilt it with the committed script and read the
+same +18.3 ps and +8.8 ps in the flow. Its sign-off runs are in the release record.
 
 Misses and weaknesses
 ---------------------
