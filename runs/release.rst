@@ -278,123 +278,97 @@ because it asked for ``--record`` and ``--release`` together.
 The two configurations were then run with ``--record`` on that build, side by side. An earlier start of the fast run
 had failed the RTL comparison on 117 counter registers that synthesis moves (now listed as moved, and proved by the
 equivalence checker), and another its power check, because the workload ran at the testbench's default 709 ps (the
-configuration now passes 666 ps to the workload). The runs with ``--release`` were not made.
+configuration now passes 666 ps to the workload).
 
-Run ``record-666``, ``signoff run signoff/greenshank_pau_fast.toml --record``::
+The first record runs on that build gave ``SIGNOFF PASS greenshank_pau_fast: 30 passed`` (``record-666``, setup at
+SS +6.9 ps, hold at FF +7.7 ps), and ``record-709`` was stopped at the end of the working session after 24 checks had
+passed. The fast grade's setup then stood under the plan's 13 ps, and the ECO stage was changed to aim 24 ps and to
+step down the delay cells on input paths (*Sign-off margin at 666 ps* in the speed-grade record).
 
-    signoff 1.6d: greenshank_pau_fast (block, asap7); logs in /var/cache/greenshank_pau/build2/signoff/greenshank_pau_fast
-    N/A   frozen       the configuration freezes nothing
-    PASS  lock         3 of 3 items passed, 1 s
-    PASS  rebuilt      4 of 4 items passed, 8 s
-    PASS  size         2 of 2 items passed, 42 s
-            note: cells inside thermal_sensor are not counted
-    PASS  structure    6 of 6 items passed, 54 s
-    N/A   antenna      the kit has no antenna rules
-    PASS  design       14 of 14 items passed, 144 s
-    PASS  crossings    6 of 6 items passed, 181 s
-            note: scan_en is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[0] is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[1] is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[2] is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[3] is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[4] is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[5] is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[6] is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[7] is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[8] is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[9] is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[10] is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[11] is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[12] is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[13] is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[14] is taken as 0, so paths along the scan chains are not searched
-            note: scan_in[15] is taken as 0, so paths along the scan chains are not searched
-            note: mode shift only shifts scan chains, and was not searched
-            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
-            note: listed with a reason, and not verified: static/scan_en
-            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-    PASS  lvs          7 of 7 items passed, 400 s
-            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64, fakeregfile_128x64, fakeregfile_64x64, thermal_sensor
-            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-    PASS  equiv        6 of 6 items passed, 571 s
-            note: compared only with scan_en = 0
-            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
-    PASS  grid         9 of 9 items passed, 690 s
-    PASS  parasitics   3 of 3 items passed, 721 s
-    PASS  electrical   13 of 13 items passed, 721 s
-            note: neither Liberty nor the SDC limits fanout
-    PASS  slack        36 of 36 items passed, 724 s
-            note: paths that touch fakeram7_256x34, fakeram_256x64, fakeregfile_128x64 and 2 more are estimates: the timing views are typical only
-            note: timed by the project's Liberty views as given, not flat: thermal_sensor
-    PASS  corners      11 of 11 items passed, 724 s
-            note: one set of RC rules serves the slow and the fast corner
-    PASS  rtl          6 of 6 items passed, 725 s
-            note: compared only with scan_en = 0
-            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
-    PASS  bench        17 of 17 items passed, 726 s
-    PASS  coverage     3 of 3 items passed, 728 s
-            note: 4 points in constant functions, or in code that constants switch off, are not counted
-    PASS  placement    4 of 4 items passed, 920 s
-    PASS  gatesim      24 of 24 items passed, 1058 s
-    PASS  drc          3 of 3 items passed, 1085 s
-            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64, fakeregfile_128x64, fakeregfile_64x64, thermal_sensor
-            note: the deck ran on 124 of the die's 616 windows; --seed draws others
-            note: 165670 markers lie in 13 rules that stock blocks break too, and are not judged
-    PASS  macros       23 of 23 items passed, 1150 s
-    PASS  mutants      2 of 2 items passed, 1181 s
-            note: survivor 6 (all): rtl/pau_core_regs.sv:290: '!table_write' stuck at 0 in 'pending[lane] && table_ack[lane] && !table_write', in the logic of u_core_regs.core_rdata
-            note: survivor 9 (all): rtl/pau_response.sv:68: 'mem_rsp_valid && mem_rsp_ready' stuck at 1 as the condition of 'response <= port_response;', in the logic of g_lane[0].u_lane.g_way[0].u_way.response_set
-            note: survivor 23 (all): rtl/pau_clock_gate.sv:9: g_lane[0].u_lane.u_line_engine.u_queue.g_entry[0].u_gate.clk inverted at pin CLK of g_lane[4].u_lane.u_lookup.u_status.g_entry[1].u_gate.u_icg
-            note: survivor 93 (control): rtl/pau_lane_lookup.sv:193: g_lane[5].u_lane.u_lookup.h1_full_stall stuck at 1
-            note: survivor 98 (control): rtl/pau_lane_lookup.sv:191: '!h2_stall' stuck at 1 in '!h2_stall && full', in the logic of g_lane[4].u_lane.u_lookup.h1_full_stall_next
-    PASS  power        5 of 5 items passed, 1360 s
-            note: activity comes from a run without cell delays, so glitch power is left out
-            note: the power of fakeregfile_128x64, fakeregfile_64x64, fakeram7_256x34, fakeram_256x64, thermal_sensor is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
-    PASS  ir           3 of 3 items passed, 1779 s
-            note: static, with ideal supplies: VDD at the 452 points of power.sources; VDDA_TS at the 1 points of power.sources; VSS at the 476 points of power.sources
-    PASS  routing      6 of 6 items passed, 2006 s
-            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-    PASS  exceptions   3 of 3 items passed, 3190 s
-    PASS  clocks       22 of 22 items passed, 3191 s
-    PASS  sdc          22 of 22 items passed, 3196 s
-    PASS  constrained  19 of 19 items passed, 3255 s
-            note: timed by set_max_delay alone, with no port budget: rst_cfg_n, rst_core_n, rst_ts_n, scan_en
-    N/A   levels       no macro is a hardened block with a gds and no netlist
-    PASS  goals        4 of 4 items passed, 0 s
-    PASS  faults       4 of 4 items passed, 883 s
-            note: 1 faults are planted only at a release
-            note: the project is over 3 GB, so its copies lack 161 built files of over 1 MB; a fault's needs = [paths] adds some
-    N/A   record       18 figures were written to runs/signoff.csv, not compared
-    figures: bench_lines_per_cycle=0.999 bench_window_from_ns=4873 bench_window_to_ns=6575 bench_lines_per_cycle_four_lanes=0.995 bench_first_request_cycles=10 synth_cells=73188 die_area_um2=58941 core_area_um2=58941 cell_area_um2=15586 wire_length_um=1.0999e+06 power_mw=592.05 period_ns=0.666 setup_slack_ns=0.006913 hold_slack_ns=0.007667 timed_endpoints=1.3916e+05 exceptions=17 excepted_endpoints=52232 max_delays_ns=55.666
-    SIGNOFF PASS greenshank_pau_fast: 30 passed; not applicable: frozen, antenna, levels, record
-
-Run ``record-709``, ``signoff run signoff/greenshank_pau.toml --record -j 6``, was stopped at the end of the working
-session before it ended. Its lines up to then::
+Run ``build-4`` rebuilt the layout with that ECO stage (commit b8e37ea): the route stage equals ``grade-7``'s, the ECO
+stage read +18.3 ps and +8.8 ps, and the equivalence check, the own checks, the scan shift, the hand-off views and their
+checks passed. The two configurations were then run with ``--record`` on that build, the second starting while the
+first ran its last checks. Run ``record-709-b``, ``signoff run signoff/greenshank_pau.toml --record``, passed every
+check and failed the record only on ``signoff/pending``'s row for the run it replaced, which was then removed::
 
     signoff 1.6d: greenshank_pau (block, asap7); logs in /var/cache/greenshank_pau/build2/signoff/greenshank_pau
     N/A   frozen       the configuration freezes nothing
     PASS  lock         3 of 3 items passed, 1 s
-    PASS  rebuilt      4 of 4 items passed, 6 s
-    PASS  size         2 of 2 items passed, 40 s
-    PASS  structure    6 of 6 items passed, 47 s
+    PASS  rebuilt      4 of 4 items passed, 7 s
+    PASS  size         2 of 2 items passed, 45 s
+    PASS  structure    6 of 6 items passed, 54 s
     N/A   antenna      the kit has no antenna rules
-    PASS  design       14 of 14 items passed, 133 s
-    PASS  crossings    6 of 6 items passed, 192 s
-    PASS  equiv        6 of 6 items passed, 478 s
-    PASS  lvs          7 of 7 items passed, 594 s
-    PASS  placement    4 of 4 items passed, 1505 s
-    PASS  bench        17 of 17 items passed, 1506 s
-    PASS  grid         9 of 9 items passed, 1519 s
-    PASS  coverage     3 of 3 items passed, 1548 s
-    PASS  rtl          6 of 6 items passed, 1583 s
-    PASS  power        5 of 5 items passed, 1790 s
-    PASS  parasitics   3 of 3 items passed, 1819 s
-    PASS  electrical   13 of 13 items passed, 1820 s
-    PASS  slack        36 of 36 items passed, 1824 s
-    PASS  corners      11 of 11 items passed, 1824 s
-    PASS  macros       23 of 23 items passed, 2080 s
-    PASS  gatesim      24 of 24 items passed, 2090 s
-    PASS  ir           3 of 3 items passed, 2289 s
-    PASS  routing      6 of 6 items passed, 2886 s
-    PASS  drc          3 of 3 items passed, 2931 s
-    PASS  mutants      2 of 2 items passed, 3047 s
+    PASS  design       14 of 14 items passed, 85 s
+    PASS  crossings    6 of 6 items passed, 202 s
+    PASS  equiv        6 of 6 items passed, 449 s
+    PASS  lvs          7 of 7 items passed, 756 s
+    PASS  electrical   13 of 13 items passed, 800 s
+    PASS  parasitics   3 of 3 items passed, 801 s
+    PASS  slack        36 of 36 items passed, 806 s
+    PASS  corners      11 of 11 items passed, 806 s
+    PASS  placement    4 of 4 items passed, 836 s
+    PASS  grid         9 of 9 items passed, 867 s
+    PASS  bench        17 of 17 items passed, 874 s
+    PASS  rtl          6 of 6 items passed, 908 s
+    PASS  coverage     3 of 3 items passed, 953 s
+    PASS  power        5 of 5 items passed, 1111 s
+    PASS  gatesim      24 of 24 items passed, 1142 s
+    PASS  drc          3 of 3 items passed, 1174 s
+    PASS  macros       23 of 23 items passed, 1182 s
+    PASS  mutants      2 of 2 items passed, 1244 s
+    PASS  ir           3 of 3 items passed, 1505 s
+    PASS  routing      6 of 6 items passed, 1838 s
+    PASS  exceptions   3 of 3 items passed, 3293 s
+    PASS  clocks       22 of 22 items passed, 3294 s
+    PASS  sdc          22 of 22 items passed, 3299 s
+    PASS  constrained  19 of 19 items passed, 3364 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 781 s
+    FAIL  record       0 of 1 items passed, 0 s
+    figures: bench_lines_per_cycle=0.999 bench_window_from_ns=4873 bench_window_to_ns=6575 bench_lines_per_cycle_four_lanes=0.995 bench_first_request_cycles=10 synth_cells=73188 die_area_um2=58941 core_area_um2=58941 cell_area_um2=15590 wire_length_um=1.1e+06 power_mw=567.15 period_ns=0.709 setup_slack_ns=0.057948 hold_slack_ns=0.008495 timed_endpoints=1.3916e+05 exceptions=17 excepted_endpoints=52232 max_delays_ns=55.709
+    SIGNOFF FAIL greenshank_pau (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, levels
+
+Run ``record-666-b``, ``signoff run signoff/greenshank_pau_fast.toml --record``::
+
+    signoff 1.6d: greenshank_pau_fast (block, asap7); logs in /var/cache/greenshank_pau/build2/signoff/greenshank_pau_fast
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      4 of 4 items passed, 7 s
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  structure    6 of 6 items passed, 50 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 100 s
+    PASS  design       14 of 14 items passed, 122 s
+    PASS  crossings    6 of 6 items passed, 183 s
+    PASS  rtl          6 of 6 items passed, 423 s
+    PASS  equiv        6 of 6 items passed, 453 s
+    PASS  grid         9 of 9 items passed, 475 s
+    PASS  lvs          7 of 7 items passed, 526 s
+    PASS  bench        17 of 17 items passed, 548 s
+    PASS  coverage     3 of 3 items passed, 593 s
+    PASS  parasitics   3 of 3 items passed, 608 s
+    PASS  electrical   13 of 13 items passed, 608 s
+    PASS  slack        36 of 36 items passed, 612 s
+    PASS  corners      11 of 11 items passed, 612 s
+    PASS  gatesim      24 of 24 items passed, 1074 s
+    PASS  drc          3 of 3 items passed, 1125 s
+    PASS  macros       23 of 23 items passed, 1126 s
+    PASS  mutants      2 of 2 items passed, 1201 s
+    PASS  power        5 of 5 items passed, 1223 s
+    PASS  ir           3 of 3 items passed, 1583 s
+    PASS  routing      6 of 6 items passed, 1788 s
+    PASS  exceptions   3 of 3 items passed, 3070 s
+    PASS  clocks       22 of 22 items passed, 3070 s
+    PASS  sdc          22 of 22 items passed, 3074 s
+    PASS  constrained  19 of 19 items passed, 3153 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 756 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: bench_lines_per_cycle=0.999 bench_window_from_ns=4873 bench_window_to_ns=6575 bench_lines_per_cycle_four_lanes=0.995 bench_first_request_cycles=10 synth_cells=73188 die_area_um2=58941 core_area_um2=58941 cell_area_um2=15590 wire_length_um=1.1e+06 power_mw=591.96 period_ns=0.666 setup_slack_ns=0.014948 hold_slack_ns=0.008495 timed_endpoints=1.3916e+05 exceptions=17 excepted_endpoints=52232 max_delays_ns=55.666
+    SIGNOFF PASS greenshank_pau_fast: 30 passed; not applicable: frozen, antenna, levels, record
+
+The project's own checks on the same build: the static drop on ``VDDA_TS`` is 2.54 mV (0.36%) at the sensor's pins
+(``scripts/check_ir.py``), and the sensor interface's worst hold at FF is +12.7 ps (``code``), with setup over 38 ns
+(``make sensor-timing``).
