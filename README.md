@@ -9,7 +9,7 @@ and the thermal sensor macro of another team.
 
 ![Release 2.0 layout, six lanes](runs/release2.png)
 
-The picture is release 2.0's layout, built at 666 ps.
+The picture is release 2.0's layout (run `build-4`), built at 666 ps.
 
 The ports and registers are specified in [doc/interface.rst](doc/interface.rst), the inside in
 [doc/plan.rst](doc/plan.rst) and [doc/floorplan.rst](doc/floorplan.rst), the protocol models in
@@ -30,42 +30,42 @@ grade's GDS unchanged.
 
 ## Targets and results
 
-Figures come from the runs named: `release-3` is `make signoff` on commit 5905ccf from an empty build, with the sign-off runs `record-709` and
-`record-666` on its build, and `grade-7` is the flow run of the same layout (see
-[runs/release.rst](runs/release.rst) and [runs/speed_grade.rst](runs/speed_grade.rst)). Timing rests on the platform's
-typical-only SRAM Liberty with a 10% derate, and power and drop on the specification's SRAM and sensor figures, so those
-figures are estimates.
+Figures come from the runs named: `build-4` is the layout of release 2.0, built from commit b8e37ea's scripts, and
+`record-709-b` and `record-666-b` are the sign-off runs of both grades on it, with `--record` (see
+[runs/release.rst](runs/release.rst) and [runs/speed_grade.rst](runs/speed_grade.rst)). Timing rests on the
+platform's typical-only SRAM Liberty with a 10% derate, and power and drop on the specification's SRAM and sensor
+figures, so those figures are estimates.
 
 | Target | Limit | 709 ps grade | 666 ps grade | Run |
 |---|---|---|---|---|
-| Sustained lines per cycle, sources spread evenly | at least 0.98 | 0.999 | 0.999 | `record-666`, bench `workload` |
-| Lines per cycle, sources on four of the six lanes | (shows the spare lanes) | 0.995 | 0.995 | `record-666`, bench `workload` |
-| Header to first memory line, idle | at most 12 cycles | 10 | 10 | `record-666`, bench `latency` |
-| Locked testbench items | all pass | 17 of 17 | 17 of 17 | `record-666` |
-| Mutants caught | 85%, 70% control | 90%, 90% | 90%, 90% | `record-666` |
-| Coverage, lines and branches | 90% | 99.9%, 99.4% | 99.9%, 99.4% | `record-666` |
+| Sustained lines per cycle, sources spread evenly | at least 0.98 | 0.999 | 0.999 | `record-709-b`, `record-666-b`, bench `workload` |
+| Lines per cycle, sources on four of the six lanes | (shows the spare lanes) | 0.995 | 0.995 | same, bench `workload` |
+| Header to first memory line, idle | at most 12 cycles | 10 | 10 | same, bench `latency` |
+| Locked testbench items | all pass | 17 of 17 | 17 of 17 | `record-709-b`, `record-666-b` |
+| Mutants caught | 85%, 70% control | 90%, 90% | 90%, 90% | `record-709-b`, `record-666-b` |
+| Coverage, lines and branches | 90% | 99.9%, 99.4% | 99.9%, 99.4% | `record-709-b`, `record-666-b` |
 | Protocol models | no error | no error in three models, 10 of 10 fault variants caught | same | `make model`, `make -C formal model-faults` on f8ebcda |
-| Synthesized cells (LANES = 6) | at most 160,000 | 73,188 | 73,188 | `record-666` |
-| Equivalence of the synthesized and the ECO netlist with the RTL | proved | proved | proved | `make equiv-synth equiv-placed`, `record-666` |
-| Setup / hold WNS after the ECO stage, flow extraction at 666 ps | +13 ps / 0 ps | +56.0 / +8.0 ps (709 ps) | +13.0 / +8.0 ps | `grade-7` |
-| Sign-off slack, func: setup SS / TT / FF | 0 ps | not measured: the record run at 709 ps was stopped before it ended | +6.9 ps / +90.6 ps / +129.8 ps | `record-666` |
-| Sign-off slack, func: hold SS / TT / FF | 0 ps | not measured: the record run at 709 ps was stopped before it ended | +22.8 ps / +12.6 ps / +7.7 ps | `record-666` |
-| Sign-off slack, scan shift: setup SS / hold FF | 0 ps | not measured: the record run at 709 ps was stopped before it ended | +432.4 ps / +7.7 ps | `record-666` |
-| Mean `clk_core` insertion, sign-off extraction, SS / FF | within 10 ps of 317.6 / 208.6 ps | 317.1 / 211.0 ps | same layout | `record-666`; flow: 319.1 / 211.6 ps, `make clocks` |
-| Port registers from the mean clock arrival | within 5% of the period (35.5 / 33.3 ps) | 24.5 ps (SS), 16.3 ps (FF) | same layout | `make clocks`, `record-666` |
-| Router markers, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | `record-666` |
-| Die area (frozen outline) | 58,940 to 58,942 um² | 58,941.1 um² | same layout | `record-666` |
-| Pins against release 1.1's abstract | equal | 2,394 of 2,394 equal | same layout | `make pin-check` |
-| Power, workload activity, TT | (estimate) | not measured: the record run at 709 ps was stopped before it ended | 592 mW at 666 ps | `record-666` |
-| Static IR drop VDD, VSS / VDDA_TS, 25 um bumps | 2.5% / 2% | not measured: the record run at 709 ps was stopped before it ended | 1.42%, 1.49% / 0.36% | `record-666`, `scripts/check_ir.py` |
-| Utilisation | 62% | 61.6% | same layout | `record-666`, `make layout-check` |
-| SLVT share | at most 28% | 11.0% | same layout | `make layout-check` |
-| Scan chains shifted | 16 of 16 | 16 of 16 | same layout | `make scan-shift` |
+| Synthesized cells (LANES = 6) | at most 160,000 | 73,188 | 73,188 | `record-709-b` |
+| Equivalence of the synthesized and the ECO netlist with the RTL | proved | proved | proved | `make equiv-synth equiv-placed` on `build-4`, `record-709-b` |
+| Setup / hold WNS after the ECO stage, flow extraction at 666 ps | +13 ps / 0 ps | (the flow runs at 666 ps only) | +18.3 / +8.8 ps | `build-4` |
+| Sign-off slack, func: setup SS / TT / FF | 0 ps (plan: 13 ps at SS) | +57.9 / +137.1 / +175.3 ps | +14.9 / +94.1 / +132.3 ps | `record-709-b`, `record-666-b` |
+| Sign-off slack, func: hold SS / TT / FF | 0 ps | +23.3 / +15.8 / +8.5 ps | +23.3 / +15.8 / +8.5 ps | `record-709-b`, `record-666-b` |
+| Sign-off slack, scan shift: setup SS / hold FF | 0 ps | +475.8 / +8.5 ps | +432.8 / +8.5 ps | `record-709-b`, `record-666-b` |
+| Mean `clk_core` insertion, sign-off extraction, SS / FF | within 10 ps of 317.6 / 208.6 ps | 317.0 / 210.9 ps | same layout | `record-709-b`; flow: 319.1 / 211.6 ps, `make clocks` |
+| Port registers from the mean clock arrival | within 5% of the period (35.5 / 33.3 ps) | 24.7 ps (SS), 16.6 ps (FF) | same layout | `make clocks` on `build-4` |
+| Router markers, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | `record-709-b`, `record-666-b` |
+| Die area (frozen outline) | 58,940 to 58,942 um² | 58,941.1 um² | same layout | `record-709-b` |
+| Pins against release 1.1's abstract | equal | 2,394 of 2,394 equal | same layout | `make pin-check` on `build-4` |
+| Power, workload activity, TT | (estimate) | 567 mW | 592 mW | `record-709-b`, `record-666-b` |
+| Static IR drop VDD, VSS / VDDA_TS, 25 um bumps | 2.5% / 2% | 1.36%, 1.43% / 0.36% | 1.42%, 1.49% / 0.36% | `record-709-b`, `record-666-b`, `scripts/check_ir.py` |
+| Utilisation | 62% | 61.6% | same layout | `make layout-check` on `build-4` |
+| SLVT share | at most 28% | 10.1% | same layout | `make layout-check` on `build-4` |
+| Scan chains shifted | 16 of 16 | 16 of 16 | same layout | `make scan-shift` on `build-4` |
 | Four-state reset check | no unknown control output | pass | same RTL | `make reset-x` |
-| Sensor keep-out and M1 to M5 blockage | no cell, no wire | none | same layout | `make layout-check`, `record-666` |
-| Sensor interface at SS and FF | met | worst hold +12.7 ps (FF, `code`), setup over 38 ns | same layout | `make sensor-timing` |
-| Abstract: reserved M7 tracks open, M7 shapes covered | pass | 1,109 of 1,109 open, 0 uncovered | same layout | `make abstract-check` |
-| Timing abstract against flat timing, per port group | within 15 ps | within 1.0 ps (group), 4.8 ps (single port) | same layout | `make timing-abstract-check` |
+| Sensor keep-out and M1 to M5 blockage | no cell, no wire | none | same layout | `make layout-check`, `record-709-b` |
+| Sensor interface at SS and FF | met | worst hold +12.7 ps (FF, `code`), setup over 38 ns | same layout | `make sensor-timing` on `record-709-b`'s extraction |
+| Abstract: reserved M7 tracks open, M7 shapes covered | pass | 1,109 of 1,109 open, 0 uncovered | same layout | `make abstract-check` on `build-4` |
+| Timing abstract against flat timing, per port group | within 15 ps | pass (36 lines within 15 ps) | same layout | `make timing-abstract-check` on `build-4` |
 
 ## Status
 
@@ -73,34 +73,34 @@ The block has six lanes (`LANES` = 6 in `rtl/pau_pkg.sv`, the one place that set
 2.0's: release 1.1's function with the threshold alarm, and the changes that 666 ps called for, frozen at c500424. The
 outline stays frozen at 212.976 x 276.75 um (58,941 um²), which the locked limits hold as a goal.
 
-The 1.5 GHz grade is signed off: `signoff run signoff/greenshank_pau_fast.toml --record` on the build of run
-`release-3` gave `SIGNOFF PASS greenshank_pau_fast: 30 passed` (run `record-666`). The specification's grade is
-not signed off at release 2.0: its record run on the same build (`record-709`) had passed 24 checks when it was
-stopped, before crossings of the clocks, constraints, faults and record had ended, and `signoff/pending` lists it.
-Release 1.1 (b5fd733) stays the signed-off layout of the 1.41 GHz grade until that run is made. The runs with
-`--release` are not made.
+On the 2.0 layout the record run of the fast grade, `record-666-b`, ended in `SIGNOFF PASS greenshank_pau_fast: 30
+passed`. The record run of the specification's grade, `record-709-b`, passed its 30 other checks and ended in SIGNOFF
+FAIL on its record item alone, because `signoff/pending` still listed the stopped earlier run; that row is removed and
+`signoff/pending` is empty.
+The release runs (`make signoff SIGNOFF_FLAGS=--release` from an empty build, run `release-4`) have not ended, so
+neither grade is signed off at release 2.0 yet; release 1.1 (b5fd733) stays the signed-off layout of the 1.41 GHz
+grade until they pass.
 
 Closed: the specification at six lanes with the threshold alarm and both speed grades, the review tables (with the
 speed grade's findings and the review of the changed pipeline), the protocol models with the registered read select,
-the RTL at full size, the locked testbench with coverage and mutants, the counter unit test, constraints by mode with
-the period variable, synthesis with equivalence to the RTL, the floorplan for 56 macros, the grid with 25 um bumps,
-scan stitching by clock leaf, the clock tree with release 1.1's insertion, routing with no router marker, the ECO stage,
-GDS, the hand-off views with their checks and the pin comparison with release 1.1, the project faults, the scan shift
-through all 16 chains, the four-state reset check, port-register skew, SLVT share, utilisation, the M7 reservation, the
-keep-out, the sensor interface and the sensor-supply drop.
+the RTL at full size, the locked testbench with coverage and mutants, the counter and lookup unit tests, constraints
+by mode with the period variable, synthesis with equivalence to the RTL, the floorplan for 56 macros, the grid with
+25 um bumps, scan stitching by clock leaf, the clock tree with release 1.1's insertion, routing with no router marker,
+the ECO stage with the plan's 13 ps of setup at sign-off, GDS, the hand-off views with their checks and the pin
+comparison with release 1.1, the project faults, the scan shift through all 16 chains, the four-state reset check,
+port-register skew, SLVT share, utilisation, the M7 reservation, the keep-out, the sensor interface and the
+sensor-supply drop.
 
 Open and known weaknesses:
 
-- The specification's grade (709 ps) is not signed off on the 2.0 layout: its record run was stopped before it ended,
-  and `signoff/pending` lists it. The runs with `--release` of both configurations are not made.
-- Sign-off reads setup at SS at 666 ps as +6.9 ps (`record-666`), under the aim of 13 ps (2% of the period), though the
-  flow's extraction reads +13.0 ps; the aim is missed at sign-off and stays open. The flow's margin is exactly the aim, and small RTL changes moved the routed figure by up to
-  40 ps before the last layout change ([runs/speed_grade.rst](runs/speed_grade.rst)).
-- Two control mutants of the registered read select survive (`pau_lane_lookup.sv:191` and `:193`). They only make H1
-  read again more often and cost cycles that the line engine hides; only a cycle-counting unit test could catch them,
-  and none is written. An H2 stall now costs the headers behind it one more cycle, which no run measures.
+- Two control mutants of the registered read select survive the locked testbench (`pau_lane_lookup.sv:191` and
+  `:193`), since the line engine's four cycles a line hide the cycle they cost. The lookup unit testbench
+  (`make lookup-test`) rejects exact copies of both, but sign-off's mutant run uses only the top-level testbench and
+  still lists them. The cost in throughput of the extra cycle that an H2 stall now takes is measured on the unit only.
 - A comment above the H2 stall in `pau_lane_lookup.sv` still says that H0 re-reads for H1 in the same cycle; the
-  behaviour is given at H0 and in the plan.
+  behaviour is given at H0 and in the plan. The RTL is frozen, so the comment waits for the next RTL change.
+- The setup margin at 666 ps rests on the ECO stage's 24 ps aim, set from one measured gap between the flow's and
+  sign-off's extraction on input paths (up to 16 ps); sign-off reads +14.9 ps against the plan's 13 ps.
 - The threshold alarm takes the sensor's code to rise with temperature, which the data sheet does not state; the
   sensor team must confirm it. While the threshold alarm is up, `TS_CODE` bit 17 cannot show the sensor's own alarm
   (the interface document gives the software procedure).
@@ -119,12 +119,10 @@ Open and known weaknesses:
 
 ## Release 2.0
 
-Release 2.0 is commit 5905ccf. Its run `release-3` is `make signoff` from an empty build: every stage, the own
-checks and the hand-off views passed, and its sign-off step stopped at once, because the command writes the
-record only in a run of its own. The two configurations were then run with `--record` on that build, side by
-side: `record-666` ended in SIGNOFF PASS, and `record-709` was stopped before it ended, at the end of the
-working session. The release runs with `--release` remain to be made. The summaries are in
-[runs/release.rst](runs/release.rst).
+Release 2.0 is the layout of run `build-4`: the RTL frozen at c500424, built at 666 ps with the ECO stage of b8e37ea,
+and recorded for both grades at b76311c. Run `release-3` was `make signoff` on the earlier ECO stage (5905ccf), and
+the summaries of all record runs are in [runs/release.rst](runs/release.rst). The release runs with `--release` are
+run `release-4`, which has not ended.
 
 ## Release 1.0
 
@@ -185,7 +183,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make clocks`, `make layout-check` | Port-register skew and mean insertion against release 1.1's, SLVT share, utilisation, M7 reservation, sensor keep-out |
 | `make sensor-timing` | Worst slack through each sensor pin at SS and FF, on the sign-off extraction |
 | `make bench` | The twelve testbench runs in the simulator |
-| `make clock-gate-test`, `make counter-test` | Unit testbenches of the clock gate wrapper and of the counter read at the wrap, each with its bad copy |
+| `make clock-gate-test`, `make counter-test`, `make lookup-test` | Unit testbenches of the clock gate wrapper, of the counter read at the wrap and of the lane lookup's header cycles, each with its bad copies |
 | `make pin-check` | Abstract's pins against release 1.1's pin table, and a copy with a moved pin |
 | `make violations-test` | Router violation count of the route and ECO stages, and a missing report |
 | `make reset-x` | Four-state reset check |
