@@ -372,3 +372,88 @@ Run ``record-666-b``, ``signoff run signoff/greenshank_pau_fast.toml --record``:
 The project's own checks on the same build: the static drop on ``VDDA_TS`` is 2.54 mV (0.36%) at the sensor's pins
 (``scripts/check_ir.py``), and the sensor interface's worst hold at FF is +12.7 ps (``code``), with setup over 38 ns
 (``make sensor-timing``).
+
+Run ``release-4`` is ``make signoff SIGNOFF_FLAGS=--release`` on commit b76311c in a fresh clone with an empty build
+folder. It rebuilt every stage (the final DEF equals ``build-4``'s byte for byte), passed both equivalence checks,
+the own checks (floorplan, layout, clocks, reset-X, sensor views, the clock gate, counter and lookup unit tests, the
+scan shift through 16 chains), the hand-off views and their checks, and then both sign-off runs with the release
+bars, the drop on ``VDDA_TS`` (0.36%) and the sensor interface timing (worst hold +12.7 ps at FF). The whole target
+took 132 minutes and exited 0. The clone had no lock folder beside it, so its ``lock`` check had nothing to compare;
+``signoff run --only lock`` of both configurations in the working checkout, on the same limits files, passed 3 of 3
+items each. The 709 ps grade::
+
+    signoff 1.6d: greenshank_pau (block, asap7); logs in build/signoff/greenshank_pau
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      4 of 4 items passed, 7 s
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  structure    6 of 6 items passed, 52 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 106 s
+    PASS  design       14 of 14 items passed, 170 s
+    PASS  crossings    6 of 6 items passed, 185 s
+    PASS  equiv        6 of 6 items passed, 423 s
+    PASS  grid         9 of 9 items passed, 506 s
+    PASS  rtl          6 of 6 items passed, 541 s
+    PASS  lvs          7 of 7 items passed, 555 s
+    PASS  bench        17 of 17 items passed, 567 s
+    PASS  parasitics   3 of 3 items passed, 672 s
+    PASS  electrical   13 of 13 items passed, 672 s
+    PASS  slack        36 of 36 items passed, 676 s
+    PASS  corners      11 of 11 items passed, 676 s
+    PASS  coverage     3 of 3 items passed, 857 s
+    PASS  gatesim      24 of 24 items passed, 1010 s
+    PASS  drc          3 of 3 items passed, 1045 s
+    PASS  macros       23 of 23 items passed, 1056 s
+    PASS  mutants      2 of 2 items passed, 1111 s
+    PASS  power        5 of 5 items passed, 1198 s
+    PASS  ir           3 of 3 items passed, 1537 s
+    PASS  routing      6 of 6 items passed, 1728 s
+    PASS  exceptions   3 of 3 items passed, 2843 s
+    PASS  clocks       22 of 22 items passed, 2844 s
+    PASS  sdc          22 of 22 items passed, 2849 s
+    PASS  constrained  19 of 19 items passed, 2896 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 692 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS greenshank_pau: 30 passed; not applicable: lock, frozen, antenna, levels
+
+and the 1.5 GHz grade::
+
+    signoff 1.6d: greenshank_pau_fast (block, asap7); logs in build/signoff/greenshank_pau_fast
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      4 of 4 items passed, 8 s
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  structure    6 of 6 items passed, 42 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 86 s
+    PASS  design       14 of 14 items passed, 137 s
+    PASS  crossings    6 of 6 items passed, 150 s
+    PASS  equiv        6 of 6 items passed, 299 s
+    PASS  bench        17 of 17 items passed, 423 s
+    PASS  grid         9 of 9 items passed, 428 s
+    PASS  rtl          6 of 6 items passed, 454 s
+    PASS  lvs          7 of 7 items passed, 502 s
+    PASS  parasitics   3 of 3 items passed, 677 s
+    PASS  electrical   13 of 13 items passed, 678 s
+    PASS  slack        36 of 36 items passed, 682 s
+    PASS  corners      11 of 11 items passed, 682 s
+    PASS  coverage     3 of 3 items passed, 735 s
+    PASS  drc          3 of 3 items passed, 1017 s
+    PASS  macros       23 of 23 items passed, 1024 s
+    PASS  gatesim      24 of 24 items passed, 1064 s
+    PASS  power        5 of 5 items passed, 1117 s
+    PASS  mutants      2 of 2 items passed, 1120 s
+    PASS  ir           3 of 3 items passed, 1479 s
+    PASS  routing      6 of 6 items passed, 1681 s
+    PASS  exceptions   3 of 3 items passed, 2980 s
+    PASS  clocks       22 of 22 items passed, 2981 s
+    PASS  sdc          22 of 22 items passed, 2988 s
+    PASS  constrained  19 of 19 items passed, 3080 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 751 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS greenshank_pau_fast: 30 passed; not applicable: lock, frozen, antenna, levels

@@ -30,8 +30,9 @@ grade's GDS unchanged.
 
 ## Targets and results
 
-Figures come from the runs named: `build-4` is the layout of release 2.0, built from commit b8e37ea's scripts, and
-`record-709-b` and `record-666-b` are the sign-off runs of both grades on it, with `--record` (see
+Figures come from the runs named: `build-4` is the layout of release 2.0, built from commit b8e37ea's scripts,
+`record-709-b` and `record-666-b` are the sign-off runs of both grades on it, with `--record`, and `release-4`
+rebuilt the same layout from an empty build and repeated both with the release bars (see
 [runs/release.rst](runs/release.rst) and [runs/speed_grade.rst](runs/speed_grade.rst)). Timing rests on the
 platform's typical-only SRAM Liberty with a 10% derate, and power and drop on the specification's SRAM and sensor
 figures, so those figures are estimates.
@@ -77,9 +78,11 @@ On the 2.0 layout the record run of the fast grade, `record-666-b`, ended in `SI
 passed`. The record run of the specification's grade, `record-709-b`, passed its 30 other checks and ended in SIGNOFF
 FAIL on its record item alone, because `signoff/pending` still listed the stopped earlier run; that row is removed and
 `signoff/pending` is empty.
-The release runs (`make signoff SIGNOFF_FLAGS=--release` from an empty build, run `release-4`) have not ended, so
-neither grade is signed off at release 2.0 yet; release 1.1 (b5fd733) stays the signed-off layout of the 1.41 GHz
-grade until they pass.
+Both grades are signed off at release 2.0. Run `release-4`, `make signoff SIGNOFF_FLAGS=--release` on commit b76311c
+in a fresh clone with an empty build folder, rebuilt every stage, passed every own check and ended in `SIGNOFF PASS
+greenshank_pau: 30 passed` and `SIGNOFF PASS greenshank_pau_fast: 30 passed`, with the drop on `VDDA_TS` and the
+sensor interface timing passing as well. Its clone had no lock folder beside it, so `lock` was not applicable there;
+`signoff run --only lock` of both configurations on the same limits files passed in the working checkout.
 
 Closed: the specification at six lanes with the threshold alarm and both speed grades, the review tables (with the
 speed grade's findings and the review of the changed pipeline), the protocol models with the registered read select,
@@ -119,10 +122,12 @@ Open and known weaknesses:
 
 ## Release 2.0
 
-Release 2.0 is the layout of run `build-4`: the RTL frozen at c500424, built at 666 ps with the ECO stage of b8e37ea,
-and recorded for both grades at b76311c. Run `release-3` was `make signoff` on the earlier ECO stage (5905ccf), and
-the summaries of all record runs are in [runs/release.rst](runs/release.rst). The release runs with `--release` are
-run `release-4`, which has not ended.
+Release 2.0 is commit b76311c: the RTL frozen at c500424, built at 666 ps with the ECO stage of b8e37ea, and
+recorded for both grades (runs `record-709-b` and `record-666-b`). Its run `release-4` is `make signoff
+SIGNOFF_FLAGS=--release` from an empty build, which gave SIGNOFF PASS for both configurations in 132 minutes. Run
+`release-3` was `make signoff` on the earlier ECO stage (5905ccf). Later commits change only documents and run
+records. The summaries are in [runs/release.rst](runs/release.rst). Release 2.0 builds from its own commit: `git
+checkout b76311c` and `make signoff`.
 
 ## Release 1.0
 
