@@ -384,7 +384,7 @@ items each. The 709 ps grade::
 
     signoff 1.6d: greenshank_pau (block, asap7); logs in build/signoff/greenshank_pau
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock folder beside the clone, so nothing was compared)
     PASS  rebuilt      4 of 4 items passed, 7 s
     PASS  size         2 of 2 items passed, 40 s
     PASS  structure    6 of 6 items passed, 52 s
@@ -423,7 +423,7 @@ and the 1.5 GHz grade::
 
     signoff 1.6d: greenshank_pau_fast (block, asap7); logs in build/signoff/greenshank_pau_fast
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock folder beside the clone, so nothing was compared)
     PASS  rebuilt      4 of 4 items passed, 8 s
     PASS  size         2 of 2 items passed, 37 s
     PASS  structure    6 of 6 items passed, 42 s
