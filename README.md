@@ -74,15 +74,15 @@ The block has six lanes (`LANES` = 6 in `rtl/pau_pkg.sv`, the one place that set
 2.0's: release 1.1's function with the threshold alarm, and the changes that 666 ps called for, frozen at c500424. The
 outline stays frozen at 212.976 x 276.75 um (58,941 um²), which the locked limits hold as a goal.
 
-On the 2.0 layout the record run of the fast grade, `record-666-b`, ended in `SIGNOFF PASS greenshank_pau_fast: 30
-passed`. The record run of the specification's grade, `record-709-b`, passed its 30 other checks and ended in SIGNOFF
-FAIL on its record item alone, because `signoff/pending` still listed the stopped earlier run; that row is removed and
-`signoff/pending` is empty.
 Both grades are signed off at release 2.0. Run `release-4`, `make signoff SIGNOFF_FLAGS=--release` on commit b76311c
 in a fresh clone with an empty build folder, rebuilt every stage, passed every own check and ended in `SIGNOFF PASS
 greenshank_pau: 30 passed` and `SIGNOFF PASS greenshank_pau_fast: 30 passed`, with the drop on `VDDA_TS` and the
 sensor interface timing passing as well. Its clone had no lock folder beside it, so `lock` was not applicable there;
 `signoff run --only lock` of both configurations on the same limits files passed in the working checkout.
+
+Before it, the record run of the fast grade (`record-666-b`) ended in `SIGNOFF PASS greenshank_pau_fast: 30
+passed`, and that of the specification's grade (`record-709-b`) passed its 30 other checks and failed only its record
+item, on the `signoff/pending` row of the stopped earlier run, which is removed. `signoff/pending` is empty.
 
 Closed: the specification at six lanes with the threshold alarm and both speed grades, the review tables (with the
 speed grade's findings and the review of the changed pipeline), the protocol models with the registered read select,
