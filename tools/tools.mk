@@ -149,6 +149,10 @@ CLOCK_GATE_SIM = $(SIM) sim -v $(CELL_MODELS) models/icg_lvt.sv $(1) tests/clock
 # Takes the core registers' source as its argument, so the bad copy runs the same way.
 COUNTER_SIM = $(SIM) sim rtl/pau_pkg.sv rtl/pau_sync.sv $(1) tests/counter_tb.sv --top counter_tb --seed 1 --threads 1
 
+# Register port unit testbench
+# Takes the register port's source as its argument, so the bad copies run the same way.
+CFG_PORT_SIM = $(SIM) sim rtl/pau_sync.sv $(1) tests/cfg_port_tb.sv --top cfg_port_tb --seed 1 --threads 1
+
 # Lane lookup unit testbench
 # Takes the lookup's source as its argument, so the bad copies run the same way.
 LOOKUP_SIM = $(SIM) sim -v $(CELL_MODELS) models/icg_lvt.sv rtl/pau_pkg.sv rtl/pau_clock_gate.sv rtl/pau_lane_fifo.sv \
