@@ -54,7 +54,7 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) final
 	$(MAKE) equiv-synth equiv-placed
-	$(MAKE) check layout-check clocks reset-x view-test clock-gate-test counter-test lookup-test
+	$(MAKE) check layout-check clocks reset-x view-test clock-gate-test counter-test lookup-test cfg-port-test
 	$(MAKE) scan-shift SCAN_DATABASE=$(PNR_DIR)/final.odb
 	$(MAKE) handoff
 	$(MAKE) abstract-check pin-check timing-abstract-check timing-abstract-check-bad
@@ -283,6 +283,31 @@ lookup-test: rtl/pau_pkg.sv rtl/pau_clock_gate.sv rtl/pau_lane_fifo.sv rtl/pau_l
 		last=$$(tail -1 $(BUILD)/lookup_test/real.log); echo "$$last"; \
 		[ $$status -eq 0 ] && [ "$$last" = "LOOKUP PASS" ]
 	$(foreach name,$(LOOKUP_BAD),$(call LOOKUP_REJECT,$(name)))
+
+# Register port's address map with both domains held in reset, its quiet interval after its own
+# reset and an access abandoned by it, then the two bad copies: the counter range's lower bound
+# reads as true, and no quiet interval. Each must fail, with its own miss among the messages.
+CFG_PORT_BAD := counter_low_bound_stuck no_quiet
+CFG_PORT_MISS_counter_low_bound_stuck := unlisted address 0x0003: no acknowledge within 4 cycles while both domains are in reset
+CFG_PORT_MISS_no_quiet := address 0x0011: access started 3 cycles after the register port reset ended
+
+define CFG_PORT_REJECT
+	$(call CFG_PORT_SIM,tests/cases/cfg_port_$(1).sv) > $(BUILD)/cfg_port/$(1).log 2>&1; status=$$?; \
+		miss=$$(grep -m1 -F '$(CFG_PORT_MISS_$(1))' $(BUILD)/cfg_port/$(1).log); echo "$$miss"; \
+		[ $$status -eq 0 ] && [ "$$(tail -1 $(BUILD)/cfg_port/$(1).log)" != "CFG PORT PASS" ] && \
+			grep -q '^CFG PORT FAIL: ' $(BUILD)/cfg_port/$(1).log && [ -n "$$miss" ] && \
+			echo "the testbench rejects cfg_port_$(1)"
+
+endef
+
+.PHONY: cfg-port-test
+cfg-port-test: rtl/pau_sync.sv rtl/pau_cfg_port.sv $(foreach name,$(CFG_PORT_BAD),tests/cases/cfg_port_$(name).sv) \
+		tests/cfg_port_tb.sv
+	mkdir -p $(BUILD)/cfg_port
+	$(call CFG_PORT_SIM,rtl/pau_cfg_port.sv) > $(BUILD)/cfg_port/real.log 2>&1; status=$$?; \
+		last=$$(tail -1 $(BUILD)/cfg_port/real.log); echo "$$last"; \
+		[ $$status -eq 0 ] && [ "$$last" = "CFG PORT PASS" ]
+	$(foreach name,$(CFG_PORT_BAD),$(call CFG_PORT_REJECT,$(name)))
 
 # Clock gate wrapper alone on the kit's cell model, then the bad copy clocked on the inverted clock
 .PHONY: clock-gate-test

@@ -1,6 +1,34 @@
 Testbench, coverage and mutants
 ===============================
 
+Register port unit testbench
+----------------------------
+
+A mutant drawn with a second seed during release 1.1's ECO record survived at ``pau_cfg_port.sv`` line 93, the
+counter range of the address decode. The draw's list was not kept. With the range's lower bound stuck at true, the
+unlisted addresses 0x0003 to 0x000F go to the core domain, whose registers answer an unmapped address with 0 just as
+the port does. The two differ only while the core domain is in reset: the port must answer an unlisted address at
+once, and a core address must wait. The locked testbench makes no such access,
+and it cannot change.
+
+``tests/cfg_port_tb.sv`` (``make cfg-port-test``) drives the register port alone, with both domains modelled as
+four-phase responders on their own clocks that ignore their request while held in reset. Every access starts with
+both domains in reset. An unlisted address must be acknowledged within 4 ``clk_cfg`` cycles with no domain request
+and read 0, and a listed one must raise its own domain's request only, stay unacknowledged for 60 cycles, and then be
+performed once, with the held address, write bit and data, once its domain leaves reset. It reads and writes every
+boundary of the register map (50 addresses) and 300 random addresses, half of them near the listed ranges. It then
+raises a request in the first cycle after a register-port reset, which nothing may start for 40 cycles, and resets
+the port while a core access waits, which must get no acknowledge, before one more access. It passes on the RTL and
+rejects both bad copies in ``tests/cases``: the counter range with its lower bound stuck at true, and the port with
+no quiet interval::
+
+    CFG PORT PASS
+    CFG PORT FAIL at cycle 449: unlisted address 0x0003: no acknowledge within 4 cycles while both domains are in reset
+    CFG PORT FAIL at cycle 11767: address 0x0011: access started 3 cycles after the register port reset ended, within the quiet interval of 40
+
+The figures come from ``make cfg-port-test`` on the release 2.0 RTL, in CI and in ``make signoff``. Sign-off's mutant
+run uses the top-level testbench alone, so a draw of this line would still count as a survivor there.
+
 Resets in flight and the clock gate
 -----------------------------------
 

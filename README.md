@@ -86,7 +86,7 @@ item, on the `signoff/pending` row of the stopped earlier run, which is removed.
 
 Closed: the specification at six lanes with the threshold alarm and both speed grades, the review tables (with the
 speed grade's findings and the review of the changed pipeline), the protocol models with the registered read select,
-the RTL at full size, the locked testbench with coverage and mutants, the counter and lookup unit tests, constraints
+the RTL at full size, the locked testbench with coverage and mutants, the counter, lookup and register port unit tests, constraints
 by mode with the period variable, synthesis with equivalence to the RTL, the floorplan for 56 macros, the grid with
 25 um bumps, scan stitching by clock leaf, the clock tree with release 1.1's insertion, routing with no router marker,
 the ECO stage with the plan's 13 ps of setup at sign-off, GDS, the hand-off views with their checks and the pin
@@ -108,7 +108,8 @@ Open and known weaknesses:
   sensor team must confirm it. While the threshold alarm is up, `TS_CODE` bit 17 cannot show the sensor's own alarm
   (the interface document gives the software procedure).
 - A mutant drawn only with another seed (`pau_cfg_port.sv:93`, the answer to an unlisted address during a core reset)
-  survives; the behaviour is specified, but the locked testbench does not reach it.
+  survives the locked testbench, which makes no such access. The register port unit testbench (`make cfg-port-test`)
+  rejects a copy with that range's lower bound stuck at true; the draw's exact form was not kept.
 - Mutants that survive from release 1.0 ([runs/function.rst](runs/function.rst)): the response register loading every
   cycle (`pau_response.sv:68`, proved equivalent with lane 0, undecided with six lanes), a write acknowledge's
   `cfg_rdata` (`pau_core_regs.sv`, left free by the specification), and the inverted clock of a clock gate
@@ -188,7 +189,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make clocks`, `make layout-check` | Port-register skew and mean insertion against release 1.1's, SLVT share, utilisation, M7 reservation, sensor keep-out |
 | `make sensor-timing` | Worst slack through each sensor pin at SS and FF, on the sign-off extraction |
 | `make bench` | The twelve testbench runs in the simulator |
-| `make clock-gate-test`, `make counter-test`, `make lookup-test` | Unit testbenches of the clock gate wrapper, of the counter read at the wrap and of the lane lookup's header cycles, each with its bad copies |
+| `make clock-gate-test`, `make counter-test`, `make lookup-test`, `make cfg-port-test` | Unit testbenches of the clock gate wrapper, of the counter read at the wrap, of the lane lookup's header cycles and of the register port's address map and reset, each with its bad copies |
 | `make pin-check` | Abstract's pins against release 1.1's pin table, and a copy with a moved pin |
 | `make violations-test` | Router violation count of the route and ECO stages, and a missing report |
 | `make reset-x` | Four-state reset check |
