@@ -457,3 +457,183 @@ and the 1.5 GHz grade::
     PASS  faults       5 of 5 items passed, 751 s
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS greenshank_pau_fast: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Run ``release-5`` repeated the release run on commit b76311c, in a fresh clone placed beside the lock folder, so
+that its ``lock`` check compared the limits and the locked testbench. It rebuilt every stage from an empty build (the
+final DEF equals ``build-4``'s and ``release-4``'s byte for byte), passed both equivalence checks, the own checks, the
+scan shift through 16 chains, the hand-off views and their checks, the drop on ``VDDA_TS`` (2.54 mV, 0.36%) and the
+sensor interface timing (worst hold +12.7 ps at FF, ``code``), and both sign-off runs with the release bars and the
+lock. The whole target took 159 minutes and exited 0. Its figures equal the record runs'. The two summaries follow
+whole, with their notes and the figures line. The 709 ps grade::
+
+    signoff 1.6d: greenshank_pau (block, asap7); logs in /var/cache/greenshank_pau/release5/signoff/greenshank_pau
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      4 of 4 items passed, 8 s
+    PASS  size         2 of 2 items passed, 48 s
+            note: cells inside thermal_sensor are not counted
+    PASS  structure    6 of 6 items passed, 54 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 132 s
+    PASS  crossings    6 of 6 items passed, 186 s
+            note: scan_en is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[0] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[1] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[2] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[3] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[4] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[5] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[6] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[7] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[8] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[9] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[10] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[11] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[12] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[13] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[14] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[15] is taken as 0, so paths along the scan chains are not searched
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: listed with a reason, and not verified: static/scan_en
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  equiv        6 of 6 items passed, 342 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+    PASS  placement    4 of 4 items passed, 346 s
+    PASS  lvs          7 of 7 items passed, 445 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64, fakeregfile_128x64, fakeregfile_64x64, thermal_sensor
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  rtl          6 of 6 items passed, 506 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+    PASS  bench        17 of 17 items passed, 510 s
+    PASS  grid         9 of 9 items passed, 552 s
+    PASS  electrical   13 of 13 items passed, 780 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 780 s
+    PASS  slack        36 of 36 items passed, 784 s
+            note: paths that touch fakeram7_256x34, fakeram_256x64, fakeregfile_128x64 and 2 more are estimates: the timing views are typical only
+            note: timed by the project's Liberty views as given, not flat: thermal_sensor
+    PASS  corners      11 of 11 items passed, 784 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  coverage     3 of 3 items passed, 877 s
+            note: 4 points in constant functions, or in code that constants switch off, are not counted
+    PASS  gatesim      24 of 24 items passed, 1220 s
+    PASS  drc          3 of 3 items passed, 1278 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64, fakeregfile_128x64, fakeregfile_64x64, thermal_sensor
+            note: the deck ran on 124 of the die's 616 windows; --seed draws others
+            note: 165858 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  macros       23 of 23 items passed, 1306 s
+    PASS  mutants      2 of 2 items passed, 1356 s
+            note: survivor 6 (all): rtl/pau_core_regs.sv:290: '!table_write' stuck at 0 in 'pending[lane] && table_ack[lane] && !table_write', in the logic of u_core_regs.core_rdata
+            note: survivor 9 (all): rtl/pau_response.sv:68: 'mem_rsp_valid && mem_rsp_ready' stuck at 1 as the condition of 'response <= port_response;', in the logic of g_lane[0].u_lane.g_way[0].u_way.response_set
+            note: survivor 23 (all): rtl/pau_clock_gate.sv:9: g_lane[0].u_lane.u_line_engine.u_queue.g_entry[0].u_gate.clk inverted at pin CLK of g_lane[4].u_lane.u_lookup.u_status.g_entry[1].u_gate.u_icg
+            note: survivor 93 (control): rtl/pau_lane_lookup.sv:193: g_lane[5].u_lane.u_lookup.h1_full_stall stuck at 1
+            note: survivor 98 (control): rtl/pau_lane_lookup.sv:191: '!h2_stall' stuck at 1 in '!h2_stall && full', in the logic of g_lane[4].u_lane.u_lookup.h1_full_stall_next
+    PASS  power        5 of 5 items passed, 1447 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: the power of fakeregfile_128x64, fakeregfile_64x64, fakeram7_256x34, fakeram_256x64, thermal_sensor is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  ir           3 of 3 items passed, 1871 s
+            note: static, with ideal supplies: VDD at the 452 points of power.sources; VDDA_TS at the 1 points of power.sources; VSS at the 476 points of power.sources
+    PASS  routing      6 of 6 items passed, 2129 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  exceptions   3 of 3 items passed, 3589 s
+    PASS  clocks       22 of 22 items passed, 3591 s
+    PASS  sdc          22 of 22 items passed, 3597 s
+    PASS  constrained  19 of 19 items passed, 3675 s
+            note: timed by set_max_delay alone, with no port budget: rst_cfg_n, rst_core_n, rst_ts_n, scan_en
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 882 s
+            note: the project is over 3 GB, so its copies lack 91 built files of over 1 MB; a fault's needs = [paths] adds some
+    PASS  record       20 of 20 items passed, 0 s
+    figures: bench_lines_per_cycle=0.999 bench_window_from_ns=4873 bench_window_to_ns=6575 bench_lines_per_cycle_four_lanes=0.995 bench_first_request_cycles=10 synth_cells=73188 die_area_um2=58941 core_area_um2=58941 cell_area_um2=15590 wire_length_um=1.1e+06 power_mw=567.15 period_ns=0.709 setup_slack_ns=0.057948 hold_slack_ns=0.008495 timed_endpoints=1.3916e+05 exceptions=17 excepted_endpoints=52232 max_delays_ns=55.709
+    SIGNOFF PASS greenshank_pau: 31 passed; not applicable: frozen, antenna, levels
+
+and the 1.5 GHz grade::
+
+    signoff 1.6d: greenshank_pau_fast (block, asap7); logs in /var/cache/greenshank_pau/release5/signoff/greenshank_pau_fast
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      4 of 4 items passed, 8 s
+    PASS  size         2 of 2 items passed, 50 s
+            note: cells inside thermal_sensor are not counted
+    PASS  structure    6 of 6 items passed, 55 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 105 s
+    PASS  design       14 of 14 items passed, 138 s
+    PASS  crossings    6 of 6 items passed, 171 s
+            note: scan_en is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[0] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[1] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[2] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[3] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[4] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[5] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[6] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[7] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[8] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[9] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[10] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[11] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[12] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[13] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[14] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[15] is taken as 0, so paths along the scan chains are not searched
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: listed with a reason, and not verified: static/scan_en
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  equiv        6 of 6 items passed, 450 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+    PASS  rtl          6 of 6 items passed, 497 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+    PASS  lvs          7 of 7 items passed, 521 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64, fakeregfile_128x64, fakeregfile_64x64, thermal_sensor
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  grid         9 of 9 items passed, 613 s
+    PASS  bench        17 of 17 items passed, 656 s
+    PASS  coverage     3 of 3 items passed, 660 s
+            note: 4 points in constant functions, or in code that constants switch off, are not counted
+    PASS  parasitics   3 of 3 items passed, 990 s
+    PASS  electrical   13 of 13 items passed, 991 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  slack        36 of 36 items passed, 995 s
+            note: paths that touch fakeram7_256x34, fakeram_256x64, fakeregfile_128x64 and 2 more are estimates: the timing views are typical only
+            note: timed by the project's Liberty views as given, not flat: thermal_sensor
+    PASS  corners      11 of 11 items passed, 995 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  gatesim      24 of 24 items passed, 1215 s
+    PASS  drc          3 of 3 items passed, 1233 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64, fakeregfile_128x64, fakeregfile_64x64, thermal_sensor
+            note: the deck ran on 124 of the die's 616 windows; --seed draws others
+            note: 165858 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  macros       23 of 23 items passed, 1282 s
+    PASS  mutants      2 of 2 items passed, 1320 s
+            note: survivor 6 (all): rtl/pau_core_regs.sv:290: '!table_write' stuck at 0 in 'pending[lane] && table_ack[lane] && !table_write', in the logic of u_core_regs.core_rdata
+            note: survivor 9 (all): rtl/pau_response.sv:68: 'mem_rsp_valid && mem_rsp_ready' stuck at 1 as the condition of 'response <= port_response;', in the logic of g_lane[0].u_lane.g_way[0].u_way.response_set
+            note: survivor 23 (all): rtl/pau_clock_gate.sv:9: g_lane[0].u_lane.u_line_engine.u_queue.g_entry[0].u_gate.clk inverted at pin CLK of g_lane[4].u_lane.u_lookup.u_status.g_entry[1].u_gate.u_icg
+            note: survivor 93 (control): rtl/pau_lane_lookup.sv:193: g_lane[5].u_lane.u_lookup.h1_full_stall stuck at 1
+            note: survivor 98 (control): rtl/pau_lane_lookup.sv:191: '!h2_stall' stuck at 1 in '!h2_stall && full', in the logic of g_lane[4].u_lane.u_lookup.h1_full_stall_next
+    PASS  power        5 of 5 items passed, 1459 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: the power of fakeregfile_128x64, fakeregfile_64x64, fakeram7_256x34, fakeram_256x64, thermal_sensor is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  ir           3 of 3 items passed, 1890 s
+            note: static, with ideal supplies: VDD at the 452 points of power.sources; VDDA_TS at the 1 points of power.sources; VSS at the 476 points of power.sources
+    PASS  routing      6 of 6 items passed, 2002 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  exceptions   3 of 3 items passed, 3511 s
+    PASS  clocks       22 of 22 items passed, 3511 s
+    PASS  sdc          22 of 22 items passed, 3514 s
+    PASS  constrained  19 of 19 items passed, 3568 s
+            note: timed by set_max_delay alone, with no port budget: rst_cfg_n, rst_core_n, rst_ts_n, scan_en
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 734 s
+            note: the project is over 3 GB, so its copies lack 91 built files of over 1 MB; a fault's needs = [paths] adds some
+    PASS  record       20 of 20 items passed, 0 s
+    figures: bench_lines_per_cycle=0.999 bench_window_from_ns=4873 bench_window_to_ns=6575 bench_lines_per_cycle_four_lanes=0.995 bench_first_request_cycles=10 synth_cells=73188 die_area_um2=58941 core_area_um2=58941 cell_area_um2=15590 wire_length_um=1.1e+06 power_mw=591.96 period_ns=0.666 setup_slack_ns=0.014948 hold_slack_ns=0.008495 timed_endpoints=1.3916e+05 exceptions=17 excepted_endpoints=52232 max_delays_ns=55.666
+    SIGNOFF PASS greenshank_pau_fast: 31 passed; not applicable: frozen, antenna, levels

@@ -59,3 +59,4 @@ build-4,2026-12-24,b8e37ea,final,18.3,0.0,8.8,,0,58941,route from 9f8e517's scri
 record-709-b,2026-12-24,2c7dd89,sign-off,57.9,,8.5,,0,58941,signoff --record greenshank_pau on build-4: 30 checks passed; record failed only on the pending row it made obsolete
 record-666-b,2026-12-24,2c7dd89,sign-off,14.9,,8.5,,0,58941,signoff --record greenshank_pau_fast on build-4: SIGNOFF PASS (30 checks)
 release-4,2026-12-24,b76311c,sign-off,14.9,,8.5,,0,58941,make signoff SIGNOFF_FLAGS=--release from an empty build: SIGNOFF PASS for greenshank_pau and greenshank_pau_fast (30 checks each); 132 minutes
+release-5,2026-12-24,b76311c,sign-off,14.9,,8.5,,0,58941,make signoff SIGNOFF_FLAGS=--release from an empty build beside the lock folder: SIGNOFF PASS for greenshank_pau and greenshank_pau_fast (31 checks each with lock); 159 minutes

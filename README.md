@@ -31,8 +31,8 @@ grade's GDS unchanged.
 ## Targets and results
 
 Figures come from the runs named: `build-4` is the layout of release 2.0, built from commit b8e37ea's scripts,
-`record-709-b` and `record-666-b` are the sign-off runs of both grades on it, with `--record`, and `release-4`
-rebuilt the same layout from an empty build and repeated both with the release bars (see
+`record-709-b` and `record-666-b` are the sign-off runs of both grades on it, with `--record`, and `release-4` and
+`release-5` rebuilt the same layout from an empty build and repeated both with the release bars (see
 [runs/release.rst](runs/release.rst) and [runs/speed_grade.rst](runs/speed_grade.rst)). Timing rests on the
 platform's typical-only SRAM Liberty with a 10% derate, and power and drop on the specification's SRAM and sensor
 figures, so those figures are estimates.
@@ -74,11 +74,11 @@ The block has six lanes (`LANES` = 6 in `rtl/pau_pkg.sv`, the one place that set
 2.0's: release 1.1's function with the threshold alarm, and the changes that 666 ps called for, frozen at c500424. The
 outline stays frozen at 212.976 x 276.75 um (58,941 um²), which the locked limits hold as a goal.
 
-Both grades are signed off at release 2.0. Run `release-4`, `make signoff SIGNOFF_FLAGS=--release` on commit b76311c
-in a fresh clone with an empty build folder, rebuilt every stage, passed every own check and ended in `SIGNOFF PASS
-greenshank_pau: 30 passed` and `SIGNOFF PASS greenshank_pau_fast: 30 passed`, with the drop on `VDDA_TS` and the
-sensor interface timing passing as well. Its clone had no lock folder beside it, so `lock` was not applicable there;
-`signoff run --only lock` of both configurations on the same limits files passed in the working checkout.
+Both grades are signed off at release 2.0. Run `release-5`, `make signoff SIGNOFF_FLAGS=--release` on commit b76311c
+in a fresh clone with an empty build folder and the lock folder beside it, rebuilt every stage, passed every own check
+and ended in `SIGNOFF PASS greenshank_pau: 31 passed` and `SIGNOFF PASS greenshank_pau_fast: 31 passed`, lock
+included, with the drop on `VDDA_TS` and the sensor interface timing passing as well. The earlier run `release-4` on
+the same commit gave the same verdicts and figures with 30 checks each, since its clone had no lock folder beside it.
 
 Before it, the record run of the fast grade (`record-666-b`) ended in `SIGNOFF PASS greenshank_pau_fast: 30
 passed`, and that of the specification's grade (`record-709-b`) passed its 30 other checks and failed only its record
@@ -124,10 +124,10 @@ Open and known weaknesses:
 ## Release 2.0
 
 Release 2.0 is commit b76311c: the RTL frozen at c500424, built at 666 ps with the ECO stage of b8e37ea, and
-recorded for both grades (runs `record-709-b` and `record-666-b`). Its run `release-4` is `make signoff
-SIGNOFF_FLAGS=--release` from an empty build, which gave SIGNOFF PASS for both configurations in 132 minutes. Run
-`release-3` was `make signoff` on the earlier ECO stage (5905ccf). Later commits change only documents and run
-records. The summaries are in [runs/release.rst](runs/release.rst). Release 2.0 builds from its own commit: `git
+recorded for both grades (runs `record-709-b` and `record-666-b`). Its runs `release-4` and `release-5` are `make
+signoff SIGNOFF_FLAGS=--release` from an empty build, which gave SIGNOFF PASS for both configurations in 132 and 159
+minutes, the second with the lock compared. Run `release-3` was `make signoff` on the earlier ECO stage (5905ccf).
+Later commits change only documents, run records and tests outside the design (the register port unit testbench). The summaries are in [runs/release.rst](runs/release.rst). Release 2.0 builds from its own commit: `git
 checkout b76311c` and `make signoff`.
 
 ## Release 1.0
