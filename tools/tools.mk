@@ -157,3 +157,8 @@ CFG_PORT_SIM = $(SIM) sim rtl/pau_sync.sv $(1) tests/cfg_port_tb.sv --top cfg_po
 # Takes the lookup's source as its argument, so the bad copies run the same way.
 LOOKUP_SIM = $(SIM) sim -v $(CELL_MODELS) models/icg_lvt.sv rtl/pau_pkg.sv rtl/pau_clock_gate.sv rtl/pau_lane_fifo.sv \
 	$(1) tests/lookup_tb.sv --top lookup_tb --seed 1 --threads 1
+
+# ECO 2 testbench runs
+# Takes the source files as its argument, and the caller appends each run's plusargs.
+ECO2_BENCH_SIM = $(SIM) sim -v $(CELL_MODELS) $(MACRO_MODELS) $(1) --top $(ECO2_BENCH_TOP) --seed 1 --threads 4 \
+	--build-threads 4
