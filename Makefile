@@ -22,6 +22,7 @@ MACRO_MODELS := models/fakeram7_256x34.sv models/fakeram_256x64.sv models/fakere
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco2/eco2.mk
 
 .PHONY: all synth equiv model bench early check signoff ci handoff
 all: place

@@ -333,3 +333,105 @@ the queue entry equal what H0 and H1 worked out before. These were found sound. 
      - low
      - The synthesis script keeps equal registers. The synthesized netlist holds six copies a lane (36 of each).
      - synthesized netlist; setup at 666 ps
+
+Review of the spare cells and ECO 2
+-----------------------------------
+
+The plan's spare cells (release 2.1) and the metal-only ECO 2 (release 2.2) were reviewed once, from the
+specification, the plan, the block as released at 2.0 and the sign-off command's rules for a frozen layout. Nothing
+was run for the review. Its four faults changed the plan as the table says. The covers of the ECO layout do not exist
+yet, since the metal-only stage is still to be written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Spare flops with a tied clock pin are unclocked registers to the timer, by the register port and the sensor
+       controller as everywhere, and the constraint check of sign-off needs that list empty. The flops that ECO 2
+       leaves unused would fail the ECO's configurations the same way.
+     - high
+     - Every spare flop is clocked in the base by its region's clock (``clk_core``, ``clk_cfg`` or ``clk_ts``). Only
+       data, scan input and scan enable are tied.
+     - ``make spare-check`` (spare clocks, with no clock gate on the way); sign-off of release 2.1 (open) and of both
+       ECO 2 configurations (open)
+   * - A ``clk_ts`` flop of ECO 2 stitched into the nearest chain lands in a ``clk_core`` chain, since the sensor
+       controller sits among lane logic. In shift mode the link from the ``clk_ts`` flop, on a one-buffer tree, to a
+       core flop clocked about 200 ps later at FF misses hold by about 150 ps.
+     - high
+     - New flops go into the ``clk_ts`` chain by rewiring, next to its nearest flop, and that link is timed at FF in
+       shift mode.
+     - scan shift through every chain on the ECO layout; shift-mode hold at FF in both ECO configurations (open)
+   * - Bit 19 of the sensor read data is a constant in release 2.0, which synthesis removed, so ECO 2 adds a ``clk_ts``
+       to ``clk_cfg`` path and changes ``u_cfg_port.cfg_rdata[19]``. The crossing entry for the held read value
+       matches by name, and a spare flop under its spare name would be an unlisted crossing.
+     - medium
+     - The ECO's list of changed registers holds the new path's ends, and the ECO gives the new flops the names
+       that the crossing entry matches (``u_ts_ctrl.read_value[19]``).
+     - ``eco/eco2/changed_registers.txt``; crossing check of both ECO 2 configurations and equivalence of the ECO
+       netlist (open)
+   * - The project's scan check wants every scan flop in a chain, and the scan stage chains every scan flop of each
+       clock, so spare flops placed before it would be stitched and spare flops left out would fail the check.
+     - medium
+     - Spare flops are placed after the scan stage and stay outside the chains and the full-scan count. The
+       floorplan check leaves out the ``spare_`` prefix and fails if a spare flop is stitched.
+     - ``make check`` on the layout with spare cells (passes with 168 spare flops left out) and on a copy with a
+       functional flop left out of its chain (fails)
+
+Review of the sensor alarm in TS_CODE (ECO 2)
+---------------------------------------------
+
+ECO 2, which makes ``TS_CODE`` bit 19 read the sensor's own alarm through a register on ``clk_ts``, was reviewed once,
+from the requirements, the interface document and the RTL patch. The hunks' context does not show the alarm port
+register, the sensor handshake or the register port's sampling of the sensor read data, so ``pau_ts_ctrl`` and
+``pau_cfg_port`` were read whole. The block's top level, which the patch does not change, was not read, and the 32-bit
+read data ports of the two modules are taken to be joined whole there. The cases were worked edge by edge on
+``clk_ts`` and ``clk_cfg``: the sensor's alarm rising and falling with the threshold alarm disabled and with it up
+throughout, both orders of rise and of fall of the two alarms, a ``TS_CODE`` read at the first edge after a sensor
+reset, a sensor reset in mid-alarm, and a register-port reset in the middle of a ``TS_CODE`` read. Nothing was run. No
+fault was found in the patch, and the one fault found is in the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The *Threshold alarm* section says that while bit 18 is 1, bit 17 is 1 whatever the sensor's alarm does, and
+       gives this as the reason to read bit 19. It fails in the cycle after the threshold alarm rises. With the
+       sensor's alarm at 0 and a capture at edge *n* raising the threshold alarm, a read at *n* + 1 returns bit 18 at 1
+       and bit 17 at 0, because ``ts_alarm`` takes the threshold alarm only at *n* + 1. The new example table and the
+       section's later sentence on bits 17 and 18 give the same read, so a testbench that checks the first sentence as
+       a rule fails on correct RTL.
+     - low
+     - The sentence is reworded: bit 17 is 1 from the edge after the threshold alarm rises to the edge after it falls,
+       whatever the sensor's alarm does. The RTL needs no change.
+     - document only
+
+Checked and found sound: with the threshold alarm disabled, reads at *a*, *a* + 1, *f* and *f* + 1 return bits 19, 18
+and 17 as 000, 101, 101 and 000, and with the threshold alarm up throughout as 011, 111, 111 and 011, as the example
+table gives. With the sensor's alarm up, the threshold alarm rising at *n* gives 101 then 111, and falling at *n* gives
+111 then 101, and the threshold alarm alone leaves bit 19 at 0 at *n*, *n* + 1 and *n* + 2. A read at *r* with the
+sensor's alarm up returns 000 and one at *r* + 1 returns 101, because the reset holds the new register, ``ts_alarm``,
+``enable`` and ``captured`` at 0 until *r*. A reset in mid-alarm gives the same whether the threshold alarm was up
+before it or not. A read in flight at that reset is performed at *r* or later, or before the reset acts, and then the
+register port samples it within four ``clk_cfg`` cycles, while the reset can clear the held value no sooner than one
+``clk_ts`` cycle (40 ns) after the read. A register-port reset in mid-read abandons the access, a read changes no state,
+and the new register takes nothing from the register port. The new register and the 20-bit held read value reset to 0,
+bits 17 and 18 keep their position and source, and ``TS_INTERVAL`` and ``TS_THRESHOLD`` reads return 0 in bit 19. A
+write to 0x0101 or 0x0102 leaves the new register alone. The register port never samples the new register itself, only
+the held read value, which is loaded at the edge that raises the sensor acknowledge and cannot be loaded again until the
+port has dropped its request at the edge at which it samples, so bit 19 crosses under the same scheme as bits 0 to 18,
+and the port passes all 32 bits of the sensor read data. Bits 19 and 17 of one read come from one sample of the sensor's
+alarm, so bit 19 at 1 never comes with bit 17 at 0. After reset the new register is unknown only while the sensor's
+alarm itself is unknown, as ``ts_alarm`` is.
+
+The patch adds two ``clk_ts`` flops, the new register and bit 19 of the held read value, and cannot show that both
+join the ``clk_ts`` scan chain, that the crossing entries match the new read data bit, or that hold is repaired at the
+new register. Its input is the sensor's ``alarm``, whose earliest change the sensor views put at the clock edge. A hold
+failure there would let the new register take the alarm one edge before ``ts_alarm`` does, and a read could then return
+bit 19 at 1 with bit 17 at 0. These are left to the sign-off of the ECO layout.

@@ -412,7 +412,7 @@ description leaves out read 0.
      - sensor
      - RO
      - Bits 11:0 the last code, bit 16 a code has been captured since sensor reset, bit 17 the registered alarm
-       (``ts_alarm``), bit 18 the threshold alarm.
+       (``ts_alarm``), bit 18 the threshold alarm, bit 19 the sensor's own alarm, registered (from release 2.2).
    * - 0x0102
      - ``TS_THRESHOLD``
      - sensor
@@ -467,7 +467,8 @@ Sensor
 
 The sensor controller starts a conversion every ``TS_INTERVAL`` cycles of ``clk_ts`` by a one-cycle ``start`` pulse to
 the sensor, unless one is still running. It captures ``code`` on the cycle that ``done`` is 1. The sensor's ``alarm``,
-ORed with the threshold alarm, is registered onto ``ts_alarm``.
+ORed with the threshold alarm, is registered onto ``ts_alarm``, and the sensor's ``alarm`` alone is registered for
+``TS_CODE`` bit 19 (see *Sensor alarm in TS_CODE*).
 
 Threshold alarm
 ~~~~~~~~~~~~~~~
@@ -476,11 +477,13 @@ The chip's thermal controller can also be alarmed at a temperature that software
 appeared in release 1.1. It is 1 while ``TS_THRESHOLD`` bit 16 (``enable``, not to be confused with ``CONTROL`` bit 0)
 is 1, a code has been captured since sensor reset (``TS_CODE`` bit 16), and the last captured code is at or above
 ``threshold``. It is 0 otherwise. ``ts_alarm`` is 1 in the cycle after one in which the sensor's ``alarm`` or the
-threshold alarm is 1. ``TS_CODE`` bit 18 reads the threshold alarm itself, and bit 17 reads ``ts_alarm``, so software
-can tell which source raised the pin: bit 17 at 1 with bit 18 at 0 is the sensor's own alarm. While bit 18 is 1, bit 17
-is 1 whatever the sensor's alarm does, so to see the sensor's alarm alone software clears ``enable`` and reads
-``TS_CODE`` again at least two ``clk_ts`` cycles later. The code is taken to rise with temperature, which the sensor's
-data sheet does not state (see the integration notes).
+threshold alarm is 1. ``TS_CODE`` bit 18 reads the threshold alarm itself, bit 17 reads ``ts_alarm``, and bit 19 reads
+the sensor's own alarm. From the edge after the threshold alarm rises to the edge after it falls, bit 17 is 1 whatever the sensor's alarm
+does, so software that needs to know whether the sensor itself is alarmed reads bit 19 and leaves ``enable`` as
+it is. Clearing ``enable`` for this, as was
+needed before release 2.2, would take the threshold alarm off ``ts_alarm`` while the chip's thermal controller may
+need it. The code is taken to rise with temperature, which the sensor's data sheet does not state (see the integration
+notes).
 
 With ``enable`` at 0 the threshold alarm is 0, ``TS_CODE`` bit 18 reads 0 and ``ts_alarm`` follows the sensor's
 alarm alone. ``TS_THRESHOLD`` can be written and read back either way, so a threshold can be set before it is enabled.
@@ -537,6 +540,98 @@ A ``TS_THRESHOLD`` write in flight when a reset of one domain comes:
      - The access is abandoned. Because the held command is not reset, the write is either performed with its own
        data or not at all, and it has taken effect by the end of the 40-cycle quiet interval. ``TS_THRESHOLD`` and
        the alarms are not reset.
+
+Sensor alarm in TS_CODE
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``TS_CODE`` bit 19 reads the sensor's own ``alarm`` through a separate register on ``clk_ts``, which takes the
+sensor's ``alarm`` at every edge. The register is 1 in the cycle after one in which the sensor's ``alarm`` is 1, just
+as ``ts_alarm`` is with the threshold alarm disabled. It is 0 while the sensor domain is in reset, and it stays 0
+after the reset until it first takes the sensor's ``alarm``, at the edge at which the domain leaves reset. The
+threshold alarm and ``TS_THRESHOLD`` have no effect on it. Bits 17 and 18 are unchanged. Bit 19 first appeared in
+release 2.2 and reads 0 in earlier releases.
+
+Bit 19 is read in the same way as bits 0 to 18. The sensor domain takes it into its held read value at the edge that
+performs the ``TS_CODE`` read, and the register port samples the held value once it sees the synchronised
+acknowledge. A read therefore returns bit 19 as it stood before that edge, from the same edge as the other fields, and
+a sensor reset clears it together with them. Reads of ``TS_INTERVAL`` and ``TS_THRESHOLD`` return 0 in bit 19.
+
+Timing is counted in ``clk_ts`` rising edges. Let edge *a* be the first edge that samples the sensor's ``alarm`` at 1
+(it is 1 in the cycle before *a*), edge *f* the first that samples it at 0 again, and edge *n* one at which the
+threshold alarm changes (a capture or a ``TS_THRESHOLD`` write, see *Threshold alarm*). A read at edge *a* still
+returns bit 19 at 0, reads at *a* + 1 to *f* return 1, and reads from *f* + 1 on return 0. Bits 19 and 17 of a read
+performed at edge *m* were both registered at edge *m* - 1 from the same sample of the sensor's ``alarm``. A read that
+returns bit 19 at 1 therefore returns bit 17 at 1, and where the threshold alarm was 0 in the cycle before edge
+*m* - 1 the two bits are equal. Bit 17 at 1 with bit 19 at 0 means that the threshold alarm raised the pin. Bit 18
+leads bit 17 by a cycle, as before.
+
+Let edge *r* be the one at which the sensor domain leaves reset (the third after ``rst_ts_n`` rises). It is the first
+edge at which a sensor register access can be performed. Examples, each read performed at the edge given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reads at edges
+     - Bit 19
+     - Bit 18
+     - Bit 17
+   * - The sensor's ``alarm`` rises, threshold alarm 0
+     - *a*, *a* + 1
+     - 0, 1
+     - 0, 0
+     - 0, 1
+   * - The sensor's ``alarm`` falls, threshold alarm 0
+     - *f*, *f* + 1
+     - 1, 0
+     - 0, 0
+     - 1, 0
+   * - The threshold alarm rises, sensor's ``alarm`` 0
+     - *n*, *n* + 1, *n* + 2
+     - 0, 0, 0
+     - 0, 1, 1
+     - 0, 0, 1
+   * - The threshold alarm falls, sensor's ``alarm`` 0
+     - *n*, *n* + 1, *n* + 2
+     - 0, 0, 0
+     - 1, 0, 0
+     - 1, 1, 0
+   * - The threshold alarm is up, then the sensor's ``alarm`` rises
+     - *a*, *a* + 1
+     - 0, 1
+     - 1, 1
+     - 1, 1
+   * - The sensor's ``alarm`` is up, then the threshold alarm rises
+     - *n*, *n* + 1
+     - 1, 1
+     - 0, 1
+     - 1, 1
+   * - Both are up, and the sensor's ``alarm`` falls first
+     - *f*, *f* + 1
+     - 1, 0
+     - 1, 1
+     - 1, 1
+   * - Both are up, and the threshold alarm falls first
+     - *n*, *n* + 1
+     - 1, 1
+     - 1, 0
+     - 1, 1
+   * - Read in the first ``clk_ts`` cycle after a sensor reset, the sensor's ``alarm`` at 1 throughout
+     - *r*, *r* + 1
+     - 0, 1
+     - 0, 0
+     - 0, 1
+   * - Sensor reset in mid-alarm, the sensor's ``alarm`` staying at 1, threshold alarm up or not before the reset
+     - *r*, *r* + 1
+     - 0, 1
+     - 0, 0
+     - 0, 1
+
+In a sensor reset in mid-alarm the registers behind bits 17 and 19 are 0 from the edge at which the reset acts, and
+no sensor register access is performed from then until *r*. A ``TS_CODE`` read in flight when the reset comes is
+performed before the reset acts or at *r* or later (see *Resets of one domain*), and returns bit 19 from that edge
+like its other fields. The reset also clears ``enable``, so the threshold alarm stays 0 after it until
+``TS_THRESHOLD`` is written again.
 
 Resets of one domain
 --------------------
@@ -607,3 +702,5 @@ Collisions on one resource
      - Both take effect at that edge; the threshold alarm compares the new code with the new threshold.
    * - Captured code equal to ``threshold``
      - The threshold alarm is 1 (at or above).
+   * - The sensor's ``alarm`` changing in the cycle before the edge that performs a ``TS_CODE`` read
+     - The read returns bit 19 as it stood before that edge, and a read at the next edge or later shows the change.
