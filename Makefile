@@ -41,8 +41,11 @@ early: $(BUILD)/pnr/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/placed.def --out $(BUILD)/early
 
 # Floorplan and scan targets, on the final layout since utilisation counts the tree and hold cells
-check: $(BUILD)/pnr/final.def
+check: $(BUILD)/pnr/final.def scripts/check_floorplan.py tests/cases/scan_left_out.py
 	python3 scripts/check_floorplan.py $(BUILD)/pnr/final.def
+	python3 tests/cases/scan_left_out.py $(BUILD)/pnr/final.def $(BUILD)/pnr/scan_left_out.def
+	! python3 scripts/check_floorplan.py $(BUILD)/pnr/scan_left_out.def > $(BUILD)/pnr/scan_left_out.txt
+	grep '^FAIL scan chains: ' $(BUILD)/pnr/scan_left_out.txt && echo "the check rejects the flop left out of its chain"
 
 # Every stage from a clean build, the own checks, the hand-off views and both sign-off runs on the
 # one layout: the specification's grade (709 ps) and the 1.5 GHz grade (666 ps). SIGNOFF_FLAGS

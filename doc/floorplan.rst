@@ -555,6 +555,149 @@ where the SRAM inputs (about 50 ps of hold in their views) and the sensor's ``st
 their delay cells. No unit is fenced, and in run ``six-5`` the placer spreads the ingress and the
 completion unit over most of the width.
 
+Spare cells
+-----------
+
+From release 2.1 the block carries spare cells in its base layers, so that a fix found after the masks
+are made needs only new metal and via masks. The spares stand in groups of one fixed mix. The mix
+follows the fixes this block has needed so far. Release 1.1 added 14 sensor-domain registers, a 12-bit
+comparator and a 19th bit of read multiplexing (330 gates in its cones), so a group holds flops for
+new registers, XOR and XNOR gates with NAND and NOR gates for comparisons and their reduction,
+AND-OR-invert and OR-AND-invert gates for multiplexing, inverters, and buffers of two sizes for
+wires and load.
+
+.. list-table:: Spare cells of one group
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Cell
+     - Per group
+     - Inputs tied to
+   * - ``flop``
+     - scan flip-flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 3
+     - ``tielo_flops`` (D, SI, SE)
+   * - ``nand2``
+     - 2-input NAND
+     - ``NAND2x1_ASAP7_75t_R``
+     - 3
+     - ``tiehi``
+   * - ``nor2``
+     - 2-input NOR
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - ``tielo``
+   * - ``inv``
+     - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - ``tielo``
+   * - ``aoi22``
+     - AND-OR-invert
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - ``tiehi``
+   * - ``oai22``
+     - OR-AND-invert
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - ``tielo``
+   * - ``xor2``
+     - XOR
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - ``tielo``
+   * - ``xnor2``
+     - XNOR
+     - ``XNOR2x2_ASAP7_75t_R``
+     - 1
+     - ``tielo``
+   * - ``buf2``
+     - buffer, small
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - ``tielo``
+   * - ``buf4``
+     - buffer, large
+     - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - ``tielo``
+   * - ``tielo_flops``
+     - tie low
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - (drives the flops' inputs)
+   * - ``tielo``
+     - tie low
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - (drives the gates' low inputs)
+   * - ``tiehi``
+     - tie high
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - (drives the gates' high inputs)
+
+A group is 19 cells, 3.2 um² in all. Its cells are named ``spare_g``\ *NN*\ ``_``\ *name*\ ``_``\ *copy*
+and its tie cells and tie nets ``spare_g``\ *NN*\ ``_``\ *name*, so a fix finds them by prefix. Every
+input of a spare gate is on one of its own group's tie nets, and an ECO lifts one input at a time from
+there. Outputs are left open. The gates' inputs are tied so that NAND and AND-OR-invert gates see 1
+and the rest 0, which keeps every output at a defined level.
+
+Every spare flop is clocked in the base by the clock of its region, because a flop with its clock
+pin tied is an unclocked register to the timer, and a fix could not give it a clock without
+rebuilding a tree. The group by the register port takes ``clk_cfg``, the group by the sensor
+controller ``clk_ts``, and all others ``clk_core``. The spare stage connects each flop to its clock,
+and the clock stage takes the pins off before the tree is built and hangs each one on the leaf net
+of the nearest flop of the same clock that no clock gate enables. As ordinary sinks of the tree
+builder the spare flops moved the leaves in the staging channel, and the staging SRAMs' address nets
+then left 107 to 117 router markers along the pin edge of stack Sa. The flops' data, scan input and
+scan enable stay tied low. They are in no scan chain and not in the full-scan count, since they are
+placed after the scan stage. The clock stage's reorder takes only flops that are already in a chain,
+and the floorplan check counts the scan flops without the ``spare_`` prefix and fails if a spare
+flop is stitched.
+
+The spare stage (``flow/spares.tcl``, ``make spares``) runs after placement, on the placed logic, and
+finds the groups by query. The clock stage takes its database when ``CLOCK_FROM`` is ``4_spares``. The
+default chain still starts the clock stage from placement, without spare cells, because the layout
+with them has not yet routed clean with release 2.0's insertion (see below).
+
+1. one group by each of the six lanes, the egress, the register port and the sensor controller, at
+   the cell nearest the mean place of the unit's cells;
+2. groups by the fabric and memory port registers, found by walking the netlist from the ports to
+   the first flop each way, wherever 24 of them lie beyond the reach of every group;
+3. groups for coverage, until every 6 um bin that holds logic lies within 26 um of a group centre,
+   so that every cell is within 30 um of a group. Each new group goes to the bin that covers the
+   most bins still uncovered.
+
+A group centre stays 2 um clear of every macro, and for the legalisation of the spare cells alone
+blockages 1.5 um round the macros keep them off the SRAM pins. The placement blockage of the sensor
+keep-out holds them out of the keep-out. Every other cell is locked during that legalisation, so the
+logic keeps release 2.0's placement. The spare cells are then fixed, and the gates, tie cells and tie
+nets are marked do not touch, so no later stage moves, resizes, buffers or removes them. The flops
+carry no such mark, because the tree builder stops at a do-not-touch sink, and they have no data
+path that repair could touch.
+
+The detailed route along Sa's pin edge has little margin. Of five trial layouts with hung spare flops
+(*Release 2.1: spare cells*, section Trials), two routed clean and three left 85 to 251 markers
+there, with group placements that differed by a few microns. In the trial that routed clean with
+the groups as now placed (run ``spares-r26``), the tree builder had treated the fixed spare cells
+as obstructions and built the core tree three levels deeper, so the mean ``clk_core`` insertion read
+350.9 ps at SS and 234.5 ps at FF against release 1.1's 317.6 and 208.6 ps. With the spare cells
+unplaced for the tree builder alone, the tree came out as release 2.0's (322.1 to 341.1 ps at the
+tree builder's estimate), but the route then left 130 markers on Sa's pin edge (run ``spares-5``).
+Release 2.1 is therefore open.
+
+In run ``spares-r26`` the stage placed 56 groups of 19, 1,064 cells, which is 1.22% of the block's
+86,918 cells before the clock tree: 9 unit groups, 10 by the fabric and 5 by the memory port registers,
+and 32 for coverage. Every cell of its final layout lay within 27.9 um of a group centre.
+
+``make spare-check`` (``scripts/check_spares.py``) counts the spare cells of the final layout by kind
+and group against the table above, and checks their ties, open outputs, clocks, fixed places and
+reach. It fails on a copy of the final layout with one spare gate taken out.
+
 Clock trees
 -----------
 

@@ -1,6 +1,6 @@
 # Clock trees of Greenshank-PAU, timing and hold repair
 
-set design_input $::env(PNR_DIR)/4_place.odb
+set design_input $::env(PNR_DIR)/$::env(CLOCK_FROM).odb
 source flow/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,6 +26,21 @@ foreach inst [$block getInsts] {
     }
 }
 puts "SRAM clock pins taken off the clock: [llength $sram_clock_pins]"
+
+# Spare flop clock pins
+# Spare flops hang on the finished tree as extra loads of a leaf, so that they change neither
+# its clustering nor its buffers. As sinks of the tree builder they moved the leaves in the
+# staging channel, and its SRAM pins then failed to route (117 markers). Each pin remembers the
+# clock that the spare stage gave it.
+set spare_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        set iterm [$inst findITerm CLK]
+        lappend spare_clock_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+puts "spare flop clock pins taken off the clock: [llength $spare_clock_pins]"
 
 # Core clock trunk
 # The pin is at the middle of the south edge and the flops spread over the whole die, so a
@@ -60,10 +75,23 @@ detailed_placement
 # within 5% of the period of the mean arrival. The two largest buffers keep the mean insertion
 # at release 1.1's, which the chip's tree is balanced against: with BUFx12 the largest, the
 # 666 ps layout came out 26 ps later at SS and 13 ps later at FF.
+# The tree builder takes placed cells as obstructions for its buffers, and with the fixed spare
+# cells in place it built the core tree three levels deeper and 28 ps later at SS. The spare
+# cells are unplaced for the tree builder alone and fixed again at their places afterwards.
+set spare_cells {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_cells $inst
+        $inst setPlacementStatus UNPLACED
+    }
+}
 clock_tree_synthesis -root_buf $trunk_cell \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
         BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
     -max_skew 25 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+foreach inst $spare_cells {
+    $inst setPlacementStatus FIRM
+}
 
 # SRAMs onto the register tree
 # An SRAM clock pin loads as much as fifty flops, so every SRAM gets a buffer of its own beside
@@ -156,6 +184,50 @@ foreach clock {clk_cfg clk_ts} {
     }
 }
 detailed_placement
+
+# Spare flops onto the tree
+# Each spare flop joins the leaf net of the nearest flop of its clock that no clock gate enables.
+foreach clock {clk_core clk_cfg clk_ts} {
+    set candidates {}
+    set pending [list [[$block findBTerm $clock] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match BUF* $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match SDFH* $master] && ![string match spare_* [$inst getName]]} {
+                lappend candidates [list $net {*}[$inst getLocation]]
+            }
+        }
+    }
+    set joined 0
+    foreach entry $spare_clock_pins {
+        lassign $entry iterm wanted
+        if {$wanted ne $clock} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_distance 1e18
+        foreach candidate $candidates {
+            lassign $candidate net flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        $iterm connect $best
+        incr joined
+    }
+    puts "$clock: $joined spare flops joined leaves of [llength $candidates] ungated flops"
+}
 
 # Scan chains by leaf
 # The scan stage stitched the chains by place before there was a tree, so neighbours in a chain

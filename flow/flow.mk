@@ -56,7 +56,16 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/placed.def IMAGE=$@ $(VIEWER) -exit flow/picture.tcl \
 		> $(PNR_DIR)/picture.log 2>&1 || { tail -10 $(PNR_DIR)/picture.log; exit 1; }
 
-$(PNR_DIR)/5_clock.odb: $(PNR_DIR)/4_place.odb flow/clock.tcl
+# Spare cell groups, after placement, around the placed logic
+$(PNR_DIR)/4_spares.odb: $(PNR_DIR)/4_place.odb flow/spares.tcl
+	$(call run_stage,flow/spares.tcl,4_spares)
+	cat $(PNR_DIR)/reports/spares_summary.txt
+
+# The clock stage starts from placement by default. With CLOCK_FROM = 4_spares it takes the
+# spare cell groups, which the default chain leaves out until that layout routes clean.
+CLOCK_FROM ?= 4_place
+export CLOCK_FROM
+$(PNR_DIR)/5_clock.odb: $(PNR_DIR)/$(CLOCK_FROM).odb flow/clock.tcl
 	$(call run_stage,flow/clock.tcl,5_clock)
 	cat $(PNR_DIR)/reports/clock_summary.txt
 
@@ -99,6 +108,19 @@ $(PNR_DIR)/reports/clock_arrivals.tsv: $(PNR_DIR)/8_eco.odb scripts/clock_arriva
 		$(PNR) -exit scripts/clock_arrivals.tcl > $(PNR_DIR)/clock_arrivals.log 2>&1 || \
 		{ tail -20 $(PNR_DIR)/clock_arrivals.log; exit 1; }
 
+# Spare cells of the final layout against the floorplan document's table, then a copy with one
+# spare gate removed, which must fail on its group's count
+SPARE_REMOVED := spare_g05_nand2_1
+
+.PHONY: spare-check
+spare-check: $(PNR_DIR)/final.def $(PNR_DIR)/4_spares.def scripts/check_spares.py doc/floorplan.rst tests/cases/spare_removed.py
+	python3 scripts/check_spares.py $(PNR_DIR)/final.def --groups $(PNR_DIR)/reports/spare_groups.tsv \
+		--start $(PNR_DIR)/4_spares.def
+	python3 tests/cases/spare_removed.py $(PNR_DIR)/final.def $(PNR_DIR)/spare_removed.def $(SPARE_REMOVED)
+	! python3 scripts/check_spares.py $(PNR_DIR)/spare_removed.def --groups $(PNR_DIR)/reports/spare_groups.tsv \
+		> $(PNR_DIR)/spare_removed.txt
+	grep '^FAIL spare mix: .*spare_g05 nand2 2 of 3' $(PNR_DIR)/spare_removed.txt && echo "the check rejects the copy without $(SPARE_REMOVED)"
+
 .PHONY: clocks layout-check
 clocks: $(PNR_DIR)/reports/clock_arrivals.tsv
 	python3 scripts/check_clocks.py $<
@@ -106,11 +128,12 @@ clocks: $(PNR_DIR)/reports/clock_arrivals.tsv
 layout-check: $(PNR_DIR)/final.def
 	python3 scripts/check_layout.py $(PNR_DIR)/final.def
 
-.PHONY: floorplan grid scan place clock groute route eco final
+.PHONY: floorplan grid scan place spares clock groute route eco final
 floorplan: $(PNR_DIR)/1_floorplan.odb
 grid: $(PNR_DIR)/2_grid.odb
 scan: $(PNR_DIR)/3_scan.odb
 place: $(PNR_DIR)/placed.def $(PNR_DIR)/placed.png
+spares: $(PNR_DIR)/4_spares.odb
 clock: $(PNR_DIR)/5_clock.odb
 groute: $(PNR_DIR)/6_groute.odb
 route: $(PNR_DIR)/7_route.odb

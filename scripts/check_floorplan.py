@@ -14,6 +14,7 @@ SENSOR_CENTRE = (0.60, 0.35)
 SENSOR_TOLERANCE_UM = 0.5
 KEEPOUT_UM = 6.0
 SCAN_CHAINS = 16
+SPARE_PREFIX = "spare_"
 FILL_PREFIXES = ("FILLER", "DECAP")
 
 WEST = ("fab_",)
@@ -285,11 +286,17 @@ def check_scan(design, report):
         lengths.append(length)
         if not ended or length == 0:
             broken.append(chain)
-    scan_flops = [n for n, c in components.items() if c[0].startswith("SDFH")]
+    # Spare flops stay out of the chains and of the count, and none may be stitched.
+    scan_flops = [n for n, c in components.items() if c[0].startswith("SDFH") and not n.startswith(SPARE_PREFIX)]
+    spare_flops = [n for n, c in components.items() if c[0].startswith("SDFH") and n.startswith(SPARE_PREFIX)]
     plain_flops = [n for n, c in components.items() if c[0].startswith(("DFFHQN", "DFFLQN", "DFFHQx"))]
-    report.check("scan chains", not broken and len(seen) == len(scan_flops) and scan_flops,
+    stitched_spares = [n for n in spare_flops if n in seen]
+    report.check("scan chains", not broken and len(seen) == len(scan_flops) + len(stitched_spares) and scan_flops,
                  f"{SCAN_CHAINS - len(broken)} of {SCAN_CHAINS} chains run from scan_in to scan_out, "
-                 f"{len(seen)} of {len(scan_flops)} scan flops stitched, lengths {min(lengths)} to {max(lengths)}")
+                 f"{len(seen) - len(stitched_spares)} of {len(scan_flops)} scan flops stitched, "
+                 f"lengths {min(lengths)} to {max(lengths)}")
+    report.check("spare flops", not stitched_spares,
+                 f"{len(spare_flops)} spare flops left out, {len(stitched_spares)} in a chain {stitched_spares[:3]}")
     report.check("scan flops", not plain_flops, f"{len(plain_flops)} flops without scan {plain_flops[:3]}")
 
 
