@@ -96,6 +96,15 @@ sensor-supply drop.
 
 Open and known weaknesses:
 
+- Release 2.1 (spare cells) is open. The spare stage (`make spares`, [runs/spares.rst](runs/spares.rst)) places 56
+  groups of 19 cells, 1.22% of the cells, and `make spare-check` holds them to the floorplan document's table, but no
+  trial layout with spare cells has yet both routed clean at the staging stack's pin edge and kept the mean `clk_core`
+  insertion within 10 ps of release 1.1's. The default chain therefore still builds release 2.0's layout (final DEF
+  byte-identical on commit e69ad23), and the spare layout is built with `make final CLOCK_FROM=4_spares`.
+- Release 2.2 (ECO 2, `TS_CODE` bit 19) is open. Its RTL and testbench patches, fault and interface text are in
+  `eco/eco2/` and [runs/eco2.rst](runs/eco2.rst) (`make eco2-bench`: 12 of 12 runs pass; `make eco2-fault`: 3 of 12
+  runs fail), but the metal-only stage, its sign-off configurations and its release are not yet written.
+
 - Two control mutants of the registered read select survive the locked testbench (`pau_lane_lookup.sv:191` and
   `:193`), since the line engine's four cycles a line hide the cycle they cost. The lookup unit testbench
   (`make lookup-test`) rejects exact copies of both, but sign-off's mutant run uses only the top-level testbench and
