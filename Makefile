@@ -58,7 +58,7 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) final
 	$(MAKE) equiv-synth equiv-placed
-	$(MAKE) check layout-check clocks reset-x view-test clock-gate-test counter-test lookup-test cfg-port-test
+	$(MAKE) check spare-check layout-check clocks reset-x view-test clock-gate-test counter-test lookup-test cfg-port-test
 	$(MAKE) scan-shift SCAN_DATABASE=$(PNR_DIR)/final.odb
 	$(MAKE) handoff
 	$(MAKE) abstract-check pin-check timing-abstract-check timing-abstract-check-bad

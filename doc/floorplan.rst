@@ -660,9 +660,8 @@ and the floorplan check counts the scan flops without the ``spare_`` prefix and 
 flop is stitched.
 
 The spare stage (``flow/spares.tcl``, ``make spares``) runs after placement, on the placed logic, and
-finds the groups by query. The clock stage takes its database when ``CLOCK_FROM`` is ``4_spares``. The
-default chain still starts the clock stage from placement, without spare cells, because the layout
-with them has not yet routed clean with release 2.0's insertion (see below).
+finds the groups by query. The clock stage starts from its database (``CLOCK_FROM`` = ``4_spares``, the
+default; ``4_place`` builds the layout without spare cells).
 
 1. one group by each of the six lanes, the egress, the register port and the sensor controller, at
    the cell nearest the mean place of the unit's cells;
@@ -680,19 +679,22 @@ nets are marked do not touch, so no later stage moves, resizes, buffers or remov
 carry no such mark, because the tree builder stops at a do-not-touch sink, and they have no data
 path that repair could touch.
 
-The detailed route along Sa's pin edge has little margin. Of five trial layouts with hung spare flops
-(*Release 2.1: spare cells*, section Trials), two routed clean and three left 85 to 251 markers
-there, with group placements that differed by a few microns. In the trial that routed clean with
-the groups as now placed (run ``spares-r26``), the tree builder had treated the fixed spare cells
-as obstructions and built the core tree three levels deeper, so the mean ``clk_core`` insertion read
-350.9 ps at SS and 234.5 ps at FF against release 1.1's 317.6 and 208.6 ps. With the spare cells
-unplaced for the tree builder alone, the tree came out as release 2.0's (322.1 to 341.1 ps at the
-tree builder's estimate), but the route then left 130 markers on Sa's pin edge (run ``spares-5``).
-Release 2.1 is therefore open.
+The tree builder takes placed cells as obstructions for its buffers. With the fixed spare cells in
+place it built the core tree three levels deeper, and the mean ``clk_core`` insertion read 350.9 ps
+at SS against release 1.1's 317.6 ps. The clock stage therefore unplaces the spare cells for the tree
+builder alone and puts each back at its place and orientation before the tree's buffers are
+legalised around them.
 
-In run ``spares-r26`` the stage placed 56 groups of 19, 1,064 cells, which is 1.22% of the block's
-86,918 cells before the clock tree: 9 unit groups, 10 by the fabric and 5 by the memory port registers,
-and 32 for coverage. Every cell of its final layout lay within 27.9 um of a group centre.
+The staging SRAMs' pin edges need room on M5. The first layouts with spare cells left up to 251
+router markers along the pin edge of stack Sa, where long vertical wires of other nets had taken
+the M5 tracks next to the pins and the router dropped the pins' vias onto them. The global route
+keeps only a tenth of the M5 tracks in a strip from 0.6 um inside to 1.2 um outside every SRAM pin
+edge, and every trial since has routed clean (*Release 2.1: spare cells*, section Cause at Sa's pin
+edge).
+
+The stage places 56 groups of 19, 1,064 cells, which is 1.22% of the block's 86,918 cells before the
+clock tree: 9 unit groups, 10 by the fabric and 5 by the memory port registers, and 32 for coverage.
+Every cell of the final layout lies within 27.9 um of a group centre (run ``spares-9``).
 
 ``make spare-check`` (``scripts/check_spares.py``) counts the spare cells of the final layout by kind
 and group against the table above, and checks their ties, open outputs, clocks, fixed places and

@@ -77,11 +77,13 @@ detailed_placement
 # 666 ps layout came out 26 ps later at SS and 13 ps later at FF.
 # The tree builder takes placed cells as obstructions for its buffers, and with the fixed spare
 # cells in place it built the core tree three levels deeper and 28 ps later at SS. The spare
-# cells are unplaced for the tree builder alone and fixed again at their places afterwards.
+# cells are unplaced for the tree builder alone and fixed again at their places afterwards. The
+# builder legalises its buffers among unplaced cells too and shifted 127 spares, so each spare
+# gets its own place and orientation back, and the legalisation below moves the buffers instead.
 set spare_cells {}
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
-        lappend spare_cells $inst
+        lappend spare_cells [list $inst [$inst getOrient] [$inst getLocation]]
         $inst setPlacementStatus UNPLACED
     }
 }
@@ -89,7 +91,10 @@ clock_tree_synthesis -root_buf $trunk_cell \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
         BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
     -max_skew 25 -sink_clustering_size 24 -sink_clustering_max_diameter 40
-foreach inst $spare_cells {
+foreach entry $spare_cells {
+    lassign $entry inst orient location
+    $inst setOrient $orient
+    $inst setLocation {*}$location
     $inst setPlacementStatus FIRM
 }
 

@@ -61,9 +61,9 @@ $(PNR_DIR)/4_spares.odb: $(PNR_DIR)/4_place.odb flow/spares.tcl
 	$(call run_stage,flow/spares.tcl,4_spares)
 	cat $(PNR_DIR)/reports/spares_summary.txt
 
-# The clock stage starts from placement by default. With CLOCK_FROM = 4_spares it takes the
-# spare cell groups, which the default chain leaves out until that layout routes clean.
-CLOCK_FROM ?= 4_place
+# The clock stage starts from the spare cell groups. With CLOCK_FROM = 4_place it builds the
+# layout without them, as release 2.0 was.
+CLOCK_FROM ?= 4_spares
 export CLOCK_FROM
 $(PNR_DIR)/5_clock.odb: $(PNR_DIR)/$(CLOCK_FROM).odb flow/clock.tcl
 	$(call run_stage,flow/clock.tcl,5_clock)

@@ -20,6 +20,32 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # nearly all of what is left, or the buses overflow a reserve that they never need.
 set_global_routing_layer_adjustment M6 0.05
 
+# SRAM pin edges
+# The global router ran long M5 wires up the gcell column beside a stack's pin edge, and the
+# detailed router then had no M5 track next to the pins and dropped their vias onto them (up to
+# 251 markers along stack Sa). M5 keeps a tenth of its tracks in a strip 0.6 um into each macro
+# and 1.2 um out from its pin edge, which leaves room for the pins' own short hops.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+        continue
+    }
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    if {[$inst getOrient] eq "MY"} {
+        set edge [expr {[$box xMax] / double($dbu)}]
+        set x0 [expr {$edge - 0.6}]
+        set x1 [expr {$edge + 1.2}]
+    } else {
+        set edge [expr {[$box xMin] / double($dbu)}]
+        set x0 [expr {$edge - 1.2}]
+        set x1 [expr {$edge + 0.6}]
+    }
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer M5 -adjustment 0.9
+}
+
 # Route
 global_route -guide_file $::env(PNR_DIR)/route.guide -congestion_iterations 100 \
     -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose

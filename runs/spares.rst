@@ -4,8 +4,8 @@ Release 2.1: spare cells
 Release 2.1 puts spare cell groups into release 2.0's layout (*Greenshank-PAU floorplan*, section Spare cells). The
 spare stage runs after placement with every other cell locked, so the logic keeps its placement, and the layout is
 rebuilt from the clock stage on. Each trial below ran the spare, clock, global route and detailed route stages on
-release 2.0's placed database, at 666 ps. Release 2.1 is not closed: no trial has yet routed clean with release 2.0's
-clock insertion, and no sign-off run was made.
+release 2.0's placed database, at 666 ps, with four threads. Run ``spares-9`` is the default chain (``make final``)
+that release 2.1 is built by.
 
 Trials
 ------
@@ -104,13 +104,105 @@ spare cells unplaced for the tree builder alone and fixed again at their places 
 came out as release 2.0's (322.1 to 341.1 ps, 8 to 10 levels), but the detailed route left 130 markers on Sa's pin
 edge.
 
+Cause at Sa's pin edge
+----------------------
+
+The markers of ``spares-r27`` (251) sat in one column, x = 115.02 to 115.12 um, from y = 144 to 270 um, which is the
+pin edge of the four staging SRAMs of stack Sa. Most were V4 cuts inside the route stage's V4 obstruction over the
+pin column, shorted to it, and M4 spacing errors to the macros' own supply stripes::
+
+    violation type: Cut Short
+        srcs: net:_025824_ obstruction:
+        bbox = (115.1040, 144.6720) - (115.1240, 144.6960) on Layer V4
+
+The same net shows the cause. In the clean layouts its pin wire runs east on M4 to x = 115.31 or 115.36 um and goes
+up there. In ``spares-r27`` the M5 tracks from 115.2 to 115.7 um were taken over tens of microns by long vertical
+wires of other nets (``_043089_`` from y = 198 to 232 um, ``net20477``, ``net10312``), so the router dropped the via
+at 115.12 um, on the pin. Their global route guides ran up the gcell columns on both sides of the macro edge on M5.
+How many such wires landed there changed with small shifts of the groups, which is why the route passed or failed by
+chance.
+
+The global route stage now keeps a tenth of the M5 tracks in a strip from 0.6 um inside to 1.2 um outside every SRAM
+pin edge, so long vertical wires take the next columns and the pins keep their short hops. On the same clock stage
+databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Spare groups
+     - M5 strip at the pin edges
+     - Router markers
+     - Setup / hold after detailed route
+   * - ``spares-5`` again (``spares-5b``)
+     - ``spares-r26``'s, spares unplaced for the tree builder
+     - none
+     - 130
+     - (no extraction)
+   * - ``spares-6``
+     - the same
+     - 0.6 in, 1.2 out, 10% of the tracks kept
+     - 0
+     - -3.3 / +8.0 ps
+   * - ``spares-7``
+     - the same
+     - 0.6 in, 2.4 out, 20% kept
+     - 0
+     - -14.6 / +7.1 ps
+   * - ``spares-8``
+     - ``spares-r27``'s (251 markers before)
+     - 0.6 in, 1.2 out, 10% kept
+     - 0
+     - -6.8 / +7.9 ps
+
+``spares-6``'s strip went into the stage. The tightest gcells read as before (122 to 124% of what detailed routing
+can fill, 8.8 to 9.0% of the die above 100%).
+
+One more fault showed in the first full chain with the strip: the spare check found 127 spare cells shifted by one to
+six sites after the clock stage. The tree builder legalises its buffers among unplaced cells as well, and it had moved
+the spares while they were unplaced for it. The clock stage now gives every spare its place and orientation back
+before fixing it again, and the legalisation after the tree moves the buffers instead (118.0 um in all, 1.4 um at
+most).
+
+Run ``spares-9``: the default chain
+-----------------------------------
+
+``make final`` from release 2.0's placed database (the placement is unchanged), with the spare stage as committed,
+eight threads for the detailed route and ECO stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (``release-5``)
+     - ``spares-9``
+   * - Spare groups, cells
+     - none
+     - 56, 1,064 (1.22% of 86,918)
+   * - Router markers after detailed route, ECO stage
+     - 0, 0
+     - 0, 0
+   * - Setup / hold at 666 ps in the flow, after the ECO stage
+     - +18.3 / +8.8 ps
+     - +21.3 / +8.5 ps
+   * - Mean ``clk_core`` insertion at SS / FF
+     - 319.1 / 211.6 ps
+     - 317.4 / 210.3 ps (release 1.1's 317.6 / 208.6)
+   * - Port registers about the mean, SS
+     - within 24.7 ps
+     - within 26.9 ps, -10.9 to +16.0 ps (limit 33.3 ps)
+   * - Utilisation
+     - 61.6%
+     - 62.0%
+   * - SLVT share
+     - 10.1%
+     - 14.6%
+
+The floorplan, layout, clock and spare checks passed (``make check spare-check layout-check clocks``), and the
+spare check still rejects the copy without ``spare_g05_nand2_1``.
+
 Open
 ----
 
-- The detailed route at Sa's pin edge passes or fails with changes of a few microns in the group places. The cause
-  at that edge, where the staging address nets leave six macros' pins into the staging channel, is not yet known,
-  and release 2.0 routed it clean with one pass of repair to spare.
-- Release 2.1 has no run that both routes clean and keeps the insertion within 10 ps, so the default chain builds
-  release 2.0's layout, and the spare stage runs only with ``CLOCK_FROM=4_spares``.
-- Cells, power, drop and insertion against release 2.0's, the flow-to-sign-off extraction gap on input paths, the
-  record runs and the release run are not yet made.
+- Sign-off runs of release 2.1, the flow-to-sign-off extraction gap on input paths, and cells, power and drop against
+  release 2.0's.
