@@ -640,8 +640,9 @@ wires and load.
      - 1
      - (drives the gates' high inputs)
 
-A group is 19 cells, 3.2 um² in all. Its cells are named ``spare_g``\ *NN*\ ``_``\ *name*\ ``_``\ *copy*
-and its tie cells and tie nets ``spare_g``\ *NN*\ ``_``\ *name*, so a fix finds them by prefix. Every
+A group is 19 cells, 3.2 um² in all. Its cells are named ``spare_g``\ *NN*\ ``_``\ *name*\ ``_``\ *copy*,
+its tie cells ``spare_g``\ *NN*\ ``_``\ *name*, and the tie nets ``spare_g``\ *NN*\ ``_low_flops``,
+``_low`` and ``_high``, so a fix finds them by prefix. Every
 input of a spare gate is on one of its own group's tie nets, and an ECO lifts one input at a time from
 there. Outputs are left open. The gates' inputs are tied so that NAND and AND-OR-invert gates see 1
 and the rest 0, which keeps every output at a defined level.

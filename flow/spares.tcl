@@ -256,6 +256,9 @@ cover $places 1 coverage
 # Spare cells and their tie nets carry the prefix spare_. Gates and tie cells are marked do
 # not touch so no later stage resizes, buffers or removes them. Flops stay free of that mark,
 # since the tree builder stops at a do-not-touch sink, and have no data path to repair.
+# A tie net cannot take its cell's name, since the netlist would then hold a wire and an
+# instance of one name, which a netlist reader refuses.
+set tie_net_names {flops low_flops low low high high}
 set spares {}
 set index 0
 foreach group $groups {
@@ -266,7 +269,7 @@ foreach group $groups {
     set tie_nets {}
     foreach {kind master_name role} $ties {
         set inst [odb::dbInst_create $block [$db findMaster $master_name] ${name}_$kind]
-        set net [odb::dbNet_create $block ${name}_$kind]
+        set net [odb::dbNet_create $block ${name}_[dict get $tie_net_names $role]]
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
                 $iterm connect $net
