@@ -121,6 +121,31 @@ spare-check: $(PNR_DIR)/final.def $(PNR_DIR)/4_spares.def scripts/check_spares.p
 		> $(PNR_DIR)/spare_removed.txt
 	grep '^FAIL spare mix: .*spare_g05 nand2 2 of 3' $(PNR_DIR)/spare_removed.txt && echo "the check rejects the copy without $(SPARE_REMOVED)"
 
+# Power of the spare cells at TT on the hand-off extraction, against the block's at the same
+# activity
+.PHONY: spare-power
+spare-power: $(PNR_DIR)/final.odb $(BUILD)/handoff/greenshank_pau_typical.spef scripts/spare_power.tcl \
+		scripts/spare_power.py
+	DATABASE=$(PNR_DIR)/final.odb SPEF=$(BUILD)/handoff/greenshank_pau_typical.spef \
+		OUT=$(PNR_DIR)/reports/spare_power.txt $(PNR) -exit scripts/spare_power.tcl > $(PNR_DIR)/spare_power.log 2>&1 || \
+		{ tail -20 $(PNR_DIR)/spare_power.log; exit 1; }
+	python3 scripts/spare_power.py $(PNR_DIR)/reports/spare_power.txt --period-ps $(CORE_PERIOD) \
+		--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+
+# Setup slack of the final layout on the ECO stage's extraction and on sign-off's, endpoint by
+# endpoint, after a sign-off run of the 666 ps grade
+GAP_DIR := $(BUILD)/extraction_gap
+GAP_SPEF ?= $(BUILD)/signoff/greenshank_pau_fast/parasitics/SS.spef
+.PHONY: extraction-gap
+extraction-gap: $(PNR_DIR)/final.odb $(PNR_DIR)/8_eco.spef $(GAP_SPEF) scripts/worst_paths.tcl scripts/extraction_gap.py
+	mkdir -p $(GAP_DIR)
+	for side in flow signoff; do \
+		spef=$$([ $$side = flow ] && echo $(PNR_DIR)/8_eco.spef || echo $(GAP_SPEF)); \
+		DATABASE=$(PNR_DIR)/final.odb SPEF=$$spef OUT=$(GAP_DIR)/$$side.json COUNT=3000 \
+			$(PNR) -exit scripts/worst_paths.tcl > $(GAP_DIR)/$$side.log 2>&1 || { tail -20 $(GAP_DIR)/$$side.log; exit 1; }; \
+	done
+	python3 scripts/extraction_gap.py $(GAP_DIR)/flow.json $(GAP_DIR)/signoff.json
+
 .PHONY: clocks layout-check
 clocks: $(PNR_DIR)/reports/clock_arrivals.tsv
 	python3 scripts/check_clocks.py $<

@@ -22,16 +22,16 @@ greenshank_pau_fast,bench_lines_per_cycle,0.999
 greenshank_pau_fast,bench_lines_per_cycle_four_lanes,0.995
 greenshank_pau_fast,bench_window_from_ns,4873
 greenshank_pau_fast,bench_window_to_ns,6575
-greenshank_pau_fast,cell_area_um2,15590.5
+greenshank_pau_fast,cell_area_um2,15832.4
 greenshank_pau_fast,core_area_um2,58941.1
 greenshank_pau_fast,die_area_um2,58941.1
 greenshank_pau_fast,excepted_endpoints,52232
 greenshank_pau_fast,exceptions,17
-greenshank_pau_fast,hold_slack_ns,0.008495
+greenshank_pau_fast,hold_slack_ns,0.008305
 greenshank_pau_fast,max_delays_ns,55.666
 greenshank_pau_fast,period_ns,0.666
-greenshank_pau_fast,power_mw,591.965
-greenshank_pau_fast,setup_slack_ns,0.014948
+greenshank_pau_fast,power_mw,593.026
+greenshank_pau_fast,setup_slack_ns,0.020713
 greenshank_pau_fast,synth_cells,73188
 greenshank_pau_fast,timed_endpoints,139164
-greenshank_pau_fast,wire_length_um,1.10002e+06
+greenshank_pau_fast,wire_length_um,1.10246e+06
