@@ -355,8 +355,9 @@ yet, since the metal-only stage is still to be written.
      - high
      - Every spare flop is clocked in the base by its region's clock (``clk_core``, ``clk_cfg`` or ``clk_ts``). Only
        data, scan input and scan enable are tied.
-     - ``make spare-check`` (spare clocks, with no clock gate on the way); sign-off of release 2.1 (open) and of both
-       ECO 2 configurations (open)
+     - ``make spare-check`` (spare clocks, with no clock gate on the way); sign-off of release 2.1 (run
+       ``record-666-c``: the constraint check passed with the 168 spare flops clocked) and of both ECO 2
+       configurations (open)
    * - A ``clk_ts`` flop of ECO 2 stitched into the nearest chain lands in a ``clk_core`` chain, since the sensor
        controller sits among lane logic. In shift mode the link from the ``clk_ts`` flop, on a one-buffer tree, to a
        core flop clocked about 200 ps later at FF misses hold by about 150 ps.

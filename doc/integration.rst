@@ -25,14 +25,15 @@ so is the throughput of one 64-byte line per cycle.
    * - 1.41 GHz
      - 709 ps
      - 90 GB/s
-     - release 1.1, or release 2.0
+     - release 1.1, 2.0 or 2.1
    * - 1.5 GHz
      - 666 ps
      - 96 GB/s
-     - release 2.0
+     - release 2.0 or 2.1
 
-Release 2.0 is one layout, built at 666 ps and signed off at both periods. It is a drop-in for release 1.1, so the
-chip can take either GDS with nothing changed on its side. These are the same in both:
+Release 2.0 is one layout, built at 666 ps and signed off at both periods. Release 2.1 is release 2.0 with spare
+cells (see *Spare cells*). Both are drop-ins for release 1.1, so the chip can take any of these GDS files with nothing
+changed on its side. These are the same in all three:
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +71,26 @@ long edges within 24.7 ps (SS) and 16.6 ps (FF) of it, against 33.3 ps. Sign-off
 ``record-709-b``) gives 317.0 ps at SS, 247.5 ps at TT and 210.9 ps at FF. At the workload the block takes 567 mW at
 709 ps and 592 mW at 666 ps, at TT, estimates on the specification's SRAM power, and the static drop on VDD and
 VSS is 1.36% and 1.43% at 709 ps and 1.42% and 1.49% at 666 ps (``record-709-b``, ``record-666-b``).
+
+Release 2.1's layout, from sign-off's extraction (run ``record-666-c``), puts the mean ``clk_core`` insertion at
+318.2 ps at SS, 248.3 ps at TT and 211.4 ps at FF, and the port registers within 15.8 ps (SS) of it. At the workload it
+takes 593 mW at 666 ps, and the static drop on VDD and VSS is 1.42% and 1.49%, as for release 2.0.
+
+Spare cells
+-----------
+
+From release 2.1 the block carries 56 groups of 19 spare cells (1,064 cells, 1.22% of the block's) in its base layers,
+so that a fix after the masks are made changes only metal and via masks. Each group holds three scan flops, NAND,
+NOR, AND-OR-invert, OR-AND-invert, XOR and XNOR gates, inverters, two buffers and its own tie cells
+(*Greenshank-PAU floorplan*, section *Spare cells*). For the chip this means the following.
+
+* The spare cells are named ``spare_g``\ *NN*\ ``_``\ *kind*\ ``_``\ *copy* in the netlists and the GDS. Their inputs
+  are tied and their outputs are open, so they have no function. An equivalence check at chip level sees them as
+  registers and gates that drive nothing.
+* The 168 spare flops are clocked by their region's clock (162 on ``clk_core``, three on ``clk_cfg`` and three on
+  ``clk_ts``), so they count as clock sinks and in clock power (about 0.37 mW at TT for all spare cells, an estimate).
+  They are in no scan chain, so scan patterns and the chain lengths are unchanged.
+* Every standard-cell area lies within 27.9 um of a group, and none sits in the sensor's keep-out.
 
 Threshold alarm
 ---------------

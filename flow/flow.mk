@@ -102,6 +102,11 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/final.def IMAGE=$@ $(VIEWER) -exit flow/picture.tcl \
 		> $(PNR_DIR)/final_picture.log 2>&1 || { tail -10 $(PNR_DIR)/final_picture.log; exit 1; }
 
+# Picture of the spare cell groups
+$(PNR_DIR)/spares.png: $(PNR_DIR)/final.def flow/spares_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/final.def IMAGE=$@ $(VIEWER) -exit flow/spares_picture.tcl \
+		> $(PNR_DIR)/spares_picture.log 2>&1 || { tail -10 $(PNR_DIR)/spares_picture.log; exit 1; }
+
 # Targets that sign-off does not measure, on the routed and the final layout
 $(PNR_DIR)/reports/clock_arrivals.tsv: $(PNR_DIR)/8_eco.odb scripts/clock_arrivals.tcl
 	DB=$(PNR_DIR)/8_eco.odb SPEF_SLOW=$(PNR_DIR)/8_eco.spef SPEF_FAST=$(PNR_DIR)/8_eco.spef OUT=$@ \

@@ -198,11 +198,84 @@ eight threads for the detailed route and ECO stages:
      - 10.1%
      - 14.6%
 
+.. image:: spares.png
+   :alt: The 56 spare cell groups of spares-9 among the macros, every other standard cell left out
+
+The picture shows the 56 groups of ``spares-9`` among the macros (``make build/pnr/spares.png``).
+
 The floorplan, layout, clock and spare checks passed (``make check spare-check layout-check clocks``), and the
 spare check still rejects the copy without ``spare_g05_nand2_1``.
+
+Sign-off of release 2.1
+-----------------------
+
+Run ``record-666-c`` is ``signoff run signoff/greenshank_pau_fast.toml --record`` on the layout of ``spares-9``
+(commit 236f206). It ended in ``SIGNOFF PASS greenshank_pau_fast: 30 passed; not applicable: frozen, antenna,
+levels, record``. Against release 2.0's record run at the same grade (``record-666-b``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 666 ps
+     - Release 2.0 (``record-666-b``)
+     - Release 2.1 (``record-666-c``)
+   * - Cell area (spare cells included)
+     - 15,590.5 um²
+     - 15,832 um² (+1.55%)
+   * - Setup at SS / TT / FF, func
+     - +14.9 / +94.1 / +132.3 ps
+     - +20.7 / +95.1 / +130.5 ps
+   * - Hold at SS / TT / FF, func
+     - +23.3 / +15.8 / +8.5 ps
+     - +23.9 / +14.5 / +8.3 ps
+   * - Setup at SS / hold at FF, scan shift
+     - +432.8 / +8.5 ps
+     - +436.8 / +8.3 ps
+   * - Mean ``clk_core`` insertion at SS / TT / FF, sign-off extraction
+     - 317.0 / 247.5 / 210.9 ps (``record-709-b``)
+     - 318.2 / 248.3 / 211.4 ps
+   * - Port registers from the mean at SS, flow (``make clocks``) / sign-off (limit 33.3 ps)
+     - 24.7 ps / not kept
+     - 26.9 / 15.8 ps
+   * - Power at the workload, TT
+     - 592.0 mW
+     - 593.0 mW
+   * - Static drop on ``VDD`` / ``VSS`` / ``VDDA_TS``
+     - 1.42% / 1.49% / 0.36%
+     - 1.42% / 1.49% / 0.36%
+   * - Wire length
+     - 1.100 m
+     - 1.103 m
+   * - Sensor interface, worst hold at FF (``make sensor-timing``)
+     - +12.7 ps (``code``)
+     - +16.9 ps (``code``)
+
+The worst clock slew (39.6 ps against 60 ps at TT) and the least pulse-width margin are both at
+``spare_g36_flop_2/CLK``, a spare flop hung on a leaf net some way from its buffer. Nothing fails there.
+
+The spare cells' own power at TT (``make spare-power`` on the hand-off extraction) is 0.37 mW, 0.064% of the
+block's 572 mW at the tool's default activity: 308 uW of internal power in the 168 flops' clock pins, 61 uW for
+their pin load on the leaf nets (0.49 fF each at 1.5 GHz and 0.7 V), and 0.49 uW of leakage for all 1,064 cells.
+That is an estimate, since it does not take the workload's activity.
+
+Extraction gap on input paths
+-----------------------------
+
+The ECO stage repairs setup to 24 ps because one earlier measurement found sign-off's extraction up to 16 ps slower
+than the flow's on input paths. ``make extraction-gap`` times the final layout twice in the same session type,
+once on the ECO stage's extraction and once on sign-off's SS extraction of ``record-666-c``, and compares the
+200 worst endpoints of each kind::
+
+    input port paths: 200 worst endpoints at sign-off, worst slack +19.7 ps at sign-off and +19.6 ps in the flow;
+      flow minus sign-off -5.0 to +3.4 ps, mean -1.5 ps
+    register paths: 200 worst endpoints at sign-off, worst slack +21.7 ps at sign-off and +24.1 ps in the flow;
+      flow minus sign-off -10.7 to +4.1 ps, mean -3.9 ps
+
+On this layout the two extractions differ by at most 3.4 ps in the flow's favour on input paths, against the 16 ps
+measured on the layout of ``grade-7``. The flow's ECO stage read +21.3 ps and sign-off +20.7 ps. The 24 ps aim is
+kept: two measurements on two layouts gave 16 and 3.4 ps, which is no ground for a smaller margin.
 
 Open
 ----
 
-- Sign-off runs of release 2.1, the flow-to-sign-off extraction gap on input paths, and cells, power and drop against
-  release 2.0's.
+- The record run of the 709 ps grade and the release run of release 2.1.
