@@ -4,19 +4,19 @@ greenshank_pau,bench_lines_per_cycle,0.999
 greenshank_pau,bench_lines_per_cycle_four_lanes,0.995
 greenshank_pau,bench_window_from_ns,4873
 greenshank_pau,bench_window_to_ns,6575
-greenshank_pau,cell_area_um2,15590.5
+greenshank_pau,cell_area_um2,15832.4
 greenshank_pau,core_area_um2,58941.1
 greenshank_pau,die_area_um2,58941.1
 greenshank_pau,excepted_endpoints,52232
 greenshank_pau,exceptions,17
-greenshank_pau,hold_slack_ns,0.008495
+greenshank_pau,hold_slack_ns,0.008305
 greenshank_pau,max_delays_ns,55.709
 greenshank_pau,period_ns,0.709
-greenshank_pau,power_mw,567.149
-greenshank_pau,setup_slack_ns,0.057948
+greenshank_pau,power_mw,568.157
+greenshank_pau,setup_slack_ns,0.063713
 greenshank_pau,synth_cells,73188
 greenshank_pau,timed_endpoints,139164
-greenshank_pau,wire_length_um,1.10002e+06
+greenshank_pau,wire_length_um,1.10246e+06
 greenshank_pau_fast,bench_first_request_cycles,10
 greenshank_pau_fast,bench_lines_per_cycle,0.999
 greenshank_pau_fast,bench_lines_per_cycle_four_lanes,0.995

@@ -211,7 +211,9 @@ Sign-off of release 2.1
 
 Run ``record-666-c`` is ``signoff run signoff/greenshank_pau_fast.toml --record`` on the layout of ``spares-9``
 (commit 236f206). It ended in ``SIGNOFF PASS greenshank_pau_fast: 30 passed; not applicable: frozen, antenna,
-levels, record``. Against release 2.0's record run at the same grade (``record-666-b``):
+levels, record``. Run ``record-709-c`` did the same with ``signoff/greenshank_pau.toml`` and ended in ``SIGNOFF PASS
+greenshank_pau: 30 passed``, with setup at SS +63.7 ps, hold at FF +8.3 ps, 568 mW, and a drop of 1.36% on ``VDD``
+and 1.43% on ``VSS`` (release 2.0: +57.9 ps, +8.5 ps, 567 mW, 1.36% and 1.43%). Against release 2.0's record run at the same grade (``record-666-b``):
 
 .. list-table::
    :header-rows: 1
@@ -278,4 +280,4 @@ kept: two measurements on two layouts gave 16 and 3.4 ps, which is no ground for
 Open
 ----
 
-- The record run of the 709 ps grade and the release run of release 2.1.
+- The release run of release 2.1.

@@ -1,0 +1,71 @@
+Release history
+===============
+
+Each release is one commit, built from it with ``git checkout COMMIT`` and ``make signoff`` in an empty build folder.
+The run records named here are in ``runs/``, and the whole sign-off summaries of the release runs are in the run record
+*Release runs*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Content
+     - Release runs
+   * - 2.1
+     - (open)
+     - release 2.0 with 56 spare cell groups in its base layers
+     - 
+   * - 2.0
+     - b76311c
+     - one layout at 666 ps, signed off at 709 ps and at the 1.5 GHz grade
+     - ``release-4``, ``release-5``
+   * - 1.1
+     - b5fd733
+     - release 1.0 with ECO 1, the threshold alarm (``TS_THRESHOLD``, ``TS_CODE`` bit 18)
+     - ``release-2``
+   * - 1.0
+     - 573554f
+     - the specification at six lanes
+     - ``release-1``
+
+Release 2.0
+-----------
+
+Release 2.0 is commit b76311c: the RTL frozen at c500424, built at 666 ps with the ECO stage of b8e37ea, and
+recorded for both grades (runs ``record-709-b`` and ``record-666-b``). Its runs ``release-4`` and ``release-5`` are ``make
+signoff SIGNOFF_FLAGS=--release`` from an empty build, which gave SIGNOFF PASS for both configurations in 132 and 159
+minutes, the second with the lock compared. Run ``release-3`` was ``make signoff`` on the earlier ECO stage (5905ccf).
+Later commits change only documents, run records and tests outside the design (the register port
+unit testbench). The summaries are in the run record *Release runs*. Release 2.0 builds from its own commit:
+``git checkout b76311c`` and ``make signoff``.
+
+Release 2.0 is one layout, built with ``clk_core`` at 666 ps and signed off twice: ``signoff/greenshank_pau.toml`` at the
+specification's 709 ps (1.41 GHz, 90 GB/s at one line per cycle) and ``signoff/greenshank_pau_fast.toml`` at 666 ps
+(1.5 GHz, 96 GB/s) with the limits of the fast grade. Its figures were the README's targets table at commit 7866402.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1: ``TS_THRESHOLD`` at 0x0102, ``TS_CODE`` bit 18 and ``ts_alarm`` as the OR of the
+sensor's alarm and the threshold alarm, specified in *Greenshank-PAU interface* and reviewed once (rows in
+*Design review*). At that commit ``make eco1`` synthesizes the patched RTL with the block's script, copies
+the 68 changed and new registers' cones into release 1.0's final layout, removes the 166 gates that then drive nothing,
+places the 349 new cells with every other cell locked, stitches the 14 new flops into chain 15 and routes only the
+touched nets (run record *ECO 1: the threshold alarm*). The pins, outline, placement, clock tree and supply layers are release
+1.0's, and sign-off's ``frozen`` check holds them so. The ECO's sign-off was recorded in run ``eco1-record``; release 1.1
+is commit b5fd733, whose run ``release-2`` gave SIGNOFF PASS for both configurations from an empty build. The
+summaries are in the run record *Release runs*. Release 1.1 builds from its own commit: ``git checkout b5fd733``
+and ``make signoff``, which rebuilds release 1.0 and runs the ECO on it. At head the ECO's patches, stage and
+configuration are retired, since its change is in the RTL.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 573554f. Its run is ``release-1``, ``make signoff SIGNOFF_FLAGS=--release`` in an empty build
+folder, started at cf757b0, since when only documents, run records and the time budget of ``make equiv-mutant`` have
+changed. It rebuilt every stage, ran the project's own checks and the hand-off views, and the sign-off command with the
+release bars ended in ``SIGNOFF PASS greenshank_pau: 31 passed; not applicable: frozen, antenna, levels``, with all four
+project faults caught and the figures within 2% of the recorded figures, which run ``signoff-6`` recorded. The summaries
+of both runs are in the run record *Release runs*. Release 1.0 builds from its own commit: ``git checkout 573554f``
+and ``make signoff``.
