@@ -5,7 +5,7 @@ ECO 2 (release 2.2) makes ``TS_CODE`` bit 19 read the sensor's own ``alarm``, re
 software no longer has to clear the threshold alarm's ``enable`` to see it (interface document, *Sensor alarm in
 TS_CODE*). Release 2.0's RTL and testbench stay as they are. The RTL change is ``eco/eco2/rtl.patch`` and the
 testbench change ``eco/eco2/tb.patch``, which ``make eco2-sources`` applies to a copy in ``build/eco2/src``. This
-record covers the function side. The layout stage on release 2.1's database is not part of it.
+record covers the function side first and then the metal-only stage on release 2.1's layout.
 
 The change
 ----------
@@ -159,3 +159,237 @@ up (``register 0x0101 read 0x000303a7 at clk_ts edge 235; the sensor alarm (bit 
 alarm. A Verilator build of the patched bench and RTL took 12 minutes, and all twelve
 runs passed in it, in 13.9 s together (``reset_ts`` 5.8 s, ``sensor`` 2.5 s). This was our own build, not sign-off's
 bench check.
+
+Metal-only stage
+----------------
+
+``make eco2`` applies the change to release 2.1's final layout with its spare cells alone, and writes
+``build/eco2/pnr/final.{odb,def,v,gds}``. The base is read from ``ECO2_BASE`` (``build/pnr`` by default) and never
+written. All runs below took a frozen copy of release 2.1's build, the one with the renamed tie nets, as
+``ECO2_BASE``, and ran at 4 threads. From an empty ECO folder the whole chain, synthesis to GDS, took about 2.5
+minutes.
+
+Cones
+~~~~~
+
+Synthesis of the patched RTL with the block's own script gives the ECO netlist (72,957 cells). ``eco/eco2/cones.py``
+walks the three changed registers back from their D pins to registers, ports and macro pins: 66 gates over 54
+leaves. Gate names differ from the base, so the script simulates every cone net on 4,096 random values of the
+leaves, and the base logic that those leaves drive (2,063 base nets), with the same values. Twelve cone nets equal
+a base net, and the cone is cut there, so the patch reads the base's own address decode, access and reset nets
+instead of rebuilding them. Seven ECO gates are left, and synthesis maps them with every cell but the nine spare
+gate kinds barred:
+
+.. list-table:: The mapped patch
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``INVx1_ASAP7_75t_R``
+     - 5
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 4
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 2
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 1
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+
+A random match is no proof, so ``make eco2-cone-equiv`` proves the mapped gates, with the 62 base gates behind
+the cuts, equal to the ECO netlist's cone from the same leaves (``EQUIVALENT``, about 3 s).
+``make eco2-cone-equiv-bad`` makes the first mapped NAND a NOR in a copy, and the checker finds the difference.
+
+The stage
+~~~~~~~~~
+
+``eco/eco2/stage.tcl`` takes for each mapped gate the nearest free spare of its cell, placed by the base cells on
+its nets, and for the two new registers the free spare flops whose clock pins trace back to ``clk_ts`` in the base
+netlist. Each input used leaves its group's tie net, and each output gets its net. The new flops' output nets are
+named ``u_ts_ctrl.sensor_alarm_registered`` and ``u_ts_ctrl.read_value[19]``, which the crossing entry of the ECO
+configurations names. ``u_cfg_port.cfg_rdata[19]`` keeps its flop and takes the new D net. The old D net
+(``_060682_``) then had no load and was removed, and its driver ``_108139_`` (``AO32x1``) stays in place with its
+output open. No gate behind it feeds only dead logic (``reports/dead_gates.tsv``).
+
+.. list-table:: Spare cells used (``reports/spares_by_group.tsv``)
+   :header-rows: 1
+
+   * - Group
+     - Region
+     - Cells
+   * - ``spare_g08``
+     - sensor controller
+     - 2 flops, 3 NAND2, 2 INV, 1 NOR2, 1 AOI22, 1 OAI22
+   * - ``spare_g43``
+     - coverage, about 18 um east
+     - 1 NAND2, 2 INV, 1 AOI22
+   * - ``spare_g07``
+     - register port
+     - 1 INV
+
+Each new flop joins the ``clk_ts`` chain (chain 15) after its nearest flop there, which breaks one link:
+``sensor_alarm_registered`` (``spare_g08_flop_1``) goes between ``interval_count[1]`` and ``code[6]``, and
+``read_value[19]`` (``spare_g08_flop_2``) between ``code[8]`` and ``threshold[10]``. The new flop takes the scan
+enable net of its neighbour. The stage writes the chain file with chain 15 at 87 flops.
+
+Only the touched nets are routed: 38 nets (15 outputs of the spare cells, 13 base nets that the patch reads, the
+scan input and scan enable nets of the two links, and 6 tie nets), by ``global_route -start_incremental``,
+``odb::dbWire_destroy`` on each, and ``global_route -end_incremental``. We first let the router finish them on the
+whole database (``ECO2_ROUTE=plain``, run ``trial_plain``). It routed clean, but ``make eco2-wires``, which compares
+every untouched net's wires and every cell between the base DEF and the ECO DEF, found five untouched nets changed
+next to the used spares (``_014476_``, ``_035586_``, ``net12130``, ``net18709``, ``net5672``), where their pin vias
+had moved. The default now routes in a scratch session: ``eco/eco2/scratch.py`` writes the patched DEF with the
+97,329 other routed nets as special wiring, the router wires the 38 nets there, and the finishing session lays
+their wiring into the patched database path by path. A first form of the last step read the whole spliced DEF
+into a new database instead. Its layout was the same, but the pins came out in another order, so the abstract
+written from it differed from release 2.1's in pin order alone.
+
+.. list-table:: Plain route against the scratch session
+   :header-rows: 1
+
+   * - Run
+     - Router markers
+     - Untouched nets changed
+     - Cells added, removed, resized, moved
+   * - ``trial_plain``
+     - 0
+     - 5 of 97,816
+     - 0, 0, 0, 0
+   * - default (scratch session)
+     - 0
+     - 0 of 97,816
+     - 0, 0, 0, 0
+
+``make eco2-wires-bad`` moves one M2 wire of an untouched net in a copy, and the comparison fails on that net.
+
+Hold and the new paths
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sensor's ``alarm`` can change at the ``clk_ts`` edge, so the stage pads the new register's D with spare
+buffers, one at a time from the nearest groups, until hold at FF clears 10 ps on the global route's wires. Here
+the patch already puts a NAND2 of ``spare_g43`` and an inverter between the pin and D, and the stage estimated
++19.9 ps, so no buffer was placed. To see the padding work, we ran the chain once with a 40 ps margin
+(``ECO_HOLD_MARGIN=40``, run ``trial_hold``). It chained ``spare_g08_buf2_0`` and ``spare_g07_buf2_0`` before
+``sensor_alarm_registered`` and ``spare_g51_buf2_0`` before ``read_value[19]``, routed clean, kept every untouched
+wire, and read +68.6 ps of hold at FF there. That layout is not the ECO.
+
+``make eco2-paths`` times every new path in its own session for each mode and corner, on the stage's extraction.
+All paths meet. The worst of each group, in ps:
+
+.. list-table:: New paths on the stage's extraction (``reports/new_paths.tsv``)
+   :header-rows: 1
+
+   * - Mode
+     - Path
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - func
+     - sensor ``alarm`` to ``sensor_alarm_registered``
+     - 38,531.2
+     - 38,593.6
+     - 51.2
+     - 24.8
+   * - func
+     - into ``read_value[19]`` (setup from ``cmd_addr``, hold from ``sensor_alarm_registered``)
+     - 4,626.8
+     - 4,820.1
+     - 66.2
+     - 26.3
+   * - func
+     - ``read_value[19]`` to ``cfg_rdata[19]``
+     - 4,657.0
+     - 4,839.4
+     - (below)
+     - (below)
+   * - func
+     - into ``cfg_rdata[19]`` (setup from ``core_rdata[19]``, hold from itself)
+     - 315.1
+     - 505.9
+     - 143.0
+     - 66.8
+   * - shift
+     - ``interval_count[1]`` to ``sensor_alarm_registered``
+     - 9,879.3
+     - 9,926.8
+     - 48.5
+     - 20.4
+   * - shift
+     - ``sensor_alarm_registered`` to ``code[6]``
+     - 9,881.7
+     - 9,928.4
+     - 47.7
+     - 19.4
+   * - shift
+     - ``code[8]`` to ``read_value[19]``
+     - 9,884.3
+     - 9,928.1
+     - 34.4
+     - 11.0
+   * - shift
+     - ``read_value[19]`` to ``threshold[10]``
+     - 9,853.6
+     - 9,914.4
+     - 56.6
+     - 22.7
+
+The hold of the read path from ``read_value[19]`` is not listed apart, since its worst hold path is the scan link
+to ``threshold[10]`` in the last row.
+These figures rest on the stage's extraction; sign-off's extraction of the ECO layout was not run.
+
+Equivalence and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The base's form of the check, the layout's netlist straight against the RTL, found no relation between the
+registers within 13 minutes, both with the ECO synthesis' hints and with the base synthesis' (``INCONCLUSIVE``,
+exit 2). Neither synthesis' stages lead from the patched RTL to the layout's gates. ``make eco2-equiv`` therefore
+proves two steps. The ECO netlist is equal to the patched RTL with synthesis' own job (``EQUIVALENT``, 17 s), and
+the layout's netlist is equal to the ECO netlist register by register (``EQUIVALENT``, mode strict, 7 s), with the
+two spare flops under their register names in the checker's copy. ``make eco2-equiv-bad`` makes the first used
+spare NAND a NOR in that copy, and the second proof fails.
+
+``make eco2-scan`` shifts through all 16 chains of the ECO layout with the stage's chain file and passes (chain 15:
+87 flops, 5,370 bits). With release 2.1's chain file the same netlist fails chain 15 (5 of 5,372 bits wrong), so the
+new links are in the shift path.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+``make eco2-handoff`` writes the hand-off views from the ECO layout (1 min 40 s). The abstract equals release
+2.1's committed one. The timing views agree to 0.01 ps on most arcs, but the register port's longest path grew
+with the new ``cfg_rdata[19]`` cone (``clk_cfg`` minimum period 1,124.96 to 1,211.56 ps in the slow view, against a
+5 ns period), and some tables took other index points. The ECO configurations therefore compare the timing
+views with their own copy in ``handoff/eco2/``, which ``make eco2-handoff-commit`` writes and which is not yet
+committed.
+
+Only groups of the ECO configurations were run, one at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``--only frozen`` (both grades)
+     - pass, 11 of 11 items (about 4 min each); cells added, removed, resized and moved 0, ``nets_rerouted`` 39
+   * - ``--only lock,design`` (both grades)
+     - pass, 3 and 14 items each
+   * - ``--only crossings`` (both grades)
+     - pass, 7 of 7 (about 3 min each); ``spare_g08_flop_2`` to ``cfg_rdata[19]`` taken by the entry for
+       ``u_ts_ctrl.read_value[19]``
+   * - ``--only rebuilt`` (709 ps)
+     - the abstract passes; the timing views fail to run, since ``handoff/eco2/`` is not yet committed
+
+The first crossings run failed on the bit 19 entry, which then stood after the entry for the whole held read value.
+That entry had taken the new crossing by the bus name, so the bit 19 entry now comes first.
+
+Open
+~~~~
+
+- No full sign-off run was made of either ECO configuration, so bench, gate simulation, timing at sign-off's
+  extraction, routing, DRC, LVS, power and drop of the ECO layout are unchecked.
+- The block's floorplan check fails on the ECO layout (``FAIL spare flops: 168 spare flops left out, 2 in a chain``),
+  and the spare check fails on the used spares' ties and outputs (33 inputs off their tie nets, 15 outputs with a
+  load). Both checks hold the release 2.1 rules, which an ECO on spares breaks by design.
+- The ECO's timing views are not committed in ``handoff/eco2/``.
+- ``make signoff`` does not yet run the ECO.

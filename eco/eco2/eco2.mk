@@ -74,3 +74,165 @@ eco2-fault: $(ECO2_SOURCES)/patched $(ECO2_FAULT_PATCH) $(MACRO_MODELS) $(ECO2_D
 # Four-state reset check on the changed RTL
 eco2-reset-x: $(ECO2_SOURCES)/patched
 	$(MAKE) reset-x RTL_FILES="$(ECO2_RTL_FILES)" RESET_X_DIR=$(ECO2)/reset_x
+
+# Metal-only stage on release 2.1's layout
+# The base is release 2.1's final layout, read from ECO2_BASE (build/pnr by default), which the
+# stage never writes. Only spare cells, their tie connections and wires change.
+ECO2_BASE ?= $(PNR_DIR)
+ECO2_PNR := $(ECO2)/pnr
+ECO2_CUT := $(ECO2_PNR)/cut
+ECO2_SYNTH_DIR := $(ECO2)/synth
+ECO2_NETLIST := $(ECO2_SYNTH_DIR)/greenshank_pau.v
+ECO2_CHANGED := eco/eco2/changed_registers.txt
+ECO2_LEF := '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
+	'$(FLOW_HOME)/platforms/asap7/lef/fake*.lef' views/thermal_sensor.lef
+ECO2_CONE_LIBERTY := $(foreach family,INVBUF SIMPLE AO OA, \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_RVT_SS_nldm_2*.lib*))
+ECO2_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach family,INVBUF SIMPLE AO OA SEQ, \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib*)))
+ECO2_CONES = python3 eco/eco2/cones.py $(1) --base $(ECO2_BASE)/final.v --lef $(ECO2_LEF) \
+	--liberty $(ECO2_LIBERTY) --out $(ECO2_CUT)
+
+# Spare kinds
+# The cone is mapped with the cells of the floorplan document's table alone; every other cell of
+# the libraries is barred.
+ECO2_SPARE_CELLS := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
+	OAI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+
+include tools/eco2.mk
+
+.PHONY: eco2 eco2-cones eco2-wires eco2-wires-bad eco2-paths eco2-scan eco2-check
+eco2: $(ECO2_PNR)/final.gds
+
+# Cones cut at the base layout's own nets
+$(ECO2_CUT)/cut.json $(ECO2_CUT)/patch.v $(ECO2_CUT)/cone_reference.v: $(ECO2_NETLIST) $(ECO2_BASE)/final.v \
+		eco/eco2/cones.py $(ECO2_CHANGED)
+	mkdir -p $(ECO2_CUT)
+	$(call ECO2_CONES,cut) --netlist $(ECO2_NETLIST) --changed $(ECO2_CHANGED) > $(ECO2_CUT)/cut.txt || \
+		{ cat $(ECO2_CUT)/cut.txt; exit 1; }
+	cat $(ECO2_CUT)/cut.txt
+
+$(ECO2_CUT)/dont_use.txt: $(ECO2_CONE_LIBERTY)
+	mkdir -p $(ECO2_CUT)
+	zcat -f $(ECO2_CONE_LIBERTY) | sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\} *).*/\1/p' | sort -u | \
+		grep -vxF $(addprefix -e ,$(ECO2_SPARE_CELLS)) > $@
+
+# Patch list and the candidate of the cone's equivalence check
+$(ECO2_PNR)/cells.tcl $(ECO2_CUT)/cone_candidate.v: $(ECO2_CUT)/mapped.v $(ECO2_CUT)/cut.json eco/eco2/cones.py
+	$(call ECO2_CONES,patch) --state $(ECO2_CUT)/cut.json --mapped $(ECO2_CUT)/mapped.v > $(ECO2_CUT)/patch.txt || \
+		{ cat $(ECO2_CUT)/patch.txt; exit 1; }
+	cat $(ECO2_CUT)/patch.txt
+	cp $(ECO2_CUT)/cells.tcl $(ECO2_PNR)/cells.tcl
+
+eco2-cones: $(ECO2_PNR)/cells.tcl
+
+# The stage itself, on the base's final database and scan chains: patch, global route and hold
+# padding. With ECO2_ROUTE = plain it also routes in place; by default the touched nets are routed
+# in a scratch session with every other net held, and their wires are laid into the patched
+# database.
+ECO2_ROUTE ?= scratch
+ECO2_STAGE_ENV = PNR_DIR=$(ECO2_PNR) ECO_DIR=$(ECO2_PNR) PNR_THREADS=$(PNR_THREADS)
+$(ECO2_PNR)/stage.done: $(ECO2_PNR)/cells.tcl eco/eco2/stage.tcl $(ECO2_BASE)/final.odb $(ECO2_BASE)/scan_chains.txt \
+		$(LAYOUT_SETUP)
+	rm -f $@
+	$(ECO2_STAGE_ENV) ECO_START=$(ECO2_BASE)/final.odb ECO_CHAINS=$(ECO2_BASE)/scan_chains.txt ECO_ROUTE=$(ECO2_ROUTE) \
+		$(PNR) -exit eco/eco2/stage.tcl > $(ECO2_PNR)/stage.log 2>&1 || { tail -30 $(ECO2_PNR)/stage.log; exit 1; }
+	cat $(ECO2_PNR)/reports/stage_summary.txt
+	touch $@
+
+$(ECO2_PNR)/scan_chains.txt: $(ECO2_PNR)/stage.done
+
+ifeq ($(ECO2_ROUTE),plain)
+$(ECO2_PNR)/final.odb $(ECO2_PNR)/final.def $(ECO2_PNR)/final.v: $(ECO2_PNR)/stage.done eco/eco2/finish.tcl
+	$(ECO2_STAGE_ENV) ECO_DB=$(ECO2_PNR)/routed.odb ECO_DRC=$(ECO2_PNR)/reports/eco2_drc.rpt \
+		$(PNR) -exit eco/eco2/finish.tcl > $(ECO2_PNR)/finish.log 2>&1 || { tail -30 $(ECO2_PNR)/finish.log; exit 1; }
+	cat $(ECO2_PNR)/reports/eco2_summary.txt
+else
+$(ECO2_PNR)/scratch.def: $(ECO2_PNR)/stage.done eco/eco2/scratch.py
+	python3 eco/eco2/scratch.py hold --patched $(ECO2_PNR)/patched.def --touched $(ECO2_PNR)/reports/nets_rerouted.txt \
+		--out $@
+
+$(ECO2_PNR)/scratch_routed.def: $(ECO2_PNR)/scratch.def eco/eco2/scratch.tcl
+	DEF_IN=$< DEF_OUT=$@ DRC_REPORT=$(ECO2_PNR)/reports/eco2_drc.rpt PNR_THREADS=$(PNR_THREADS) \
+		$(PNR) -exit eco/eco2/scratch.tcl > $(ECO2_PNR)/scratch.log 2>&1 || { tail -30 $(ECO2_PNR)/scratch.log; exit 1; }
+	grep -E 'DRT-0199|Complete detail' $(ECO2_PNR)/scratch.log | tail -2
+
+$(ECO2_PNR)/wires.tcl: $(ECO2_PNR)/scratch_routed.def eco/eco2/scratch.py
+	python3 eco/eco2/scratch.py wires --routed $< --touched $(ECO2_PNR)/reports/nets_rerouted.txt --out $@
+
+$(ECO2_PNR)/final.odb $(ECO2_PNR)/final.def $(ECO2_PNR)/final.v: $(ECO2_PNR)/wires.tcl eco/eco2/finish.tcl
+	$(ECO2_STAGE_ENV) ECO_DB=$(ECO2_PNR)/patched.odb ECO_WIRES=$(ECO2_PNR)/wires.tcl \
+		ECO_DRC=$(ECO2_PNR)/reports/eco2_drc.rpt $(PNR) -exit eco/eco2/finish.tcl > $(ECO2_PNR)/finish.log 2>&1 || \
+		{ tail -30 $(ECO2_PNR)/finish.log; exit 1; }
+	cat $(ECO2_PNR)/reports/eco2_summary.txt
+endif
+
+$(ECO2_PNR)/final.gds: $(ECO2_PNR)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO2_PNR)/final.def -rd gds_file=$@ > $(ECO2_PNR)/gds.log 2>&1 || \
+		{ tail -20 $(ECO2_PNR)/gds.log; exit 1; }
+	tail -1 $(ECO2_PNR)/gds.log
+
+# Cells and the wires of the nets that the stage did not touch, base against ECO
+eco2-wires: $(ECO2_PNR)/final.def $(ECO2_BASE)/final.def eco/eco2/wires.py
+	cat $(ECO2_PNR)/reports/nets_rerouted.txt $(ECO2_PNR)/reports/nets_removed.txt > $(ECO2_PNR)/reports/nets_changed.txt
+	python3 eco/eco2/wires.py $(ECO2_BASE)/final.def $(ECO2_PNR)/final.def \
+		--touched $(ECO2_PNR)/reports/nets_changed.txt --out $(ECO2_PNR)/reports/wires.tsv
+
+# The same comparison on a copy with one held wire moved must fail on that net
+eco2-wires-bad: $(ECO2_PNR)/final.def $(ECO2_BASE)/final.def eco/eco2/wires.py tests/cases/eco2_wire_moved.py
+	cat $(ECO2_PNR)/reports/nets_rerouted.txt $(ECO2_PNR)/reports/nets_removed.txt > $(ECO2_PNR)/reports/nets_changed.txt
+	python3 tests/cases/eco2_wire_moved.py $(ECO2_PNR)/final.def $(ECO2_PNR)/reports/nets_changed.txt \
+		$(ECO2_PNR)/wire_moved.def
+	! python3 eco/eco2/wires.py $(ECO2_BASE)/final.def $(ECO2_PNR)/wire_moved.def \
+		--touched $(ECO2_PNR)/reports/nets_changed.txt --out $(ECO2_PNR)/wire_moved.tsv > $(ECO2_PNR)/wire_moved.txt
+	grep -q '^NETS: .* 1 of them changed' $(ECO2_PNR)/wire_moved.txt && grep '^WIRES FAIL' $(ECO2_PNR)/wire_moved.txt && \
+		echo "the comparison rejects the copy with a moved wire"
+
+# Setup and hold of every new path in both modes at SS and FF, one session each, on the stage's
+# extraction or on sign-off's (ECO2_SPEF_DIR, which holds SS.spef and FF.spef)
+ECO2_SPEF_DIR ?=
+ECO2_PATHS := $(ECO2_PNR)/paths
+eco2-paths: $(ECO2_PNR)/final.odb eco/eco2/paths.tcl constraints/func.sdc constraints/shift.sdc
+	rm -rf $(ECO2_PATHS)
+	mkdir -p $(ECO2_PATHS)
+	for mode in func shift; do for corner in slow fast; do \
+		process=$$([ $$corner = slow ] && echo SS || echo FF); \
+		MODE=$$mode CORNER=$$corner DATABASE=$(ECO2_PNR)/final.odb REPORT_DIR=$(ECO2_PNR)/reports \
+			SPEF=$(if $(ECO2_SPEF_DIR),$(ECO2_SPEF_DIR)/$$process.spef,$(ECO2_PNR)/final.spef) \
+			OUT=$(ECO2_PATHS)/$${mode}_$$corner.tsv PNR_THREADS=$(PNR_THREADS) \
+			$(PNR) -exit eco/eco2/paths.tcl > $(ECO2_PATHS)/$${mode}_$$corner.log 2>&1 || \
+			{ tail -20 $(ECO2_PATHS)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	{ head -1 $(ECO2_PATHS)/func_slow.tsv; for file in $(ECO2_PATHS)/*.tsv; do tail -n +2 $$file; done; } \
+		> $(ECO2_PNR)/reports/new_paths.tsv
+	column -t -s "$$(printf '\t')" $(ECO2_PNR)/reports/new_paths.tsv
+	! grep -q 'FAIL$$' $(ECO2_PNR)/reports/new_paths.tsv
+
+# Scan shift through all 16 chains of the ECO layout, with the chain file that the stage wrote
+eco2-scan: $(ECO2_PNR)/final.odb $(ECO2_PNR)/scan_chains.txt
+	$(MAKE) scan-shift SCAN_DATABASE=$(ECO2_PNR)/final.odb PNR_DIR=$(ECO2_PNR) SCAN_OUT=$(ECO2)/scan \
+		ECO2_BASE=$(ECO2_BASE) -o $(ECO2_PNR)/final.odb -o $(ECO2_PNR)/scan_chains.txt
+
+# Hand-off views of the ECO layout. The ECO configurations compare the abstract with release 2.1's
+# and the timing views with the ECO's own in handoff/eco2/. A sub-make takes the ECO's folders; the
+# ECO layout itself is never rebuilt there.
+ECO2_HANDOFF := $(ECO2)/handoff
+ECO2_LAYOUT = PNR_DIR=$(ECO2_PNR) HANDOFF_DIR=$(ECO2_HANDOFF) ECO2_BASE=$(ECO2_BASE) \
+	-o $(ECO2_PNR)/final.odb -o $(ECO2_PNR)/final.def -o $(ECO2_PNR)/final.gds -o $(ECO2_PNR)/final.v
+
+.PHONY: eco2-handoff eco2-handoff-commit eco2-checks
+eco2-handoff: $(ECO2_PNR)/final.gds $(ECO2_PNR)/final.odb $(ECO2_PNR)/final.def
+	$(MAKE) handoff $(ECO2_LAYOUT)
+
+# The ECO's timing views are renewed in handoff/eco2/ only by hand, after a change of the ECO layout
+eco2-handoff-commit:
+	$(MAKE) handoff-commit $(ECO2_LAYOUT) COMMITTED_VIEWS=handoff/eco2
+
+# The stage's own checks: the cone's proof and its bad copy, the held wires and their bad copy,
+# the new paths' timing, the scan shift and the layout targets
+eco2-checks: eco2-cone-equiv eco2-cone-equiv-bad eco2-wires eco2-wires-bad eco2-paths eco2-scan eco2-check
+
+# Floorplan and layout targets on the ECO layout
+eco2-check: $(ECO2_PNR)/final.def
+	python3 scripts/check_floorplan.py $(ECO2_PNR)/final.def
+	python3 scripts/check_layout.py $(ECO2_PNR)/final.def
