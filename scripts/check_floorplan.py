@@ -241,7 +241,7 @@ def check_pins(design, report):
                      f"{'alternating M4 and M6' if alternate else 'not alternating M4 and M6'}")
 
 
-def check_scan(design, report):
+def check_scan(design, report, used_spares=None):
     nets = design["nets"]
     components = design["components"]
     pin_net = {}
@@ -287,8 +287,12 @@ def check_scan(design, report):
         if not ended or length == 0:
             broken.append(chain)
     # Spare flops stay out of the chains and of the count, and none may be stitched.
-    scan_flops = [n for n, c in components.items() if c[0].startswith("SDFH") and not n.startswith(SPARE_PREFIX)]
-    spare_flops = [n for n, c in components.items() if c[0].startswith("SDFH") and n.startswith(SPARE_PREFIX)]
+    # Spare flops that an ECO took are functional flops and belong in a chain.
+    used = used_spares or set()
+    scan_flops = [n for n, c in components.items()
+                  if c[0].startswith("SDFH") and (not n.startswith(SPARE_PREFIX) or n in used)]
+    spare_flops = [n for n, c in components.items()
+                   if c[0].startswith("SDFH") and n.startswith(SPARE_PREFIX) and n not in used]
     plain_flops = [n for n, c in components.items() if c[0].startswith(("DFFHQN", "DFFLQN", "DFFHQx"))]
     stitched_spares = [n for n in spare_flops if n in seen]
     report.check("scan chains", not broken and len(seen) == len(scan_flops) + len(stitched_spares) and scan_flops,
@@ -318,11 +322,27 @@ def check_layers(design, flow_dir, report):
     report.check("supply layers", not top, f"{len(top)} signal nets wired on M8 or M9 {top[:3]}")
 
 
+def read_used(path):
+    """Names in the first column of a list of spare cells taken by an ECO, header aside."""
+    if path is None:
+        return set()
+    names = set()
+    for line in open(path).read().splitlines()[1:]:
+        name = line.split("\t")[0]
+        if not name.startswith(SPARE_PREFIX):
+            sys.exit(f"{path}: not a spare cell: {line}")
+        names.add(name)
+    if not names:
+        sys.exit(f"{path} lists no spare cell")
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(__file__), "..", "flow"))
     parser.add_argument("--lef", nargs="*", default=None)
+    parser.add_argument("--used", help="spare cells that an ECO took, one a line in the first column (the stage's spares_used.tsv)")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -340,7 +360,7 @@ def main():
     check_sensor(design, sizes, report)
     check_macros(design, sizes, report)
     check_pins(design, report)
-    check_scan(design, report)
+    check_scan(design, report, read_used(args.used))
     check_layers(design, args.flow, report)
     print(f"{'FLOORPLAN FAIL' if report.failed else 'FLOORPLAN PASS'} ({report.failed} failed)")
     return 1 if report.failed else 0

@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import Report, read_def  # noqa: E402
+from check_floorplan import Report, read_def, read_used  # noqa: E402
 
 PREFIX = "spare_"
 TABLE_TITLE = "Spare cells of one group"
@@ -17,6 +17,7 @@ OUTPUTS = {"Y", "QN", "L", "H", "GCLK"}
 SUPPLIES = {"VDD", "VSS"}
 REACH_UM = 30.0
 CLOCKS = {"register port": "clk_cfg", "sensor controller": "clk_ts"}
+KIND = re.compile(rf"{PREFIX}(g\d+)_(\w+?)(?:_(\d+))?")
 
 
 def read_table(path):
@@ -73,7 +74,9 @@ def main():
     parser.add_argument("--plan", default="doc/floorplan.rst", help="document with the table of one group")
     parser.add_argument("--groups", required=True, help="the spare stage's group list (reports/spare_groups.tsv)")
     parser.add_argument("--start", help="the spare stage's DEF, against which places and cells must be unchanged")
+    parser.add_argument("--used", help="spare cells that an ECO took (the stage's spares_used.tsv), which must drive a load")
     args = parser.parse_args()
+    used = read_used(args.used)
 
     table = read_table(args.plan)
     design = read_def(args.def_file)
@@ -129,6 +132,8 @@ def main():
         for kind, names in kinds.items():
             row = table[kind]
             for name in names:
+                if name in used:
+                    continue
                 for (inst, pin), net in ((key, value) for key, value in pin_net.items() if key[0] == name):
                     if pin in SUPPLIES:
                         continue
@@ -140,9 +145,22 @@ def main():
                             bad_ties.append(f"{net} leaves {group}")
                     elif pin != "CLK" and drivers.get(net) != (f"{group}_{row['tie']}", "H" if "hi" in row["tie"] else "L"):
                         bad_ties.append(f"{name}/{pin}")
-    inputs = sum(1 for (inst, pin) in pin_net if inst in spares and pin not in SUPPLIES | OUTPUTS | {"CLK"})
+    inputs = sum(1 for (inst, pin) in pin_net
+                 if inst in spares and inst not in used and pin not in SUPPLIES | OUTPUTS | {"CLK"})
     report.check("spare ties", not bad_ties, f"{inputs} spare inputs on their group's tie nets, {len(bad_ties)} not {bad_ties[:3]}")
     report.check("spare outputs", not driving, f"{len(driving)} spare outputs drive a load {driving[:3]}")
+
+    # Spares that an ECO took
+    if used:
+        idle = []
+        for name in sorted(used):
+            outputs = [net for (inst, pin), net in pin_net.items() if inst == name and pin in OUTPUTS]
+            if name not in spares or not any(len(nets[net]) > 1 for net in outputs):
+                idle.append(name)
+        kinds_used = collections.Counter(KIND.fullmatch(name).group(2) for name in used if KIND.fullmatch(name))
+        report.check("spares used", not idle,
+                     f"{len(used)} spares taken by the ECO {dict(sorted(kinds_used.items()))}, "
+                     f"{len(idle)} missing or driving nothing {idle[:3]}")
 
     # Clocks
     wrong_clock = []

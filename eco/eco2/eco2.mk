@@ -233,6 +233,21 @@ eco2-handoff-commit:
 eco2-checks: eco2-cone-equiv eco2-cone-equiv-bad eco2-wires eco2-wires-bad eco2-paths eco2-scan eco2-check
 
 # Floorplan and layout targets on the ECO layout
-eco2-check: $(ECO2_PNR)/final.def
-	python3 scripts/check_floorplan.py $(ECO2_PNR)/final.def
+# Floorplan, scan, layout and spare checks on the ECO layout. The spares that the stage took are
+# functional cells there: their flops belong in a chain and their outputs must drive a load. A
+# list that names one idle spare more, and the layout checked without the list, must fail.
+ECO2_USED := $(ECO2_PNR)/reports/spares_used.tsv
+ECO2_IDLE_SPARE := spare_g00_nand2_0
+eco2-check: $(ECO2_PNR)/final.def $(ECO2_BASE)/4_spares.def scripts/check_floorplan.py scripts/check_spares.py
+	python3 scripts/check_floorplan.py $(ECO2_PNR)/final.def --used $(ECO2_USED)
 	python3 scripts/check_layout.py $(ECO2_PNR)/final.def
+	python3 scripts/check_spares.py $(ECO2_PNR)/final.def --groups $(ECO2_BASE)/reports/spare_groups.tsv \
+		--start $(ECO2_BASE)/4_spares.def --used $(ECO2_USED)
+	{ cat $(ECO2_USED); printf '$(ECO2_IDLE_SPARE)\tspare_g00\tNAND2x1_ASAP7_75t_R\tidle\t0\n'; } \
+		> $(ECO2_PNR)/spares_used_idle.tsv
+	! python3 scripts/check_spares.py $(ECO2_PNR)/final.def --groups $(ECO2_BASE)/reports/spare_groups.tsv \
+		--used $(ECO2_PNR)/spares_used_idle.tsv > $(ECO2_PNR)/spares_used_idle.txt
+	grep '^FAIL spares used: .*$(ECO2_IDLE_SPARE)' $(ECO2_PNR)/spares_used_idle.txt
+	! python3 scripts/check_floorplan.py $(ECO2_PNR)/final.def > $(ECO2_PNR)/floorplan_without_used.txt
+	grep '^FAIL spare flops: .* 2 in a chain' $(ECO2_PNR)/floorplan_without_used.txt && \
+		echo "the checks reject an idle spare listed as used, and the ECO's stitched flops taken as spares"
