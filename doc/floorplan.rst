@@ -697,6 +697,14 @@ The stage places 56 groups of 19, 1,064 cells, which is 1.22% of the block's 86,
 clock tree: 9 unit groups, 10 by the fabric and 5 by the memory port registers, and 32 for coverage.
 Every cell of the final layout lies within 27.9 um of a group centre (run ``spares-9``).
 
+A metal-only fix takes, for each gate of its patch, the nearest free spare of that cell, and for each
+new register a free spare flop of the register's clock. The inputs it uses leave their tie net one by
+one, the outputs get their new nets, and only the touched nets are routed again. A spare flop taken
+for a register joins the scan chain of its own clock next to its nearest flop there, by breaking one
+link. The floorplan and spare checks then take the stage's list of used spares (``--used``): those
+flops must be in a chain and those outputs must drive a load, while every other spare keeps its ties.
+ECO 2 is the first such fix (*ECO 2: the sensor's alarm in TS_CODE*).
+
 ``make spare-check`` (``scripts/check_spares.py``) counts the spare cells of the final layout by kind
 and group against the table above, and checks their ties, open outputs, clocks, fixed places and
 reach. It fails on a copy of the final layout with one spare gate taken out.

@@ -83,10 +83,15 @@ reservation, the keep-out, the sensor interface and the sensor-supply drop.
 Open and known weaknesses:
 
 - Release 2.1's release run (`make signoff SIGNOFF_FLAGS=--release` from an empty build) is not yet made.
-- Release 2.2 (ECO 2, `TS_CODE` bit 19 reads the sensor's own alarm) is open. Its RTL and testbench patches, fault
-  and interface text are in `eco/eco2/` and [ECO 2: the sensor's alarm in TS_CODE](runs/eco2.rst) (`make
-  eco2-bench`: 12 of 12 runs pass; `make eco2-fault`: 3 of 12 runs fail), but the metal-only stage on release 2.1's
-  spare cells, its sign-off configurations, its hand-off views and its release are not yet done.
+- Release 2.2 (ECO 2, `TS_CODE` bit 19 reads the sensor's own alarm) is open. The RTL and testbench patches, the
+  fault and the interface text are in `eco/eco2/` (`make eco2-bench`: 12 of 12 runs pass; `make eco2-fault`: 3 of 12
+  runs fail). The metal-only stage (`make eco2`) maps the patch to 13 spare gates and 2 `clk_ts` spare flops of
+  release 2.1's layout, reroutes 39 nets and changes no cell and no other wire (`make eco2-wires`); the layout is
+  proved equal to the patched RTL in two steps (`make eco2-equiv`), shifts all 16 chains (`make eco2-scan`) and
+  meets every new path on the stage's own extraction (`make eco2-paths`), as
+  [ECO 2: the sensor's alarm in TS_CODE](runs/eco2.rst) records. The sign-off runs of its two configurations
+  (`signoff/greenshank_pau_eco2.toml`, `_eco2_fast.toml`; only the frozen, lock, design and crossings groups were
+  run), its hand-off views with the comparison of the two GDS files, and its release are not yet done.
 - The route at the staging SRAMs' pin edges depends on a global route setting (a strip beside each pin edge that keeps
   a tenth of the M5 tracks). Without it, layouts that differed by a few microns in their spare groups left 85 to 251
   router markers there.
