@@ -378,7 +378,13 @@ Only groups of the ECO configurations were run, one at a time.
      - pass, 7 of 7 (about 3 min each); ``spare_g08_flop_2`` to ``cfg_rdata[19]`` taken by the entry for
        ``u_ts_ctrl.read_value[19]``
    * - ``--only rebuilt`` (709 ps)
-     - the abstract passes; the timing views fail to run, since ``handoff/eco2/`` is not yet committed
+     - the abstract passes; the timing views failed to run, since ``handoff/eco2/`` was not yet committed
+   * - ``--only rebuilt,structure,equiv,rtl`` (666 ps, after ``make eco2-handoff-commit``)
+     - rebuilt, structure and equiv pass; rtl fails on 3 of 25,607 registers:
+       ``u_cfg_port.cfg_rdata[19]``, ``u_ts_ctrl.read_value[19]`` and ``u_ts_ctrl.sensor_alarm_registered``
+   * - ``--only rtl`` (666 ps) on a copy of the ECO DEF with the two spare flops renamed to their registers' names
+       and their output nets renamed apart
+     - pass, 6 of 6
 
 The first crossings run failed on the bit 19 entry, which then stood after the entry for the whole held read value.
 That entry had taken the new crossing by the bus name, so the bit 19 entry now comes first.
@@ -386,10 +392,16 @@ That entry had taken the new crossing by the bus name, so the bit 19 entry now c
 Open
 ~~~~
 
+- Sign-off's RTL comparison takes a register by its instance or by its output net. The spare flops keep their spare
+  names, and the stage names their output nets after the registers, but an SDFH flop has only QN, so each named net
+  carries the complement of its register, and the comparison fails on the two new registers and on ``cfg_rdata[19]``,
+  which reads one of them. On a copy with the flops renamed and their nets named apart, the comparison passed. The
+  stage must therefore give the two spare flops their registers' instance names and leave the QN nets unnamed; the
+  ``frozen`` check will then count two cells as removed and two as added, which need an ``except`` entry with its
+  reason, and the spare check must find the renamed flops through the stage's list.
 - No full sign-off run was made of either ECO configuration, so bench, gate simulation, timing at sign-off's
   extraction, routing, DRC, LVS, power and drop of the ECO layout are unchecked.
-- The block's floorplan check fails on the ECO layout (``FAIL spare flops: 168 spare flops left out, 2 in a chain``),
-  and the spare check fails on the used spares' ties and outputs (33 inputs off their tie nets, 15 outputs with a
-  load). Both checks hold the release 2.1 rules, which an ECO on spares breaks by design.
-- The ECO's timing views are not committed in ``handoff/eco2/``.
-- ``make signoff`` does not yet run the ECO.
+- The floorplan and spare checks now take the stage's list of used spares (``make eco2-check``, which passes on the
+  ECO layout and fails on a list with an idle spare added and on the layout checked without the list).
+- The metal and via layers that differ from release 2.1's GDS are not yet listed from a comparison of the two files.
+- ``make signoff`` and CI do not yet run the ECO.

@@ -225,8 +225,10 @@ eco2-handoff: $(ECO2_PNR)/final.gds $(ECO2_PNR)/final.odb $(ECO2_PNR)/final.def
 	$(MAKE) handoff $(ECO2_LAYOUT)
 
 # The ECO's timing views are renewed in handoff/eco2/ only by hand, after a change of the ECO layout
+# Only the timing views differ from release 2.1's, so only they are committed apart.
 eco2-handoff-commit:
-	$(MAKE) handoff-commit $(ECO2_LAYOUT) COMMITTED_VIEWS=handoff/eco2
+	mkdir -p handoff/eco2
+	cp $(HANDOFF_CORNERS:%=$(ECO2_HANDOFF)/greenshank_pau_%.lib) handoff/eco2/
 
 # The stage's own checks: the cone's proof and its bad copy, the held wires and their bad copy,
 # the new paths' timing, the scan shift and the layout targets
