@@ -66,10 +66,11 @@ eco2-cone-equiv-copy:
 # The base's direct check found no relation between the registers in 13 minutes with either
 # synthesis' hints, since neither ladder leads from the patched RTL to the base's gates. The
 # layout is therefore proved equal to the ECO netlist register by register, and the ECO netlist
-# equal to the patched RTL by synthesis' own job. The new registers sit in spare flops under their
-# spare names, so the copy of the layout's netlist that the checker reads gives each the name
-# that synthesis gave the register (the stage's new_registers.tsv). Scan is held off, and the scan
-# outputs leave both netlists, as for the base.
+# equal to the patched RTL by synthesis' own job. The stage gives the new registers' spare flops
+# the names that synthesis gave the registers, so the pairing needs no renaming here. The copy
+# fails unless each register of the stage's new_registers.tsv is a scan flop under its own name and
+# no such spare name is left. Scan is held off, and the scan outputs leave both netlists, as for
+# the base.
 ECO2_EQUIV := $(ECO2)/eqcheck_layout
 ECO2_EQUIV_LIBERTY = $(shell sed -n "s/^liberty_files: \[\(.*\)\]/\1/p" $(ECO2_SYNTH_DIR)/eqcheck/job.yaml)
 ECO2_NO_SCAN_OUT = text = re.sub(r"(,\s*scan_out\b(?=\s*\))|\bscan_out,\s*)", "", text, count=1); \
@@ -105,14 +106,11 @@ $(ECO2_EQUIV)/in/layout.v: $(ECO2_PNR)/final.odb $(ECO2_NETLIST) $(ECO2_PNR)/rep
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 		text = re.sub(r"^ *(TAPCELL|FILLER|DECAP)\w* \S+ \(\);\n", "", text, flags=re.M); $(ECO2_NO_SCAN_OUT) \
 		rows = [line.rstrip("\n").split("\t") for line in open(sys.argv[2])][1:]; \
-		names = {row[1]: row[0] for row in rows}; \
-		text = re.sub(r"(?<=\s)(spare_g\d+_flop_\d+)(?=\s+\()", \
-			lambda match: "\\" + names[match.group(1)] + " " if match.group(1) in names else match.group(1), text); \
-		renamed = len(re.findall(r"^\s*SDFH\w+\s+\\(" + "|".join(re.escape(name) for name in names.values()) + r") ", \
-			text, flags=re.M)); \
+		named = sum(len(re.findall(r"^\s*SDFH\w+\s+\\" + re.escape(row[0]) + r"\s+\(", text, flags=re.M)) for row in rows); \
+		left = sum(len(re.findall(r"^\s*\w+\s+" + re.escape(row[1]) + r"\s+\(", text, flags=re.M)) for row in rows); \
 		print(text, end=""); \
-		sys.stderr.write(f"spare flops under their register names: {renamed} of {len(names)}\n"); \
-		sys.exit(renamed != len(names))' $(ECO2_EQUIV)/placed.v $(ECO2_PNR)/reports/new_registers.tsv \
+		sys.stderr.write(f"new registers under their own names: {named} of {len(rows)}, under spare names: {left}\n"); \
+		sys.exit(named != len(rows) or left != 0 or not rows)' $(ECO2_EQUIV)/placed.v $(ECO2_PNR)/reports/new_registers.tsv \
 		> $@.part
 	mv $@.part $@
 
@@ -128,7 +126,7 @@ eco2-equiv-bad: $(ECO2_EQUIV)/in/layout.v tests/cases/eco2_cone_nor.py
 	mkdir -p $(ECO2)/eqcheck_layout_bad/in
 	cp $(ECO2_EQUIV)/in/synth.v $(ECO2)/eqcheck_layout_bad/in/synth.v
 	python3 tests/cases/eco2_cone_nor.py $(ECO2_EQUIV)/in/layout.v $(ECO2)/eqcheck_layout_bad/in/layout_nor.v \
-		$$(awk -F"\t" '$$3 ~ /^NAND2/ {print $$1; exit}' $(ECO2_PNR)/reports/spares_used.tsv)
+		$$(awk -F"\t" '$$3 ~ /^NAND2/ {print $$6; exit}' $(ECO2_PNR)/reports/spares_used.tsv)
 	! $(MAKE) --no-print-directory eco2-equiv-bad-copy ECO2_BASE=$(ECO2_BASE)
 	grep -q 'Verdict: NOT-EQUIVALENT' $(ECO2)/eqcheck_layout_bad/eqcheck.out && \
 		echo "the check rejects the layout with a NOR for a spare NAND"
