@@ -205,9 +205,13 @@ The stage
 
 ``eco/eco2/stage.tcl`` takes for each mapped gate the nearest free spare of its cell, placed by the base cells on
 its nets, and for the two new registers the free spare flops whose clock pins trace back to ``clk_ts`` in the base
-netlist. Each input used leaves its group's tie net, and each output gets its net. The new flops' output nets are
-named ``u_ts_ctrl.sensor_alarm_registered`` and ``u_ts_ctrl.read_value[19]``, which the crossing entry of the ECO
-configurations names. ``u_cfg_port.cfg_rdata[19]`` keeps its flop and takes the new D net. The old D net
+netlist. Each input used leaves its group's tie net, and each output gets its net. Each of the two flops then
+takes its register's instance name as synthesis gives it, stored escaped as the base stores bracketed names
+(``u_ts_ctrl.sensor_alarm_registered$_DFF_P_`` and ``u_ts_ctrl.read_value\[19\]$_DFFE_PP_``), and its QN net is
+named ``eco2_qn_0`` or ``eco2_qn_1``. An SDFH flop has only QN, so a net named after the register would carry its
+complement. ``reports/new_registers.tsv`` and ``reports/spares_used.tsv`` list each spare under both its spare name
+and its name in the layout, and every later step (paths, held wires, equivalence, layout checks) reads them from
+there. ``u_cfg_port.cfg_rdata[19]`` keeps its flop and takes the new D net. The old D net
 (``_060682_``) then had no load and was removed, and its driver ``_108139_`` (``AO32x1``) stays in place with its
 output open. No gate behind it feeds only dead logic (``reports/dead_gates.tsv``).
 
@@ -293,22 +297,22 @@ All paths meet. The worst of each group, in ps:
      - 24.8
    * - func
      - into ``read_value[19]`` (setup from ``cmd_addr``, hold from ``sensor_alarm_registered``)
-     - 4,626.8
+     - 4,626.6
      - 4,820.1
      - 66.2
-     - 26.3
+     - 26.4
    * - func
      - ``read_value[19]`` to ``cfg_rdata[19]``
-     - 4,657.0
-     - 4,839.4
+     - 4,660.4
+     - 4,840.7
      - (below)
      - (below)
    * - func
      - into ``cfg_rdata[19]`` (setup from ``core_rdata[19]``, hold from itself)
-     - 315.1
-     - 505.9
-     - 143.0
-     - 66.8
+     - 318.9
+     - 507.4
+     - 142.6
+     - 66.5
    * - shift
      - ``interval_count[1]`` to ``sensor_alarm_registered``
      - 9,879.3
@@ -329,14 +333,16 @@ All paths meet. The worst of each group, in ps:
      - 11.0
    * - shift
      - ``read_value[19]`` to ``threshold[10]``
-     - 9,853.6
-     - 9,914.4
-     - 56.6
-     - 22.7
+     - 9,853.3
+     - 9,914.3
+     - 56.8
+     - 22.9
 
 The hold of the read path from ``read_value[19]`` is not listed apart, since its worst hold path is the scan link
-to ``threshold[10]`` in the last row.
-These figures rest on the stage's extraction; sign-off's extraction of the ECO layout was not run.
+to ``threshold[10]`` in the last row. The figures are those of the layout with the renamed flops. Against the
+layout before the rename, four rows moved by 0.1 to 3.8 ps. The scratch route wired the touched nets again, the
+QN nets under their new names, and we did not compare the two routes wire by wire. These figures rest on the
+stage's extraction; sign-off's extraction of the ECO layout was not run.
 
 Equivalence and scan
 ~~~~~~~~~~~~~~~~~~~~
@@ -345,9 +351,11 @@ The base's form of the check, the layout's netlist straight against the RTL, fou
 registers within 13 minutes, both with the ECO synthesis' hints and with the base synthesis' (``INCONCLUSIVE``,
 exit 2). Neither synthesis' stages lead from the patched RTL to the layout's gates. ``make eco2-equiv`` therefore
 proves two steps. The ECO netlist is equal to the patched RTL with synthesis' own job (``EQUIVALENT``, 17 s), and
-the layout's netlist is equal to the ECO netlist register by register (``EQUIVALENT``, mode strict, 7 s), with the
-two spare flops under their register names in the checker's copy. ``make eco2-equiv-bad`` makes the first used
-spare NAND a NOR in that copy, and the second proof fails.
+the layout's netlist is equal to the ECO netlist register by register (``EQUIVALENT``, mode strict, 7 s). The
+layout's netlist already names the two flops as synthesis names the registers, so the checker's copy only drops
+fill and the scan outputs, and the target fails unless both registers of ``new_registers.tsv`` are found under
+their own names and neither spare name is left. ``make eco2-equiv-bad`` makes the first used spare NAND a NOR in
+that copy, and the second proof fails.
 
 ``make eco2-scan`` shifts through all 16 chains of the ECO layout with the stage's chain file and passes (chain 15:
 87 flops, 5,370 bits). With release 2.1's chain file the same netlist fails chain 15 (5 of 5,372 bits wrong), so the
@@ -363,7 +371,8 @@ with the new ``cfg_rdata[19]`` cone (``clk_cfg`` minimum period 1,124.96 to 1,21
 views with their own copy in ``handoff/eco2/``, which ``make eco2-handoff-commit`` writes and which is not yet
 committed.
 
-Only groups of the ECO configurations were run, one at a time.
+Only groups of the ECO configurations were run, one at a time. The runs of this table were made on the layout
+before the spare flops were renamed (next section).
 
 .. list-table::
    :header-rows: 1
@@ -389,19 +398,84 @@ Only groups of the ECO configurations were run, one at a time.
 The first crossings run failed on the bit 19 entry, which then stood after the entry for the whole held read value.
 That entry had taken the new crossing by the bus name, so the bit 19 entry now comes first.
 
+Spare flops under their registers' names
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's RTL comparison takes a register by its instance name or by its output net. The first form of the stage
+kept the spare names (``spare_g08_flop_1`` and ``spare_g08_flop_2``) and named the QN nets after the registers. An
+SDFH flop has only QN, so each of those nets carried the complement of its register, and the comparison failed on
+the two new registers and on ``cfg_rdata[19]``, which reads one of them::
+
+    rtl fails on 3 of 25,607 registers: u_cfg_port.cfg_rdata[19], u_ts_ctrl.read_value[19],
+    u_ts_ctrl.sensor_alarm_registered
+
+The stage now renames each flop to its register's instance name and gives its QN net a neutral name
+(``eco2_qn_0``, ``eco2_qn_1``). The later steps follow the new names through the stage's reports. The held-wire
+comparison takes a renamed spare under its new name against its base entry and counts it apart (``0 added, 0
+removed, 0 resized, 0 moved, 2 renamed``). The spare check counts a renamed flop in its group's mix under its spare
+name. The floorplan check wants each used spare flop under the name that the list gives and in a chain. The
+equivalence target no longer renames anything in its copy, and it fails unless both registers are found under
+their own names and neither spare name is left (a copy with one flop under its spare name gave ``1 of 2, under
+spare names: 1`` and exit 1).
+
+The ``frozen`` check sees a rename as a cell removed and one added. Both names of each flop are listed in
+``except`` of both configurations, with the reason. With that list the check passes, but the figures still count
+the two flops (``cells_added`` 2, ``cells_removed`` 2), and the goals at 0 count them regardless. A run of
+``--only frozen,goals`` showed it (its other goals had no figures in that run)::
+
+    fail cells_added: 2 (at most 0)
+    fail cells_removed: 2 (at most 0)
+
+The goals were left as they are.
+
+``make eco2-check`` fails on three bad inputs: the list with an idle spare added (``FAIL spares used``), the spare
+check without the list (``FAIL spare mix: ... ['spare_g08 flop 1 of 3']``), and a list that still gives the flops
+their spare names (``FAIL used spare flops: ... 2 not in the layout`` in the floorplan check, and ``FAIL spares
+used`` in the spare check). The floorplan check without the list now passes, since the renamed flops are ordinary
+scan flops by name, so that case was dropped from the target.
+
+.. list-table:: Before and after the rename (666 ps configuration, one run at a time)
+   :header-rows: 1
+
+   * - Check
+     - Spare names, QN nets named after the registers
+     - Registers' instance names, neutral QN nets
+   * - ``make eco2``, router markers
+     - 0
+     - 0 (no unrouted net, setup WNS +19.8 ps and hold WNS +8.5 ps on the stage's extraction)
+   * - ``make eco2-checks``
+     - pass
+     - pass (scan chain 15: 87 flops, 5,370 bits)
+   * - ``make eco2-equiv`` and ``eco2-equiv-bad``
+     - ``EQUIVALENT`` twice, bad copy ``NOT-EQUIVALENT``
+     - ``EQUIVALENT`` twice, bad copy ``NOT-EQUIVALENT``
+   * - ``--only rtl``
+     - fail, 3 of 25,607 registers
+     - pass, 6 of 6 items (140 s)
+   * - ``--only frozen``
+     - pass, 11 of 11
+     - without ``except``: fail on ``placement`` (2 changes) and ``clock_tree`` (4 changes); with it: pass, 12 of
+       12 (230 s), ``cells_added`` 2, ``cells_removed`` 2
+   * - ``--only crossings``
+     - pass, 7 of 7
+     - pass, 7 of 7 (115 s); ``u_ts_ctrl.read_value[19]`` to ``cfg_rdata[19]`` taken by its own entry
+   * - ``--only equiv,structure``
+     - pass
+     - pass, structure 6 of 6 (39 s), equiv 6 of 6 (60 s)
+   * - ``--only frozen,goals``
+     - not run
+     - frozen passes; goals fail on ``cells_added`` and ``cells_removed`` (2 each, at most 0)
+
 Open
 ~~~~
 
-- Sign-off's RTL comparison takes a register by its instance or by its output net. The spare flops keep their spare
-  names, and the stage names their output nets after the registers, but an SDFH flop has only QN, so each named net
-  carries the complement of its register, and the comparison fails on the two new registers and on ``cfg_rdata[19]``,
-  which reads one of them. On a copy with the flops renamed and their nets named apart, the comparison passed. The
-  stage must therefore give the two spare flops their registers' instance names and leave the QN nets unnamed; the
-  ``frozen`` check will then count two cells as removed and two as added, which need an ``except`` entry with its
-  reason, and the spare check must find the renamed flops through the stage's list.
+- The goals ``cells_added`` and ``cells_removed`` (at most 0) count the two renamed flops although ``frozen``
+  excepts them, and fail at 2 each. Whether the goals change is still to be decided.
+- The hand-off views in ``build/eco2/handoff`` and ``handoff/eco2/`` were written from the layout before the
+  rename, and ``make eco2-handoff`` has not been run again, so ``rebuilt`` was not run on the renamed layout.
+- Only the 666 ps configuration was run after the rename. The 709 ps one has the same ``except`` list and
+  crossing entries but was not run.
 - No full sign-off run was made of either ECO configuration, so bench, gate simulation, timing at sign-off's
   extraction, routing, DRC, LVS, power and drop of the ECO layout are unchecked.
-- The floorplan and spare checks now take the stage's list of used spares (``make eco2-check``, which passes on the
-  ECO layout and fails on a list with an idle spare added and on the layout checked without the list).
 - The metal and via layers that differ from release 2.1's GDS are not yet listed from a comparison of the two files.
 - ``make signoff`` and CI do not yet run the ECO.

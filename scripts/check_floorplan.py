@@ -287,8 +287,9 @@ def check_scan(design, report, used_spares=None):
         if not ended or length == 0:
             broken.append(chain)
     # Spare flops stay out of the chains and of the count, and none may be stitched.
-    # Spare flops that an ECO took are functional flops and belong in a chain.
-    used = used_spares or set()
+    # Spare flops that an ECO took are functional flops and belong in a chain, under the name that
+    # the ECO's list gives them.
+    used = set((used_spares or {}).values())
     scan_flops = [n for n, c in components.items()
                   if c[0].startswith("SDFH") and (not n.startswith(SPARE_PREFIX) or n in used)]
     spare_flops = [n for n, c in components.items()
@@ -302,6 +303,14 @@ def check_scan(design, report, used_spares=None):
     report.check("spare flops", not stitched_spares,
                  f"{len(spare_flops)} spare flops left out, {len(stitched_spares)} in a chain {stitched_spares[:3]}")
     report.check("scan flops", not plain_flops, f"{len(plain_flops)} flops without scan {plain_flops[:3]}")
+    if used_spares:
+        listed_flops = {spare: name for spare, name in used_spares.items() if "_flop_" in spare}
+        absent = sorted(name for name in listed_flops.values() if name not in components)
+        loose = sorted(name for name in listed_flops.values() if name in components and name not in seen)
+        renamed = sum(1 for spare, name in listed_flops.items() if name != spare)
+        report.check("used spare flops", not absent and not loose,
+                     f"{len(listed_flops)} spare flops taken by the ECO, {renamed} under a new name, "
+                     f"{len(absent)} not in the layout {absent[:3]}, {len(loose)} out of the chains {loose[:3]}")
 
 
 def check_layers(design, flow_dir, report):
@@ -323,15 +332,17 @@ def check_layers(design, flow_dir, report):
 
 
 def read_used(path):
-    """Names in the first column of a list of spare cells taken by an ECO, header aside."""
+    """Spare cells taken by an ECO, from the spare name in the first column to the instance name in
+    the sixth (the stage's spares_used.tsv), header aside. Without a sixth column a spare keeps its name."""
     if path is None:
-        return set()
-    names = set()
+        return {}
+    names = {}
     for line in open(path).read().splitlines()[1:]:
-        name = line.split("\t")[0]
+        fields = line.split("\t")
+        name = fields[0]
         if not name.startswith(SPARE_PREFIX):
             sys.exit(f"{path}: not a spare cell: {line}")
-        names.add(name)
+        names[name] = fields[5] if len(fields) > 5 and fields[5] else name
     if not names:
         sys.exit(f"{path} lists no spare cell")
     return names

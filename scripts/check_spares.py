@@ -84,6 +84,18 @@ def main():
     nets = design["nets"]
     report = Report()
 
+    # Spares that an ECO renamed are found under their new names and counted under their spare
+    # names. A listed name that the layout lacks, or a spare name that it still has, leaves the
+    # spare missing, so the checks below fail on it.
+    renamed = {name: spare for spare, name in used.items() if name != spare}
+    stale = sorted(spare for spare, name in used.items() if name != spare and (spare in components or name not in components))
+    for name, spare in renamed.items():
+        if spare in components or name not in components:
+            continue
+        components[spare] = components.pop(name)
+        for net, terminals in nets.items():
+            nets[net] = [(spare if inst == name else inst, pin) for inst, pin in terminals]
+
     pin_net = {}
     drivers = {}
     for net, terminals in nets.items():
@@ -158,8 +170,10 @@ def main():
             if name not in spares or not any(len(nets[net]) > 1 for net in outputs):
                 idle.append(name)
         kinds_used = collections.Counter(KIND.fullmatch(name).group(2) for name in used if KIND.fullmatch(name))
+        idle = sorted(set(idle) | set(stale))
         report.check("spares used", not idle,
                      f"{len(used)} spares taken by the ECO {dict(sorted(kinds_used.items()))}, "
+                     f"{len(renamed) - len(stale)} found under a new name, "
                      f"{len(idle)} missing or driving nothing {idle[:3]}")
 
     # Clocks

@@ -31,11 +31,16 @@ vars = { CORE_PERIOD = "666" }
 # at its size, and the spare flops were clocked in the base, so the clock tree keeps its cells and
 # sinks. The touched nets are routed again on M2 to M7, pin vias on V1 included, so only the
 # layers above the signal layers are held whole.
+# The two spare flops that hold the new registers take the registers' instance names, so the
+# comparison sees each as removed under its spare name and added under the register's. Both names
+# of each are excepted. Each stays the same cell in the same place on the same clock net.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "ECO 2 rewires spare cells of release 2.1 on the metal and via layers alone"
+except = ["spare_g08_flop_1", "u_ts_ctrl.sensor_alarm_registered$_DFF_P_",
+          "spare_g08_flop_2", "u_ts_ctrl.read_value[19]$_DFFE_PP_"]
+reason = "ECO 2 rewires spare cells of release 2.1 on the metal and via layers alone. Two spare flops, spare_g08_flop_1 and spare_g08_flop_2, are renamed to the instance names that synthesis gives the new registers (same cell, same place, only the name changed), so that sign-off's RTL comparison finds the registers"
 
 # The scan ports are idle in functional operation and take the fabric ports' budget there.
 [[timing.port]]
@@ -108,9 +113,9 @@ scheme = "synchroniser"
 from = ["u_cfg_port.core_req", "u_cfg_port.ts_req", "u_core_regs.core_ack", "u_ts_ctrl.ts_ack"]
 reason = "request and acknowledge of the four-phase register handshakes, each through a pau_sync"
 
-# Bit 19 of the held read value sits in a spare flop, which this entry finds by the name that
-# the ECO gives its output net. It comes ahead of the entry for the other bits, which would
-# otherwise take it by the bus name.
+# Bit 19 of the held read value sits in a spare flop, which the ECO gives the register's
+# instance name, so this entry finds it as synthesis would have named it. It comes ahead of the
+# entry for the other bits, which would otherwise take it by the bus name.
 [[crossing]]
 scheme = "qualified"
 from = ["u_ts_ctrl.read_value[19]"]

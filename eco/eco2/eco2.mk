@@ -176,7 +176,8 @@ $(ECO2_PNR)/final.gds: $(ECO2_PNR)/final.def flow/gds.py
 eco2-wires: $(ECO2_PNR)/final.def $(ECO2_BASE)/final.def eco/eco2/wires.py
 	cat $(ECO2_PNR)/reports/nets_rerouted.txt $(ECO2_PNR)/reports/nets_removed.txt > $(ECO2_PNR)/reports/nets_changed.txt
 	python3 eco/eco2/wires.py $(ECO2_BASE)/final.def $(ECO2_PNR)/final.def \
-		--touched $(ECO2_PNR)/reports/nets_changed.txt --out $(ECO2_PNR)/reports/wires.tsv
+		--touched $(ECO2_PNR)/reports/nets_changed.txt --renamed $(ECO2_PNR)/reports/spares_used.tsv \
+		--out $(ECO2_PNR)/reports/wires.tsv
 
 # The same comparison on a copy with one held wire moved must fail on that net
 eco2-wires-bad: $(ECO2_PNR)/final.def $(ECO2_BASE)/final.def eco/eco2/wires.py tests/cases/eco2_wire_moved.py
@@ -184,7 +185,8 @@ eco2-wires-bad: $(ECO2_PNR)/final.def $(ECO2_BASE)/final.def eco/eco2/wires.py t
 	python3 tests/cases/eco2_wire_moved.py $(ECO2_PNR)/final.def $(ECO2_PNR)/reports/nets_changed.txt \
 		$(ECO2_PNR)/wire_moved.def
 	! python3 eco/eco2/wires.py $(ECO2_BASE)/final.def $(ECO2_PNR)/wire_moved.def \
-		--touched $(ECO2_PNR)/reports/nets_changed.txt --out $(ECO2_PNR)/wire_moved.tsv > $(ECO2_PNR)/wire_moved.txt
+		--touched $(ECO2_PNR)/reports/nets_changed.txt --renamed $(ECO2_PNR)/reports/spares_used.tsv \
+		--out $(ECO2_PNR)/wire_moved.tsv > $(ECO2_PNR)/wire_moved.txt
 	grep -q '^NETS: .* 1 of them changed' $(ECO2_PNR)/wire_moved.txt && grep '^WIRES FAIL' $(ECO2_PNR)/wire_moved.txt && \
 		echo "the comparison rejects the copy with a moved wire"
 
@@ -236,8 +238,10 @@ eco2-checks: eco2-cone-equiv eco2-cone-equiv-bad eco2-wires eco2-wires-bad eco2-
 
 # Floorplan and layout targets on the ECO layout
 # Floorplan, scan, layout and spare checks on the ECO layout. The spares that the stage took are
-# functional cells there: their flops belong in a chain and their outputs must drive a load. A
-# list that names one idle spare more, and the layout checked without the list, must fail.
+# functional cells there: their flops belong in a chain and their outputs must drive a load. The
+# two flops carry their registers' names, and the list gives each spare's name in the layout. A
+# list that names one idle spare more, the layout checked without the list, and a list that still
+# gives the flops their spare names must fail.
 ECO2_USED := $(ECO2_PNR)/reports/spares_used.tsv
 ECO2_IDLE_SPARE := spare_g00_nand2_0
 eco2-check: $(ECO2_PNR)/final.def $(ECO2_BASE)/4_spares.def scripts/check_floorplan.py scripts/check_spares.py
@@ -245,11 +249,19 @@ eco2-check: $(ECO2_PNR)/final.def $(ECO2_BASE)/4_spares.def scripts/check_floorp
 	python3 scripts/check_layout.py $(ECO2_PNR)/final.def
 	python3 scripts/check_spares.py $(ECO2_PNR)/final.def --groups $(ECO2_BASE)/reports/spare_groups.tsv \
 		--start $(ECO2_BASE)/4_spares.def --used $(ECO2_USED)
-	{ cat $(ECO2_USED); printf '$(ECO2_IDLE_SPARE)\tspare_g00\tNAND2x1_ASAP7_75t_R\tidle\t0\n'; } \
+	{ cat $(ECO2_USED); printf '$(ECO2_IDLE_SPARE)\tspare_g00\tNAND2x1_ASAP7_75t_R\tidle\t0\t$(ECO2_IDLE_SPARE)\n'; } \
 		> $(ECO2_PNR)/spares_used_idle.tsv
 	! python3 scripts/check_spares.py $(ECO2_PNR)/final.def --groups $(ECO2_BASE)/reports/spare_groups.tsv \
 		--used $(ECO2_PNR)/spares_used_idle.tsv > $(ECO2_PNR)/spares_used_idle.txt
 	grep '^FAIL spares used: .*$(ECO2_IDLE_SPARE)' $(ECO2_PNR)/spares_used_idle.txt
-	! python3 scripts/check_floorplan.py $(ECO2_PNR)/final.def > $(ECO2_PNR)/floorplan_without_used.txt
-	grep '^FAIL spare flops: .* 2 in a chain' $(ECO2_PNR)/floorplan_without_used.txt && \
-		echo "the checks reject an idle spare listed as used, and the ECO's stitched flops taken as spares"
+	! python3 scripts/check_spares.py $(ECO2_PNR)/final.def --groups $(ECO2_BASE)/reports/spare_groups.tsv \
+		> $(ECO2_PNR)/spares_without_used.txt
+	grep '^FAIL spare mix: ' $(ECO2_PNR)/spares_without_used.txt
+	awk -F'\t' -v OFS='\t' 'NR > 1 { $$6 = $$1 } { print }' $(ECO2_USED) > $(ECO2_PNR)/spares_used_stale.tsv
+	! python3 scripts/check_floorplan.py $(ECO2_PNR)/final.def --used $(ECO2_PNR)/spares_used_stale.tsv \
+		> $(ECO2_PNR)/floorplan_stale_used.txt
+	grep '^FAIL used spare flops: .* 2 not in the layout' $(ECO2_PNR)/floorplan_stale_used.txt
+	! python3 scripts/check_spares.py $(ECO2_PNR)/final.def --groups $(ECO2_BASE)/reports/spare_groups.tsv \
+		--used $(ECO2_PNR)/spares_used_stale.tsv > $(ECO2_PNR)/spares_stale_used.txt
+	grep '^FAIL spares used: .*spare_g08_flop' $(ECO2_PNR)/spares_stale_used.txt && \
+		echo "the checks reject an idle spare listed as used, the layout without the list and the flops under their spare names"

@@ -40,10 +40,10 @@ proc rows {path} {
 set reports $::env(REPORT_DIR)
 set ends {}
 foreach row [rows $reports/new_registers.tsv] {
-    lassign $row register spare
-    lappend ends [list "to $register D" -to [pin_of $spare D]]
-    lappend ends [list "to $register SI" -to [pin_of $spare SI]]
-    lappend ends [list "from $register" -from [pin_of $spare CLK]]
+    lassign $row register spare instance
+    lappend ends [list "to $register D" -to [pin_of $instance D]]
+    lappend ends [list "to $register SI" -to [pin_of $instance SI]]
+    lappend ends [list "from $register" -from [pin_of $instance CLK]]
 }
 foreach row [rows $reports/reconnected.tsv] {
     lassign $row register

@@ -151,7 +151,7 @@ proc take_spare {kind place role} {
         }
     }
     dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
-    lappend used [list $best $role $best_distance]
+    lappend used [list $best $role $best_distance [$best getName]]
     unguard $best
     return $best
 }
@@ -216,11 +216,6 @@ proc eco_reconnect {name} {
 }
 source $eco_dir/cells.tcl
 
-# Register names as the RTL gives them, for the output nets of the new flops
-proc register_name {name} {
-    regsub {\$_[A-Z_]+_$} $name {}
-}
-
 # Anchors: the places of the base cells on a gate's base nets and of the register its output
 # drives. A gate with none takes the places of the gates it shares new nets with.
 proc anchors {connections} {
@@ -268,13 +263,18 @@ set patch_centre [mean $all_anchors]
 
 # New registers on clk_ts spare flops
 # Both new registers are in the sensor controller, so each takes the free clk_ts spare flop
-# nearest the mean place of the patch's base cells.
+# nearest the mean place of the patch's base cells. The flop takes the register's instance name,
+# as synthesis gives it, because sign-off's RTL comparison finds a register by its instance or its
+# output net. Its QN net gets a name of its own, since QN carries the register's complement.
 set register_inst {}
 set register_net {}
 foreach name $new_registers {
     set inst [take_spare "SDFHx1_ASAP7_75t_L clk_ts" $patch_centre "register $name"]
+    if {[$block findInst [escaped $name]] ne "NULL" || ![$inst rename [escaped $name]]} {
+        error "spare flop [$inst getName] cannot take the name $name"
+    }
     dict set register_inst $name $inst
-    set net [odb::dbNet_create $block [escaped [register_name $name]]]
+    set net [odb::dbNet_create $block "eco2_qn_[dict size $register_net]"]
     [$inst findITerm QN] connect $net
     touch $net
     dict set register_net $name $net
@@ -605,20 +605,21 @@ if {$::env(ECO_ROUTE) eq "plain"} {
 }
 
 # Reports
+# Each spare is listed under its spare name and under the instance name that it has now, which
+# differs for the flops that took a register's name.
 set table [open $reports/spares_used.tsv w]
-puts $table "spare\tgroup\tmaster\trole\tdistance_um"
+puts $table "spare\tgroup\tmaster\trole\tdistance_um\tinstance"
 foreach entry $used {
-    lassign $entry inst role distance
-    regexp {^(spare_g\d+)_} [$inst getName] -> group
-    puts $table [format "%s\t%s\t%s\t%s\t%.1f" [$inst getName] $group [[$inst getMaster] getName] $role \
-        [expr {$distance / double($dbu)}]]
+    lassign $entry inst role distance spare
+    regexp {^(spare_g\d+)_} $spare -> group
+    puts $table [format "%s\t%s\t%s\t%s\t%.1f\t%s" $spare $group [[$inst getMaster] getName] $role \
+        [expr {$distance / double($dbu)}] [$inst getName]]
 }
 close $table
 
 set by_group {}
 foreach entry $used {
-    set inst [lindex $entry 0]
-    regexp {^(spare_g\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> group kind
+    regexp {^(spare_g\d+)_([a-z0-9]+)_\d+$} [lindex $entry 3] -> group kind
     dict incr by_group "$group\t$kind"
 }
 set table [open $reports/spares_by_group.tsv w]
@@ -657,11 +658,17 @@ foreach entry $links {
 }
 close $table
 
+set spare_of {}
+foreach entry $used {
+    dict set spare_of [[lindex $entry 0] getName] [lindex $entry 3]
+}
 set table [open $reports/new_registers.tsv w]
-puts $table "register\tspare\toutput_net\thold_buffers"
+puts $table "register\tspare\tinstance\toutput_net\thold_buffers"
 foreach name $new_registers {
+    set instance [[dict get $register_inst $name] getName]
     set buffers [lmap entry $hold_buffers {expr {[lindex $entry 0] eq $name ? [lindex $entry 1] : [continue]}}]
-    puts $table "$name\t[[dict get $register_inst $name] getName]\t[[dict get $register_net $name] getName]\t[join $buffers ,]"
+    puts $table [join [list $name [dict get $spare_of $instance] $instance \
+        [[dict get $register_net $name] getName] [join $buffers ,]] \t]
 }
 close $table
 

@@ -63,11 +63,26 @@ def read_components(path):
     return components
 
 
+def read_renamed(path):
+    """Spare name to instance name of the spares that an ECO renamed (the stage's spares_used.tsv)"""
+    if path is None:
+        return {}
+    renamed = {}
+    for line in open(path).read().splitlines()[1:]:
+        fields = line.split("\t")
+        if len(fields) < 6:
+            sys.exit(f"wires: {path} has no instance column: {line}")
+        if fields[5] != fields[0]:
+            renamed[fields[0]] = fields[5]
+    return renamed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base")
     parser.add_argument("eco")
     parser.add_argument("--touched", required=True, help="nets that the stage routed again, one a line")
+    parser.add_argument("--renamed", help="spares used by the stage with their instance names (spares_used.tsv)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -77,9 +92,17 @@ def main():
         out.write("section\tname\tstate\n")
 
         # Cells: none added, removed, resized or moved
+        # A spare that took a register's name is compared under its new name with its base entry.
         base = read_components(args.base)
         eco = read_components(args.eco)
-        cells = {"added": 0, "removed": 0, "resized": 0, "moved": 0}
+        renamed = read_renamed(args.renamed)
+        cells = {"added": 0, "removed": 0, "resized": 0, "moved": 0, "renamed": 0}
+        for spare, instance in sorted(renamed.items()):
+            if spare not in base or instance in base or spare in eco or instance not in eco:
+                continue
+            base[instance] = base.pop(spare)
+            cells["renamed"] += 1
+            out.write(f"COMPONENTS\t{spare}\trenamed {instance}\n")
         for name in sorted(set(base) | set(eco)):
             if name not in base:
                 state = "added"
@@ -95,7 +118,7 @@ def main():
             out.write(f"COMPONENTS\t{name}\t{state}\n")
         print(f"COMPONENTS: {len(base)} cells in the base, " +
               ", ".join(f"{count} {state}" for state, count in cells.items()))
-        failed += sum(cells.values())
+        failed += sum(count for state, count in cells.items() if state != "renamed")
 
         for section in ("NETS", "SPECIALNETS"):
             base = read_nets(args.base, section)
