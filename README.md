@@ -89,9 +89,12 @@ Open and known weaknesses:
   release 2.1's layout, reroutes 39 nets and changes no cell and no other wire (`make eco2-wires`); the layout is
   proved equal to the patched RTL in two steps (`make eco2-equiv`), shifts all 16 chains (`make eco2-scan`) and
   meets every new path on the stage's own extraction (`make eco2-paths`), as
-  [ECO 2: the sensor's alarm in TS_CODE](runs/eco2.rst) records. The sign-off runs of its two configurations
-  (`signoff/greenshank_pau_eco2.toml`, `_eco2_fast.toml`; only the frozen, lock, design and crossings groups were
-  run), its hand-off views with the comparison of the two GDS files, and its release are not yet done.
+  [ECO 2: the sensor's alarm in TS_CODE](runs/eco2.rst) records. The stage gives the two spare flops their registers' names, since sign-off finds a
+  register by its instance or output net and an SDFH flop has only QN. Of the sign-off groups of
+  `signoff/greenshank_pau_eco2_fast.toml`, rtl, frozen (with the two renamed cells excepted), crossings, structure,
+  equiv, lock and design pass; the goals `cells_added` and `cells_removed` count the rename (2 each, at most 0) and
+  fail. Full sign-off runs of both ECO configurations, the hand-off views after the rename with the comparison of the
+  two GDS files, and the release are not yet done.
 - The route at the staging SRAMs' pin edges depends on a global route setting (a strip beside each pin edge that keeps
   a tenth of the M5 tracks). Without it, layouts that differed by a few microns in their spare groups left 85 to 251
   router markers there.
