@@ -13,9 +13,9 @@ The run records named here are in ``runs/``, and the whole sign-off summaries of
      - Content
      - Release runs
    * - 2.1
-     - (open)
+     - 919d519
      - release 2.0 with 56 spare cell groups in its base layers
-     - 
+     - ``release-6``
    * - 2.0
      - b76311c
      - one layout at 666 ps, signed off at 709 ps and at the 1.5 GHz grade

@@ -277,7 +277,7 @@ On this layout the two extractions differ by at most 3.4 ps in the flow's favour
 measured on the layout of ``grade-7``. The flow's ECO stage read +21.3 ps and sign-off +20.7 ps. The 24 ps aim is
 kept: two measurements on two layouts gave 16 and 3.4 ps, which is no ground for a smaller margin.
 
-Open
-----
+Release
+-------
 
-- The release run of release 2.1.
+Release 2.1 is commit 919d519. Its release run ``release-6`` gave SIGNOFF PASS for both grades (see *Release runs*).

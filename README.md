@@ -67,8 +67,11 @@ The block has six lanes (`LANES` = 6 in `rtl/pau_pkg.sv`, the one place that set
 2.0's, frozen at c500424. The outline stays frozen at 212.976 x 276.75 um (58,941 um²), which the locked limits hold as
 a goal.
 
-Release 2.1 is recorded for both grades: `record-666-c` ended in `SIGNOFF PASS greenshank_pau_fast: 30 passed` and
-`record-709-c` in `SIGNOFF PASS greenshank_pau: 30 passed`. Its release run is not yet made, so release 2.1 is open.
+Release 2.1 is commit 919d519, signed off under both grades. Run `release-6`, `make signoff SIGNOFF_FLAGS=--release`
+on that commit in a fresh clone with an empty build folder and the lock folder beside it, rebuilt every stage (final
+DEF equal to `spares-9`'s), passed every own check and ended in `SIGNOFF PASS greenshank_pau: 31 passed` and `SIGNOFF
+PASS greenshank_pau_fast: 31 passed`, lock included, after the record runs `record-709-c` and `record-666-c`. Later
+commits change only ECO 2's files, the checks' option for spares that an ECO used, and documents.
 
 Closed: the specification at six lanes with the threshold alarm and both speed grades, the review tables (with the
 spare-cell findings and the review of ECO 2's change), the protocol models, the RTL at full size, the locked testbench
@@ -82,7 +85,6 @@ reservation, the keep-out, the sensor interface and the sensor-supply drop.
 
 Open and known weaknesses:
 
-- Release 2.1's release run (`make signoff SIGNOFF_FLAGS=--release` from an empty build) is not yet made.
 - Release 2.2 (ECO 2, `TS_CODE` bit 19 reads the sensor's own alarm) is open. The RTL and testbench patches, the
   fault and the interface text are in `eco/eco2/` (`make eco2-bench`: 12 of 12 runs pass; `make eco2-fault`: 3 of 12
   runs fail). The metal-only stage (`make eco2`) maps the patch to 13 spare gates and 2 `clk_ts` spare flops of
