@@ -334,26 +334,35 @@ bump feeds its net's M9 straps at four points under its pad. The grid stage writ
 
 The specification's static drop limits are 2.5% on ``VDD`` and ``VSS`` and 2% on ``VDDA_TS``, from the supply to the
 cells. The block's own part is measured from its bump feed points down to the cells, at the workload's power with 3 mW
-in each SRAM and 0.5 mW in the sensor (sign-off run ``signoff-5``). The chip's grid and package must keep their drop, from
-the supply to the block's bumps, within the rest:
+in each SRAM and 0.5 mW in the sensor, on release 2.1's layout at each grade (sign-off runs ``record-709-c`` and
+``record-666-c``). The chip's grid and package must keep their drop, from the supply to the block's bumps, within the
+rest:
 
 .. list-table::
    :header-rows: 1
 
    * - Net
      - Limit
-     - Block, bumps to cells
-     - Left for the chip's grid and package
+     - Block at 709 ps (``record-709-c``)
+     - Left for the chip at 709 ps
+     - Block at 666 ps (``record-666-c``)
+     - Left for the chip at 666 ps
    * - ``VDD``
      - 2.5%
      - 1.36%
      - 1.14%
+     - 1.42%
+     - 1.08%
    * - ``VSS``
      - 2.5%
      - 1.43%
      - 1.07%
+     - 1.49%
+     - 1.01%
    * - ``VDDA_TS``
      - 2%
+     - 0.36%
+     - 1.64%
      - 0.36%
      - 1.64%
 

@@ -131,12 +131,17 @@ sources spread evenly over the six lanes the unit sustains one line a cycle, whi
 Timing of line requests
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The cycle counts below hold with ``mem_req_ready`` at 1 and no other traffic. A header accepted at edge *a* has its
-first line valid on ``mem_req_*`` from edge *a* + 10 on; the specification's limit is 12. A lane passes one header a
-cycle through its header stages, and issues the lines of its requests in order, each line four cycles after the lane's
-previous line. So the first line of a header leaves at the later of *a* + 10 and four cycles after the last line of
-the previous request of its lane, and its further lines follow four cycles apart. A header that makes no line
-(status 1 or 3) does not delay the next header of its lane.
+The cycle counts below hold with ``mem_req_ready`` and ``fab_cpl_ready`` at 1 and no other traffic. A header accepted at
+edge *a* has its first line valid on ``mem_req_*`` from edge *a* + 10 on; the specification's limit is 12. A lane passes
+one header a cycle through its header stages, and issues the lines of its requests in order, each line four cycles after
+the lane's previous line. So the first line of a header leaves at the later of *a* + 10 and four cycles after the last
+line of the previous request of its lane, and its further lines follow four cycles apart.
+
+A header that makes no line (status 1 or 3) puts a status completion into the lane's two-entry status queue, which
+passes two completions in three cycles, and the lane's header stages wait while that queue is full. After *n* such
+headers of a lane, accepted back to back, the next header of the lane (accepted at edge *a*) has its first line valid
+at the later of *a* + 10 + 2 x floor(*n* / 3) and four cycles after the lane's previous line. It is thus valid from
+*a* + 12 after three such headers and from *a* + 14 after six.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +173,8 @@ Fabric completion port
      - Description
    * - ``fab_cpl_valid``, ``fab_cpl_ready``
      - out, in
-     - A completion transfers on a ``clk_core`` edge where both are 1.
+     - A completion transfers on a ``clk_core`` edge where both are 1. While valid is 1 and ready is 0, valid and
+       every field hold.
    * - ``fab_cpl_write``
      - out
      - The ``write`` bit of the request.
@@ -218,11 +224,12 @@ A request passes its checks when all of these hold, with ``seg`` = ``addr[51:44]
 - ``(offset + len - 1) >> 20`` is less than ``entry.limit``.
 
 Duplicates are checked first: a request whose key is outstanding gets status 3 whatever its other fields. A copy that
-arrives after the original's last response has been processed is a new request and runs again. The requester may reuse a
-tag once every copy it sent with that key has had its answer: the completions of every line for a read, the one
-completion for a write, or one status-1 or status-3 completion. Every copy that reaches the unit is answered in
-exactly one of the forms above. The fabric must not make copies of a request that the requester does not know of,
-because their status-3 answers could not be told apart from the answers of the requester's own copies.
+arrives after the original's last response has been processed is a new request and runs again. A copy arrives when its
+lane looks it up, four cycles after its acceptance at the earliest and later behind other headers of the lane. The
+requester may reuse a tag once every copy it sent with that key has had its answer: the completions of every line for a
+read, the one completion for a write, or one status-1 or status-3 completion. Every copy that reaches the unit is
+answered in exactly one of the forms above. The fabric must not make copies of a request that the requester does not
+know of, because their status-3 answers could not be told apart from the answers of the requester's own copies.
 
 Memory request port
 -------------------
@@ -235,7 +242,8 @@ Memory request port
      - Description
    * - ``mem_req_valid``, ``mem_req_ready``
      - out, in
-     - A line transfers on a ``clk_core`` edge where both are 1. ``mem_req_ready`` goes only into a flop.
+     - A line transfers on a ``clk_core`` edge where both are 1. While valid is 1 and ready is 0, valid and every
+       field hold. ``mem_req_ready`` goes only into a flop.
    * - ``mem_req_write``
      - out
      - 1 for a line write.
@@ -256,7 +264,8 @@ Memory request port
      - Line data of a write; undefined for a read.
 
 Each source's lines leave in request order with consecutive sequence numbers modulo 256, starting at 0 after a core
-reset. A request that is dropped or rejected takes no number. Lines of different sources may interleave freely.
+reset. A request that is dropped or rejected takes no number. Lines of one lane leave in the order of its headers.
+Lines of different lanes interleave freely.
 
 ``mem_req_id`` is {lane[2:0], set[6:0], way, line[2:0]} for a tag table entry, with lane codes 0 to 5, and {3'd6,
 lane[2:0], 2'b00, entry[2:0], line[2:0]} for an entry of a lane's overflow table, with lane 0 to 5 in the second field.
@@ -322,7 +331,9 @@ All are on ``clk_cfg``. The handshake is four-phase: the requester raises ``cfg_
 ``cfg_wdata``, and holds them until ``cfg_ack`` rises; it then lowers ``cfg_req``, and the unit lowers ``cfg_ack`` one or
 more cycles later. A new request may rise once ``cfg_ack`` is 0. Registers in the core and sensor domains are reached
 through a synchronised handshake, so an access takes about 4 ``clk_core`` plus 4 ``clk_cfg`` cycles to the core and about
-4 ``clk_ts`` cycles to the sensor domain. A table access also waits for a cycle in which the lane does not read that table.
+4 ``clk_ts`` cycles to the sensor domain. A table access also waits for a cycle in which the lane does not read that table,
+one ``clk_core`` cycle at most, since a lane that reads the table when the access arrives leaves it free in the next
+cycle (from release 2.2).
 
 A write returns no data, so ``cfg_rdata`` is free while ``cfg_ack`` acknowledges a write and the requester must ignore
 it, as on other request/acknowledge register ports. The unit leaves there whatever its read path holds, which can be
@@ -340,7 +351,7 @@ Registers
 ---------
 
 Addresses are word addresses. An address not listed reads 0 and ignores writes; the access is still acknowledged, by
-the register port itself, so it waits for no other domain and for no domain's reset. Bits that a register's
+the register port itself, so it waits for no other domain and for no other domain's reset. Bits that a register's
 description leaves out read 0.
 
 .. list-table::
@@ -371,7 +382,8 @@ description leaves out read 0.
      - ``CNT_REQUESTS``
      - core
      - RO
-     - Headers accepted at the fabric port.
+     - Headers passed to their lane. Up to four accepted headers can wait uncounted in the fabric port's skid
+       buffers.
    * - 0x0011
      - ``CNT_LINES``
      - core
@@ -431,9 +443,9 @@ description leaves out read 0.
        held; a write to the high word writes the 64-bit entry, with the held low word, to every lane's copy. Reads
        return lane 0's copy.
 
-Counters are 32 bits, wrap, count in ``clk_core`` beside their events, and are cleared by core reset. A read returns
-the exact count, also in the cycle after the low half wraps. Permission and decoder contents are kept across a core
-reset and are undefined after power-up.
+Counters are 32 bits, wrap, count in ``clk_core`` beside their events, and are cleared by core reset. A read returns the
+exact count, also in the cycle after the low half wraps. A read includes every event before ``cfg_req`` rose. Permission
+and decoder contents are kept across a core reset and are undefined after power-up.
 
 Decoder entry:
 
@@ -656,8 +668,9 @@ Resets of one domain
    * - ``rst_cfg_n``
      - ``cfg_ack`` falls and an access in progress is abandoned: it may or may not have been performed. For 40
        ``clk_cfg`` cycles after the reset ends no access is started, so that a stale acknowledge from another domain has
-       cleared; a request raised during that time is served after it. An abandoned access that was performed has
-       taken effect by then. Core and sensor state is unchanged.
+       cleared; a request raised during that time is served after it. This holds for unlisted addresses too. An
+       abandoned access that was performed has taken effect by then. An abandoned ``DECODER`` write is performed in
+       every lane's copy or in none (from release 2.2). Core and sensor state is unchanged.
    * - ``rst_ts_n``
      - ``TS_INTERVAL``, ``TS_CODE`` and ``TS_THRESHOLD`` are cleared, ``start`` and ``ts_alarm`` are held at 0. A
        register access to the sensor domain is not acknowledged until the reset has ended, and is then performed. An
@@ -690,8 +703,8 @@ Collisions on one resource
      - One leaves per cycle, in round-robin order of lane (see *Egress order*). A waiting lane waits for at most five
        lines of other lanes.
    * - Headers of one lane back to back
-     - The second's first line follows the first's last line by four cycles, or by none if the first makes no line
-       (see *Timing of line requests*).
+     - The second's first line follows the first's last line by four cycles. After headers that make no line it
+       follows the rule for them in *Timing of line requests*.
    * - Staging buffer full
      - ``fab_req_ready`` falls until a slot is freed.
    * - Write beats arriving after the header was dropped or rejected

@@ -12,8 +12,8 @@ groute-1,2026-12-22,cd4148b,global route,3.3,0.0,4.0,2515,,,stock 25% reserve on
 groute-2,2026-12-22,cd4148b,global route,5.7,0.0,4.2,5,,,M6 reserve 5%: five single gcell edges over the reserve with free tracks
 groute-3,2026-12-22,cd4148b,global route,,,,6,,,20% reserve on every layer: no gain; back to 25%
 route-1,2026-12-22,cd4148b,detailed route,,,,5,2498,,vias dropped onto SRAM pins reach the macros' M4 supply stripes; 2470 markers along four tag and staging stacks
-route-2,2026-12-22,cd4148b,detailed route,,,,5,87,,V4 obstruction over every SRAM pin column: 12 at abutting permission macros, 32 at the sensor's M5 pins, 43 between supply straps
-route-3,2026-12-22,47587e7,detailed route,,,,7,103,,new netlist; HB delay cells for hold (11692 cells, +2.7%); stacked macros one track apart: 28 obstruction-to-obstruction markers on M4 and the 32 at the sensor
+route-2,2026-12-22,cd4148b,detailed route,,,,5,87,,"V4 obstruction over every SRAM pin column: 12 at abutting permission macros, 32 at the sensor's M5 pins, 43 between supply straps"
+route-3,2026-12-22,47587e7,detailed route,,,,7,103,,"new netlist; HB delay cells for hold (11692 cells, +2.7%); stacked macros one track apart: 28 obstruction-to-obstruction markers on M4 and the 32 at the sensor"
 route-4,2026-12-22,47587e7,detailed route,9.7,0.0,1.4,10,75,12679,stacked macros two tracks apart: no signal marker left but the sensor's 32; slack on the extraction read back for both corners
 eco-1,2026-12-22,47587e7,ECO,,,,,75,,hold to a 4 ps margin on extracted wires: 2959 hold cells; 5958 nets routed again; same 75 markers
 signoff-1,2026-12-22,47587e7,sign-off,11.3,,-0.4,10,,12679,first complete sign-off on route-4: hold -0.4 ps at FF on one SRAM input; port buffers and crossing entries fail; VDDA_TS drop 0.28%
@@ -21,7 +21,7 @@ place-2,2026-12-22,47587e7,placement,-31.0,-127.1,-140.2,,,11498,buffer_ports on
 groute-4,2026-12-22,47587e7,global route,1.6,0.0,7.0,12,,,buffered ports after the tree and hold repair; twelve single edges over the reserve with free tracks; not yet routed in detail
 route-5,2026-12-22,e84bd1f,detailed route,18.5,0.0,-2.7,14,0,46723,outline frozen at 189.54 x 246.51 um; M6/M8 pairs 2.6 um apart and VDDA_TS straps 1.0 um wide; sensor pins 72 nm clear; no router marker left
 eco-2,2026-12-22,e84bd1f,ECO,11.3,0.0,6.4,,0,46723,hold to a 3 ps margin on the routed stage's extraction: 2944 hold cells; 0 markers; utilisation 61.5%
-signoff-2,2026-12-22,84788e8,sign-off,1.6,0.0,4.8,14,0,46723,layout at freeze: slack, electrical, crossings, routing, drc, lvs, gatesim, mutants pass; ir 2.54% VDD and 2.74% VSS with 25 um bumps
+signoff-2,2026-12-22,84788e8,sign-off,1.6,0.0,4.8,14,0,46723,"layout at freeze: slack, electrical, crossings, routing, drc, lvs, gatesim, mutants pass; ir 2.54% VDD and 2.74% VSS with 25 um bumps"
 ir-2,2026-12-22,84788e8,sign-off ir,,,,,,46723,20 um bumps on the same layout: worst drop 2.08%; VDDA_TS 0.31%
 synth-6b,2026-12-22,4e0e9b5,synthesis,,,,,,31814,LANES=6 at freeze: 71979 cells (25031 registers); estimate +3 ps; equivalence with the RTL proved in 19 s
 six-1,2026-12-22,64cc100,ECO,-29.4,-192.0,8.9,,0,59971,first six-lane flow in CI at 214.812 x 279.18 um: H1 clock-gate enable and queue count after the late pop; equivalence without an answer
@@ -39,8 +39,8 @@ margin-3,2026-12-23,fc97611,ECO,17.6,0.0,8.9,,0,58941,and sizes each tag way's c
 signoff-5,2026-12-23,fc97611,sign-off,21.0,0.0,7.3,,0,58941,complete run on margin-3 without --record: 30 checks pass; faults failed on a fault command that printed its text without the fault
 signoff-6,2026-12-23,a3538f0,sign-off,21.0,0.0,7.3,,0,58941,make signoff --record from an empty build: SIGNOFF PASS (30 checks); flow as margin-3 exactly; wrote runs/signoff.csv
 release-1,2026-12-23,cf757b0,sign-off,21.0,0.0,7.3,,0,58941,make signoff --release from an empty build with no earlier build products on the machine: SIGNOFF PASS (31 checks; 4 faults; record within 2%); pending empty; 76 min
-eco1-record,2026-12-23,60033a0,sign-off,21.0,0.0,7.3,,0,58941,ECO 1 on release 1.0's build with --record: SIGNOFF PASS greenshank_pau_eco1 (31 checks); 349 cells added, 166 removed, 0 moved, 868 nets rerouted; drop analysed without the bump points (see eco1-ir)
-eco1-ir,2026-12-23,b5fd733,sign-off,,,,,,58941,ECO 1 drop with the block's bump points (--only ir on the eco1-record build): VDD 1.36%, VSS 1.43%, VDDA_TS 0.36%
+eco1-record,2026-12-23,60033a0,sign-off,21.0,0.0,7.3,,0,58941,"ECO 1 on release 1.0's build with --record: SIGNOFF PASS greenshank_pau_eco1 (31 checks); 349 cells added, 166 removed, 0 moved, 868 nets rerouted; drop analysed without the bump points (see eco1-ir)"
+eco1-ir,2026-12-23,b5fd733,sign-off,,,,,,58941,"ECO 1 drop with the block's bump points (--only ir on the eco1-record build): VDD 1.36%, VSS 1.43%, VDDA_TS 0.36%"
 release-2,2026-12-23,b5fd733,sign-off,21.0,0.0,7.3,,0,58941,make signoff --release from an empty build in a fresh clone: SIGNOFF PASS greenshank_pau (31 checks) and greenshank_pau_eco1 (32 checks; 3 faults; record within 2%); pending empty; 120 min
 grade-trial,2026-12-23,2ca8c63,clock tree,-38.9,-4181.4,4.7,,,58941,release 1.1's RTL at 666 ps; worst 100 endpoints grouped by cause in runs/speed_grade.rst
 grade-3,2026-12-23,c500424,routed,-25.4,-1020.1,7.2,,0,58941,666 ps RTL changes before the layout ones; tag cycle of lanes 2 and 3 left
@@ -60,3 +60,23 @@ record-709-b,2026-12-24,2c7dd89,sign-off,57.9,,8.5,,0,58941,signoff --record gre
 record-666-b,2026-12-24,2c7dd89,sign-off,14.9,,8.5,,0,58941,signoff --record greenshank_pau_fast on build-4: SIGNOFF PASS (30 checks)
 release-4,2026-12-24,b76311c,sign-off,14.9,,8.5,,0,58941,make signoff SIGNOFF_FLAGS=--release from an empty build: SIGNOFF PASS for greenshank_pau and greenshank_pau_fast (30 checks each); 132 minutes
 release-5,2026-12-24,b76311c,sign-off,14.9,,8.5,,0,58941,make signoff SIGNOFF_FLAGS=--release from an empty build beside the lock folder: SIGNOFF PASS for greenshank_pau and greenshank_pau_fast (31 checks each with lock); 159 minutes
+spares-1,2026-12-24,,detailed route,,,,,117,,spare stage at 666 ps on release 2.0's placement: spare flops as tree sinks; no clearance from macros; 28 um reach; 50 groups (950 cells); markers along stack Sa's pin edge
+spares-2,2026-12-24,,detailed route,,,,,107,,as spares-1 with 6 um centre clearance and a 3 um legalisation halo from macros
+spares-noclk,2026-12-24,,detailed route,,,,,0,,diagnostic: spares-2's groups with the spare flops unclocked; the tree builder still built the core tree 9 to 13 levels deep
+spares-none,2026-12-24,,detailed route,,,,,0,,diagnostic: the same stages with no spare cells
+spares-3,2026-12-24,,detailed route,,,,,85,,spare flops hung on leaf nets after the tree; 6 / 3 um clearance; 50 groups (950 cells)
+spares-x1,2026-12-24,,detailed route,,,,,0,,2 / 1.5 um clearance; 46 groups (874 cells); one cell 30.3 um from every group
+spares-x2,2026-12-24,,detailed route,,,,,137,,2 / 1.5 um clearance and 25 um reach; 58 groups (1102 cells)
+spares-r27,2026-12-24,,detailed route,,,,,251,,27 um reach; 48 groups (912 cells); markers in one column at Sa's pin edge (x = 115.02 to 115.12 um) where long M5 wires took the tracks
+spares-r26,2026-12-24,,final,22.7,,8.5,,0,,26 um reach; 56 groups (1064 cells); the stage as committed in e69ad23; slack after the ECO stage; 62.0% utilisation; SLVT 14.0%; clock check failed: mean clk_core insertion 350.9 / 234.5 ps against 317.6 / 208.6 ps
+spares-5,2026-12-24,,detailed route,,,,,130,,spares-r26's groups unplaced for the tree builder: tree as release 2.0's (322.1 to 341.1 ps; 8 to 10 levels) but markers on Sa's pin edge
+spares-5b,2026-12-24,,detailed route,,,,,130,,spares-5 again on the same clock stage database without the M5 strip; no extraction
+spares-6,2026-12-24,,detailed route,-3.3,,8.0,,0,,M5 strip at every SRAM pin edge (0.6 um in and 1.2 um out; 10% of the tracks kept) on spares-5's groups; slack after detailed route; the strip taken into the stage
+spares-7,2026-12-24,,detailed route,-14.6,,7.1,,0,,strip 0.6 um in and 2.4 um out with 20% of the tracks kept
+spares-8,2026-12-24,,detailed route,-6.8,,7.9,,0,,spares-r27's groups (251 markers before) with spares-6's strip
+spares-9,2026-12-24,236f206,final,21.3,,8.5,,0,58941,make final from release 2.0's placement with the spare stage and the M5 strip: 56 groups (1064 cells; 1.22%); slack at 666 ps after the ECO stage; mean clk_core insertion 317.4 / 210.3 ps; utilisation 62.0%; SLVT 14.6%; layout of release 2.1
+record-666-c,2026-12-24,236f206,sign-off,20.7,,8.3,,0,58941,signoff --record greenshank_pau_fast on the spares-9 build: SIGNOFF PASS (30 checks); 593 mW; drop 1.42% VDD / 1.49% VSS / 0.36% VDDA_TS
+record-709-c,2026-12-24,236f206,sign-off,63.7,,8.3,,0,58941,signoff --record greenshank_pau on the spares-9 build: SIGNOFF PASS (30 checks); 568 mW; drop 1.36% VDD / 1.43% VSS / 0.36% VDDA_TS
+trial_plain,2026-12-24,,ECO,,,,,0,,ECO 2 metal-only stage on release 2.1's layout with the router finishing the 38 touched nets on the whole database (ECO2_ROUTE=plain): 5 untouched nets changed next to the used spares; the default routes them in a scratch session
+trial_hold,2026-12-24,,ECO,,,,,0,,ECO 2 chain with a 40 ps hold margin (ECO_HOLD_MARGIN=40): three spare buffers chained before the new flops; +68.6 ps hold at FF there; every untouched wire kept; not the ECO layout
+release-6,2026-12-24,919d519,sign-off,20.7,,8.3,,0,58941,make signoff SIGNOFF_FLAGS=--release on 919d519 in a fresh clone beside the lock folder from an empty build: SIGNOFF PASS for greenshank_pau and greenshank_pau_fast (31 checks each with lock); final DEF equal to spares-9's; 168 minutes
