@@ -436,3 +436,54 @@ join the ``clk_ts`` scan chain, that the crossing entries match the new read dat
 new register. Its input is the sensor's ``alarm``, whose earliest change the sensor views put at the clock edge. A hold
 failure there would let the new register take the alarm one edge before ``ts_alarm`` does, and a read could then return
 bit 19 at 1 with bit 17 at 0. These are left to the sign-off of the ECO layout.
+
+Review of the register table access mends (ECO 2)
+-------------------------------------------------
+
+The two mends that join ECO 2, the one-cycle bound on a table access's wait and the held ``DECODER`` write, were
+reviewed once, from the requirements, the plan, the interface document, the fault report that asked for them and the
+RTL patch, with the released lane, register and register-port modules read whole. The reviewer worked the lookup
+cases by hand, cycle by cycle: an access arriving while H0 reads for the queue head, while it re-reads for an H1 held
+by an H2 stall or a full set, and in the cycle of a response read, a stall that ends in the wait cycle, the wait rising
+as ``table_req`` falls, and H1 re-reading across a decoder write. The register cases were worked on paper and in a
+small simulation of the core registers with six lane table units and stand-in SRAMs: accesses to two lanes in turn, a
+``DECODER`` read and a ``PERMISSION`` write whose request falls in each state, a ``DECODER`` write abandoned before
+any lane, after some and after all, a core reset during a held write, and the one-cycle acknowledge against the
+register port's handshake during and after its reset. The lane and the top level were not simulated, and timing,
+scan and the ECO netlist were not looked at. The faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A core reset that acts in the one cycle in which a lane is held out of a ``DECODER`` write, with the register
+       port's request already gone (a reset of both domains), clears ``pending`` and leaves that lane's copy with the
+       old entry while the other five have the new one, against the new sentence that an abandoned ``DECODER`` write
+       reaches every copy or none. Release 2.1 had the same split with a window without bound.
+     - low
+     - The ``rst_cfg_n`` row of *Resets of one domain* says that a core reset during the write can leave the copies
+       different and that software writes the entry again after a reset of both domains. The specification defines
+       each domain's reset alone, so the RTL keeps its core reset.
+     - document only
+   * - The plan still described the released behaviour: the register port's falling request cancels every table
+       access, and an access waits for a cycle in which H0 leaves the macro alone, with no bound.
+     - low
+     - *Unit interfaces*, *Stalls and re-reads*, *Memories*, *Resets* and *Changes from the architecture* give the
+       registered wait, the cycle in which H0 reads nothing, the one-cycle bound and the held ``DECODER`` write from
+       release 2.2.
+     - document only
+
+Found sound: an access kept out in cycle *t* raises the wait at *t* + 1 and is made then, whatever H0 was reading for,
+and one that meets a response read is made at once with no wait. The wait is 0 in the two cycles after an access and
+in the cycle after its acknowledge, so no access is made twice, and a wait that rises as the request falls costs H0 one
+cycle and writes nothing. A ``DECODER`` write that loses its request before the lanes reaches none, and once in the
+lanes reaches all six, with the acknowledge high for exactly one ``clk_core`` cycle, at most about eight cycles after
+the request falls, while the register port is held in reset for at least four ``clk_cfg`` cycles and after its quiet
+interval raises a request only with the synchronised acknowledge at 0. A header still reads either the old or the new
+entry, since a decoder write is made only in a cycle in which H0 reads nothing and H1 decides on one read. With no
+register traffic the wait stays 0, so the latency of 10 cycles and the throughput are as released, and the new
+register resets to 0 and has no clock gate.

@@ -670,7 +670,9 @@ Resets of one domain
        ``clk_cfg`` cycles after the reset ends no access is started, so that a stale acknowledge from another domain has
        cleared; a request raised during that time is served after it. This holds for unlisted addresses too. An
        abandoned access that was performed has taken effect by then. An abandoned ``DECODER`` write is performed in
-       every lane's copy or in none (from release 2.2). Core and sensor state is unchanged.
+       every lane's copy or in none (from release 2.2). A core reset during that write can still leave the copies
+       different, so after a reset of both domains software writes again any ``DECODER`` entry it was writing. Core
+       and sensor state is unchanged.
    * - ``rst_ts_n``
      - ``TS_INTERVAL``, ``TS_CODE`` and ``TS_THRESHOLD`` are cleared, ``start`` and ``ts_alarm`` are held at 0. A
        register access to the sensor domain is not acknowledged until the reset has ended, and is then performed. An

@@ -149,7 +149,8 @@ takes ``sensor_code``, ``sensor_done`` and ``sensor_alarm``. It drives the pin `
 Core registers to lane: ``table_req[L]``, ``table_write``, ``table_decoder`` (1 for the decoder, 0 for permission),
 ``table_addr[LOCAL_BITS-1:0]`` (local source index, or the segment in the low eight bits), ``table_wdata[63:0]``
 (permission: ``{1'b0, parity, mask}`` in bits 33:0), ``table_ack[L]`` (one-cycle pulse), ``table_rdata[L]``. The
-request holds until its acknowledge, or until the register port's request falls, which cancels it.
+request holds until its acknowledge, or until the register port's request falls, which cancels it. From release
+2.2 a ``DECODER`` write that has reached the lanes is held instead until every lane has written its copy.
 
 Event pulses to the counters: ``ev_request`` (ingress), ``ev_line`` (egress), ``ev_duplicate[L]``,
 ``ev_access_error[L]``, ``ev_parity_error[L]``, ``ev_stray[L]`` (lanes), ``ev_memory_error`` and ``ev_stray_id``
@@ -255,6 +256,10 @@ H1 holds while H2 stalls, while its read is stale, and while the key's set is fu
 entry, no hit). Every hold re-reads the ways, the order state and the tables at H1's own set and source, because a
 decision made on an older read would miss writes that have left the H3 register. H1 decides only on a read made in the
 previous cycle.
+
+From release 2.2 a register access that H0 keeps out of the permission or decoder table raises a registered wait in
+its lane, and in the next cycle H0 reads nothing, as in a cycle of a response read. A header that moves into H1 in that
+cycle is stale and re-reads in the next one. A table access therefore waits one cycle at most, however busy the lane.
 
 H0's read select is a register (``read_h1``), set a cycle ahead from flops: H1 holds a header and either H2 stalls,
 the read is stale or a full-set stall goes on. In the first cycle of an H2 stall H0 still reads for the queue head, so
@@ -444,8 +449,9 @@ Word formats:
      - next sequence number of the source whose index has ``index[2:0]`` = *b*
 
 The table sweep after core reset writes zero to every tag set and, through the bit mask, to every order word in 128
-cycles. Register accesses to the permission and decoder tables take a cycle in which H0 leaves the macro alone, and are
-acknowledged two cycles later with the word read. The permission macros and the decoder have no reset and keep their
+cycles. Register accesses to the permission and decoder tables take a cycle in which H0 leaves the macro alone, which
+from release 2.2 comes one cycle after the access at the latest (see *Stalls and re-reads*), and are acknowledged two
+cycles later with the word read. The permission macros and the decoder have no reset and keep their
 contents across a core reset.
 
 Every macro sits behind a wrapper with our own behavioural model. The platform's SRAM Liberty is typical-only, so the
@@ -627,7 +633,9 @@ The quiet interval covers the slowest stale acknowledge. After a register-port r
 needs up to three ``clk_ts`` edges to see it fall through its synchroniser, one more to drop ``ts_ack``, and the
 register port three ``clk_cfg`` edges to see that. That is 4 x 40 + 3 x 5 = 175 ns, or 35 ``clk_cfg`` cycles, and we
 start nothing for 40. The core side needs far less. The target also cancels an access whose request falls before it
-was performed, which is what happens to an access that the reset abandoned.
+was performed, which is what happens to an access that the reset abandoned. From release 2.2 a ``DECODER`` write that
+has reached the lanes is finished in every lane's copy instead, and its acknowledge rises for one cycle, which the
+register port ignores while it is in reset or idle.
 
 Scan
 ----
@@ -765,7 +773,7 @@ Changes from the architecture
        it status 2.
      - Status 2 does not end a request and status 1 does. One status must not mean both.
    * - A quiet interval of 40 ``clk_cfg`` cycles after a register-port reset, and cancellation of an access whose
-       request falls.
+       request falls (from release 2.2 except a ``DECODER`` write that has reached the lanes).
      - A stale sensor acknowledge could still complete a new access after a short reset (derived under Resets).
    * - Column floorplan instead of macro rows.
      - Every SRAM pin is on one edge, so a row faces a channel with one side only. Columns put the tables against the

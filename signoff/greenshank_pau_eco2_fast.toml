@@ -174,6 +174,18 @@ patch = "eco/eco2/fault_bit19_bit17.patch"
 fails = "bench"
 
 [[fault]]
+name = "table_wait_never"
+patch = "eco/eco2/fault_table_wait_never.patch"
+fails = "bench"
+
+# The held DECODER write cannot be cut short at the ports while the wait is bounded, so its
+# fault removes both mends.
+[[fault]]
+name = "table_mends_removed"
+patch = "eco/eco2/fault_table_mends_removed.patch"
+fails = "bench"
+
+[[fault]]
 name = "lookup_bypass_removed"
 patch = "tests/cases/fault_lookup_bypass.patch"
 build = "make eco2-sources"

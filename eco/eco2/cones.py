@@ -317,70 +317,266 @@ def instance_lines(netlist, names, rename):
     return lines
 
 
+# Endpoints and leaves
+
+# Pins that the comparison leaves out: clocks, and the scan pins that only the layout has
+SKIPPED_PINS = {"CLK", "clk", "rclk", "wclk", "SE", "SI"}
+
+
+def endpoints(netlist):
+    """Input pins of registers, clock gates and macros, and output ports, each with its net"""
+    result = {}
+    for name, (master, pins) in netlist.cells.items():
+        if netlist.is_gate(name) or name.startswith("spare_"):
+            continue
+        for pin, net in pins.items():
+            if netlist.direction(master, pin) == "input" and pin not in SKIPPED_PINS:
+                result[(name, pin)] = net
+    for port, direction in netlist.ports.items():
+        if direction == "output" and not port.startswith("scan_out"):
+            result[("port", port)] = port
+    return result
+
+
+def leaves_of(netlist):
+    keys = {}
+    for net in list(netlist.driver) + [port for port, direction in netlist.ports.items() if direction == "input"]:
+        key = netlist.leaf_key(net)
+        if key is not None and not key.startswith("constant"):
+            keys[key] = net
+    return keys
+
+
+def value_of(values, net):
+    if net == "1'b0":
+        return 0
+    if net == "1'b1":
+        return MASK
+    return values[net]
+
+
+def target_name(inst, pin):
+    return inst if pin == "D" else f"{inst}/{pin}"
+
+
+def reevaluate(netlist, values, overrides, compiled):
+    """New values of the nets behind pins that read other values than their nets carry"""
+    affected = set()
+    stack = [inst for inst, _ in overrides]
+    while stack:
+        name = stack.pop()
+        if name in affected or not netlist.is_gate(name):
+            continue
+        affected.add(name)
+        for net in netlist.outputs(name).values():
+            stack.extend(load for load, _ in netlist.loads.get(net, []))
+    order = []
+    state = {}
+    for first in affected:
+        stack = [(first, False)]
+        while stack:
+            name, done = stack.pop()
+            if done:
+                if state.get(name) != 2:
+                    state[name] = 2
+                    order.append(name)
+                continue
+            if state.get(name):
+                continue
+            state[name] = 1
+            stack.append((name, True))
+            for net in netlist.inputs(name).values():
+                driver = netlist.driver.get(net, (None,))[0]
+                if driver in affected and not state.get(driver):
+                    stack.append((driver, False))
+    overlay = {}
+    for name in order:
+        inputs = netlist.inputs(name)
+        pin_values = {}
+        for pin, net in inputs.items():
+            if (name, pin) in overrides:
+                pin_values[pin] = overrides[(name, pin)]
+            elif net in overlay:
+                pin_values[pin] = overlay[net]
+            else:
+                pin_values[pin] = value_of(values, net)
+        master = netlist.cells[name][0]
+        for pin, net in netlist.outputs(name).items():
+            if (master, pin) not in compiled:
+                compiled[(master, pin)] = compile_function(netlist.functions[master][pin], set(inputs))
+            overlay[net] = compiled[(master, pin)](pin_values, MASK)
+    return overlay
+
+
 # Cut
 
 def command_cut(args, directions, functions, sequential):
     eco = Netlist(args.netlist, directions, functions, sequential)
     base = Netlist(args.base, directions, functions, sequential)
-    changed = [line.strip() for line in open(args.changed) if line.strip() and not line.startswith("#")]
-    for name in changed:
-        if name not in eco.cells:
-            sys.exit(f"cones: changed register {name} is not in {args.netlist}")
-    new_registers = [name for name in changed if name not in base.cells]
-    kept_registers = [name for name in changed if name in base.cells]
+    declared = [line.strip() for line in open(args.changed) if line.strip() and not line.startswith("#")]
+    compiled = {}
 
-    # Cones of the ECO netlist to its leaves
-    targets = {name: eco.cells[name][1]["D"] for name in changed}
+    # Random values on every leaf, the same for both netlists
+    eco_leaves = leaves_of(eco)
+    base_leaves = leaves_of(base)
+    generator = random.Random(args.seed)
+    leaf_values = {key: generator.getrandbits(WIDTH) for key in sorted(set(eco_leaves) | set(base_leaves))}
+    eco_ends = endpoints(eco)
+    base_ends = endpoints(base)
+    eco_values = simulate(eco, sorted({net for net in eco_ends.values() if not net.startswith("1'b")}),
+                          {key: leaf_values[key] for key in eco_leaves})
+    base_values = forward(base, {net: leaf_values[key] for key, net in base_leaves.items()}, args.limit)
+    missing = [key for key, net in base_ends.items() if not net.startswith("1'b") and net not in base_values]
+    if missing:
+        sys.exit(f"cones: {len(missing)} endpoints of the base are not computed from its leaves, first {missing[0]}")
+    eco_end_value = {key: value_of(eco_values, net) for key, net in eco_ends.items()}
+
+    def differing(values, overlay):
+        result = []
+        for key, net in sorted(eco_ends.items()):
+            if key in base_ends:
+                base_net = base_ends[key]
+                value = overlay.get(base_net, value_of(values, base_net))
+                if value != eco_end_value[key]:
+                    result.append(key)
+            else:
+                result.append(key)
+        return result
+
+    changed_ends = differing(base_values, {})
+    print(f"endpoints {len(eco_ends)} in the ECO netlist, {len(changed_ends)} with another function than the base's")
+
+    # Substitutions: a base net that takes a new function, old OR a new register, at the loads that
+    # make the base's endpoints equal to the ECO netlist's. Every subset of the loads is tried.
+    def register_value(name):
+        key = f"pin {name} QN"
+        if key in leaf_values:
+            return MASK ^ leaf_values[key]
+        return leaf_values[f"pin {name} Q"]
+
+    substitutions = []
+    overrides = {}
+    for line in open(args.substitutions) if args.substitutions else []:
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if "or" not in words:
+            sys.exit(f"cones: substitution without 'or': {line.strip()}")
+        split = words.index("or")
+        terms, added = words[:split], words[split + 1:]
+
+        def conjunction(names):
+            value = MASK
+            for term in names:
+                value &= MASK ^ register_value(term[1:]) if term.startswith("~") else register_value(term)
+            return value
+
+        old = conjunction(terms)
+        new = old | conjunction(added)
+        register = " ".join(added)
+        same = sorted(net for net, value in base_values.items() if value == old)
+        inverted = sorted(net for net, value in base_values.items() if value == MASK ^ old)
+        copies = set(same) | set(inverted)
+        if not copies:
+            sys.exit(f"cones: no base net carries the function that {register} changes")
+        loads = []
+        for net in same + inverted:
+            for inst, pin in base.loads.get(net, []):
+                if inst.startswith("spare_") or pin in SKIPPED_PINS:
+                    continue
+                if base.is_gate(inst) and set(base.outputs(inst).values()) & copies:
+                    continue
+                loads.append((net, inst, pin))
+        reach = reevaluate(base, base_values, {(inst, pin): new for _, inst, pin in loads}, compiled)
+        watched = [key for key, net in base_ends.items() if net in reach]
+        # All loads are tried first, then every subset, or past a dozen loads all but one.
+        every = (1 << len(loads)) - 1
+        subsets = [every] + (list(range(every)) if len(loads) <= 12 else
+                             [every ^ (1 << index) for index in range(len(loads))])
+        best = None
+        for subset in subsets:
+            if best is not None and best[1] == every and best[0][0] == 0:
+                break
+            trial = {}
+            for index, (net, inst, pin) in enumerate(loads):
+                if subset >> index & 1:
+                    trial[(inst, pin)] = new if net in same else MASK ^ new
+            overlay = reevaluate(base, base_values, trial, compiled) if trial else {}
+            misses = sum(1 for key in watched if key in eco_end_value
+                         and overlay.get(base_ends[key], value_of(base_values, base_ends[key])) != eco_end_value[key])
+            score = (misses, bin(subset).count("1"))
+            if best is None or score < best[0]:
+                best = (score, subset, trial)
+        (misses, count), subset, trial = best
+        moved = [loads[index] for index in range(len(loads)) if subset >> index & 1]
+        if not moved:
+            sys.exit(f"cones: no load of the nets that {register} changes makes an endpoint equal")
+        overrides.update(trial)
+        by_net = {}
+        for net, inst, pin in moved:
+            by_net.setdefault(net, []).append([inst, pin])
+        # The complement of each net is taken where the base has one, so that the new gate on the
+        # net's path is a single NAND or NOR.
+        for net, pins in sorted(by_net.items()):
+            polarity = "same" if net in same else "inverted"
+            others = inverted if polarity == "same" else same
+            substitutions.append({"added": added, "base": net, "polarity": polarity, "pins": pins,
+                                  "complement": others[0] if others else None})
+        print(f"substitution by {register}: {len(copies)} base nets, {len(loads)} loads, "
+              f"{len(moved)} moved ({', '.join(f'{inst}/{pin}' for _, inst, pin in moved)}), "
+              f"{misses} of {len(watched)} endpoints behind them left to rebuild")
+    overlay = reevaluate(base, base_values, overrides, compiled) if overrides else {}
+    patched_values = dict(base_values)
+    patched_values.update(overlay)
+
+    # Targets: the endpoints that still differ. Registers take a new D net; other pins leave their
+    # net for a new one.
+    targets = []
+    for inst, pin in differing(patched_values, {}):
+        if inst == "port":
+            sys.exit(f"cones: output port {pin} changes, which the stage does not take")
+        if inst in eco.cells and eco.cells[inst][0] in sequential and pin != "D":
+            sys.exit(f"cones: pin {pin} of register {inst} changes")
+        kind = "new" if inst not in base.cells else ("register" if pin == "D" and base.cells[inst][0] in sequential
+                                                     else "pin")
+        targets.append({"name": target_name(inst, pin), "inst": inst, "pin": pin, "kind": kind,
+                        "eco_net": eco_ends[(inst, pin)], "base_net": base_ends.get((inst, pin))})
+    registers = sorted(target["inst"] for target in targets if target["kind"] != "pin")
+    if registers != sorted(declared):
+        sys.exit("cones: the changed registers are not the declared ones\n  found: " + " ".join(registers) +
+                 "\n  declared: " + " ".join(sorted(declared)))
+    new_registers = [target["inst"] for target in targets if target["kind"] == "new"]
+    clocks = {}
+    for name in new_registers:
+        clock = eco.cells[name][1].get("CLK")
+        if eco.ports.get(clock) != "input":
+            sys.exit(f"cones: new register {name} is clocked by {clock}, not by a clock port")
+        clocks[name] = clock
+
+    # Cones of the targets in the ECO netlist, back to their leaves
     cone = []
-    for net in targets.values():
-        for gate in cone_of(eco, net, lambda _: False):
+    for target in targets:
+        for gate in cone_of(eco, target["eco_net"], lambda _: False):
             if gate not in cone:
                 cone.append(gate)
-    leaves = {}
-    for gate in cone:
-        for net in eco.inputs(gate).values():
-            key = eco.leaf_key(net)
-            if key is not None:
-                leaves[key] = net
-    for net in targets.values():
-        key = eco.leaf_key(net)
-        if key is not None:
-            leaves[key] = net
 
-    # Leaves in the base: the same register, macro pin or port
+    # Cuts: the first nets from each target back that the patched base already has. New registers'
+    # outputs do not exist in the base, and the old nets of the targets lose their drivers.
     new_outputs = {f"pin {name} QN" for name in new_registers}
-    base_leaf = {}
-    for key in leaves:
-        kind, *rest = key.split(" ")
-        if kind == "constant" or key in new_outputs:
-            continue
-        if kind == "port":
-            base_leaf[key] = rest[0]
-            continue
-        name, pin = rest
-        if name not in base.cells:
-            sys.exit(f"cones: leaf {key} has no instance in the base layout")
-        net = base.cells[name][1].get(pin)
-        if net is None:
-            sys.exit(f"cones: leaf {key} has no net in the base layout")
-        base_leaf[key] = net
-
-    # Random values, the same for both netlists
-    generator = random.Random(args.seed)
-    leaf_values = {key: generator.getrandbits(WIDTH) for key in leaves if not key.startswith("constant")}
-    eco_values = simulate(eco, list(targets.values()), leaf_values)
-    base_values = forward(base, {net: leaf_values[key] for key, net in base_leaf.items()}, args.limit)
+    leaving = {target["base_net"] for target in targets if target["base_net"]}
     by_value = {}
-    for net, value in base_values.items():
-        if value in (0, MASK):
+    for net, value in patched_values.items():
+        if value in (0, MASK) or net in leaving:
+            continue
+        if net in base.driver and base.driver[net][0].startswith("spare_"):
             continue
         by_value.setdefault(value, []).append(net)
-
-    # Cuts: the first nets from each D back that the base already has. New registers' outputs do
-    # not exist in the base, so no cut can stand for a net that reads them.
+    eco_net_values = simulate(eco, [target["eco_net"] for target in targets if not target["eco_net"].startswith("1'b")],
+                              {key: leaf_values[key] for key in eco_leaves})
+    target_nets = {target["eco_net"] for target in targets}
     cuts = {}
     patch_gates = []
-    stack = list(targets.values())
+    stack = [target["eco_net"] for target in targets]
     seen = set()
     while stack:
         net = stack.pop()
@@ -390,9 +586,9 @@ def command_cut(args, directions, functions, sequential):
         key = eco.leaf_key(net)
         if key is not None:
             continue
-        value = eco_values[net]
+        value = eco_net_values[net]
         found = by_value.get(value) or by_value.get(MASK ^ value)
-        if found and net not in targets.values():
+        if found and net not in target_nets:
             polarity = "same" if value in by_value else "inverted"
             # A port's own net is passed over where a copy of it exists, so that no port takes
             # a new load.
@@ -404,7 +600,7 @@ def command_cut(args, directions, functions, sequential):
             patch_gates.append(name)
         stack.extend(eco.inputs(name).values())
 
-    # Inputs of the patch: cuts, leaves and the new registers' outputs
+    # Inputs of the patch: cuts, leaves, the new registers' outputs and the substituted nets
     inputs = {}
     for gate in patch_gates:
         for net in eco.inputs(gate).values():
@@ -419,9 +615,31 @@ def command_cut(args, directions, functions, sequential):
                 elif key in new_outputs:
                     inputs[net] = ("new", key.split(" ")[1])
                 else:
-                    inputs[net] = ("base", base_leaf[key])
+                    if key not in base_leaves:
+                        sys.exit(f"cones: leaf {key} has no net in the base layout")
+                    inputs[net] = ("base", base_leaves[key])
+    for target in targets:
+        net = target["eco_net"]
+        key = eco.leaf_key(net)
+        if net not in inputs and key is not None and not key.startswith("constant"):
+            inputs[net] = ("new", key.split(" ")[1]) if key in new_outputs else ("base", base_leaves[key])
+    for substitution in substitutions:
+        inputs[f"substituted {substitution['base']}"] = ("base", substitution["base"])
+        if substitution["complement"]:
+            inputs[f"complement {substitution['complement']}"] = ("base", substitution["complement"])
+        for term in substitution["added"]:
+            name = term.lstrip("~")
+            key = f"pin {name} QN"
+            if key in new_outputs:
+                inputs[eco_leaves[key]] = ("new", name)
+            elif key in base_leaves:
+                inputs[f"term {key}"] = ("base", base_leaves[key])
+            else:
+                sys.exit(f"cones: substitution term {term} is no register with a QN output")
     port_of = {net: f"in{index}" for index, net in enumerate(sorted(inputs))}
-    output_of = {name: f"d{index}" for index, name in enumerate(changed)}
+    output_of = {target["name"]: f"d{index}" for index, target in enumerate(targets)}
+    for index, substitution in enumerate(substitutions):
+        substitution["output"] = f"s{index}"
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -429,7 +647,8 @@ def command_cut(args, directions, functions, sequential):
     # The patch as plain logic, for synthesis with the spare kinds alone
     lines = ["module eco2_patch ("]
     ports = [f"  input {port_of[net]}" for net in sorted(inputs)] + \
-        [f"  output {output_of[name]}" for name in changed]
+        [f"  output {port}" for port in output_of.values()] + \
+        [f"  output {substitution['output']}" for substitution in substitutions]
     lines.append(",\n".join(ports))
     lines.append(");")
     internal = {}
@@ -441,6 +660,8 @@ def command_cut(args, directions, functions, sequential):
 
     def local(net):
         if net in port_of:
+            if inputs[net][0] == "cut" and inputs[net][2] == "inverted":
+                return f"(~{port_of[net]})"
             return port_of[net]
         if net in internal:
             return internal[net]
@@ -460,22 +681,53 @@ def command_cut(args, directions, functions, sequential):
                     replacement = local(input_net)
                 expression = expression.replace(f"@{input_pin}@", replacement)
             lines.append(f"  assign {internal[net]} = {expression};")
-    for name in changed:
-        net = targets[name]
+    for target in targets:
+        net = target["eco_net"]
         if net in internal:
-            lines.append(f"  assign {output_of[name]} = {internal[net]};")
+            source = internal[net]
+        elif net.startswith("1'b"):
+            source = net
         elif net in inputs and inputs[net][0] == "constant":
-            lines.append(f"  assign {output_of[name]} = 1'b{inputs[net][1]};")
+            source = f"1'b{inputs[net][1]}"
         else:
-            lines.append(f"  assign {output_of[name]} = {local(net)};")
+            source = local(net)
+        lines.append(f"  assign {output_of[target['name']]} = {source};")
+    for substitution in substitutions:
+        old = port_of[f"substituted {substitution['base']}"]
+        # Each term is read from its register's QN, the complement of its output.
+        terms = []
+        for term in substitution["added"]:
+            key = f"pin {term.lstrip('~')} QN"
+            port = port_of[eco_leaves[key]] if key in new_outputs else port_of[f"term {key}"]
+            terms.append(port if term.startswith("~") else f"~{port}")
+        added = " & ".join(terms)
+        complement = substitution["complement"]
+        if complement:
+            complement = port_of[f"complement {complement}"]
+        if substitution["polarity"] == "same" and complement:
+            lines.append(f"  assign {substitution['output']} = ~({complement} & ~({added}));")
+        elif substitution["polarity"] == "same":
+            lines.append(f"  assign {substitution['output']} = {old} | ({added});")
+        elif complement:
+            lines.append(f"  assign {substitution['output']} = ~({complement} | ({added}));")
+        else:
+            lines.append(f"  assign {substitution['output']} = {old} & ~({added});")
     lines.append("endmodule")
     (out / "patch.v").write_text("\n".join(lines) + "\n")
 
-    # The cone's reference: the ECO netlist's gates from the leaves to each D
+    # The cones' reference: the ECO netlist's gates from the leaves to every endpoint that differs
+    # from the base, the substituted ones included
+    reference_ends = list(changed_ends) + [(target["inst"], target["pin"]) for target in targets
+                                           if (target["inst"], target["pin"]) not in changed_ends]
+    reference_cone = list(cone)
+    for inst, pin in reference_ends:
+        for gate in cone_of(eco, eco_ends[(inst, pin)], lambda _: False):
+            if gate not in reference_cone:
+                reference_cone.append(gate)
+    end_port = {f"{inst}/{pin}": f"e{index}" for index, (inst, pin) in enumerate(reference_ends)}
     leaf_port = {}
-    for key, net in leaves.items():
-        if not key.startswith("constant"):
-            leaf_port[key] = f"leaf{len(leaf_port)}"
+    for key in sorted(set(eco_leaves) | set(base_leaves)):
+        leaf_port[key] = f"leaf{len(leaf_port)}"
 
     def eco_rename(net):
         key = eco.leaf_key(net)
@@ -483,54 +735,69 @@ def command_cut(args, directions, functions, sequential):
             return leaf_port[key]
         return net
 
-    reference = ["module eco2_cone ("]
-    reference.append(",\n".join([f"  input {port}" for port in leaf_port.values()] +
-                                [f"  output {output_of[name]}" for name in changed]))
-    reference.append(");")
+    used_leaves = set()
+    reference_body = []
     wires = set()
-    for gate in cone:
+    for gate in reference_cone:
         for net in eco.cells[gate][1].values():
             renamed = eco_rename(net)
-            if renamed not in leaf_port.values():
+            if renamed in leaf_port.values():
+                used_leaves.add(renamed)
+            elif not renamed.startswith("1'b"):
                 wires.add(renamed)
-    reference += [f"  wire {identifier(net)};" for net in sorted(wires)]
-    reference += instance_lines(eco, cone, eco_rename)
-    for name in changed:
-        reference.append(f"  assign {output_of[name]} = {identifier(eco_rename(targets[name]))};")
-    reference.append("endmodule")
-    (out / "cone_reference.v").write_text("\n".join(reference) + "\n")
+    reference_body += [f"  wire {identifier(net)};" for net in sorted(wires)]
+    reference_body += instance_lines(eco, reference_cone, eco_rename)
+    for inst, pin in reference_ends:
+        source = eco_rename(eco_ends[(inst, pin)])
+        if source in leaf_port.values():
+            used_leaves.add(source)
+        source = source if source.startswith("1'b") else identifier(source)
+        reference_body.append(f"  assign {end_port[f'{inst}/{pin}']} = {source};")
 
-    # Base gates behind each cut, back to the same leaves
-    base_key = {net: key for key, net in base_leaf.items()}
+    # Base gates behind each cut and each substituted endpoint, back to the leaves
+    base_key = {net: key for key, net in base_leaves.items()}
     base_gates = []
-    for net, (base_net, _, _) in cuts.items():
-        for gate in cone_of(base, base_net, lambda current: current in base_key):
+    starts = [value[0] for value in cuts.values()] + \
+        [base_ends[(inst, pin)] for inst, pin in reference_ends
+         if (inst, pin) in base_ends and target_name(inst, pin) not in output_of]
+    for net in starts:
+        for gate in cone_of(base, net, lambda current: current in base_key):
             if gate not in base_gates:
                 base_gates.append(gate)
 
     state = {
-        "changed": changed,
+        "declared": declared,
         "new_registers": new_registers,
-        "kept_registers": kept_registers,
+        "clocks": clocks,
+        "targets": targets,
         "outputs": output_of,
+        "substitutions": substitutions,
         "inputs": {port_of[net]: list(value) for net, value in inputs.items()},
         "leaf_ports": leaf_port,
-        "base_leaves": base_leaf,
+        "base_leaves": base_leaves,
         "base_gates": base_gates,
+        "reference_ends": [[inst, pin, end_port[f"{inst}/{pin}"], base_ends.get((inst, pin))]
+                           for inst, pin in reference_ends],
+        "reference_leaves": sorted(used_leaves),
         "cuts": {net: {"base": value[0], "polarity": value[1], "candidates": value[2]}
                  for net, value in cuts.items()},
         "eco_cone_gates": {gate: eco.cells[gate][0] for gate in cone},
         "patch_gates": {gate: eco.cells[gate][0] for gate in patch_gates},
-        "old_d_nets": {name: base.cells[name][1].get("D") for name in kept_registers},
     }
     (out / "cut.json").write_text(json.dumps(state, indent=1) + "\n")
+    (out / "reference_body.v").write_text("\n".join(reference_body) + "\n")
 
-    print(f"changed registers {len(changed)} ({len(new_registers)} new)")
-    print(f"cone gates in the ECO netlist {len(cone)}, leaves {len(leaf_port)}")
-    print(f"base nets computed from the leaves {len(base_values)}")
+    kinds = {}
+    for target in targets:
+        kinds[target["kind"]] = kinds.get(target["kind"], 0) + 1
+    print(f"targets {len(targets)}: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+    for target in targets:
+        print(f"target {target['kind']} {target['name']}")
+    print(f"cone gates in the ECO netlist {len(cone)}")
     for net, (base_net, polarity, found) in sorted(cuts.items()):
         print(f"cut {net} = base {base_net} ({polarity}, {len(found)} candidates)")
-    print(f"gates left to rebuild from spares {len(patch_gates)}, patch inputs {len(inputs)}")
+    print(f"gates left to rebuild from spares {len(patch_gates)}, patch inputs {len(inputs)}, "
+          f"substituted nets {len(substitutions)}")
 
 
 # Patch
@@ -549,11 +816,19 @@ def command_patch(args, directions, functions, sequential):
     if foreign:
         sys.exit(f"cones: the mapped patch uses cells that no spare group holds: {', '.join(foreign)}")
 
-    # Candidate: the base gates behind the cuts and the mapped gates, from the same leaves
+    # Candidate: the base gates behind the cuts and the substituted endpoints, with the moved pins
+    # on the patch's nets, and the mapped gates, from the same leaves as the reference
     leaf_port = state["leaf_ports"]
     base_leaf = state["base_leaves"]
     port_of_base = {net: leaf_port[key] for key, net in base_leaf.items()}
     inputs = state["inputs"]
+    outputs = dict(state["outputs"])
+    moved = {}
+    for substitution in state["substitutions"]:
+        outputs[f"substitution {substitution['base']}"] = substitution["output"]
+        for inst, pin in substitution["pins"]:
+            moved[(inst, pin)] = substitution["output"]
+    patch_ports = set(outputs.values())
 
     def base_rename(net):
         return port_of_base.get(net, f"base_{net}")
@@ -561,92 +836,121 @@ def command_patch(args, directions, functions, sequential):
     def mapped_rename(net):
         if net in inputs:
             kind = inputs[net][0]
-            if kind == "cut":
-                return base_rename(inputs[net][1])
-            if kind == "base":
+            if kind in ("cut", "base"):
                 return base_rename(inputs[net][1])
             if kind == "new":
                 return leaf_port[f"pin {inputs[net][1]} QN"]
             if kind == "constant":
                 return f"1'b{inputs[net][1]}"
-        for name, port in state["outputs"].items():
-            if net == port:
-                return port
+        if net in patch_ports:
+            return net
         return f"patch_{net}"
-
-    lines = ["module eco2_cone ("]
-    lines.append(",\n".join([f"  input {port}" for port in leaf_port.values()] +
-                            [f"  output {port}" for port in state["outputs"].values()]))
-    lines.append(");")
-    def connected_base(name):
-        master, pins = base.cells[name]
-        used = {pin: net for pin, net in pins.items() if base.direction(master, pin) in ("input", "output")}
-        return master, used
 
     def connection(net):
         return net if net.startswith("1'b") else identifier(net)
 
+    used_leaves = set(state["reference_leaves"])
+    body = []
     wires = set()
+    base_lines = []
     for gate in state["base_gates"]:
-        for net in connected_base(gate)[1].values():
-            renamed = base_rename(net)
-            if renamed not in leaf_port.values():
+        master, pins = base.cells[gate]
+        connections = []
+        for pin, net in sorted(pins.items()):
+            if base.direction(master, pin) not in ("input", "output"):
+                continue
+            renamed = moved.get((gate, pin), base_rename(net)) if not net.startswith("1'b") else net
+            if renamed in leaf_port.values():
+                used_leaves.add(renamed)
+            elif not renamed.startswith("1'b"):
                 wires.add(renamed)
-    for gate in mapped.cells:
-        for net in mapped.cells[gate][1].values():
-            renamed = mapped_rename(net)
-            if renamed not in leaf_port.values() and renamed not in state["outputs"].values() \
-                    and not renamed.startswith("1'b"):
-                wires.add(renamed)
-    lines += [f"  wire {identifier(net)};" for net in sorted(wires)]
-
-    for gate in state["base_gates"]:
-        master, pins = connected_base(gate)
-        connections = ", ".join(f".{pin}({identifier(base_rename(net))})" for pin, net in sorted(pins.items()))
-        lines.append(f"  {master} {identifier('base_' + gate)} ({connections});")
+            connections.append(f".{pin}({connection(renamed)})")
+        base_lines.append(f"  {master} {identifier('base_' + gate)} ({', '.join(connections)});")
+    mapped_lines = []
     for gate, (master, pins) in mapped.cells.items():
-        connections = ", ".join(f".{pin}({connection(mapped_rename(net))})" for pin, net in sorted(pins.items()))
-        lines.append(f"  {master} {identifier('patch_' + gate)} ({connections});")
-    lines.append("endmodule")
-    (out / "cone_candidate.v").write_text("\n".join(lines) + "\n")
+        connections = []
+        for pin, net in sorted(pins.items()):
+            renamed = mapped_rename(net)
+            if renamed in leaf_port.values():
+                used_leaves.add(renamed)
+            elif not renamed.startswith("1'b"):
+                wires.add(renamed)
+            connections.append(f".{pin}({connection(renamed)})")
+        mapped_lines.append(f"  {master} {identifier('patch_' + gate)} ({', '.join(connections)});")
+    assigns = []
+    for inst, pin, port, base_net in state["reference_ends"]:
+        name = inst if pin == "D" else f"{inst}/{pin}"
+        source = state["outputs"][name] if name in state["outputs"] else base_rename(base_net)
+        if source in leaf_port.values():
+            used_leaves.add(source)
+        assigns.append(f"  assign {port} = {connection(source)};")
+
+    ends = [port for _, _, port, _ in state["reference_ends"]]
+    leaves = sorted(used_leaves, key=lambda name: int(name[4:]))
+    header = ["module eco2_cone (", ",\n".join([f"  input {port}" for port in leaves] +
+                                               [f"  output {port}" for port in ends]), ");"]
+    wires -= set(leaves)
+    candidate = header + [f"  wire {identifier(net)};" for net in sorted(wires)] + base_lines + mapped_lines + assigns
+    candidate.append("endmodule")
+    (out / "cone_candidate.v").write_text("\n".join(candidate) + "\n")
+    reference = header + (out / "reference_body.v").read_text().splitlines() + ["endmodule"]
+    (out / "cone_reference.v").write_text("\n".join(reference) + "\n")
 
     # Patch list for the stage
     # Each mapped gate goes to a spare of its master; its pins take base nets, the new registers'
     # outputs or nets of the patch.
+    output_reference = {}
+    for target in state["targets"]:
+        port = state["outputs"][target["name"]]
+        if target["kind"] == "pin":
+            output_reference[port] = f"new {{eco2_pin_{port}}}"
+        else:
+            output_reference[port] = f"d {{{target['name']}}}"
+    for substitution in state["substitutions"]:
+        output_reference[substitution["output"]] = f"new {{eco2_{substitution['output']}}}"
+
     def reference(net):
         if net in inputs:
             kind, *rest = inputs[net]
             if kind in ("cut", "base"):
-                if kind == "cut" and rest[1] != "same":
-                    sys.exit(f"cones: cut {net} is inverted, which the mapped patch must not read plainly")
                 return f"base {{{rest[0]}}}"
             if kind == "new":
                 return f"register {{{rest[0]}}}"
             return f"constant {rest[0]}"
-        for name, port in state["outputs"].items():
-            if net == port:
-                return f"d {{{name}}}"
+        if net in output_reference:
+            return output_reference[net]
         return f"new {{eco2_{net}}}"
 
     counts = {}
     with open(out / "cells.tcl", "w") as patch:
-        patch.write(f"# ECO 2 patch written by cones.py from {Path(args.mapped).name}\n")
+        patch.write(f"# ECO 2 patch, generated by cones.py from {Path(args.mapped).name}\n")
         for name in state["new_registers"]:
-            patch.write(f"eco_register {{{name}}}\n")
+            patch.write(f"eco_register {{{name}}} {state['clocks'][name]}\n")
         for gate, (master, pins) in sorted(mapped.cells.items()):
             counts[master] = counts.get(master, 0) + 1
             connections = " ".join(f"{pin} {{{reference(net)}}}" for pin, net in sorted(pins.items()))
             patch.write(f"eco_gate {master} {{{connections}}}\n")
-        for name, port in state["outputs"].items():
-            driven = [gate for gate, (_, pins) in mapped.cells.items() if port in pins.values()]
+        for port in output_reference:
+            driven = [gate for gate, (master, pins) in mapped.cells.items()
+                      if any(net == port and mapped.direction(master, pin) == "output" for pin, net in pins.items())]
             if not driven:
-                source = mapped_rename(port)
-                sys.exit(f"cones: output {port} of {name} is not driven by a mapped gate ({source})")
-        for name in state["kept_registers"]:
-            patch.write(f"eco_reconnect {{{name}}}\n")
+                sys.exit(f"cones: output {port} of the patch is not driven by a mapped gate")
+        for target in state["targets"]:
+            if target["kind"] == "register":
+                patch.write(f"eco_reconnect {{{target['name']}}}\n")
+        for target in state["targets"]:
+            if target["kind"] == "pin":
+                port = state["outputs"][target["name"]]
+                patch.write(f"eco_move {{{target['base_net']}}} {{eco2_pin_{port}}} "
+                            f"{{{{{target['inst']}}} {target['pin']}}}\n")
+        for substitution in state["substitutions"]:
+            pins = " ".join(f"{{{inst}}} {pin}" for inst, pin in substitution["pins"])
+            patch.write(f"eco_move {{{substitution['base']}}} {{eco2_{substitution['output']}}} {{{pins}}}\n")
     for master, count in sorted(counts.items()):
         print(f"mapped {master} {count}")
-    print(f"mapped gates {sum(counts.values())}, base gates behind the cuts {len(state['base_gates'])}")
+    print(f"mapped gates {sum(counts.values())}, base gates in the candidate {len(state['base_gates'])}, "
+          f"moved pins {sum(len(item['pins']) for item in state['substitutions'])} by substitution and "
+          f"{sum(1 for target in state['targets'] if target['kind'] == 'pin')} by target")
 
 
 def main():
@@ -655,6 +959,7 @@ def main():
     parser.add_argument("--netlist", help="synthesized netlist of the changed RTL")
     parser.add_argument("--base", required=True, help="netlist of the base layout")
     parser.add_argument("--changed", help="changed registers, one instance name a line")
+    parser.add_argument("--substitutions", help="base nets that take a new register, one a line")
     parser.add_argument("--mapped", help="the patch synthesized with the spare kinds")
     parser.add_argument("--state", help="cut.json of the cut command")
     parser.add_argument("--lef", nargs="+", required=True)

@@ -84,6 +84,7 @@ ECO2_CUT := $(ECO2_PNR)/cut
 ECO2_SYNTH_DIR := $(ECO2)/synth
 ECO2_NETLIST := $(ECO2_SYNTH_DIR)/greenshank_pau.v
 ECO2_CHANGED := eco/eco2/changed_registers.txt
+ECO2_SUBSTITUTIONS := eco/eco2/substitutions.txt
 ECO2_LEF := '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
 	'$(FLOW_HOME)/platforms/asap7/lef/fake*.lef' views/thermal_sensor.lef
 ECO2_CONE_LIBERTY := $(foreach family,INVBUF SIMPLE AO OA, \
@@ -106,9 +107,10 @@ eco2: $(ECO2_PNR)/final.gds
 
 # Cones cut at the base layout's own nets
 $(ECO2_CUT)/cut.json $(ECO2_CUT)/patch.v $(ECO2_CUT)/cone_reference.v: $(ECO2_NETLIST) $(ECO2_BASE)/final.v \
-		eco/eco2/cones.py $(ECO2_CHANGED)
+		eco/eco2/cones.py $(ECO2_CHANGED) $(ECO2_SUBSTITUTIONS)
 	mkdir -p $(ECO2_CUT)
-	$(call ECO2_CONES,cut) --netlist $(ECO2_NETLIST) --changed $(ECO2_CHANGED) > $(ECO2_CUT)/cut.txt || \
+	$(call ECO2_CONES,cut) --netlist $(ECO2_NETLIST) --changed $(ECO2_CHANGED) --substitutions $(ECO2_SUBSTITUTIONS) \
+		> $(ECO2_CUT)/cut.txt || \
 		{ cat $(ECO2_CUT)/cut.txt; exit 1; }
 	cat $(ECO2_CUT)/cut.txt
 

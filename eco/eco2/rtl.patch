@@ -1,3 +1,169 @@
+diff -ruN a/rtl/pau_core_regs.sv b/rtl/pau_core_regs.sv
+--- a/rtl/pau_core_regs.sv
++++ b/rtl/pau_core_regs.sv
+@@ -2,7 +2,8 @@
+ // The synchronised request is served once the table sweep after core reset has ended. The held
+ // command is copied locally, decoded in a cycle of its own, performed, and answered with a level
+ // acknowledge that falls after the request falls. A table access that is still waiting for its
+-// lanes when the request falls is cancelled.
++// lanes when the request falls is cancelled, except a DECODER write, which goes on until every
++// lane's copy has it, so a register-port reset leaves the copies equal.
+ module pau_core_regs
+   import pau_pkg::*;
+ (
+@@ -58,6 +59,7 @@
+ 
+   state_t state;
+   logic request;
++  logic request_held;
+   logic ready;
+ 
+   logic access_write;
+@@ -199,6 +201,10 @@
+     end
+   end
+ 
++  // An abandoned DECODER write is held as if its request were still up. Its acknowledge then rises
++  // for one cycle and falls, which the register port, being idle or in reset, does not take.
++  assign request_held = request || (state == TABLE && table_decoder && table_write);
++
+   // Access sequence
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -219,13 +225,13 @@
+     end else begin
+       case (state)
+         IDLE: begin
+-          if (request && ready) begin
++          if (request_held && ready) begin
+             state <= DECODE;
+           end
+         end
+ 
+         DECODE: begin
+-          if (!request) begin
++          if (!request_held) begin
+             state <= IDLE;
+           end else begin
+             state <= EXECUTE;
+@@ -233,7 +239,7 @@
+         end
+ 
+         EXECUTE: begin
+-          if (!request) begin
++          if (!request_held) begin
+             state <= IDLE;
+           end else if (permission_access) begin
+             table_write <= access_write;
+@@ -277,7 +283,7 @@
+         end
+ 
+         TABLE: begin
+-          if (!request) begin
++          if (!request_held) begin
+             for (int lane = 0; lane < LANES; lane++) begin
+               pending[lane] <= 1'b0;
+             end
+@@ -299,7 +305,7 @@
+         end
+ 
+         default: begin
+-          if (!request) begin
++          if (!request_held) begin
+             core_ack <= 1'b0;
+             state <= IDLE;
+           end
+diff -ruN a/rtl/pau_lane.sv b/rtl/pau_lane.sv
+--- a/rtl/pau_lane.sv
++++ b/rtl/pau_lane.sv
+@@ -69,6 +69,7 @@
+   logic [SET_BITS-1:0]       sweep_set;
+ 
+   logic                      header_read;
++  logic                      table_wait;
+   logic [SET_BITS-1:0]       read_set;
+   logic [LOCAL_BITS-1:0]     read_index;
+   logic [7:0]                read_segment;
+@@ -164,6 +165,7 @@
+     .head_carry       (head_carry),
+     .head_pop         (head_pop),
+     .response_read    (|response_read),
++    .table_wait       (table_wait),
+     .header_read      (header_read),
+     .read_set         (read_set),
+     .read_index       (read_index),
+@@ -283,7 +285,8 @@
+     .table_addr      (table_addr),
+     .table_wdata     (table_wdata),
+     .table_ack       (table_ack),
+-    .table_rdata     (table_rdata)
++    .table_rdata     (table_rdata),
++    .table_wait      (table_wait)
+   );
+ 
+   // Memory responses
+diff -ruN a/rtl/pau_lane_lookup.sv b/rtl/pau_lane_lookup.sv
+--- a/rtl/pau_lane_lookup.sv
++++ b/rtl/pau_lane_lookup.sv
+@@ -2,7 +2,8 @@
+ // decides duplicate, access error or insert on the words read at the previous edge
+ // plus the bypass, and H2 writes the tag entry and order state and hands the request
+ // to the line engine or a status completion out. H1 stays and reads again while it
+-// cannot move, and the response path has the tag read ports first. Whether H0 reads
++// cannot move, and the response path has the tag read ports first. A register access that
++// H0 kept out of a table gets every H0 read port in the next cycle. Whether H0 reads
+ // for H1 or for the queue head is decided a cycle ahead and held in a register.
+ module pau_lane_lookup
+   import pau_pkg::*;
+@@ -22,6 +23,7 @@
+ 
+   // H0 table reads
+   input  logic                      response_read,
++  input  logic                      table_wait,
+   output logic                      header_read,
+   output logic [SET_BITS-1:0]       read_set,
+   output logic [LOCAL_BITS-1:0]     read_index,
+@@ -146,7 +148,7 @@
+   // next one. h1_fresh follows exactly which header the words belong to.
+   assign head_key = {head.src, head.tag};
+   assign header_want = read_h1 || head_valid;
+-  assign header_read = !response_read && header_want;
++  assign header_read = !response_read && !table_wait && header_want;
+   assign read_set = read_h1 ? h1_set : head_set;
+   assign read_index = read_h1 ? h1_index : head.index;
+   assign read_segment = read_h1 ? h1_segment : head.addr[51:44];
+diff -ruN a/rtl/pau_lane_tables.sv b/rtl/pau_lane_tables.sv
+--- a/rtl/pau_lane_tables.sv
++++ b/rtl/pau_lane_tables.sv
+@@ -23,7 +23,8 @@
+   input  logic [LOCAL_BITS-1:0] table_addr,
+   input  logic [63:0]           table_wdata,
+   output logic                  table_ack,
+-  output logic [63:0]           table_rdata
++  output logic [63:0]           table_rdata,
++  output logic                  table_wait
+ );
+ 
+   localparam int MACRO_BITS = LOCAL_BITS - 8;
+@@ -79,14 +80,17 @@
+                       : MACRO_BITS'(PERM_MACROS - 1);
+   assign permission_word = permission_data[lookup_macro];
+ 
+-  // Acknowledge two cycles after the access, with the word read
++  // Acknowledge two cycles after the access, with the word read. An access that H0 kept out
++  // raises table_wait, and H0 then leaves the tables for a cycle, so no access waits longer.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       access_pending <= 1'b0;
+       table_ack <= 1'b0;
++      table_wait <= 1'b0;
+     end else begin
+       access_pending <= access;
+       table_ack <= access_pending;
++      table_wait <= table_req && !access_pending && !table_ack && !access;
+     end
+   end
+ 
 diff -ruN a/rtl/pau_ts_ctrl.sv b/rtl/pau_ts_ctrl.sv
 --- a/rtl/pau_ts_ctrl.sv
 +++ b/rtl/pau_ts_ctrl.sv

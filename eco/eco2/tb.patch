@@ -109,7 +109,210 @@ diff -ruN a/tb/greenshank_pau_tb.sv b/tb/greenshank_pau_tb.sv
      return 1'b1;
    endfunction
  
-@@ -2402,7 +2435,7 @@
+@@ -1527,6 +1560,20 @@
+     end
+   end
+ 
++  // Misaligned reads of one source in segment 9 offered at every edge, each answered with status 1 and no line
++  localparam int MISALIGNED_SEG = 9;
++
++  bit          misaligned_on = 1'b0;
++  logic [11:0] misaligned_src = '0;
++
++  initial
++    forever begin
++      @(posedge clk_core);
++      while (misaligned_on && rst_core_n && send_queue.size() < 4)
++        send_queue.push_back(make_request(1'b0, misaligned_src, data_address(MISALIGNED_SEG) | 52'h8, 64,
++                                          take_tag(misaligned_src)));
++    end
++
+   task automatic send(send_t request);
+     send_queue.push_back(request);
+   endtask
+@@ -2381,6 +2428,181 @@
+     run_vectors("tests/cases/duplicates.hex");
+     wait_quiet(2000);
+     check_counters();
++
++    table_wait_errors();
++    table_wait_stall();
++  endtask
++
++  // Table accesses against a lane that reads its tables in every cycle
++  // A table access waits at most one clk_core cycle for its lane, so it takes the port's usual time. An idle table
++  // write takes 6 or 7 clk_cfg cycles from cfg_req to cfg_ack in this bench, the crossings' own register stages
++  // included, and the limit adds five cycles to that. A wait without bound runs to thousands of cycles.
++  localparam int TABLE_ACCESS_LIMIT = 12;
++
++  // Table write raised while its lane is kept busy; cfg_ack must rise within the limit. The caller then frees the
++  // lane, so that the access finishes either way.
++  task automatic table_write_in_time(input logic [15:0] addr, input logic [31:0] data, input string what);
++    real raised;
++    int waited = 0;
++    start_background(1'b1, addr, data);
++    raised = $realtime;
++    while (cfg_ack !== 1'b1 && waited < TABLE_ACCESS_LIMIT) begin
++      @(posedge clk_cfg);
++      waited++;
++    end
++    if (cfg_ack === 1'b1)
++      $display("%s: cfg_ack rose %0.1f ns after cfg_req", what, cfg_ack_rise_time - raised);
++    else
++      fail($sformatf("%s: cfg_ack still 0 %0d clk_cfg cycles after cfg_req", what, TABLE_ACCESS_LIMIT));
++  endtask
++
++  // Misaligned reads offered for the given cycles; fab_req_valid must be 1 at every edge
++  task automatic misaligned_window(input int length, output longint accepted);
++    longint beats_before = beats_accepted;
++    int idle = 0;
++    misaligned_on = 1'b1;
++    wait_cycles(2);
++    repeat (length) begin
++      @(posedge clk_core);
++      if (fab_req_valid !== 1'b1)
++        idle++;
++    end
++    accepted = beats_accepted - beats_before;
++    if (idle > 0)
++      fail($sformatf("misaligned reads of source 0x%03h: fab_req_valid 0 at %0d of %0d edges", misaligned_src, idle,
++                     length));
++  endtask
++
++  // Source of another permission word in the same macro of the same lane
++  function automatic logic [11:0] macro_neighbour(logic [11:0] src);
++    return unlisted_source(steer_lane(src), int'(src) / LANES / 256, 0);
++  endfunction
++
++  // Decoder entry of the spare segment for one step of these runs
++  function automatic logic [63:0] spare_entry(int step);
++    return decoder_entry(1'b1, 1'b1, 5'(step % 16), 26'h15_0000 + 26'(64 * step), 24'd48, 7'(step));
++  endfunction
++
++  task automatic expect_decoder(int seg, logic [63:0] entry);
++    register_expect(REG_DECODER + 16'(2 * seg), entry[31:0], '1);
++    register_expect(REG_DECODER + 16'(2 * seg + 1), entry[63:32], '1);
++  endtask
++
++  // Misaligned reads of one source at every edge, and from 500 cycles on a PERMISSION write to another source of
++  // its macro or a DECODER high-word write, on every lane. The same writes on the idle unit come first.
++  task automatic table_wait_errors();
++    logic [11:0] busy;
++    logic [11:0] neighbour;
++    logic [31:0] mask;
++    logic [63:0] entry;
++    longint accepted;
++    if (decoder_now[MISALIGNED_SEG][63] !== 1'b1)
++      fail($sformatf("DECODER[%0d] is not valid after the setup vectors", MISALIGNED_SEG));
++
++    // Idle
++    neighbour = macro_neighbour(source(0));
++    table_write_in_time(REG_PERMISSION + 16'(neighbour), 32'h0000_0001, "idle: PERMISSION write");
++    wait (background_done);
++    entry = spare_entry(63);
++    register_write(REG_DECODER + 16'(2 * SEG_SPARE), entry[31:0]);
++    table_write_in_time(REG_DECODER + 16'(2 * SEG_SPARE + 1), entry[63:32], "idle: DECODER high-word write");
++    wait (background_done);
++
++    for (int lane = 0; lane < LANES; lane++) begin
++      busy = source(lane);
++      neighbour = macro_neighbour(busy);
++      for (int kind = 0; kind < 2; kind++) begin
++        mask = WORKLOAD_MASK & mix32(32'(2 * lane + kind));
++        entry = spare_entry(2 * lane + kind);
++        if (kind == 1)
++          register_write(REG_DECODER + 16'(2 * SEG_SPARE), entry[31:0]);
++        misaligned_src = busy;
++        misaligned_window(500, accepted);
++        $display("lane %0d: %0d misaligned reads of source 0x%03h accepted in 500 cycles", lane, accepted, busy);
++        if (kind == 0)
++          table_write_in_time(REG_PERMISSION + 16'(neighbour), mask,
++                              $sformatf("lane %0d: PERMISSION write to source 0x%03h beside misaligned reads of 0x%03h",
++                                        lane, neighbour, busy));
++        else
++          table_write_in_time(REG_DECODER + 16'(2 * SEG_SPARE + 1), entry[63:32],
++                              $sformatf("lane %0d: DECODER[%0d] high-word write beside misaligned reads of 0x%03h",
++                                        lane, SEG_SPARE, busy));
++        misaligned_on = 1'b0;
++        wait (background_done);
++        wait_quiet(2000);
++        if (kind == 0)
++          register_expect(REG_PERMISSION + 16'(neighbour), mask, '1);
++        else
++          expect_decoder(SEG_SPARE, entry);
++      end
++    end
++    check_counters();
++  endtask
++
++  // Sixteen 1-line reads of one source held behind a stopped memory port, and 300 cycles later a PERMISSION write to
++  // another source of its macro or a DECODER high-word write, on every lane. The port stays stopped until cfg_ack.
++  task automatic table_wait_stall();
++    localparam int HELD_READS = 16;
++    logic [11:0] busy;
++    logic [11:0] neighbour;
++    logic [31:0] mask;
++    logic [63:0] entry;
++    send_t request;
++    int serials[$];
++    int accepted;
++    int waited;
++    longint lines_before;
++    for (int lane = 0; lane < LANES; lane++) begin
++      busy = source(lane);
++      neighbour = macro_neighbour(busy);
++      for (int kind = 0; kind < 2; kind++) begin
++        mask = WORKLOAD_MASK & mix32(32'(2 * lane + kind) + 32'h40);
++        entry = spare_entry(2 * lane + kind + 16);
++        if (kind == 1)
++          register_write(REG_DECODER + 16'(2 * SEG_SPARE), entry[31:0]);
++        wait_for_cycle(cycle);
++        memory.hold_ready = 1'b1;
++        serials.delete();
++        for (int i = 0; i < HELD_READS; i++) begin
++          request = make_request(1'b0, busy, data_address(SEG_DATA_FIRST + i % SEG_DATA_COUNT), 64, take_tag(busy));
++          serials.push_back(request.serial);
++          send(request);
++        end
++        waited = 0;
++        do begin
++          @(posedge clk_core);
++          waited++;
++          accepted = 0;
++          foreach (serials[i])
++            if (records.exists(serials[i]))
++              accepted++;
++        end while (accepted < HELD_READS && waited < 400);
++        if (accepted < HELD_READS)
++          fail($sformatf("lane %0d: %0d of %0d reads of source 0x%03h accepted with mem_req_ready at 0", lane, accepted,
++                         HELD_READS, busy));
++        wait_cycles(300);
++        lines_before = lines_seen;
++        if (kind == 0)
++          table_write_in_time(REG_PERMISSION + 16'(neighbour), mask,
++                              $sformatf("lane %0d: PERMISSION write to source 0x%03h behind %0d held reads of 0x%03h",
++                                        lane, neighbour, HELD_READS, busy));
++        else
++          table_write_in_time(REG_DECODER + 16'(2 * SEG_SPARE + 1), entry[63:32],
++                              $sformatf("lane %0d: DECODER[%0d] high-word write behind %0d held reads of 0x%03h",
++                                        lane, SEG_SPARE, HELD_READS, busy));
++        if (lines_seen != lines_before || mem_req_ready !== 1'b0)
++          fail($sformatf("lane %0d: the memory port moved during the table write", lane));
++        wait_for_cycle(cycle);
++        memory.hold_ready = 1'b0;
++        wait (background_done);
++        wait_quiet(3000);
++        if (kind == 0)
++          register_expect(REG_PERMISSION + 16'(neighbour), mask, '1);
++        else
++          expect_decoder(SEG_SPARE, entry);
++      end
++    end
++    check_counters();
+   endtask
+ 
+   // Conversions, TS_CODE and the alarm
+@@ -2402,7 +2624,7 @@
      // Alarm
      thermal_sensor_stimulus::alarm = 1'b1;
      expect_alarm(1'b1, 4);
@@ -118,7 +321,7 @@ diff -ruN a/tb/greenshank_pau_tb.sv b/tb/greenshank_pau_tb.sv
      thermal_sensor_stimulus::alarm = 1'b0;
      expect_alarm(1'b0, 4);
      register_expect(REG_TS_CODE, 32'h0001_03a7, CODE_BITS);
-@@ -2434,6 +2467,7 @@
+@@ -2434,6 +2656,7 @@
      register_expect(REG_TS_CODE, 32'h0001_07e2, CODE_BITS);
  
      sensor_threshold();
@@ -126,7 +329,7 @@ diff -ruN a/tb/greenshank_pau_tb.sv b/tb/greenshank_pau_tb.sv
      check_counters();
    endtask
  
-@@ -2740,9 +2774,10 @@
+@@ -2740,9 +2963,10 @@
      set_sensor_alarm(ts_edge, 1'b1);
      expect_alarm_edges(ts_edge, ts_edge + 2, 1'b1, "sensor alarm raised under the threshold alarm");
      write_threshold(THRESHOLD_ENABLE | 32'h402, 1'b1, 1'b1, "threshold alarm cleared under the sensor alarm");
@@ -139,7 +342,7 @@ diff -ruN a/tb/greenshank_pau_tb.sv b/tb/greenshank_pau_tb.sv
      ts_edge = ts_cycle + 2;
      set_sensor_alarm(ts_edge, 1'b0);
      expect_alarm_edges(ts_edge, ts_edge + 2, 1'b1, "sensor alarm cleared under the threshold alarm");
-@@ -2753,7 +2788,7 @@
+@@ -2753,7 +2977,7 @@
      set_sensor_alarm(ts_edge, 1'b1);
      expect_alarm_edges(ts_edge, ts_edge, 1'b0, "sensor alarm alone");
      expect_alarm_edges(ts_edge + 1, ts_edge + 2, 1'b1, "sensor alarm alone");
@@ -148,7 +351,7 @@ diff -ruN a/tb/greenshank_pau_tb.sv b/tb/greenshank_pau_tb.sv
      ts_edge = ts_cycle + 2;
      set_sensor_alarm(ts_edge, 1'b0);
      expect_alarm_edges(ts_edge + 1, ts_edge + 2, 1'b0, "sensor alarm cleared");
-@@ -2827,6 +2862,226 @@
+@@ -2827,6 +3051,226 @@
        fail("no TS_THRESHOLD write of each kind was performed at the edge of a capture");
    endtask
  
@@ -375,7 +578,7 @@ diff -ruN a/tb/greenshank_pau_tb.sv b/tb/greenshank_pau_tb.sv
    // Threshold alarm across sensor resets
    task automatic reset_ts_threshold();
      longint acts;
-@@ -2932,7 +3187,7 @@
+@@ -2932,7 +3376,7 @@
          if (value !== (early ? 32'h0 : written))
            fail($sformatf("TS_THRESHOLD read 0x%08h after a write of 0x%08h performed at clk_ts edge %0d, %s",
                           value, written, background_ack_edge, $sformatf("the reset acting at %0d", acts)));
@@ -384,7 +587,121 @@ diff -ruN a/tb/greenshank_pau_tb.sv b/tb/greenshank_pau_tb.sv
          fail($sformatf("TS_CODE read 0x%08h performed at clk_ts edge %0d, the reset acting at %0d", background_rdata,
                         background_ack_edge, acts));
        end
-@@ -3485,7 +3740,7 @@
+@@ -3313,6 +3757,8 @@
+     wait_cycles(600);
+     wait_quiet(4000);
+     check_counters();
++
++    reset_cfg_decoder();
+   endtask
+ 
+   // Core-domain accesses abandoned by the register-port reset, in mid-traffic
+@@ -3473,6 +3919,104 @@
+              (PHASES + 2) / 3);
+   endtask
+ 
++  // DECODER high-word write abandoned by the register-port reset while lane 3 reads its tables in every cycle
++  // The write moves the base of DECODER[7] by 2, and rst_cfg_n falls 8 ns after cfg_req in the first round and at
++  // other points later. After the quiet interval a read of offset 0x1000 from each lane must go to one memory line,
++  // of the old entry or of the new one, and the register must read back that entry.
++  task automatic reset_cfg_decoder();
++    localparam int SEG = 7;
++    localparam int BUSY_LANE = 3;
++    localparam logic [43:0] OFFSET = 44'h1000;
++    real delays[6] = '{8.0, 3.0, 5.5, 10.5, 15.5, 23.0};
++    logic [63:0] old_entry;
++    logic [63:0] new_entry;
++    logic [63:0] seen_entry;
++    logic [39:0] old_line;
++    logic [39:0] new_line;
++    logic [39:0] lines[LANES];
++    logic [31:0] low;
++    logic [31:0] high;
++    send_t request;
++    int serials[LANES];
++    bit split;
++    int performed = 0;
++    int not_performed = 0;
++    longint accepted;
++    string text;
++
++    old_entry = decoder_entry(1'b1, 1'b0, 5'd3, 26'h0a_5a54, 24'd16, 7'h15);
++    register_write(REG_DECODER + 16'(2 * SEG), old_entry[31:0]);
++    register_write(REG_DECODER + 16'(2 * SEG + 1), old_entry[63:32]);
++    expect_decoder(SEG, old_entry);
++
++    foreach (delays[round]) begin
++      new_entry = old_entry + {7'd0, 26'd2, 31'd0};
++      old_line = translate(old_entry, {8'(SEG), OFFSET}, 0);
++      new_line = translate(new_entry, {8'(SEG), OFFSET}, 0);
++
++      // Lane 3 busy, the low word held, the high word cut off by the reset
++      misaligned_src = source(BUSY_LANE + LANES);
++      misaligned_window(200, accepted);
++      register_write(REG_DECODER + 16'(2 * SEG), new_entry[31:0]);
++      start_background(1'b1, REG_DECODER + 16'(2 * SEG + 1), new_entry[63:32]);
++      #(delays[round]);
++      rst_cfg_n = 1'b0;
++      register_abort = 1'b1;
++      #(9.0 * CFG_PERIOD_NS);
++      wait (background_done);
++      register_abort = 1'b0;
++      rst_cfg_n = 1'b1;
++      misaligned_on = 1'b0;
++      wait_quiet(2000);
++      while (cfg_cycle < cfg_release_cycle + 40)
++        @(posedge clk_cfg);
++
++      // One read of the segment from every lane
++      for (int lane = 0; lane < LANES; lane++) begin
++        request = make_request(1'b0, source(lane), {8'(SEG), OFFSET}, 64, take_tag(source(lane)));
++        serials[lane] = request.serial;
++        send(request);
++      end
++      wait_quiet(2000);
++      split = 1'b0;
++      text = "";
++      for (int lane = 0; lane < LANES; lane++) begin
++        lines[lane] = (records.exists(serials[lane]) && records[serials[lane]].state == ST_RUN) ?
++                      records[serials[lane]].line0 : 40'hff_ffff_ffff;
++        text = {text, $sformatf(" 0x%010h", lines[lane])};
++        if (lines[lane] != lines[0] || (lines[0] != old_line && lines[0] != new_line))
++          split = 1'b1;
++      end
++      if (split) begin
++        fail($sformatf("DECODER[%0d] high-word write abandoned %0.1f ns after cfg_req: lanes 0 to %0d read line%s, %s",
++                       SEG, delays[round], LANES - 1, text,
++                       $sformatf("expected all at 0x%010h or all at 0x%010h", new_line, old_line)));
++        break;
++      end
++      seen_entry = (lines[0] == new_line) ? new_entry : old_entry;
++      if (lines[0] == new_line)
++        performed++;
++      else
++        not_performed++;
++      register_read(REG_DECODER + 16'(2 * SEG), low);
++      register_read(REG_DECODER + 16'(2 * SEG + 1), high);
++      if ({high, low} !== seen_entry)
++        fail($sformatf("DECODER[%0d] reads 0x%08h_%08h after the abandoned write, but every lane uses 0x%016h", SEG,
++                       high, low, seen_entry));
++
++      // The bench takes the entry that the lanes use from here on
++      decoder_now[SEG] = {1'b1, seen_entry};
++      decoder_before[SEG] = {1'b1, seen_entry};
++      decoder_end[SEG] = cycle;
++      old_entry = seen_entry;
++    end
++    $display("DECODER writes abandoned by the register-port reset beside a busy lane: %0d performed, %0d not",
++             performed, not_performed);
++    if (performed == 0 && !split)
++      fail("no abandoned DECODER write was performed, so none could have been split between the lanes");
++    check_counters();
++  endtask
++
+   // Sensor reset in mid-traffic
+   task automatic run_reset_ts();
+     logic [31:0] value;
+@@ -3485,7 +4029,7 @@
      register_write(REG_TS_INTERVAL, 32'd12);
      expect_alarm(1'b1, 6);
      wait_ts_cycles(30);
@@ -393,7 +710,7 @@ diff -ruN a/tb/greenshank_pau_tb.sv b/tb/greenshank_pau_tb.sv
  
      // Access during the reset
      @(negedge clk_ts);
-@@ -3521,7 +3776,7 @@
+@@ -3521,7 +4065,7 @@
      expect_alarm(1'b1, 6);
      thermal_sensor_stimulus::code = 12'h1c3;
      wait_ts_cycles(40);
@@ -402,7 +719,7 @@ diff -ruN a/tb/greenshank_pau_tb.sv b/tb/greenshank_pau_tb.sv
  
      reset_ts_in_flight();
      reset_ts_first_access();
-@@ -3719,6 +3974,9 @@
+@@ -3719,6 +4263,9 @@
               count_lines, count_requests, count_duplicates, count_access, count_memory_errors, count_stray, cycle);
      $display("sensor domain: ts_alarm checked after %0d of %0d clk_ts edges, %0d sensor register reads checked",
               alarm_decided.num(), alarm_seen.num(), reads_checked);

@@ -1,0 +1,23 @@
+# deliberate test bug: both register table mends removed, so a DECODER write that a register-port reset abandons can be cut short in a lane that H0 keeps busy (the held write alone cannot be cut short at the ports while the wait is bounded)
+--- a/build/eco2/src/rtl/pau_lane_tables.sv
++++ b/build/eco2/src/rtl/pau_lane_tables.sv
+@@ -90,7 +90,7 @@
+     end else begin
+       access_pending <= access;
+       table_ack <= access_pending;
+-      table_wait <= table_req && !access_pending && !table_ack && !access;
++      table_wait <= 1'b0;
+     end
+   end
+ 
+--- a/build/eco2/src/rtl/pau_core_regs.sv
++++ b/build/eco2/src/rtl/pau_core_regs.sv
+@@ -203,7 +203,7 @@
+ 
+   // An abandoned DECODER write is held as if its request were still up. Its acknowledge then rises
+   // for one cycle and falls, which the register port, being idle or in reset, does not take.
+-  assign request_held = request || (state == TABLE && table_decoder && table_write);
++  assign request_held = request;
+ 
+   // Access sequence
+   always_ff @(posedge clk) begin
