@@ -8,11 +8,11 @@ $(ECO2_NETLIST): $(ECO2_SOURCES)/patched constraints/core_period.sdc constraints
 		{ tail -30 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
 	cat $(ECO2_SYNTH_DIR)/cell_count.txt
 
-# The patch mapped with the spare kinds alone
-# Nothing in the patch is timed, so it is built for the fewest cells.
+# The patch mapped with the spare kinds alone, for the fewest cells, or with any cell for speed
+# when its gates are placed anew. Nothing in the patch is timed.
 $(ECO2_CUT)/mapped.v: $(ECO2_CUT)/patch.v $(ECO2_CUT)/dont_use.txt
 	$(SYNTH) --top eco2_patch $(addprefix --lib ,$(ECO2_CONE_LIBERTY)) \
-		$$(sed 's/^/--dont-use /' $(ECO2_CUT)/dont_use.txt) --goal area --threads 4 \
+		$$(sed 's/^/--dont-use /' $(ECO2_CUT)/dont_use.txt) --goal $(ECO2_PATCH_GOAL) --threads 4 \
 		-o $@ $(ECO2_CUT)/patch.v > $(ECO2_CUT)/mapped.log 2>&1 || { tail -20 $(ECO2_CUT)/mapped.log; exit 1; }
 	grep -E 'FLOW-040' $(ECO2_CUT)/mapped.log
 
