@@ -27,20 +27,28 @@ vars = { CORE_PERIOD = "709" }
 
 # ECO 2 against release 2.1's final layout
 # The start is release 2.1's final layout, which make rebuilds from the release's RTL and scripts.
-# The change is metal and vias alone: every cell, fill and tie cell included, stays where it was,
-# at its size, and the spare flops were clocked in the base, so the clock tree keeps its cells and
-# sinks. The touched nets are routed again on M2 to M7, pin vias on V1 included, so only the
-# layers above the signal layers are held whole.
-# The two spare flops that hold the new registers take the registers' instance names, so the
-# comparison sees each as removed under its spare name and added under the register's. Both names
-# of each are excepted. Each stays the same cell in the same place on the same clock net.
+# Every cell of the base stays where it was, at its size: the patch's gates are new cells placed in
+# the room of fill cells, and its registers are spare flops, which were clocked in the base, so the
+# clock tree keeps its cells and sinks. The touched nets are routed again on M2 to M7, so only the
+# layers above the signal layers are held whole. Each spare flop that holds a new register takes
+# the register's instance name, so the comparison sees it as removed under its spare name and added
+# under the register's; both names of each are excepted.
 [frozen]
 start = "build/pnr/final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_g08_flop_1", "u_ts_ctrl.sensor_alarm_registered$_DFF_P_",
-          "spare_g08_flop_2", "u_ts_ctrl.read_value[19]$_DFFE_PP_"]
-reason = "ECO 2 rewires spare cells of release 2.1 on the metal and via layers alone. Two spare flops, spare_g08_flop_1 and spare_g08_flop_2, are renamed to the instance names that synthesis gives the new registers (same cell, same place, only the name changed), so that sign-off's RTL comparison finds the registers"
+except = [
+    "spare_g39_flop_1", "g_lane[0].u_lane.u_tables.table_wait$_DFF_P_",
+    "spare_g01_flop_0", "g_lane[1].u_lane.u_tables.table_wait$_DFF_P_",
+    "spare_g01_flop_2", "g_lane[2].u_lane.u_tables.table_wait$_DFF_P_",
+    "spare_g33_flop_2", "g_lane[3].u_lane.u_tables.table_wait$_DFF_P_",
+    "spare_g04_flop_2", "g_lane[4].u_lane.u_tables.table_wait$_DFF_P_",
+    "spare_g06_flop_0", "g_lane[5].u_lane.u_tables.table_wait$_DFF_P_",
+    "spare_g43_flop_2", "u_core_regs.decoder_write_held$_DFFE_PP_",
+    "spare_g08_flop_0", "u_ts_ctrl.read_value[19]$_DFFE_PP_",
+    "spare_g08_flop_2", "u_ts_ctrl.sensor_alarm_registered$_DFF_P_",
+]
+reason = "ECO 2 places the patch's gates as new cells and rewires spare flops of release 2.1 for its new registers. Each of those spare flops is renamed to the instance name that synthesis gives its register (same cell, same place, same clock net), so that sign-off's RTL comparison finds the register"
 
 # The scan ports are idle in functional operation and take the fabric ports' budget there.
 [[timing.port]]
@@ -140,18 +148,18 @@ committed = "handoff/eco2/greenshank_pau_*.lib"
 built = "build/eco2/handoff/greenshank_pau_*.lib"
 
 # Targets of the ECO
-# No cell of the base may be added, removed, resized or moved. The stage routes 38 nets again:
-# the outputs of the 13 spare gates and 2 spare flops (the changed register's new D net among
-# them), 13 base nets that the patch reads, the scan input and scan enable nets of the 2 new
-# chain links, and 6 tie nets whose spare inputs were lifted; it also removes the old D net. The
-# bound is twice these 39.
+# No cell of the base may be resized or moved. The stage adds 108 new cells (the patch's gates and
+# the buffers that tap base nets at their drivers), and the 9 spare flops that take the new
+# registers' names count once as added and once as removed. The router finishes the touched nets on
+# the whole layout, which reroutes 313 nets, the neighbours of the new cells among them; the bound
+# is that figure with a tenth to spare.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 117
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 9
 
 [[goal]]
 figure = "cells_resized"
@@ -163,7 +171,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 78
+max = 344
 
 # Faults of this block
 # Each must turn a passing check or test into a failing one. The faults in rtl/ reach the ECO's

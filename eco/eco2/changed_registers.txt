@@ -12,3 +12,4 @@ g_lane[2].u_lane.u_tables.table_wait$_DFF_P_
 g_lane[3].u_lane.u_tables.table_wait$_DFF_P_
 g_lane[4].u_lane.u_tables.table_wait$_DFF_P_
 g_lane[5].u_lane.u_tables.table_wait$_DFF_P_
+u_core_regs.decoder_write_held$_DFFE_PP_

@@ -1,4 +1,5 @@
-# ECO 2: TS_CODE bit 19, the sensor's own alarm, on release 2.1's final layout
+# ECO 2 on release 2.1's final layout: TS_CODE bit 19, the sensor's own alarm, and the register
+# table access mends
 
 ECO2 := $(BUILD)/eco2
 ECO2_SOURCES := $(ECO2)/src
@@ -94,9 +95,12 @@ ECO2_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach family,INVBUF SIMPLE AO OA S
 ECO2_CONES = python3 eco/eco2/cones.py $(1) --base $(ECO2_BASE)/final.v --lef $(ECO2_LEF) \
 	--liberty $(ECO2_LIBERTY) --out $(ECO2_CUT)
 
-# Spare kinds
-# The cone is mapped with the cells of the floorplan document's table alone; every other cell of
-# the libraries is barred.
+# Cells of the patch
+# With ECO2_CELLS = spare the cone is mapped with the cells of the floorplan document's table alone
+# and every gate is a spare; with ECO2_CELLS = placed it takes any cell of the libraries, and the
+# gates are new cells placed beside the pins they serve, while new registers stay on spare flops.
+ECO2_CELLS ?= placed
+ECO2_PATCH_GOAL = $(if $(filter placed,$(ECO2_CELLS)),speed --period 300,area)
 ECO2_SPARE_CELLS := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
 	OAI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
 
@@ -107,21 +111,26 @@ eco2: $(ECO2_PNR)/final.gds
 
 # Cones cut at the base layout's own nets
 $(ECO2_CUT)/cut.json $(ECO2_CUT)/patch.v $(ECO2_CUT)/cone_reference.v: $(ECO2_NETLIST) $(ECO2_BASE)/final.v \
+		$(ECO2_BASE)/final.def \
 		eco/eco2/cones.py $(ECO2_CHANGED) $(ECO2_SUBSTITUTIONS)
 	mkdir -p $(ECO2_CUT)
 	$(call ECO2_CONES,cut) --netlist $(ECO2_NETLIST) --changed $(ECO2_CHANGED) --substitutions $(ECO2_SUBSTITUTIONS) \
-		> $(ECO2_CUT)/cut.txt || \
+		--placement $(ECO2_BASE)/final.def $(if $(filter placed,$(ECO2_CELLS)),--any-cell) > $(ECO2_CUT)/cut.txt || \
 		{ cat $(ECO2_CUT)/cut.txt; exit 1; }
 	cat $(ECO2_CUT)/cut.txt
 
-$(ECO2_CUT)/dont_use.txt: $(ECO2_CONE_LIBERTY)
+$(ECO2_CUT)/dont_use.txt: $(ECO2_CONE_LIBERTY) eco/eco2/eco2.mk
 	mkdir -p $(ECO2_CUT)
+ifeq ($(ECO2_CELLS),placed)
+	: > $@
+else
 	zcat -f $(ECO2_CONE_LIBERTY) | sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\} *).*/\1/p' | sort -u | \
 		grep -vxF $(addprefix -e ,$(ECO2_SPARE_CELLS)) > $@
+endif
 
 # Patch list and the candidate of the cone's equivalence check
 $(ECO2_PNR)/cells.tcl $(ECO2_CUT)/cone_candidate.v: $(ECO2_CUT)/mapped.v $(ECO2_CUT)/cut.json eco/eco2/cones.py
-	$(call ECO2_CONES,patch) --state $(ECO2_CUT)/cut.json --mapped $(ECO2_CUT)/mapped.v > $(ECO2_CUT)/patch.txt || \
+	$(call ECO2_CONES,patch) --state $(ECO2_CUT)/cut.json --mapped $(ECO2_CUT)/mapped.v $(if $(filter placed,$(ECO2_CELLS)),--any-cell) > $(ECO2_CUT)/patch.txt || \
 		{ cat $(ECO2_CUT)/patch.txt; exit 1; }
 	cat $(ECO2_CUT)/patch.txt
 	cp $(ECO2_CUT)/cells.tcl $(ECO2_PNR)/cells.tcl
@@ -132,12 +141,13 @@ eco2-cones: $(ECO2_PNR)/cells.tcl
 # padding. With ECO2_ROUTE = plain it also routes in place; by default the touched nets are routed
 # in a scratch session with every other net held, and their wires are laid into the patched
 # database.
-ECO2_ROUTE ?= scratch
-ECO2_STAGE_ENV = PNR_DIR=$(ECO2_PNR) ECO_DIR=$(ECO2_PNR) PNR_THREADS=$(PNR_THREADS)
+ECO2_ROUTE ?= $(if $(filter placed,$(ECO2_CELLS)),plain,scratch)
+ECO2_STAGE_ENV = PNR_DIR=$(ECO2_PNR) ECO_DIR=$(ECO2_PNR) PNR_THREADS=$(PNR_THREADS) ECO_CELLS=$(ECO2_CELLS)
 $(ECO2_PNR)/stage.done: $(ECO2_PNR)/cells.tcl eco/eco2/stage.tcl $(ECO2_BASE)/final.odb $(ECO2_BASE)/scan_chains.txt \
-		$(LAYOUT_SETUP)
+		$(ECO2_BASE)/reports/spare_groups.tsv $(LAYOUT_SETUP)
 	rm -f $@
 	$(ECO2_STAGE_ENV) ECO_START=$(ECO2_BASE)/final.odb ECO_CHAINS=$(ECO2_BASE)/scan_chains.txt ECO_ROUTE=$(ECO2_ROUTE) \
+		ECO_SPARE_GROUPS=$(ECO2_BASE)/reports/spare_groups.tsv \
 		$(PNR) -exit eco/eco2/stage.tcl > $(ECO2_PNR)/stage.log 2>&1 || { tail -30 $(ECO2_PNR)/stage.log; exit 1; }
 	cat $(ECO2_PNR)/reports/stage_summary.txt
 	touch $@
@@ -241,29 +251,36 @@ eco2-checks: eco2-cone-equiv eco2-cone-equiv-bad eco2-wires eco2-wires-bad eco2-
 # Floorplan and layout targets on the ECO layout
 # Floorplan, scan, layout and spare checks on the ECO layout. The spares that the stage took are
 # functional cells there: their flops belong in a chain and their outputs must drive a load. The
-# two flops carry their registers' names, and the list gives each spare's name in the layout. A
-# list that names one idle spare more, the layout checked without the list, and a list that still
-# gives the flops their spare names must fail.
+# new registers' flops carry their registers' names, and the list gives each spare's name in the
+# layout. A list that names one idle spare more, the layout checked without the list, and a list
+# that still gives the flops their spare names must fail. The idle spare, the count of flops and
+# the first spare flop's name are taken from the stage's reports.
 ECO2_USED := $(ECO2_PNR)/reports/spares_used.tsv
-ECO2_IDLE_SPARE := spare_g00_nand2_0
+ECO2_NEW_REGISTERS := $(ECO2_PNR)/reports/new_registers.tsv
 eco2-check: $(ECO2_PNR)/final.def $(ECO2_BASE)/4_spares.def scripts/check_floorplan.py scripts/check_spares.py
 	python3 scripts/check_floorplan.py $(ECO2_PNR)/final.def --used $(ECO2_USED)
 	python3 scripts/check_layout.py $(ECO2_PNR)/final.def
 	python3 scripts/check_spares.py $(ECO2_PNR)/final.def --groups $(ECO2_BASE)/reports/spare_groups.tsv \
 		--start $(ECO2_BASE)/4_spares.def --used $(ECO2_USED)
-	{ cat $(ECO2_USED); printf '$(ECO2_IDLE_SPARE)\tspare_g00\tNAND2x1_ASAP7_75t_R\tidle\t0\t$(ECO2_IDLE_SPARE)\n'; } \
-		> $(ECO2_PNR)/spares_used_idle.tsv
+	idle=$$(awk 'NR == FNR { used[$$1]; next } $$1 == "-" && $$2 ~ /^spare_g[0-9]+_nand2_[0-9]+$$/ && !($$2 in used) \
+		{ print $$2; exit }' $(ECO2_USED) $(ECO2_PNR)/final.def); \
+	[ -n "$$idle" ] || { echo "no idle spare NAND2 left in the ECO layout"; exit 1; }; \
+	{ cat $(ECO2_USED); printf '%s\t%s\tNAND2x1_ASAP7_75t_R\tidle\t0\t%s\n' $$idle $${idle%_nand2_*} $$idle; } \
+		> $(ECO2_PNR)/spares_used_idle.tsv && \
 	! python3 scripts/check_spares.py $(ECO2_PNR)/final.def --groups $(ECO2_BASE)/reports/spare_groups.tsv \
-		--used $(ECO2_PNR)/spares_used_idle.tsv > $(ECO2_PNR)/spares_used_idle.txt
-	grep '^FAIL spares used: .*$(ECO2_IDLE_SPARE)' $(ECO2_PNR)/spares_used_idle.txt
+		--used $(ECO2_PNR)/spares_used_idle.tsv > $(ECO2_PNR)/spares_used_idle.txt && \
+	grep "^FAIL spares used: .*'$$idle'" $(ECO2_PNR)/spares_used_idle.txt
 	! python3 scripts/check_spares.py $(ECO2_PNR)/final.def --groups $(ECO2_BASE)/reports/spare_groups.tsv \
 		> $(ECO2_PNR)/spares_without_used.txt
 	grep '^FAIL spare mix: ' $(ECO2_PNR)/spares_without_used.txt
-	awk -F'\t' -v OFS='\t' 'NR > 1 { $$6 = $$1 } { print }' $(ECO2_USED) > $(ECO2_PNR)/spares_used_stale.tsv
+	flops=$$(tail -n +2 $(ECO2_NEW_REGISTERS) | grep -c .); \
+	first=$$(tail -n +2 $(ECO2_NEW_REGISTERS) | cut -f 2 | sort | head -1); \
+	[ "$$flops" -gt 0 ] || { echo "no new register in $(ECO2_NEW_REGISTERS)"; exit 1; }; \
+	awk -F'\t' -v OFS='\t' 'NR > 1 { $$6 = $$1 } { print }' $(ECO2_USED) > $(ECO2_PNR)/spares_used_stale.tsv && \
 	! python3 scripts/check_floorplan.py $(ECO2_PNR)/final.def --used $(ECO2_PNR)/spares_used_stale.tsv \
-		> $(ECO2_PNR)/floorplan_stale_used.txt
-	grep '^FAIL used spare flops: .* 2 not in the layout' $(ECO2_PNR)/floorplan_stale_used.txt
+		> $(ECO2_PNR)/floorplan_stale_used.txt && \
+	grep "^FAIL used spare flops: .* $$flops not in the layout" $(ECO2_PNR)/floorplan_stale_used.txt && \
 	! python3 scripts/check_spares.py $(ECO2_PNR)/final.def --groups $(ECO2_BASE)/reports/spare_groups.tsv \
-		--used $(ECO2_PNR)/spares_used_stale.tsv > $(ECO2_PNR)/spares_stale_used.txt
-	grep '^FAIL spares used: .*spare_g08_flop' $(ECO2_PNR)/spares_stale_used.txt && \
+		--used $(ECO2_PNR)/spares_used_stale.tsv > $(ECO2_PNR)/spares_stale_used.txt && \
+	grep "^FAIL spares used: .*'$$first'" $(ECO2_PNR)/spares_stale_used.txt && \
 		echo "the checks reject an idle spare listed as used, the layout without the list and the flops under their spare names"

@@ -26,8 +26,8 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Ends of the new paths
-# The new registers' data, scan and output pins, the changed register's data pin and the scan
-# inputs that now take a new flop's output.
+# The new registers' data, scan and output pins, the reconnected registers' data pins, the scan
+# inputs that now take a new flop's output, and the base pins moved to a new net.
 proc pin_of {name pin} {
     get_pins "[string map {[ \\[ ] \\]} [string map {\\ {}} $name]]/$pin"
 }
@@ -52,6 +52,10 @@ foreach row [rows $reports/reconnected.tsv] {
 foreach row [rows $reports/scan_links.tsv] {
     lassign $row flop after before
     lappend ends [list "scan link $flop to $before" -from [pin_of $flop CLK] -to [pin_of $before SI]]
+}
+foreach row [rows $reports/moved_pins.tsv] {
+    lassign $row base_net new_net instance pin
+    lappend ends [list "through $instance/$pin" -through [pin_of $instance $pin]]
 }
 
 # One line a path end and check

@@ -11,26 +11,39 @@ diff -ruN a/rtl/pau_core_regs.sv b/rtl/pau_core_regs.sv
  module pau_core_regs
    import pau_pkg::*;
  (
-@@ -58,6 +59,7 @@
+@@ -58,6 +59,8 @@
  
    state_t state;
    logic request;
 +  logic request_held;
++  logic decoder_write_held;
    logic ready;
  
    logic access_write;
-@@ -199,6 +201,10 @@
+@@ -122,9 +125,14 @@
      end
    end
  
-+  // An abandoned DECODER write is held as if its request were still up. Its acknowledge then rises
-+  // for one cycle and falls, which the register port, being idle or in reset, does not take.
-+  assign request_held = request || (state == TABLE && table_decoder && table_write);
++  // A DECODER write in the lanes is held as if its request were still up. If the request has fallen,
++  // its acknowledge then rises for one cycle and falls, which the register port, being idle or in
++  // reset, does not take. The flag is 1 exactly while the state is TABLE for a DECODER write.
++  assign request_held = request || decoder_write_held;
 +
-   // Access sequence
+   // Local copy of the held command
    always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -219,13 +225,13 @@
+-    if (state == IDLE && request && ready) begin
++    if (state == IDLE && request_held && ready) begin
+       access_write <= cmd_write;
+       access_addr <= cmd_addr;
+       access_wdata <= cmd_wdata;
+@@ -213,19 +221,20 @@
+       table_addr <= '0;
+       table_wdata <= 64'd0;
+       high_word <= 1'b0;
++      decoder_write_held <= 1'b0;
+       for (int lane = 0; lane < LANES; lane++) begin
+         pending[lane] <= 1'b0;
+       end
      end else begin
        case (state)
          IDLE: begin
@@ -46,7 +59,7 @@ diff -ruN a/rtl/pau_core_regs.sv b/rtl/pau_core_regs.sv
              state <= IDLE;
            end else begin
              state <= EXECUTE;
-@@ -233,7 +239,7 @@
+@@ -233,7 +242,7 @@
          end
  
          EXECUTE: begin
@@ -55,7 +68,15 @@ diff -ruN a/rtl/pau_core_regs.sv b/rtl/pau_core_regs.sv
              state <= IDLE;
            end else if (permission_access) begin
              table_write <= access_write;
-@@ -277,7 +283,7 @@
+@@ -257,6 +266,7 @@
+             table_addr <= LOCAL_BITS'(access_addr[8:1]);
+             table_wdata <= {access_wdata, decoder_low};
+             high_word <= access_addr[0];
++            decoder_write_held <= access_write;
+             if (access_write) begin
+               for (int lane = 0; lane < LANES; lane++) begin
+                 pending[lane] <= 1'b1;
+@@ -277,7 +287,7 @@
          end
  
          TABLE: begin
@@ -64,7 +85,14 @@ diff -ruN a/rtl/pau_core_regs.sv b/rtl/pau_core_regs.sv
              for (int lane = 0; lane < LANES; lane++) begin
                pending[lane] <= 1'b0;
              end
-@@ -299,7 +305,7 @@
+@@ -293,13 +303,14 @@
+             end
+             if (!any_pending) begin
+               core_ack <= 1'b1;
++              decoder_write_held <= 1'b0;
+               state <= ACKNOWLEDGE;
+             end
+           end
          end
  
          default: begin
@@ -110,8 +138,8 @@ diff -ruN a/rtl/pau_lane_lookup.sv b/rtl/pau_lane_lookup.sv
  // plus the bypass, and H2 writes the tag entry and order state and hands the request
  // to the line engine or a status completion out. H1 stays and reads again while it
 -// cannot move, and the response path has the tag read ports first. Whether H0 reads
-+// cannot move, and the response path has the tag read ports first. A register access that
-+// H0 kept out of a table gets every H0 read port in the next cycle. Whether H0 reads
++// cannot move, and the response path has the tag read ports first. In the cycle after a register
++// access to the tables arrives, H0 reads nothing, so the access waits one cycle at most. Whether H0 reads
  // for H1 or for the queue head is decided a cycle ahead and held in a register.
  module pau_lane_lookup
    import pau_pkg::*;
@@ -150,8 +178,8 @@ diff -ruN a/rtl/pau_lane_tables.sv b/rtl/pau_lane_tables.sv
    assign permission_word = permission_data[lookup_macro];
  
 -  // Acknowledge two cycles after the access, with the word read
-+  // Acknowledge two cycles after the access, with the word read. An access that H0 kept out
-+  // raises table_wait, and H0 then leaves the tables for a cycle, so no access waits longer.
++  // Acknowledge two cycles after the access, with the word read. H0 leaves the tables alone in the
++  // cycle after an access arrives (table_wait), so an access that H0 kept out waits one cycle.
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        access_pending <= 1'b0;
@@ -160,7 +188,7 @@ diff -ruN a/rtl/pau_lane_tables.sv b/rtl/pau_lane_tables.sv
      end else begin
        access_pending <= access;
        table_ack <= access_pending;
-+      table_wait <= table_req && !access_pending && !table_ack && !access;
++      table_wait <= table_req && !access_pending && !table_ack && !table_wait;
      end
    end
  

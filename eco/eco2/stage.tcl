@@ -1,4 +1,5 @@
-# ECO 2 on release 2.1's final layout: spare cells rewired for TS_CODE bit 19, no cell added or moved
+# ECO 2 on release 2.1's final layout: spare cells rewired for TS_CODE bit 19 and the table access
+# mends, no cell added or moved
 
 set design_input $::env(ECO_START)
 source flow/setup.tcl
@@ -133,16 +134,27 @@ dict for {kind insts} $free {
 }
 close $free_report
 
+# A spare is taken from the given groups while one of its kind is free there, else from all.
 set used {}
-proc take_spare {kind place role} {
+proc take_spare {kind place role {groups {}}} {
     global free used
     if {![dict exists $free $kind] || [llength [dict get $free $kind]] == 0} {
         error "no free spare $kind for $role"
     }
+    set candidates {}
+    foreach inst [dict get $free $kind] {
+        regexp {^(spare_g\d+)_} [$inst getName] -> group
+        if {[lsearch -exact $groups $group] >= 0} {
+            lappend candidates $inst
+        }
+    }
+    if {[llength $candidates] == 0} {
+        set candidates [dict get $free $kind]
+    }
     lassign $place x y
     set best ""
     set best_distance inf
-    foreach inst [dict get $free $kind] {
+    foreach inst $candidates {
         lassign [centre $inst] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$distance < $best_distance} {
@@ -159,6 +171,31 @@ proc take_spare {kind place role} {
 # Spare gates and tie nets are marked do not touch, which also bars their edits. The mark is
 # lifted for the edits and set again on the spare cells before the route.
 set guarded {}
+# With ECO_CELLS = placed each gate of the patch is a new cell of its kind at its place,
+# legalised later among the fill cells; otherwise it is the nearest free spare.
+set cell_mode [expr {[info exists ::env(ECO_CELLS)] ? $::env(ECO_CELLS) : "spare"}]
+if {$cell_mode ni {spare placed}} {
+    error "ECO_CELLS is $cell_mode, not spare or placed"
+}
+set added {}
+proc take_gate {master place role} {
+    global cell_mode added block
+    if {$cell_mode eq "spare"} {
+        return [take_spare $master $place $role]
+    }
+    set library_master [[ord::get_db] findMaster $master]
+    if {$library_master eq "NULL"} {
+        error "no cell $master for $role"
+    }
+    set inst [odb::dbInst_create $block $library_master "eco2_cell_[llength $added]"]
+    lassign $place x y
+    set row_height [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
+    $inst setLocation [expr {$x - [$library_master getWidth] / 2}] [expr {$y - $row_height / 2}]
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    return $inst
+}
+
 proc unguard {object} {
     global guarded
     if {[$object isDoNotTouch]} {
@@ -199,14 +236,26 @@ proc lift {iterm net} {
 }
 
 # Patch list
-# cells.tcl names the new registers, the mapped gates with their pins and the registers whose D
-# changes. It is read first as a whole, so the places of the spares can follow from the base
-# nets that each gate reads or drives.
+# cells.tcl names the new registers with their clock ports, the mapped gates with their pins, the
+# registers whose D changes and the base pins that move to a new net. It is read first as a
+# whole, so the places of the spares can follow from the base nets that each gate reads or drives.
 set new_registers {}
+set register_clock {}
 set gates {}
 set reconnected {}
-proc eco_register {name} {
+set moves {}
+proc eco_register {name {clock ""}} {
+    if {$clock eq ""} {
+        error "eco_register $name gives no clock port: the patch list is in the old form, without clk_core, clk_ts or clk_cfg"
+    }
+    if {[lsearch -exact {clk_core clk_ts clk_cfg} $clock] < 0} {
+        error "eco_register $name: $clock is not clk_core, clk_ts or clk_cfg"
+    }
+    if {[dict exists $::register_clock $name]} {
+        error "eco_register $name is listed twice"
+    }
     lappend ::new_registers $name
+    dict set ::register_clock $name $clock
 }
 proc eco_gate {master connections} {
     lappend ::gates [list $master $connections]
@@ -214,12 +263,46 @@ proc eco_gate {master connections} {
 proc eco_reconnect {name} {
     lappend ::reconnected $name
 }
+proc eco_move {base_net new_net pins} {
+    if {[llength $pins] == 0 || [llength $pins] % 2 != 0} {
+        error "eco_move $base_net $new_net: the pins must be instance and pin pairs"
+    }
+    lappend ::moves [list $base_net $new_net $pins]
+}
 source $eco_dir/cells.tcl
 
-# Anchors: the places of the base cells on a gate's base nets and of the register its output
-# drives. A gate with none takes the places of the gates it shares new nets with.
+# Places of the base pins that each new net takes over
+set move_places {}
+foreach move $moves {
+    foreach {inst_name pin} [lindex $move 2] {
+        set iterm [[inst_of $inst_name] findITerm $pin]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            error "pin $inst_name/$pin has no shape"
+        }
+        # A macro pin is served from where the gate's inputs are, so that a strong new gate drives
+        # the wire to the macro and the base nets keep short stubs.
+        if {![[[inst_of $inst_name] getMaster] isBlock]} {
+            dict lappend move_places [lindex $move 1] [list $x $y]
+        }
+    }
+}
+
+# Anchors: the places of the base cells on a gate's base nets, of the register its output drives
+# and of the base pins moved to its new nets. A gate with none takes the places of the gates it
+# shares new nets with.
 proc anchors {connections} {
     set places {}
+    # A gate that drives moved pins goes by those pins alone, since it sits on their timed paths.
+    foreach {pin reference} $connections {
+        lassign $reference kind name
+        if {$kind eq "new" && [dict exists $::move_places $name]} {
+            lappend places {*}[dict get $::move_places $name]
+        }
+    }
+    if {[llength $places] > 0} {
+        return $places
+    }
     foreach {pin reference} $connections {
         lassign $reference kind name
         switch $kind {
@@ -239,6 +322,11 @@ proc anchors {connections} {
                     lappend places [centre [inst_of $name]]
                 }
             }
+            new {
+                if {[dict exists $::move_places $name]} {
+                    lappend places {*}[dict get $::move_places $name]
+                }
+            }
         }
     }
     return $places
@@ -255,37 +343,63 @@ proc mean {places} {
     list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
 }
 
-set all_anchors {}
-foreach gate $gates {
-    lappend all_anchors {*}[anchors [lindex $gate 1]]
-}
-set patch_centre [mean $all_anchors]
+set gate_anchors [lmap gate $gates {anchors [lindex $gate 1]}]
+set patch_centre [mean [concat {*}$gate_anchors]]
 
-# New registers on clk_ts spare flops
-# Both new registers are in the sensor controller, so each takes the free clk_ts spare flop
-# nearest the mean place of the patch's base cells. The flop takes the register's instance name,
-# as synthesis gives it, because sign-off's RTL comparison finds a register by its instance or its
-# output net. Its QN net gets a name of its own, since QN carries the register's complement.
-set register_inst {}
-set register_net {}
-foreach name $new_registers {
-    set inst [take_spare "SDFHx1_ASAP7_75t_L clk_ts" $patch_centre "register $name"]
-    if {[$block findInst [escaped $name]] ne "NULL" || ![$inst rename [escaped $name]]} {
-        error "spare flop [$inst getName] cannot take the name $name"
+# Gates that share each new net
+set gates_on_net {}
+for {set index 0} {$index < [llength $gates]} {incr index} {
+    foreach {pin reference} [lindex $gates $index 1] {
+        if {[lindex $reference 0] eq "new"} {
+            dict lappend gates_on_net [lindex $reference 1] $index
+        }
     }
-    dict set register_inst $name $inst
-    set net [odb::dbNet_create $block "eco2_qn_[dict size $register_net]"]
-    [$inst findITerm QN] connect $net
-    touch $net
-    dict set register_net $name $net
 }
 
-# Gates, in the order of their anchors: those with base anchors first, then those between them
-set placed_gates {}
-set pending {}
-foreach gate $gates {
-    lappend pending $gate
+# The anchors of a gate, or else those of the nearest gates with anchors through new nets
+proc nearest_anchors {index} {
+    global gates gate_anchors gates_on_net
+    set seen [list $index]
+    set frontier [list $index]
+    while {[llength $frontier] > 0} {
+        set places {}
+        foreach gate $frontier {
+            lappend places {*}[lindex $gate_anchors $gate]
+        }
+        if {[llength $places] > 0} {
+            return $places
+        }
+        set next {}
+        foreach gate $frontier {
+            foreach {pin reference} [lindex $gates $gate 1] {
+                if {[lindex $reference 0] ne "new"} {
+                    continue
+                }
+                foreach other [dict get $gates_on_net [lindex $reference 1]] {
+                    if {[lsearch -exact $seen $other] < 0} {
+                        lappend seen $other
+                        lappend next $other
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return {}
 }
+
+# Spare groups of each lane
+set lane_groups {}
+set handle [open $::env(ECO_SPARE_GROUPS)]
+foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {
+    lassign [split $line "\t"] group reason
+    if {[regexp {^lane (\d+)$} $reason -> lane]} {
+        dict lappend lane_groups $lane $group
+    }
+}
+close $handle
+
+# Patch nets
 set new_nets {}
 proc new_net {name} {
     global new_nets block
@@ -302,37 +416,262 @@ proc d_net {name} {
     }
     return [dict get $d_nets $name]
 }
-for {set pass 0} {[llength $pending] > 0 && $pass < 20} {incr pass} {
-    set later {}
-    foreach gate $pending {
-        lassign $gate master connections
+proc drives_moved {connections} {
+    foreach {pin reference} $connections {
+        lassign $reference kind name
+        if {$kind eq "new" && [dict exists $::move_places $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# Each gate takes the nearest free spare of its kind to a place: the given one, or else the mean
+# of its anchors and of the placed gates and registers it connects to.
+proc place_gates {subset {points {}}} {
+    global placed_gates register_inst patch_centre
+    set pending {}
+    for {set index 0} {$index < [llength $subset]} {incr index} {
+        lappend pending [list [lindex $subset $index] [lindex $points $index]]
+    }
+    for {set pass 0} {[llength $pending] > 0 && $pass < 20} {incr pass} {
+        set later {}
+        foreach entry $pending {
+            lassign $entry gate point
+            lassign $gate master connections
+            if {$point ne ""} {
+                set inst [take_gate $master $point "gate $master"]
+                lappend placed_gates [list $master $connections $inst]
+                continue
+            }
+            set places [anchors $connections]
+            if {![drives_moved $connections]} {
+                foreach {pin reference} $connections {
+                    lassign $reference kind name
+                    if {$kind eq "new"} {
+                        foreach other $placed_gates {
+                            if {[lsearch -exact [lindex $other 1] $reference] >= 0} {
+                                lappend places [centre [lindex $other 2]]
+                            }
+                        }
+                    } elseif {($kind eq "register" || $kind eq "d") && [dict exists $register_inst $name]} {
+                        lappend places [centre [dict get $register_inst $name]]
+                    }
+                }
+            }
+            if {[llength $places] == 0 && $pass < 10} {
+                lappend later $entry
+                continue
+            }
+            if {[llength $places] == 0} {
+                set places [list $patch_centre]
+            }
+            set inst [take_gate $master [mean $places] "gate $master"]
+            lappend placed_gates [list $master $connections $inst]
+        }
+        set pending $later
+    }
+}
+
+# Gates on the paths to moved pins
+# The moved pins sit on base paths that are already timed, so the gates that drive their new nets,
+# and the gates before those on new nets, take the nearest spares first, and a new register that
+# they read is then placed beside them.
+set output_pins {}
+foreach gate $gates {
+    set master [[ord::get_db] findMaster [lindex $gate 0]]
+    foreach {pin reference} [lindex $gate 1] {
+        if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
+            dict set output_pins [lindex $gate 0]/$pin 1
+        }
+    }
+}
+set driver_gate {}
+for {set index 0} {$index < [llength $gates]} {incr index} {
+    lassign [lindex $gates $index] master connections
+    foreach {pin reference} $connections {
+        if {[lindex $reference 0] eq "new" && [dict exists $output_pins $master/$pin]} {
+            dict set driver_gate [lindex $reference 1] $index
+        }
+    }
+}
+set critical {}
+set stack {}
+foreach move $moves {
+    if {[dict exists $driver_gate [lindex $move 1]]} {
+        lappend stack [dict get $driver_gate [lindex $move 1]]
+    }
+}
+while {[llength $stack] > 0} {
+    set index [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[lsearch -exact $critical $index] >= 0} {
+        continue
+    }
+    lappend critical $index
+    lassign [lindex $gates $index] master connections
+    foreach {pin reference} $connections {
+        if {[lindex $reference 0] eq "new" && ![dict exists $output_pins $master/$pin]
+                && [dict exists $driver_gate [lindex $reference 1]]} {
+            lappend stack [dict get $driver_gate [lindex $reference 1]]
+        }
+    }
+}
+set placed_gates {}
+set register_inst {}
+set register_net {}
+place_gates [lmap index [lsort -integer $critical] {lindex $gates $index}]
+set critical_insts [lmap entry $placed_gates {lindex $entry 2}]
+
+# New registers on spare flops of their own clocks
+# Each new register takes the free spare flop of its clock nearest the anchors of the gates that
+# drive its D or read its output. A lane's register (g_lane[L]) takes it from its own lane's
+# groups while one is free there, because the lanes overlap and their table logic lies by the
+# register port, so the nearest flop is often a neighbour lane's. The flop takes the register's
+# instance name, as synthesis gives it, because sign-off's RTL comparison finds a register by its
+# instance or its output net. Its QN net gets a name of its own, since QN carries the register's
+# complement.
+foreach name $new_registers {
+    set groups {}
+    if {[regexp {^g_lane\[(\d+)\]\.} $name -> lane] && [dict exists $lane_groups $lane]} {
+        set groups [dict get $lane_groups $lane]
+    }
+    set places {}
+    foreach placed $placed_gates {
+        if {[lsearch -exact [lindex $placed 1] [list register $name]] >= 0} {
+            lappend places [centre [lindex $placed 2]]
+        }
+    }
+    if {[llength $places] > 0} {
+        set groups {}
+    }
+    for {set index 0} {[llength $places] == 0 && $index < [llength $gates]} {incr index} {
+        foreach {pin reference} [lindex $gates $index 1] {
+            if {[lsearch -exact {d register} [lindex $reference 0]] >= 0 && [lindex $reference 1] eq $name} {
+                lappend places {*}[nearest_anchors $index]
+                break
+            }
+        }
+    }
+    if {[llength $places] == 0} {
+        set places [list $patch_centre]
+    }
+    set inst [take_spare "SDFHx1_ASAP7_75t_L [dict get $register_clock $name]" [mean $places] "register $name" $groups]
+    if {[$block findInst [escaped $name]] ne "NULL" || ![$inst rename [escaped $name]]} {
+        error "spare flop [$inst getName] cannot take the name $name"
+    }
+    dict set register_inst $name $inst
+    set net [odb::dbNet_create $block "eco2_qn_[dict size $register_net]"]
+    [$inst findITerm QN] connect $net
+    touch $net
+    dict set register_net $name $net
+}
+
+
+# The other gates, in the order of their anchors: those with base anchors first, then those
+# between them
+# They are placed by components, the gates joined through new nets and registers, each at the
+# median of its anchors and of the placed cells it connects to, so that a cone stays in one place
+# however spread out the base nets it reads are.
+set others {}
+for {set index 0} {$index < [llength $gates]} {incr index} {
+    if {[lsearch -exact $critical $index] < 0} {
+        lappend others $index
+    }
+}
+set component {}
+foreach index $others {
+    dict set component $index $index
+}
+proc component_of {index} {
+    global component
+    while {[dict get $component $index] != $index} {
+        set index [dict get $component $index]
+    }
+    return $index
+}
+set owner {}
+foreach index $others {
+    foreach {pin reference} [lindex $gates $index 1] {
+        lassign $reference kind name
+        if {$kind ni {new register d}} {
+            continue
+        }
+        set key "$kind:$name"
+        if {$kind eq "register" || $kind eq "d"} {
+            set key "register:$name"
+        }
+        if {[dict exists $owner $key]} {
+            set a [component_of $index]
+            set b [component_of [dict get $owner $key]]
+            if {$a != $b} {
+                dict set component $a $b
+            }
+        } else {
+            dict set owner $key $index
+        }
+    }
+}
+set members {}
+foreach index $others {
+    dict lappend members [component_of $index] $index
+}
+set other_gates {}
+set other_points {}
+dict for {root indices} $members {
+    set xs {}
+    set ys {}
+    foreach index $indices {
+        set connections [lindex $gates $index 1]
         set places [anchors $connections]
         foreach {pin reference} $connections {
             lassign $reference kind name
             if {$kind eq "new"} {
                 foreach other $placed_gates {
                     if {[lsearch -exact [lindex $other 1] $reference] >= 0} {
-                        lappend places [centre [lindex $other 2]]
+                        lappend places [centre [lindex $other 2]] [centre [lindex $other 2]]
                     }
                 }
-            } elseif {$kind eq "register" || ($kind eq "d" && [dict exists $register_inst $name])} {
-                lappend places [centre [dict get $register_inst $name]]
+            } elseif {($kind eq "register" || $kind eq "d") && [dict exists $register_inst $name]} {
+                lappend places [centre [dict get $register_inst $name]] [centre [dict get $register_inst $name]]
             }
         }
-        if {[llength $places] == 0 && $pass < 10} {
-            lappend later $gate
-            continue
+        foreach place $places {
+            lappend xs [lindex $place 0]
+            lappend ys [lindex $place 1]
         }
-        if {[llength $places] == 0} {
-            set places [list $patch_centre]
-        }
-        set inst [take_spare $master [mean $places] "gate $master"]
-        lappend placed_gates [list $master $connections $inst]
     }
-    set pending $later
+    set point [expr {[llength $xs] > 0 ? [list [median $xs] [median $ys]] : $patch_centre}]
+    # A cone into a new register sits beside the register, whose output paths are placed already.
+    foreach index $indices {
+        foreach {pin reference} [lindex $gates $index 1] {
+            lassign $reference kind name
+            if {$kind eq "d" && [dict exists $register_inst $name]} {
+                set point [centre [dict get $register_inst $name]]
+            }
+        }
+    }
+    foreach index $indices {
+        lappend other_gates [lindex $gates $index]
+        lappend other_points $point
+    }
 }
+place_gates $other_gates $other_points
 
 # Connections
+# A constant input takes its own group's tie net of that value, and stays put if it is there.
+proc tie_net {inst value} {
+    if {[lsearch -exact {0 1} $value] < 0} {
+        error "constant $value at [$inst getName] is neither 0 nor 1"
+    }
+    regexp {^(spare_g\d+)_} [$inst getName] -> group
+    net_of ${group}_[dict get {0 low 1 high} $value]
+}
 foreach entry $placed_gates {
     lassign $entry master connections inst
     foreach {pin reference} $connections {
@@ -342,13 +681,20 @@ foreach entry $placed_gates {
             new { set net [new_net $name] }
             register { set net [dict get $register_net $name] }
             d { set net [d_net $name] }
+            constant {
+                set net [tie_net $inst $name]
+                unguard $net
+            }
             default { error "unknown reference $reference" }
         }
         set iterm [$inst findITerm $pin]
         if {[$iterm isOutputSignal]} {
+            if {$kind eq "constant"} {
+                error "[$inst getName]/$pin is an output and cannot take a constant"
+            }
             $iterm connect $net
             touch $net
-        } else {
+        } elseif {[$iterm getNet] ne $net} {
             lift $iterm $net
         }
     }
@@ -358,16 +704,12 @@ foreach name $new_registers {
     lift [[dict get $register_inst $name] findITerm D] [d_net $name]
 }
 
-# Changed registers keep their flop, whose D takes the new cone. The old D net's driver then
-# drives nothing: its output leaves the net and the gate stays in place.
+# A base net left without loads is removed, and its driver's output leaves it while the gate
+# stays in place. A net that keeps a load is rerouted.
 set dead {}
 set removed_nets {}
-foreach name $reconnected {
-    set iterm [[inst_of $name] findITerm D]
-    set old [$iterm getNet]
-    $iterm disconnect
-    $iterm connect [d_net $name]
-    touch [d_net $name]
+proc release {old} {
+    global dead removed_nets
     set loads 0
     foreach other [$old getITerms] {
         if {[$other isInputSignal]} {
@@ -388,6 +730,48 @@ foreach name $reconnected {
     } else {
         touch $old
     }
+}
+
+# Moved pins
+# Each listed base pin leaves its base net for a new net that one of the spare gates drives.
+set gate_insts [lmap entry $placed_gates {lindex $entry 2}]
+set moved {}
+foreach move $moves {
+    lassign $move base_name new_name pins
+    set base_net [net_of $base_name]
+    set driver ""
+    if {[dict exists $new_nets $new_name]} {
+        set driver [driver_of [dict get $new_nets $new_name]]
+    }
+    if {$driver eq "" || [lsearch -exact $gate_insts [$driver getInst]] < 0} {
+        error "eco_move $base_name: no spare gate drives the new net $new_name"
+    }
+    set net [dict get $new_nets $new_name]
+    foreach {inst_name pin} $pins {
+        set iterm [[inst_of $inst_name] findITerm $pin]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+            error "eco_move $base_name: $inst_name has no input pin $pin"
+        }
+        set on [$iterm getNet]
+        if {$on eq "NULL" || [$on getName] ne [$base_net getName]} {
+            error "eco_move $base_name: $inst_name/$pin is on [expr {$on eq "NULL" ? "no net" : [$on getName]}], not on $base_name"
+        }
+        $iterm disconnect
+        $iterm connect $net
+        lappend moved [list $base_name $new_name $inst_name $pin]
+    }
+    touch $net
+    release $base_net
+}
+
+# Changed registers keep their flop, whose D takes the new cone.
+foreach name $reconnected {
+    set iterm [[inst_of $name] findITerm D]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [d_net $name]
+    touch [d_net $name]
+    release $old
 }
 
 # Gates behind the dead ones that now feed only dead gates, back to the first live fan-out
@@ -430,13 +814,143 @@ while {[llength $frontier] > 0} {
     }
     set frontier $next
 }
-puts "ECO: [llength $placed_gates] spare gates, [llength $new_registers] spare flops, [llength $dead] old gates left driving nothing, [llength $behind] behind them"
+puts "ECO: [llength $placed_gates] spare gates, [llength $new_registers] spare flops, [llength $moved] pins moved, [llength $dead] old gates left driving nothing, [llength $behind] behind them"
 elapsed "patch"
 
+# Taps
+# A new cell away from the driver of a base net it reads takes that net through a buffer at the
+# driver, so the base net's own paths see one small load, not the wire to the new cell.
+set taps 0
+if {$cell_mode eq "placed"} {
+    set reach [expr {round(10.0 * $dbu)}]
+    foreach inst [lrange $added 0 end] {
+        if {[lsearch -exact $critical_insts $inst] >= 0} {
+            continue
+        }
+        lassign [centre $inst] x y
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [is_tie_net $net]
+                    || [string match eco2_* [$net getName]]} {
+                continue
+            }
+            set driver [driver_of $net]
+            if {$driver eq ""} {
+                continue
+            }
+            lassign [centre [$driver getInst]] dx dy
+            if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+                continue
+            }
+            set buffer [take_gate BUFx4_ASAP7_75t_R [list $dx $dy] "tap [$net getName]"]
+            set tapped [odb::dbNet_create $block "eco2_tap_$taps"]
+            incr taps
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $tapped
+            $iterm disconnect
+            $iterm connect $tapped
+            touch $net
+            touch $tapped
+        }
+    }
+    puts "ECO: $taps base nets tapped by buffers at their drivers"
+}
+
+# New cells
+# Each new cell moves to the nearest fill cell, since a place over a macro or in the sensor's
+# keep-out has no row. The fill cells within 1.5 um and one row of it give way, and the new
+# cells are legalised with every other cell locked.
+proc fill_bins {} {
+    global bin
+    set bins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} {
+            lassign [centre $inst] x y
+            dict lappend bins [expr {$x / $bin}],[expr {$y / $bin}] $inst
+        }
+    }
+    return $bins
+}
+proc fill_near {bins x y reach} {
+    global bin
+    set found {}
+    set bx [expr {$x / $bin}]
+    set by [expr {$y / $bin}]
+    for {set i -$reach} {$i <= $reach} {incr i} {
+        for {set j -$reach} {$j <= $reach} {incr j} {
+            set key [expr {$bx + $i}],[expr {$by + $j}]
+            if {[dict exists $bins $key]} {
+                lappend found {*}[dict get $bins $key]
+            }
+        }
+    }
+    return $found
+}
+set freed {}
+if {[llength $added] > 0} {
+    set bin [expr {round(4.0 * $dbu)}]
+    set row_height [expr {round(0.27 * $dbu)}]
+    set room_x [expr {round(1.5 * $dbu)}]
+    set bins [fill_bins]
+    set gone {}
+    foreach inst $added {
+        lassign [centre $inst] x y
+        set nearest ""
+        for {set reach 1} {$reach < 8 && $nearest eq ""} {incr reach} {
+            set best inf
+            foreach fill [fill_near $bins $x $y $reach] {
+                if {[dict exists $gone $fill]} {
+                    continue
+                }
+                lassign [centre $fill] fx fy
+                set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set nearest [list $fx $fy]
+                }
+            }
+        }
+        if {$nearest eq ""} {
+            error "no fill cell near [$inst getName]"
+        }
+        lassign $nearest x y
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - $row_height / 2}]
+        foreach fill [fill_near $bins $x $y 1] {
+            if {[dict exists $gone $fill]} {
+                continue
+            }
+            set box [$fill getBBox]
+            if {[$box xMax] > $x - $room_x && [$box xMin] < $x + $room_x
+                    && [$box yMax] > $y - $row_height && [$box yMin] < $y + $row_height} {
+                dict set gone $fill 1
+                lappend freed [$fill getName]
+                odb::dbInst_destroy $fill
+            }
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    filler_placement -prefix ECO2_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+        FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    check_placement -verbose
+    puts "ECO: [llength $added] new cells, [llength $freed] fill cells gave way"
+}
+puts "ECO: [llength $critical] gates on the paths to moved pins placed first"
+
 # Scan
-# Each new flop joins the clk_ts chain after its nearest flop there, taking that link's scan
-# input net, and the chain's next flop takes the new flop's output. After the chain's last
-# flop the new flop goes before it instead, so the scan output port keeps its driver.
+# Each new flop joins a chain of its own clock after the nearest base flop of those chains,
+# taking that link's scan input net, and the chain's next flop takes the new flop's output. After
+# a chain's last flop the new flop goes before it instead, so the scan output port keeps its
+# driver.
 proc chains_read {path} {
     set chains {}
     set chain -1
@@ -453,42 +967,58 @@ proc chains_read {path} {
     return $chains
 }
 set chains [chains_read $::env(ECO_CHAINS)]
-set ts_chain ""
+
+# Chain flops and their clocks
+# Flops of one leaf share its clock net, so each net is traced once.
+set order {}
+set base_flops {}
+set roots {}
 dict for {chain entry} $chains {
-    if {[dict get $entry clock] eq "clk_ts"} {
-        set ts_chain $chain
+    set clock [dict get $entry clock]
+    set flops [lmap name [dict get $entry flops] {inst_of $name}]
+    foreach inst $flops {
+        set net [[$inst findITerm CLK] getNet]
+        set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+        if {![dict exists $roots $key]} {
+            dict set roots $key [expr {$net eq "NULL" ? "" : [clock_root $net]}]
+        }
+        if {[dict get $roots $key] ne $clock} {
+            error "[$inst getName] in chain $chain ($clock) is not clocked by $clock"
+        }
+        if {[lsearch -exact [dict values $register_clock] $clock] >= 0} {
+            lassign [centre $inst] x y
+            dict lappend base_flops $clock [list $inst $chain $x $y]
+        }
     }
+    dict set order $chain $flops
 }
-if {$ts_chain eq ""} {
-    error "no clk_ts chain in $::env(ECO_CHAINS)"
-}
-set order [lmap name [dict get $chains $ts_chain flops] {inst_of $name}]
-foreach inst $order {
-    if {[clock_root [[$inst findITerm CLK] getNet]] ne "clk_ts"} {
-        error "[$inst getName] in the clk_ts chain is not clocked by clk_ts"
-    }
-}
-set base_order $order
+
 set links {}
 foreach name $new_registers {
+    set clock [dict get $register_clock $name]
+    if {![dict exists $base_flops $clock]} {
+        error "no scan chain of $clock in $::env(ECO_CHAINS) for $name"
+    }
     set inst [dict get $register_inst $name]
     lassign [centre $inst] x y
     set nearest ""
     set best inf
-    foreach flop $base_order {
-        lassign [centre $flop] fx fy
+    foreach candidate [dict get $base_flops $clock] {
+        lassign $candidate flop flop_chain fx fy
         set distance [expr {abs($fx - $x) + abs($fy - $y)}]
         if {$distance < $best} {
             set nearest $flop
+            set chain $flop_chain
             set best $distance
         }
     }
-    set position [lsearch -exact $order $nearest]
-    if {$position == [llength $order] - 1} {
-        set after [lindex $order $position]
+    set flops [dict get $order $chain]
+    set position [lsearch -exact $flops $nearest]
+    if {$position == [llength $flops] - 1} {
+        set after [lindex $flops $position]
         set position [expr {$position - 1}]
     } else {
-        set after [lindex $order [expr {$position + 1}]]
+        set after [lindex $flops [expr {$position + 1}]]
     }
     set si_net [[$after findITerm SI] getNet]
     [$after findITerm SI] disconnect
@@ -496,20 +1026,16 @@ foreach name $new_registers {
     lift [$inst findITerm SI] $si_net
     lift [$inst findITerm SE] [[$nearest findITerm SE] getNet]
     [$after findITerm SI] connect [dict get $register_net $name]
-    set order [linsert $order [expr {$position + 1}] $inst]
-    lappend links [list [$inst getName] [[lindex $order $position] getName] [$after getName] [$nearest getName] \
-        [expr {$best / double($dbu)}]]
+    set flops [linsert $flops [expr {$position + 1}] $inst]
+    dict set order $chain $flops
+    lappend links [list [$inst getName] [[lindex $flops $position] getName] [$after getName] [$nearest getName] \
+        [expr {$best / double($dbu)}] $chain]
 }
 set chain_file [open $eco_dir/scan_chains.txt w]
-dict for {chain entry} $chains {
-    if {$chain == $ts_chain} {
-        set flops [lmap inst $order {$inst getName}]
-    } else {
-        set flops [dict get $entry flops]
-    }
-    puts $chain_file "chain $chain [dict get $entry clock] [llength $flops]"
-    foreach flop $flops {
-        puts $chain_file "  $flop"
+dict for {chain flops} $order {
+    puts $chain_file "chain $chain [dict get $chains $chain clock] [llength $flops]"
+    foreach inst $flops {
+        puts $chain_file "  [$inst getName]"
     }
 }
 close $chain_file
@@ -538,10 +1064,12 @@ destroy_wires
 global_route -end_incremental -congestion_report_file $reports/eco2_congestion.rpt
 elapsed "global route"
 
-# Hold at the new registers
-# The sensor's alarm can change at the clk_ts edge, so the new register's D is padded with spare
-# buffers of the nearest groups, one at a time, until hold at FF clears the margin on the
-# global route's wires. Sign-off's extraction then judges the routed result.
+# Hold at the changed registers
+# A new register's D can come from a port or a flop next to its spare (the sensor's alarm changes
+# at the clk_ts edge), and its scan input from the chain's flop beside it, so each is padded with
+# spare buffers of the nearest groups, one at a time, until hold at FF clears the margin on the
+# global route's wires. A reconnected register's D is
+# only timed and reported. Sign-off's extraction then judges the routed result.
 set hold_margin 10.0
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -560,31 +1088,44 @@ proc sta_pin {inst pin} {
 estimate_parasitics -global_routing
 foreach name $new_registers {
     set inst [dict get $register_inst $name]
-    for {set count 0} {$count < 6} {incr count} {
-        set slack [hold_slack [sta_pin $inst D]]
-        puts "ECO: hold at $name D [format %.1f $slack] ps"
-        if {$slack >= $hold_margin} {
-            break
+    foreach pin {D SI} {
+        for {set count 0} {$count < 6} {incr count} {
+            set slack [hold_slack [sta_pin $inst $pin]]
+            puts "ECO: hold at $name $pin [format %.1f $slack] ps"
+            if {$slack >= $hold_margin} {
+                break
+            }
+            set kind [expr {[dict exists $free BUFx2_ASAP7_75t_R] && [llength [dict get $free BUFx2_ASAP7_75t_R]]
+                ? "BUFx2_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+            set buffer [take_spare $kind [centre $inst] "hold buffer $name"]
+            global_route -start_incremental
+            set d_iterm [$inst findITerm $pin]
+            set net [$d_iterm getNet]
+            set padded [odb::dbNet_create $block "eco2_hold_[llength $hold_buffers]"]
+            lift [$buffer findITerm A] $net
+            [$buffer findITerm Y] connect $padded
+            $d_iterm disconnect
+            $d_iterm connect $padded
+            touch $net
+            touch $padded
+            lappend hold_buffers [list $name [$buffer getName] $kind $pin]
+            reguard
+            destroy_wires
+            global_route -end_incremental -congestion_report_file $reports/eco2_congestion.rpt
+            estimate_parasitics -global_routing
         }
-        set kind [expr {[dict exists $free BUFx2_ASAP7_75t_R] && [llength [dict get $free BUFx2_ASAP7_75t_R]]
-            ? "BUFx2_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
-        set buffer [take_spare $kind [centre $inst] "hold buffer $name"]
-        global_route -start_incremental
-        set d_iterm [$inst findITerm D]
-        set net [$d_iterm getNet]
-        set padded [odb::dbNet_create $block "eco2_hold_[llength $hold_buffers]"]
-        lift [$buffer findITerm A] $net
-        [$buffer findITerm Y] connect $padded
-        $d_iterm disconnect
-        $d_iterm connect $padded
-        touch $net
-        touch $padded
-        lappend hold_buffers [list $name [$buffer getName] $kind]
-        reguard
-        destroy_wires
-        global_route -end_incremental -congestion_report_file $reports/eco2_congestion.rpt
-        estimate_parasitics -global_routing
     }
+}
+set hold_rows {}
+foreach name $new_registers {
+    set buffers [lmap entry $hold_buffers {expr {[lindex $entry 0] eq $name ? [lindex $entry 1] : [continue]}}]
+    lappend hold_rows [list $name new [hold_slack [sta_pin [dict get $register_inst $name] D]] [join $buffers ,]]
+    lappend hold_rows [list $name/SI "new, scan input" [hold_slack [sta_pin [dict get $register_inst $name] SI]] ""]
+}
+foreach name $reconnected {
+    set slack [hold_slack [sta_pin [inst_of $name] D]]
+    puts "ECO: hold at $name D [format %.1f $slack] ps, reconnected"
+    lappend hold_rows [list $name reconnected $slack ""]
 }
 elapsed "hold"
 
@@ -607,6 +1148,15 @@ if {$::env(ECO_ROUTE) eq "plain"} {
 # Reports
 # Each spare is listed under its spare name and under the instance name that it has now, which
 # differs for the flops that took a register's name.
+set table [open $reports/cells_added.tsv w]
+puts $table "instance\tmaster\tx_um\ty_um"
+foreach inst $added {
+    set box [$inst getBBox]
+    puts $table [format "%s\t%s\t%.3f\t%.3f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+close $table
+
 set table [open $reports/spares_used.tsv w]
 puts $table "spare\tgroup\tmaster\trole\tdistance_um\tinstance"
 foreach entry $used {
@@ -652,9 +1202,29 @@ foreach name $removed_nets {
 close $table
 
 set table [open $reports/scan_links.tsv w]
-puts $table "flop\tafter\tbefore\tnearest\tdistance_um"
+puts $table "flop\tafter\tbefore\tnearest\tdistance_um\tchain"
 foreach entry $links {
-    puts $table [format "%s\t%s\t%s\t%s\t%.1f" {*}$entry]
+    puts $table [format "%s\t%s\t%s\t%s\t%.1f\t%s" {*}$entry]
+}
+close $table
+
+set table [open $reports/moved_pins.tsv w]
+puts $table "base_net\tnew_net\tinstance\tpin"
+foreach entry $moved {
+    puts $table [join $entry \t]
+}
+close $table
+
+set below 0
+set table [open $reports/hold_at_d.tsv w]
+puts $table "register\tchange\thold_ff_ps\thold_buffers\tresult"
+foreach row $hold_rows {
+    lassign $row name change slack buffers
+    set result [expr {$slack >= $hold_margin ? "met" : "below margin"}]
+    if {$change eq "reconnected" && $slack < $hold_margin} {
+        incr below
+    }
+    puts $table [format "%s\t%s\t%.1f\t%s\t%s" $name $change $slack $buffers $result]
 }
 close $table
 
@@ -663,12 +1233,12 @@ foreach entry $used {
     dict set spare_of [[lindex $entry 0] getName] [lindex $entry 3]
 }
 set table [open $reports/new_registers.tsv w]
-puts $table "register\tspare\tinstance\toutput_net\thold_buffers"
+puts $table "register\tspare\tinstance\toutput_net\thold_buffers\tclock"
 foreach name $new_registers {
     set instance [[dict get $register_inst $name] getName]
     set buffers [lmap entry $hold_buffers {expr {[lindex $entry 0] eq $name ? [lindex $entry 1] : [continue]}}]
     puts $table [join [list $name [dict get $spare_of $instance] $instance \
-        [[dict get $register_net $name] getName] [join $buffers ,]] \t]
+        [[dict get $register_net $name] getName] [join $buffers ,] [dict get $register_clock $name]] \t]
 }
 close $table
 
@@ -680,10 +1250,20 @@ foreach name $reconnected {
 close $table
 
 set summary [open $reports/stage_summary.txt w]
-puts $summary "spare gates used [llength $placed_gates]"
+set spare_gates 0
+foreach entry $placed_gates {
+    if {[lsearch -exact $added [lindex $entry 2]] < 0} {
+        incr spare_gates
+    }
+}
+puts $summary "spare gates used $spare_gates"
+puts $summary "cells added [llength $added]"
+puts $summary "fill cells removed [llength $freed]"
 puts $summary "spare flops used [llength $new_registers]"
 puts $summary "hold buffers used [llength $hold_buffers]"
 puts $summary "registers reconnected [llength $reconnected]"
+puts $summary "reconnected registers under the hold margin $below"
+puts $summary "pins moved [llength $moved]"
 puts $summary "old gates left driving nothing [llength $dead]"
 puts $summary "old gates feeding only those [llength $behind]"
 puts $summary "nets rerouted [dict size $touched]"
