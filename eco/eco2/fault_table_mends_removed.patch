@@ -5,19 +5,19 @@
      end else begin
        access_pending <= access;
        table_ack <= access_pending;
--      table_wait <= table_req && !access_pending && !table_ack && !access;
+-      table_wait <= table_req && !access_pending && !table_ack && !table_wait;
 +      table_wait <= 1'b0;
      end
    end
  
 --- a/build/eco2/src/rtl/pau_core_regs.sv
 +++ b/build/eco2/src/rtl/pau_core_regs.sv
-@@ -203,7 +203,7 @@
- 
-   // An abandoned DECODER write is held as if its request were still up. Its acknowledge then rises
-   // for one cycle and falls, which the register port, being idle or in reset, does not take.
--  assign request_held = request || (state == TABLE && table_decoder && table_write);
+@@ -128,7 +128,7 @@
+   // A DECODER write in the lanes is held as if its request were still up. If the request has fallen,
+   // its acknowledge then rises for one cycle and falls, which the register port, being idle or in
+   // reset, does not take. The flag is 1 exactly while the state is TABLE for a DECODER write.
+-  assign request_held = request || decoder_write_held;
 +  assign request_held = request;
  
-   // Access sequence
+   // Local copy of the held command
    always_ff @(posedge clk) begin
