@@ -838,6 +838,10 @@ if {$cell_mode eq "placed"} {
             if {$driver eq ""} {
                 continue
             }
+            # A strong buffer or inverter of the base drives the wire itself.
+            if {[regexp {^(BUF|INV)x(\d+)} [[[$driver getInst] getMaster] getName] -> kind size] && $size >= 4} {
+                continue
+            }
             lassign [centre [$driver getInst]] dx dy
             if {abs($dx - $x) + abs($dy - $y) <= $reach} {
                 continue
