@@ -118,18 +118,19 @@ eco2-equiv: $(ECO2_EQUIV)/in/layout.v
 	$(MAKE) --no-print-directory eco2-equiv-synth ECO2_BASE=$(ECO2_BASE)
 	$(call ECO2_EQUIV_PAIRED,$(ECO2_EQUIV),$(ECO2_EQUIV)/in/layout.v)
 
-# The paired proof on a copy of the layout's netlist whose first spare NAND gate is a NOR must
-# find the difference
+# The paired proof on a copy of the layout's netlist whose first NAND gate of the patch, a spare or
+# a new cell, is a NOR must find the difference
 .PHONY: eco2-equiv-bad eco2-equiv-bad-copy
 eco2-equiv-bad: $(ECO2_EQUIV)/in/layout.v tests/cases/eco2_cone_nor.py
 	rm -rf $(ECO2)/eqcheck_layout_bad
 	mkdir -p $(ECO2)/eqcheck_layout_bad/in
 	cp $(ECO2_EQUIV)/in/synth.v $(ECO2)/eqcheck_layout_bad/in/synth.v
 	python3 tests/cases/eco2_cone_nor.py $(ECO2_EQUIV)/in/layout.v $(ECO2)/eqcheck_layout_bad/in/layout_nor.v \
-		$$(awk -F"\t" '$$3 ~ /^NAND2/ {print $$6; exit}' $(ECO2_PNR)/reports/spares_used.tsv)
+		$$({ awk -F"\t" '$$3 ~ /^NAND2x1_ASAP7_75t_R/ {print $$6}' $(ECO2_PNR)/reports/spares_used.tsv; \
+		awk -F"\t" '$$2 == "NAND2x1_ASAP7_75t_R" {print $$1}' $(ECO2_PNR)/reports/cells_added.tsv; } | head -1)
 	! $(MAKE) --no-print-directory eco2-equiv-bad-copy ECO2_BASE=$(ECO2_BASE)
 	grep -q 'Verdict: NOT-EQUIVALENT' $(ECO2)/eqcheck_layout_bad/eqcheck.out && \
-		echo "the check rejects the layout with a NOR for a spare NAND"
+		echo "the check rejects the layout with a NOR for a NAND of the patch"
 
 eco2-equiv-bad-copy:
 	$(call ECO2_EQUIV_PAIRED,$(ECO2)/eqcheck_layout_bad,$(ECO2)/eqcheck_layout_bad/in/layout_nor.v)
