@@ -945,6 +945,8 @@ if {[llength $added] > 0} {
     }
     filler_placement -prefix ECO2_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
         FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    # The grid's supply rules are kept in the database; the new cells and fills take them here.
+    global_connect
     check_placement -verbose
     puts "ECO: [llength $added] new cells, [llength $freed] fill cells gave way"
 }
