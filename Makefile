@@ -48,10 +48,12 @@ check: $(BUILD)/pnr/final.def scripts/check_floorplan.py tests/cases/scan_left_o
 	grep '^FAIL scan chains: ' $(BUILD)/pnr/scan_left_out.txt && echo "the check rejects the flop left out of its chain"
 
 # Every stage from a clean build, the own checks, the hand-off views and both sign-off runs on the
-# one layout: the specification's grade (709 ps) and the 1.5 GHz grade (666 ps). SIGNOFF_FLAGS
-# takes --record or --release. Both runs are made before the result is judged.
+# one layout: the specification's grade (709 ps) and the 1.5 GHz grade (666 ps), then ECO 2 on that
+# layout with its own checks, views and both sign-off runs. SIGNOFF_FLAGS takes --record or
+# --release. Every run is made before the result is judged.
 SIGNOFF_FLAGS ?=
 SIGNOFF_NAMES := greenshank_pau greenshank_pau_fast
+ECO2_SIGNOFF_NAMES := greenshank_pau_eco2 greenshank_pau_eco2_fast
 signoff:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/handoff $(BUILD)/abstract_check $(BUILD)/lef_check
 	$(MAKE) route
@@ -67,6 +69,22 @@ signoff:
 		python3 scripts/check_ir.py $(BUILD)/signoff/$$name/ir || status=1; \
 	done; \
 	$(MAKE) sensor-timing || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
+	exit $$status
+
+# ECO 2 on the final layout: the stage, its own checks and views, and both sign-off runs
+.PHONY: eco2-signoff
+eco2-signoff:
+	rm -rf $(ECO2)
+	status=0; \
+	$(MAKE) eco2-bench eco2-fault eco2-reset-x || status=1; \
+	$(MAKE) eco2 || exit 1; \
+	$(MAKE) eco2-cone-equiv eco2-cone-equiv-bad eco2-equiv eco2-equiv-bad eco2-scan eco2-check eco2-paths || status=1; \
+	$(MAKE) eco2-handoff || exit 1; \
+	for name in $(ECO2_SIGNOFF_NAMES); do \
+		signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name || status=1; \
+		python3 scripts/check_ir.py $(BUILD)/signoff/$$name/ir || status=1; \
+	done; \
 	exit $$status
 
 ci:

@@ -441,16 +441,18 @@ Review of the register table access mends (ECO 2)
 -------------------------------------------------
 
 The two mends that join ECO 2, the one-cycle bound on a table access's wait and the held ``DECODER`` write, were
-reviewed once, from the requirements, the plan, the interface document, the fault report that asked for them and the
-RTL patch, with the released lane, register and register-port modules read whole. The reviewer worked the lookup
-cases by hand, cycle by cycle: an access arriving while H0 reads for the queue head, while it re-reads for an H1 held
-by an H2 stall or a full set, and in the cycle of a response read, a stall that ends in the wait cycle, the wait rising
-as ``table_req`` falls, and H1 re-reading across a decoder write. The register cases were worked on paper and in a
-small simulation of the core registers with six lane table units and stand-in SRAMs: accesses to two lanes in turn, a
-``DECODER`` read and a ``PERMISSION`` write whose request falls in each state, a ``DECODER`` write abandoned before
-any lane, after some and after all, a core reset during a held write, and the one-cycle acknowledge against the
-register port's handshake during and after its reset. The lane and the top level were not simulated, and timing,
-scan and the ECO netlist were not looked at. The faults:
+reviewed twice, from the requirements, the plan, the interface document, the fault report that asked for them and the
+RTL patch, with the released lane, register and register-port modules read whole. The first review took an earlier
+form, in which the wait rose only when H0 had kept the access out and the hold was decoded from the state and the
+table command. The second took the final form, in which every table access raises the wait in the cycle after it
+arrives and a register of its own holds a ``DECODER`` write. Both worked the lookup cases by hand, cycle by cycle (an
+access arriving while H0 reads for the queue head, while it re-reads for an H1 held by an H2 stall or a full set, and
+in the cycle of a response read), and checked the register cases in small simulations of the core registers with six
+lane table units and stand-in SRAMs: accesses to two lanes in turn and back to back, a ``DECODER`` read and a
+``PERMISSION`` access whose request falls in each cycle, a ``DECODER`` write abandoned before any lane, after some and
+after all, a core reset in each cycle of a held write, and the one-cycle acknowledge against the register port's
+handshake. The second also ran one lane with a table access at chosen offsets from a header. The top level was not
+simulated, and timing, scan and the ECO netlist were not looked at. The faults:
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +462,7 @@ scan and the ECO netlist were not looked at. The faults:
      - Severity
      - Fix
      - Covered by
-   * - A core reset that acts in the one cycle in which a lane is held out of a ``DECODER`` write, with the register
+   * - A core reset that acts in the cycle in which a lane is held out of a ``DECODER`` write, with the register
        port's request already gone (a reset of both domains), clears ``pending`` and leaves that lane's copy with the
        old entry while the other five have the new one, against the new sentence that an abandoned ``DECODER`` write
        reaches every copy or none. Release 2.1 had the same split with a window without bound.
@@ -476,14 +478,25 @@ scan and the ECO netlist were not looked at. The faults:
        registered wait, the cycle in which H0 reads nothing, the one-cycle bound and the held ``DECODER`` write from
        release 2.2.
      - document only
+   * - In the final form an access that H0 does not block still costs the lane one header cycle. A 1-line read whose
+       line leaves at *a* + 10 on an idle lane leaves at *a* + 11 when a ``PERMISSION`` or ``DECODER`` read arrives one
+       cycle before H0 reads its header, and the plan then said that only a blocked access raises the wait. No bound
+       is broken: *a* + 11 is within 12, a lane loses at most one header cycle in the 34 or more of a register access,
+       and line throughput does not change.
+     - low
+     - The plan's *Stalls and re-reads* and the interface's collision row for a register access to a table give the
+       lost header cycle. The RTL keeps the wait, whose input reads flops only, off the header stages' timed paths.
+     - document only
 
-Found sound: an access kept out in cycle *t* raises the wait at *t* + 1 and is made then, whatever H0 was reading for,
-and one that meets a response read is made at once with no wait. The wait is 0 in the two cycles after an access and
-in the cycle after its acknowledge, so no access is made twice, and a wait that rises as the request falls costs H0 one
-cycle and writes nothing. A ``DECODER`` write that loses its request before the lanes reaches none, and once in the
-lanes reaches all six, with the acknowledge high for exactly one ``clk_core`` cycle, at most about eight cycles after
-the request falls, while the register port is held in reset for at least four ``clk_cfg`` cycles and after its quiet
-interval raises a request only with the synchronised acknowledge at 0. A header still reads either the old or the new
+Found sound: an access kept out in its first cycle is made in the wait cycle, since H0 reads nothing then and no
+response read touches the permission or decoder macros, so the one-cycle bound holds. The wait rises only in the first
+cycle of an access and is 0 in the next two and in the acknowledge cycle, so no access is made twice, and in the
+back-to-back runs every access was made exactly once. A wait that rises as the request falls costs H0 one cycle and
+writes nothing. ``decoder_write_held`` equalled "state TABLE for a ``DECODER`` write" in every cycle of the 206
+reset and request-drop runs, so the local command copy and the IDLE transition are as released. A ``DECODER`` write
+that loses its request before the lanes reaches none, and once in the lanes reaches all six, with the acknowledge high
+for exactly one ``clk_core`` cycle, inside the register port's reset and quiet interval, and after that interval the
+port raises a request only with the synchronised acknowledge at 0. A header still reads either the old or the new
 entry, since a decoder write is made only in a cycle in which H0 reads nothing and H1 decides on one read. With no
-register traffic the wait stays 0, so the latency of 10 cycles and the throughput are as released, and the new
-register resets to 0 and has no clock gate.
+register traffic the wait stays 0, so the latency of 10 cycles and the throughput are as released, and every new
+register is known after reset.

@@ -703,7 +703,10 @@ one, the outputs get their new nets, and only the touched nets are routed again.
 for a register joins the scan chain of its own clock next to its nearest flop there, by breaking one
 link. The floorplan and spare checks then take the stage's list of used spares (``--used``): those
 flops must be in a chain and those outputs must drive a load, while every other spare keeps its ties.
-ECO 2 is the first such fix (*ECO 2: the sensor's alarm in TS_CODE*).
+ECO 2 took spares alone for ``TS_CODE`` bit 19 (*ECO 2: the sensor's alarm in TS_CODE*). With the
+register table access mends its gates sit on timed paths of the lanes' header stages, 25 um and more
+from the nearest group, so they are new cells placed in the room of fill cells beside the pins they
+serve, while its registers still take spare flops (*ECO 2: the register table access mends*).
 
 ``make spare-check`` (``scripts/check_spares.py``) counts the spare cells of the final layout by kind
 and group against the table above, and checks their ties, open outputs, clocks, fixed places and

@@ -91,6 +91,8 @@ NOR, AND-OR-invert, OR-AND-invert, XOR and XNOR gates, inverters, two buffers an
   ``clk_ts``), so they count as clock sinks and in clock power (about 0.37 mW at TT for all spare cells, an estimate).
   They are in no scan chain, so scan patterns and the chain lengths are unchanged.
 * Every standard-cell area lies within 27.9 um of a group, and none sits in the sensor's keep-out.
+* Release 2.2, not yet released, takes nine spare flops for its new registers and places its gates as new cells
+  beside the paths they change, so it changes every mask, not only metal and vias.
 
 Threshold alarm
 ---------------

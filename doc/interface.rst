@@ -700,7 +700,9 @@ Collisions on one resource
    * - Memory response and header on one tag table port
      - Both are served; the header waits a cycle. No response is delayed.
    * - Register write to a table while the lane reads it
-     - The register access waits for a free cycle. A header reads either the old or the new entry, never a mix.
+     - The register access waits for a free cycle, one ``clk_core`` cycle at most (from release 2.2). The lane's
+       header stages then lose one cycle, so a header can leave one cycle late (*a* + 11 for an idle lane). A header
+       reads either the old or the new entry, never a mix.
    * - Lines of several lanes waiting at the egress in one cycle
      - One leaves per cycle, in round-robin order of lane (see *Egress order*). A waiting lane waits for at most five
        lines of other lanes.

@@ -257,9 +257,11 @@ entry, no hit). Every hold re-reads the ways, the order state and the tables at 
 decision made on an older read would miss writes that have left the H3 register. H1 decides only on a read made in the
 previous cycle.
 
-From release 2.2 a register access that H0 keeps out of the permission or decoder table raises a registered wait in
-its lane, and in the next cycle H0 reads nothing, as in a cycle of a response read. A header that moves into H1 in that
-cycle is stale and re-reads in the next one. A table access therefore waits one cycle at most, however busy the lane.
+From release 2.2 every register access to a lane's permission or decoder table raises a registered wait in that lane
+in the cycle after it arrives, whether H0 kept it out or not, and in that cycle H0 reads nothing, as in a cycle of a
+response read. A header that moves into H1 in that cycle is stale and re-reads in the next one. A table access
+therefore waits one cycle at most, however busy the lane, and costs the lane's header stages one cycle, so a header
+can leave one cycle late. The wait is taken from flops alone, which keeps it off the header stages' timed paths.
 
 H0's read select is a register (``read_h1``), set a cycle ahead from flops: H1 holds a header and either H2 stalls,
 the read is stale or a full-set stall goes on. In the first cycle of an H2 stall H0 still reads for the queue head, so

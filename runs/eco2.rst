@@ -469,13 +469,7 @@ scan flops by name, so that case was dropped from the target.
 Open
 ~~~~
 
-- The goals ``cells_added`` and ``cells_removed`` (at most 0) count the two renamed flops although ``frozen``
-  excepts them, and fail at 2 each. Whether the goals change is still to be decided.
-- The hand-off views in ``build/eco2/handoff`` and ``handoff/eco2/`` were written from the layout before the
-  rename, and ``make eco2-handoff`` has not been run again, so ``rebuilt`` was not run on the renamed layout.
-- Only the 666 ps configuration was run after the rename. The 709 ps one has the same ``except`` list and
-  crossing entries but was not run.
-- No full sign-off run was made of either ECO configuration, so bench, gate simulation, timing at sign-off's
-  extraction, routing, DRC, LVS, power and drop of the ECO layout are unchecked.
-- The metal and via layers that differ from release 2.1's GDS are not yet listed from a comparison of the two files.
-- ``make signoff`` and CI do not yet run the ECO.
+The register table access mends joined ECO 2 after these runs, and the layout that the ECO configurations now sign off
+is that of the run record *ECO 2: the register table access mends*, with the patch's gates placed as new cells. The
+goals, the ``except`` lists and the hand-off views there follow that layout. The metal-only stage of this record runs
+at commit 73e10fe (``make eco2``), and ``ECO2_CELLS = spare`` still builds a spare-only patch at head.

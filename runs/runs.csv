@@ -80,3 +80,14 @@ record-709-c,2026-12-24,236f206,sign-off,63.7,,8.3,,0,58941,signoff --record gre
 trial_plain,2026-12-24,,ECO,,,,,0,,ECO 2 metal-only stage on release 2.1's layout with the router finishing the 38 touched nets on the whole database (ECO2_ROUTE=plain): 5 untouched nets changed next to the used spares; the default routes them in a scratch session
 trial_hold,2026-12-24,,ECO,,,,,0,,ECO 2 chain with a 40 ps hold margin (ECO_HOLD_MARGIN=40): three spare buffers chained before the new flops; +68.6 ps hold at FF there; every untouched wire kept; not the ECO layout
 release-6,2026-12-24,919d519,sign-off,20.7,,8.3,,0,58941,make signoff SIGNOFF_FLAGS=--release on 919d519 in a fresh clone beside the lock folder from an empty build: SIGNOFF PASS for greenshank_pau and greenshank_pau_fast (31 checks each with lock); final DEF equal to spares-9's; 168 minutes
+mends-1,2026-12-25,5ad9fb0,ECO,-815.9,,,,0,58941,"ECO 2 with the table access mends on spare gates (earlier RTL form): 95 spare gates, 8 spare flops, 239 nets rerouted; setup on the stage's extraction at 666 ps; scan links into clk_core chains at -8.6 ps hold"
+mends-2,2026-12-25,,ECO,-926.7,,8.4,,0,58941,present RTL form on spares; gates on moved pins placed first: the held-write register's 14-gate cone spread over four groups
+mends-3,2026-12-25,,ECO,-741.1,,8.4,,0,58941,one NAND or NOR per group of moved pins; cones placed whole at their median
+mends-4,2026-12-25,,ECO,,,,,13,58941,"the patch's gates as new cells in the room of fill cells, routed in the scratch session: 13 router markers at the new cells' pins"
+mends-5,2026-12-25,,ECO,-126.8,,8.4,,0,58941,"new cells, router finishing the touched nets on the whole layout"
+mends-6,2026-12-25,,ECO,-63.4,,8.4,,0,58941,one OR or AND per substituted net beside its moved pins
+mends-7,2026-12-25,,ECO,-64.0,,8.5,,0,58941,SLVT x4 gates; permission address paths slowed by the cut's wire on a base AND3x1
+mends-8,2026-12-25,,ECO,-78.0,,8.4,,0,58941,BUFx2 taps at the drivers of base nets read far away
+mends-9,2026-12-25,,ECO,-45.2,,8.5,,0,58941,macro pins' gates by their inputs; BUFx4 taps; x6 gates on macro pins
+mends-10,2026-12-25,beb9521,ECO,-6.9,,8.4,,0,58941,patch mapped for speed (300 ps budget): 108 new cells; sign-off rtl 6 of 6 and frozen 11 of 11 on it
+mends-11,2026-12-25,cd29b88,ECO,-2.4,,8.4,,0,58941,"no tap on nets of strong base drivers; SLVT OR2x6: 98 new cells, 9 spare flops, 2184 fill cells replaced; the layout of record"

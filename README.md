@@ -74,7 +74,7 @@ PASS greenshank_pau_fast: 31 passed`, lock included, after the record runs `reco
 commits change only ECO 2's files, the checks' option for spares that an ECO used, and documents.
 
 Closed: the specification at six lanes with the threshold alarm and both speed grades, the review tables (with the
-spare-cell findings and the review of ECO 2's change), the protocol models, the RTL at full size, the locked testbench
+spare-cell findings and the reviews of ECO 2's changes), the protocol models, the RTL at full size, the locked testbench
 with coverage and mutants, the counter, lookup and register port unit tests, constraints by mode with the period
 variable, synthesis with equivalence to the RTL, the floorplan for 56 macros, the grid with 25 um bumps, scan
 stitching by clock leaf, the spare cell stage with its check against the floorplan document's table, the clock tree
@@ -85,18 +85,20 @@ reservation, the keep-out, the sensor interface and the sensor-supply drop.
 
 Open and known weaknesses:
 
-- Release 2.2 (ECO 2, `TS_CODE` bit 19 reads the sensor's own alarm) is open. The RTL and testbench patches, the
-  fault and the interface text are in `eco/eco2/` (`make eco2-bench`: 12 of 12 runs pass; `make eco2-fault`: 3 of 12
-  runs fail). The metal-only stage (`make eco2`) maps the patch to 13 spare gates and 2 `clk_ts` spare flops of
-  release 2.1's layout, reroutes 39 nets and changes no cell and no other wire (`make eco2-wires`); the layout is
-  proved equal to the patched RTL in two steps (`make eco2-equiv`), shifts all 16 chains (`make eco2-scan`) and
-  meets every new path on the stage's own extraction (`make eco2-paths`), as
-  [ECO 2: the sensor's alarm in TS_CODE](runs/eco2.rst) records. The stage gives the two spare flops their registers' names, since sign-off finds a
-  register by its instance or output net and an SDFH flop has only QN. Of the sign-off groups of
-  `signoff/greenshank_pau_eco2_fast.toml`, rtl, frozen (with the two renamed cells excepted), crossings, structure,
-  equiv, lock and design pass; the goals `cells_added` and `cells_removed` count the rename (2 each, at most 0) and
-  fail. Full sign-off runs of both ECO configurations, the hand-off views after the rename with the comparison of the
-  two GDS files, and the release are not yet done.
+- Release 2.2 (ECO 2) is open. It makes `TS_CODE` bit 19 read the sensor's own alarm and mends two faults of the
+  register port: a table access now waits one `clk_core` cycle at most behind a lane's header reads, and a `DECODER`
+  write that a register-port reset abandons reaches every lane's copy. The RTL and testbench patches, faults and
+  stage are in `eco/eco2/`. `make eco2-bench` passes 12 of 12 runs, and the mends' cases in the `registers` and
+  `reset_cfg` runs fail on the patch without them. `make eco2` builds the layout on release 2.1's: the patch's 98
+  gates and taps are new cells placed in the room of fill cells, its 9 registers take spare flops, and the router
+  finishes the touched nets on the whole layout, so release 2.2 changes every mask. On spare gates alone setup missed
+  by 741 ps at 666 ps. On the stage's extraction at 666 ps setup WNS is -2.4 ps (one lane 5 decoder address path) and
+  hold +8.4 ps; the layout is proved equal to the patched RTL in two steps, shifts all 16 chains, and its abstract
+  equals release 2.1's ([ECO 2: the register table access mends](runs/eco2_mends.rst)). SIGNOFF_RESULTS The metal-only
+  stage of ECO 2 alone runs at commit 73e10fe ([ECO 2: the sensor's alarm in TS_CODE](runs/eco2.rst)).
+- The held `DECODER` write has no fault of its own that a run catches: with the wait bounded, no port sequence cuts a
+  write short, so its fault removes both mends. A core reset during a held write can still leave the copies
+  different, which the interface document states.
 - The route at the staging SRAMs' pin edges depends on a global route setting (a strip beside each pin edge that keeps
   a tenth of the M5 tracks). Without it, layouts that differed by a few microns in their spare groups left 85 to 251
   router markers there.
@@ -172,10 +174,14 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make check` | Floorplan and scan targets on the final layout |
 | `make spare-check`, `make spare-power` | Spare cells against the floorplan document's table, and a copy with one removed; their power at TT |
 | `make extraction-gap` | Setup slack endpoint by endpoint on the flow's and sign-off's extraction, after a sign-off run of the 666 ps grade |
-| `make eco2-bench`, `make eco2-fault`, `make eco2-reset-x` | ECO 2's patched testbench on the patched RTL, on the project fault, and the four-state reset check of the patched RTL |
+| `make eco2-bench`, `make eco2-fault`, `make eco2-reset-x` | ECO 2's patched testbench on the patched RTL, on a fault (`ECO2_FAULT_PATCH`), and the four-state reset check of the patched RTL |
+| `make eco2`, `make eco2-handoff` | ECO 2 on the final layout (`ECO2_CELLS=placed`, the default, or `spare`), and its hand-off views in `build/eco2/handoff/` |
+| `make eco2-cone-equiv`, `make eco2-equiv`, `make eco2-scan`, `make eco2-check`, `make eco2-paths` | ECO 2's cones and layout against the ECO netlist and the patched RTL, with their bad copies, scan shift, floorplan and spare checks, and setup and hold of every new path |
+| `make eco2-signoff` | ECO 2 from the final layout with all its checks and the sign-off runs of both ECO configurations |
 | `make model` | Protocol models (outside CI, about five minutes) |
-| `make signoff` | Every stage from a clean build, the own checks, the hand-off views and the sign-off runs of both grades (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff` | Every stage from a clean build, the own checks, the hand-off views and the sign-off runs of both grades (`SIGNOFF_FLAGS=--record` or `--release`), then `make eco2-signoff` |
 
 The test command, which CI runs, is `bash .ci/run`: the function checks, synthesis and the flow at full size at 666 ps
 through the spare cells, detailed routing and the ECO stage, the own checks and their bad inputs, the hand-off views, the early
-sign-off run and the equivalence of both netlists with the RTL. `make signoff` takes about two hours.
+sign-off run and the equivalence of both netlists with the RTL. CI does not yet run ECO 2. `make signoff` takes about
+five and a half hours, half of it ECO 2's.
