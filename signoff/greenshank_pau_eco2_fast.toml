@@ -148,14 +148,14 @@ committed = "handoff/eco2/greenshank_pau_*.lib"
 built = "build/eco2/handoff/greenshank_pau_*.lib"
 
 # Targets of the ECO
-# No cell of the base may be resized or moved. The stage adds 98 new cells (the patch's gates and
+# No cell of the base may be resized or moved. The stage adds 108 new cells (the patch's gates and
 # the buffers that tap base nets at their drivers), and the 9 spare flops that take the new
 # registers' names count once as added and once as removed. The router finishes the touched nets on
-# the whole layout, which reroutes 254 nets, the neighbours of the new cells among them; the bound
+# the whole layout, which reroutes 281 nets, the neighbours of the new cells among them; the bound
 # is that figure with a tenth to spare.
 [[goal]]
 figure = "cells_added"
-max = 107
+max = 117
 
 [[goal]]
 figure = "cells_removed"
@@ -171,7 +171,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 280
+max = 309
 
 # Faults of this block
 # Each must turn a passing check or test into a failing one. The faults in rtl/ reach the ECO's

@@ -838,15 +838,11 @@ if {$cell_mode eq "placed"} {
             if {$driver eq ""} {
                 continue
             }
-            # A strong buffer or inverter of the base drives the wire itself.
-            if {[regexp {^(BUF|INV)x(\d+)} [[[$driver getInst] getMaster] getName] -> kind size] && $size >= 4} {
-                continue
-            }
             lassign [centre [$driver getInst]] dx dy
             if {abs($dx - $x) + abs($dy - $y) <= $reach} {
                 continue
             }
-            set buffer [take_gate BUFx4_ASAP7_75t_R [list $dx $dy] "tap [$net getName]"]
+            set buffer [take_gate BUFx6f_ASAP7_75t_R [list $dx $dy] "tap [$net getName]"]
             set tapped [odb::dbNet_create $block "eco2_tap_$taps"]
             incr taps
             [$buffer findITerm A] connect $net
