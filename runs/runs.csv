@@ -91,3 +91,8 @@ mends-8,2026-12-25,,ECO,-78.0,,8.4,,0,58941,BUFx2 taps at the drivers of base ne
 mends-9,2026-12-25,,ECO,-45.2,,8.5,,0,58941,macro pins' gates by their inputs; BUFx4 taps; x6 gates on macro pins
 mends-10,2026-12-25,beb9521,ECO,-6.9,,8.4,,0,58941,patch mapped for speed (300 ps budget): 108 new cells; sign-off rtl 6 of 6 and frozen 11 of 11 on it
 mends-11,2026-12-25,cd29b88,ECO,-2.4,,8.4,,0,58941,"no tap on nets of strong base drivers; SLVT OR2x6: 98 new cells, 9 spare flops, 2184 fill cells replaced; the layout of record"
+eco2fast-1,2026-12-25,cd29b88,sign-off,,,,,,58941,"signoff run greenshank_pau_eco2_fast on mends-11 before the supply fix, stopped after grid failed: 196 supply pins of new cells on no net"
+eco2fast-2,2026-12-25,57acc55,sign-off,,,,,,58941,"signoff run greenshank_pau_eco2_fast on mends-11 with the supply pins connected, stopped after electrical failed: 5 pins over 0.32 ns slew at SS on the untapped reset net; slack 36 of 36 passed"
+mends-12,2026-12-25,d3b7b36,ECO,-2.4,,8.4,,0,58941,"every far-read base net tapped by a BUFx6f: 108 new cells, 9 spare flops, 2418 fill cells replaced, 281 nets rerouted (sign-off's count); the layout of record"
+eco2fast-3,2026-12-25,d3b7b36,sign-off,2.8,,8.2,,0,58941,"signoff run greenshank_pau_eco2_fast on mends-12: 31 passed, failed only record (no --record row yet); 593 mW; drop 1.49%, VDDA_TS 0.36%; 77 minutes"
+eco2-record,2026-12-25,3e2892f,sign-off,45.8,,8.2,,0,58941,"signoff run greenshank_pau_eco2 --record on mends-12: SIGNOFF PASS (31 passed); 568 mW; drop 1.43%, VDDA_TS 0.36%; wrote its rows in runs/signoff.csv"

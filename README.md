@@ -89,12 +89,12 @@ Open and known weaknesses:
   register port: a table access now waits one `clk_core` cycle at most behind a lane's header reads, and a `DECODER`
   write that a register-port reset abandons reaches every lane's copy. The RTL and testbench patches, faults and
   stage are in `eco/eco2/`. `make eco2-bench` passes 12 of 12 runs, and the mends' cases in the `registers` and
-  `reset_cfg` runs fail on the patch without them. `make eco2` builds the layout on release 2.1's: the patch's 98
+  `reset_cfg` runs fail on the patch without them. `make eco2` builds the layout on release 2.1's: the patch's 108
   gates and taps are new cells placed in the room of fill cells, its 9 registers take spare flops, and the router
   finishes the touched nets on the whole layout, so release 2.2 changes every mask. On spare gates alone setup missed
   by 741 ps at 666 ps. On the stage's extraction at 666 ps setup WNS is -2.4 ps (one lane 5 decoder address path) and
   hold +8.4 ps; the layout is proved equal to the patched RTL in two steps, shifts all 16 chains, and its abstract
-  equals release 2.1's ([ECO 2: the register table access mends](runs/eco2_mends.rst)). SIGNOFF_RESULTS The metal-only
+  equals release 2.1's ([ECO 2: the register table access mends](runs/eco2_mends.rst)). The 666 ps configuration's sign-off run `eco2fast-3`, made without `--record`, passed 31 checks and failed only `record`, which `signoff/pending` lists: setup +2.8 ps at SS on sign-off's extraction (below the plan's 13 ps), hold +8.2 ps, 593 mW, drop 1.49% and 0.36% on `VDDA_TS`. The 709 ps configuration is signed off: run `eco2-record`, `signoff run signoff/greenshank_pau_eco2.toml --record` on `mends-12` (84 minutes), ended in `SIGNOFF PASS greenshank_pau_eco2: 31 passed; not applicable: antenna, levels, record`: setup +45.8 ps at SS, hold +8.2 ps at FF, 568 mW, drop 1.43% and 0.36% on `VDDA_TS`, with its figures written to `runs/signoff.csv`. The metal-only
   stage of ECO 2 alone runs at commit 73e10fe ([ECO 2: the sensor's alarm in TS_CODE](runs/eco2.rst)).
 - The held `DECODER` write has no fault of its own that a run catches: with the wait bounded, no port sequence cuts a
   write short, so its fault removes both mends. A core reset during a held write can still leave the copies
