@@ -127,7 +127,7 @@ eco2-equiv-bad: $(ECO2_EQUIV)/in/layout.v tests/cases/eco2_cone_nor.py
 	cp $(ECO2_EQUIV)/in/synth.v $(ECO2)/eqcheck_layout_bad/in/synth.v
 	python3 tests/cases/eco2_cone_nor.py $(ECO2_EQUIV)/in/layout.v $(ECO2)/eqcheck_layout_bad/in/layout_nor.v \
 		$$({ awk -F"\t" '$$3 ~ /^NAND2x1_ASAP7_75t_R/ {print $$6}' $(ECO2_PNR)/reports/spares_used.tsv; \
-		awk -F"\t" '$$2 == "NAND2x1_ASAP7_75t_R" {print $$1}' $(ECO2_PNR)/reports/cells_added.tsv; } | head -1)
+		awk -F"\t" '$$2 ~ /^NAND2x1_ASAP7_75t_(R|L|SL)$$/ {print $$1}' $(ECO2_PNR)/reports/cells_added.tsv; } | head -1)
 	! $(MAKE) --no-print-directory eco2-equiv-bad-copy ECO2_BASE=$(ECO2_BASE)
 	grep -q 'Verdict: NOT-EQUIVALENT' $(ECO2)/eqcheck_layout_bad/eqcheck.out && \
 		echo "the check rejects the layout with a NOR for a NAND of the patch"
