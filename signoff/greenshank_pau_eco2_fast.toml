@@ -45,10 +45,11 @@ except = [
     "spare_g04_flop_2", "g_lane[4].u_lane.u_tables.table_wait$_DFF_P_",
     "spare_g06_flop_0", "g_lane[5].u_lane.u_tables.table_wait$_DFF_P_",
     "spare_g43_flop_2", "u_core_regs.decoder_write_held$_DFFE_PP_",
-    "spare_g08_flop_0", "u_ts_ctrl.read_value[19]$_DFFE_PP_",
+    "spare_g08_flop_1", "u_ts_ctrl.read_value[19]$_DFFE_PP_",
     "spare_g08_flop_2", "u_ts_ctrl.sensor_alarm_registered$_DFF_P_",
+    "hold25035",
 ]
-reason = "ECO 2 places the patch's gates as new cells and rewires spare flops of release 2.1 for its new registers. Each of those spare flops is renamed to the instance name that synthesis gives its register (same cell, same place, same clock net), so that sign-off's RTL comparison finds the register"
+reason = "ECO 2 places the patch's gates as new cells and rewires spare flops of release 2.1 for its new registers. Each of those spare flops is renamed to the instance name that synthesis gives its register (same cell, same place, same clock net), so that sign-off's RTL comparison finds the register. The hold buffer hold25035 leaves a path that the patch lengthens, where hold at FF keeps its margin without it"
 
 # The scan ports are idle in functional operation and take the fabric ports' budget there.
 [[timing.port]]
@@ -148,18 +149,19 @@ committed = "handoff/eco2/greenshank_pau_*.lib"
 built = "build/eco2/handoff/greenshank_pau_*.lib"
 
 # Targets of the ECO
-# No cell of the base may be resized or moved. The stage adds 108 new cells (the patch's gates and
+# No cell of the base may be resized or moved. The stage adds 95 new cells (the patch's gates and
 # the buffers that tap base nets at their drivers), and the 9 spare flops that take the new
-# registers' names count once as added and once as removed. The router finishes the touched nets on
-# the whole layout, which reroutes 281 nets, the neighbours of the new cells among them; the bound
-# is that figure with a tenth to spare.
+# registers' names count once as added and once as removed. It removes one hold buffer of the base
+# (hold25035) from a path that the patch makes longer, where hold at FF keeps its margin without
+# it. The router finishes the touched nets on the whole layout, which reroutes 261 nets, the
+# neighbours of the new cells among them; the bound is that figure with a tenth to spare.
 [[goal]]
 figure = "cells_added"
-max = 117
+max = 104
 
 [[goal]]
 figure = "cells_removed"
-max = 9
+max = 10
 
 [[goal]]
 figure = "cells_resized"
@@ -171,7 +173,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 309
+max = 287
 
 # Faults of this block
 # Each must turn a passing check or test into a failing one. The faults in rtl/ reach the ECO's

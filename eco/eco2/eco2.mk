@@ -88,8 +88,9 @@ ECO2_CHANGED := eco/eco2/changed_registers.txt
 ECO2_SUBSTITUTIONS := eco/eco2/substitutions.txt
 ECO2_LEF := '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
 	'$(FLOW_HOME)/platforms/asap7/lef/fake*.lef' views/thermal_sensor.lef
-ECO2_CONE_LIBERTY := $(foreach family,INVBUF SIMPLE AO OA, \
-	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_RVT_SS_nldm_2*.lib*))
+ECO2_CONE_VT = $(if $(filter placed,$(ECO2_CELLS)),SLVT,RVT)
+ECO2_CONE_LIBERTY = $(foreach family,INVBUF SIMPLE AO OA, \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(ECO2_CONE_VT)_SS_nldm_2*.lib*))
 ECO2_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach family,INVBUF SIMPLE AO OA SEQ, \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib*)))
 ECO2_CONES = python3 eco/eco2/cones.py $(1) --base $(ECO2_BASE)/final.v --lef $(ECO2_LEF) \
@@ -97,8 +98,9 @@ ECO2_CONES = python3 eco/eco2/cones.py $(1) --base $(ECO2_BASE)/final.v --lef $(
 
 # Cells of the patch
 # With ECO2_CELLS = spare the cone is mapped with the cells of the floorplan document's table alone
-# and every gate is a spare; with ECO2_CELLS = placed it takes any cell of the libraries, and the
-# gates are new cells placed beside the pins they serve, while new registers stay on spare flops.
+# and every gate is a spare; with ECO2_CELLS = placed it takes any SLVT cell, for speed on the
+# timed paths that the patch joins, and the gates are new cells placed beside the pins they serve,
+# while new registers stay on spare flops.
 ECO2_CELLS ?= placed
 ECO2_PATCH_GOAL = $(if $(filter placed,$(ECO2_CELLS)),speed --period 300,area)
 ECO2_SPARE_CELLS := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R AOI22x1_ASAP7_75t_R \

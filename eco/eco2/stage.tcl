@@ -1,5 +1,6 @@
-# ECO 2 on release 2.1's final layout: spare cells rewired for TS_CODE bit 19 and the table access
-# mends, no cell added or moved
+# ECO 2 on release 2.1's final layout: TS_CODE bit 19 and the table access mends. The new registers
+# take spare flops; the patch's gates are spare gates, or with ECO_CELLS = placed new cells in the
+# room of fill cells. No base cell is moved or resized.
 
 set design_input $::env(ECO_START)
 source flow/setup.tcl
@@ -663,6 +664,25 @@ dict for {root indices} $members {
 }
 place_gates $other_gates $other_points
 
+# A buffer or inverter of a new register's output moves beside the register once the register has
+# its flop, so that the flop's weak QN drives a short wire and the strong copy drives the wires to
+# the readers.
+if {$cell_mode eq "placed"} {
+    foreach entry $placed_gates {
+        lassign $entry master connections inst
+        if {![regexp {^(INV|BUF)} $master]} {
+            continue
+        }
+        foreach {pin reference} $connections {
+            lassign $reference kind name
+            if {$kind eq "register" && [dict exists $register_inst $name]} {
+                lassign [centre [dict get $register_inst $name]] x y
+                $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - round(0.27 * $dbu) / 2}]
+            }
+        }
+    }
+}
+
 # Connections
 # A constant input takes its own group's tie net of that value, and stays put if it is there.
 proc tie_net {inst value} {
@@ -1131,6 +1151,95 @@ foreach name $reconnected {
 }
 elapsed "hold"
 
+# Hold buffers on the moved pins' paths
+# A moved pin's path can run through hold buffers that the base placed for its end's hold at FF.
+# Where that path's setup slack at SS is under the aim, its hold buffers leave it one at a time,
+# the slowest first, while the end's hold slack at FF less the buffer's delay at SS (more than its
+# delay at FF) stays at the hold margin or above. The buffer's output net joins its input net, and
+# the end's hold is timed again before the next.
+set setup_aim 24.0
+if {[info exists ::env(ECO_SETUP_AIM)]} {
+    set setup_aim $::env(ECO_SETUP_AIM)
+}
+set removed_buffers {}
+proc path_points {path} {
+    lmap point [get_property $path points] {
+        list [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+}
+foreach entry $moved {
+    lassign $entry base_name new_name inst_name pin
+    for {set count 0} {$count < 4} {incr count} {
+        set paths [find_timing_paths -through [sta_pin [inst_of $inst_name] $pin] -path_delay max -corner slow]
+        if {[llength $paths] == 0} {
+            break
+        }
+        set path [lindex $paths 0]
+        set setup [get_property $path slack]
+        if {$setup >= $setup_aim} {
+            break
+        }
+        set points [path_points $path]
+        set end [lindex $points end 0]
+        set hold [hold_slack [get_pins [string map {[ \\[ ] \\]} $end]]]
+        set best ""
+        set best_delay 0
+        for {set index 1} {$index < [llength $points]} {incr index} {
+            lassign [lindex $points $index] name arrival
+            if {![regexp {^(.*)/Y$} $name -> buffer_name]} {
+                continue
+            }
+            set buffer [[ord::get_db_block] findInst $buffer_name]
+            if {$buffer eq "NULL" || ![string match HB* [[$buffer getMaster] getName]]
+                    || [lindex $points [expr {$index - 1}] 0] ne "$buffer_name/A"} {
+                continue
+            }
+            set delay [expr {$arrival - [lindex $points [expr {$index - 1}] 1]}]
+            if {$hold - $delay >= $hold_margin && $delay > $best_delay} {
+                set best $buffer
+                set best_delay $delay
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        global_route -start_incremental
+        set in_net [[$best findITerm A] getNet]
+        set out_net [[$best findITerm Y] getNet]
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm getInst] ne $best} {
+                $iterm disconnect
+                $iterm connect $in_net
+            }
+        }
+        set buffer_name [$best getName]
+        set master_name [[$best getMaster] getName]
+        [$best findITerm A] disconnect
+        [$best findITerm Y] disconnect
+        if {[$out_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$out_net getWire]
+        }
+        dict unset touched [$out_net getName]
+        odb::dbNet_destroy $out_net
+        odb::dbInst_destroy $best
+        touch $in_net
+        lappend removed_buffers [list $buffer_name $master_name $inst_name/$pin $end \
+            [format %.1f $setup] [format %.1f $best_delay] [format %.1f $hold]]
+        puts "ECO: hold buffer $buffer_name ($master_name, [format %.1f $best_delay] ps at SS) leaves the path\
+            through $inst_name/$pin to $end: setup [format %.1f $setup] ps, hold at FF [format %.1f $hold] ps before"
+        reguard
+        destroy_wires
+        global_route -end_incremental -congestion_report_file $reports/eco2_congestion.rpt
+        estimate_parasitics -global_routing
+    }
+}
+if {[llength $removed_buffers] > 0} {
+    filler_placement -prefix ECO2_FILLER_HOLD_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+        FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    global_connect
+}
+elapsed "hold buffers on moved paths"
+
 # Route
 # With ECO_ROUTE = plain the router finishes the touched nets on the whole database, where it also
 # moved wires of a few neighbours. Otherwise the patched layout goes to a scratch session in
@@ -1244,6 +1353,13 @@ foreach name $new_registers {
 }
 close $table
 
+set table [open $reports/removed_buffers.tsv w]
+puts $table "instance\tmaster\tmoved_pin\tend\tsetup_ss_ps_before\tdelay_ss_ps\thold_ff_ps_before"
+foreach entry $removed_buffers {
+    puts $table [join $entry \t]
+}
+close $table
+
 set table [open $reports/reconnected.tsv w]
 puts $table "register\tnew_d_net"
 foreach name $reconnected {
@@ -1263,6 +1379,7 @@ puts $summary "cells added [llength $added]"
 puts $summary "fill cells removed [llength $freed]"
 puts $summary "spare flops used [llength $new_registers]"
 puts $summary "hold buffers used [llength $hold_buffers]"
+puts $summary "hold buffers removed [llength $removed_buffers]"
 puts $summary "registers reconnected [llength $reconnected]"
 puts $summary "reconnected registers under the hold margin $below"
 puts $summary "pins moved [llength $moved]"
