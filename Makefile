@@ -77,9 +77,9 @@ signoff:
 eco2-signoff:
 	rm -rf $(ECO2)
 	status=0; \
-	$(MAKE) eco2-bench eco2-fault eco2-reset-x || status=1; \
+	$(MAKE) eco2-bench eco2-faults eco2-reset-x || status=1; \
 	$(MAKE) eco2 || exit 1; \
-	$(MAKE) eco2-cone-equiv eco2-cone-equiv-bad eco2-equiv eco2-equiv-bad eco2-scan eco2-check eco2-paths || status=1; \
+	$(MAKE) eco2-cone-equiv eco2-cone-equiv-bad eco2-equiv eco2-equiv-bad eco2-scan eco2-check eco2-paths eco2-masks || status=1; \
 	$(MAKE) eco2-handoff || exit 1; \
 	for name in $(ECO2_SIGNOFF_NAMES); do \
 		signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name || status=1; \

@@ -706,7 +706,9 @@ flops must be in a chain and those outputs must drive a load, while every other 
 ECO 2 took spares alone for ``TS_CODE`` bit 19 (*ECO 2: the sensor's alarm in TS_CODE*). With the
 register table access mends its gates sit on timed paths of the lanes' header stages, 25 um and more
 from the nearest group, so they are new cells placed in the room of fill cells beside the pins they
-serve, while its registers still take spare flops (*ECO 2: the register table access mends*).
+serve, while its registers still take spare flops. Where a changed path stays under the stage's setup
+aim of 24 ps at SS, a hold buffer of the base on it is taken out if hold at FF keeps its margin
+without it; one is (*ECO 2: the register table access mends*).
 
 ``make spare-check`` (``scripts/check_spares.py``) counts the spare cells of the final layout by kind
 and group against the table above, and checks their ties, open outputs, clocks, fixed places and

@@ -91,8 +91,11 @@ NOR, AND-OR-invert, OR-AND-invert, XOR and XNOR gates, inverters, two buffers an
   ``clk_ts``), so they count as clock sinks and in clock power (about 0.37 mW at TT for all spare cells, an estimate).
   They are in no scan chain, so scan patterns and the chain lengths are unchanged.
 * Every standard-cell area lies within 27.9 um of a group, and none sits in the sensor's keep-out.
-* Release 2.2, not yet released, takes nine spare flops for its new registers and places its gates as new cells
-  beside the paths they change, so it changes every mask, not only metal and vias.
+* Release 2.2, not yet released, takes nine spare flops for its new registers, places its gates as new cells
+  beside the paths they change and takes out one hold buffer. A geometric XOR of its GDS with release 2.1's
+  (``make eco2-masks`` on the layout ``mends-13``) finds differences on 21 layers: GCut, Active, LIG, LISD, SDT,
+  SLVT, LVT, V0, M1 to M7 and V1 to V6. Well, fin, gate, N and P select, V7, M8, V8, M9, the boundary and the pin
+  and label layers are unchanged.
 
 Threshold alarm
 ---------------

@@ -117,10 +117,31 @@ the stage's extraction, with the worst slack of the whole layout:
      - every far-read base net tapped again, by a BUFx6f
      - -2.4 ps
      - 0
+   * - ``mends-13``
+     - a hold buffer of the base out of the one new path under the stage's 24 ps aim; the new registers' output
+       inverters and buffers beside their flops; the patch's gates mapped to SLVT cells
+     - +13.6 ps (a base path); worst new path +26.6 ps
+     - 0
 
 Two trials from ``mends-11`` were worse and were not taken: the OR gate of a far cluster placed at its net's
 driver (-11.2 ps) and a NAND of a complement that the base makes beside the pins (-46.9 ps, since that complement
 comes from an INVx1).
+
+From ``mends-12`` three trials read the complement of a substituted net where the base makes it as the input of the
+inverter that drives the net, with one NAND2x2 or NOR2x2 (SLVT) in place of that inverter and the OR or AND. None was
+taken. With the register's output buffered a second time for the NAND, lane 3's ``table_wait`` drove 28 fF to two
+buffers far apart (-94.4 ps). With the NAND's register input through its own inverter, the complement's OR3x2 drove
+the long wire to the NAND beside the pins (-13.3 ps). With the NAND at the inverter's place it drove that wire
+itself, 14.5 fF, in 62 ps (-16.0 ps).
+
+``mends-13`` keeps the OR gates of ``mends-12`` and changes three things. The one new path under the aim, lane 5's
+response read into its decoder address, passed three hold buffers of the base that were placed for that address
+pin's hold at FF; the stage takes out one (``hold25035``, HB1xp67, 37.4 ps at SS), since hold at FF at the pin was
+51.1 ps on the stage's global-route wires and 50.7 ps on its extraction afterwards. The rule is general: a moved
+pin's path under the aim gives up its hold buffers, the slowest first, while the end's hold at FF less the
+buffer's delay at SS stays at the 10 ps margin. The new registers' output inverters and buffers now sit beside
+their flops, so that a flop's QN drives a short wire (``decoder_write_held`` into ``state[0]``: +12.4 to +26.3 ps),
+and the patch's gates are mapped to SLVT cells (the cone into ``decoder_write_held``: +14.1 to over the aim).
 
 Sign-off runs of the 666 ps configuration found two faults of the stage, each mended in the next layout. On
 ``mends-10`` the grid check failed on 196 supply pins of the new cells (``fail pins: 196 supply pins are on no net of
@@ -131,19 +152,26 @@ AND3 gates with 0.398 ns at SS (``fail slew/func/SS: 5 pins over; worst eco2_cel
 ``mends-12`` taps every such net again, now with a BUFx6f, and its timing on the stage's extraction is that of
 ``mends-11``.
 
-``mends-12`` is the layout of record: 108 new cells (45 taps, 16 OR2x6 on the substituted nets and the tag-way read
-enables, 2 AND2x4, 7 inverters and 2 buffers of the new registers' outputs, and 36 gates of the registers' cones), 9
-spare flops renamed to their registers, 6 spare hold buffers, 31 pins moved and 2,418 fill cells replaced around the
-new cells, 0 router markers, hold WNS +8.4 ps. On the stage's own extraction the worst path runs through lane 5's
-substituted net into its decoder address (``addr_in[7]``, -2.4 ps at 666 ps): its base slack was 25.1 ps, and the OR
-gate costs about 27 ps. The abstract equals release 2.1's, so the pins are unchanged.
+``mends-12`` was the layout of record until ``mends-13``: 108 new cells, 2,418 fill cells replaced, hold WNS +8.4 ps,
+and on the stage's own extraction its worst path ran through lane 5's substituted net into its decoder address
+(``addr_in[7]``, -2.4 ps at 666 ps), whose base slack was 25.1 ps and whose OR gate costs about 27 ps.
 
-Because the new cells take the room of fill cells, release 2.2's layout changes every mask, not only metal and vias.
+``mends-13`` is the layout of record: 95 new cells (39 taps, 16 OR2x6 on the substituted nets and the tag-way read
+enables, 2 AND2x4, 7 inverters and 2 buffers of the new registers' outputs, and 29 SLVT gates of the registers'
+cones), 9 spare flops renamed to their registers, 6 spare hold buffers, one hold buffer of the base taken out, 31 pins
+moved and 2,147 fill cells replaced around the new cells, 0 router markers. On the stage's extraction at 666 ps setup
+WNS is +13.6 ps on a path of the base and hold WNS +8.5 ps; the worst new path is lane 3's response read into its
+decoder address (+26.6 ps). The abstract equals release 2.1's, so the pins are unchanged.
+
+Because the new cells take the room of fill cells, release 2.2's layout changes base layers too. A geometric XOR of
+its GDS with release 2.1's (``make eco2-masks``, 5.5 minutes) finds differences on 21 layers: GCut, Active, LIG, LISD,
+SDT, SLVT, LVT, V0, M1 to M7 and V1 to V6 (412 differences on GCut, 5,694 on M2, 1,078 on M7). Well, fin, gate, N and
+P select, V7, M8, V8, M9, the boundary and the pin and label layers are unchanged.
 
 Checks
 ------
 
-.. list-table:: Own checks on ``mends-12``
+.. list-table:: Own checks on ``mends-13``
    :header-rows: 1
 
    * - Check
@@ -157,13 +185,19 @@ Checks
      - 16 of 16 chains shift
    * - ``make eco2-check``
      - pass, and each bad input fails
+   * - ``make eco2-paths``
+     - every new path met at SS and FF in both modes on the stage's extraction; worst setup +26.6 ps (func, SS),
+       worst hold +11.1 ps (FF, the scan input of ``sensor_alarm_registered``)
+   * - ``make eco2-faults``
+     - each ECO fault caught: ``fault_bit19_bit17`` by 3, ``fault_table_mends_removed`` by 2,
+       ``fault_table_wait_never`` by 1 of 12 runs
    * - ``make eco2-wires``
      - not applicable: the router moves neighbours' wires around the new cells, so untouched nets are not held
 
 Sign-off
 --------
 
-Run ``eco2fast-3`` is ``signoff run signoff/greenshank_pau_eco2_fast.toml`` on ``mends-12`` (77 minutes). Every check
+The first two runs below are on ``mends-12``. Run ``eco2fast-3`` is ``signoff run signoff/greenshank_pau_eco2_fast.toml`` on ``mends-12`` (77 minutes). Every check
 passed but ``record``, which needs a run with ``--record``; its row stands in ``signoff/pending``::
 
     PASS  frozen       11 of 11 items passed, 327 s
@@ -192,3 +226,35 @@ SRAM and sensor figures and are estimates. The goals counted 117 cells added, 9 
 nets rerouted.
 
 Run ``eco2-record``, ``signoff run signoff/greenshank_pau_eco2.toml --record`` on ``mends-12`` (84 minutes), ended in ``SIGNOFF PASS greenshank_pau_eco2: 31 passed; not applicable: antenna, levels, record``: setup +45.8 ps at SS, hold +8.2 ps at FF, 568 mW, drop 1.43% and 0.36% on ``VDDA_TS``, with its figures written to ``runs/signoff.csv``.
+
+Run ``eco2fast-4``, ``signoff run signoff/greenshank_pau_eco2_fast.toml --record`` on ``mends-13`` (75 minutes), passed
+31 checks and wrote its 18 figures to ``runs/signoff.csv``. It failed only ``record``, on the row that
+``signoff/pending`` still held for the missing record (``fail pending/*: nothing fails under the pending row
+greenshank_pau_eco2_fast:record: remove the row``); the row is gone and ``signoff/pending`` is empty::
+
+    PASS  frozen       11 of 11 items passed, 248 s
+    PASS  equiv        6 of 6 items passed, 257 s
+    PASS  grid         9 of 9 items passed, 578 s
+    PASS  crossings    7 of 7 items passed, 631 s
+    PASS  lvs          7 of 7 items passed, 636 s
+    PASS  bench        17 of 17 items passed, 721 s
+    PASS  electrical   13 of 13 items passed, 853 s
+    PASS  slack        36 of 36 items passed, 856 s
+    PASS  gatesim      24 of 24 items passed, 1254 s
+    PASS  drc          3 of 3 items passed, 1274 s
+    PASS  ir           3 of 3 items passed, 1750 s
+    PASS  routing      6 of 6 items passed, 1794 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 1263 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row greenshank_pau_eco2_fast:record: remove the row
+            note: 18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL greenshank_pau_eco2_fast (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+On sign-off's extraction setup slack is +18.7 ps at SS, on an input path of the base (``fab_req_data[504]``), and
+the worst of the 50 endpoints of the new paths that ``make eco2-paths`` times is lane 3's decoder address at +22.2 ps
+(from its header queue's write pointer); hold is +8.3 ps at FF, and +57.4 ps
+at lane 5's decoder address after its hold buffer left. The plan's 13 ps of setup at SS is met. Power is 593 mW at TT
+with the workload's activity, and the worst static drop 1.42% on ``VDD``, 1.49% on ``VSS`` and 0.36% on ``VDDA_TS``
+(``scripts/check_ir.py``); both rest on the specification's SRAM and sensor figures and are estimates. The goals
+counted 104 cells added, 10 removed, none resized or moved and 261 nets rerouted.

@@ -96,3 +96,8 @@ eco2fast-2,2026-12-25,57acc55,sign-off,,,,,,58941,"signoff run greenshank_pau_ec
 mends-12,2026-12-25,d3b7b36,ECO,-2.4,,8.4,,0,58941,"every far-read base net tapped by a BUFx6f: 108 new cells, 9 spare flops, 2418 fill cells replaced, 281 nets rerouted (sign-off's count); the layout of record"
 eco2fast-3,2026-12-25,d3b7b36,sign-off,2.8,,8.2,,0,58941,"signoff run greenshank_pau_eco2_fast on mends-12: 31 passed, failed only record (no --record row yet); 593 mW; drop 1.49%, VDDA_TS 0.36%; 77 minutes"
 eco2-record,2026-12-25,3e2892f,sign-off,45.8,,8.2,,0,58941,"signoff run greenshank_pau_eco2 --record on mends-12: SIGNOFF PASS (31 passed); 568 mW; drop 1.43%, VDDA_TS 0.36%; wrote its rows in runs/signoff.csv"
+mends-13a,2026-12-25,,ECO,-94.4,,8.4,,0,58941,"trial from mends-12: NAND2x2 of the complement at the substituted pins with the register's output buffered twice; lane 3's table_wait drove 28 fF; not taken"
+mends-13b,2026-12-25,,ECO,-13.3,,8.3,,0,58941,"trial: the NAND's register input through its own inverter; the complement's OR3x2 drove the long wire; not taken"
+mends-13c,2026-12-25,,ECO,-16.0,,8.4,,0,58941,"trial: the NAND at the place of the base inverter it stands for, driving 14.5 fF in 62 ps; not taken"
+mends-13,2026-12-25,6023426,ECO,13.6,,8.5,,0,58941,"OR gates of mends-12; hold25035 taken out of lane 5's decoder address path (hold at FF 50.7 ps after); register output buffers beside their flops; patch mapped to SLVT: 95 new cells, 2147 fill cells replaced, worst new path +26.6 ps, 261 nets rerouted (sign-off's count); the layout of record"
+eco2fast-4,2026-12-25,6023426,sign-off,18.7,,8.3,,0,58941,"signoff run greenshank_pau_eco2_fast --record on mends-13: 31 passed, failed only record on the stale pending row for the missing record (removed); wrote its rows in runs/signoff.csv; 593 mW; drop 1.42% VDD, 1.49% VSS, 0.36% VDDA_TS; 75 minutes"

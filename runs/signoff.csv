@@ -35,6 +35,24 @@ greenshank_pau_eco2,setup_slack_ns,0.045771
 greenshank_pau_eco2,synth_cells,73065
 greenshank_pau_eco2,timed_endpoints,139209
 greenshank_pau_eco2,wire_length_um,1.10693e+06
+greenshank_pau_eco2_fast,bench_first_request_cycles,10
+greenshank_pau_eco2_fast,bench_lines_per_cycle,0.999
+greenshank_pau_eco2_fast,bench_lines_per_cycle_four_lanes,0.995
+greenshank_pau_eco2_fast,bench_window_from_ns,4873
+greenshank_pau_eco2_fast,bench_window_to_ns,6575
+greenshank_pau_eco2_fast,cell_area_um2,15844.9
+greenshank_pau_eco2_fast,core_area_um2,58941.1
+greenshank_pau_eco2_fast,die_area_um2,58941.1
+greenshank_pau_eco2_fast,excepted_endpoints,52258
+greenshank_pau_eco2_fast,exceptions,17
+greenshank_pau_eco2_fast,hold_slack_ns,0.008292
+greenshank_pau_eco2_fast,max_delays_ns,55.666
+greenshank_pau_eco2_fast,period_ns,0.666
+greenshank_pau_eco2_fast,power_mw,593.049
+greenshank_pau_eco2_fast,setup_slack_ns,0.018716
+greenshank_pau_eco2_fast,synth_cells,73065
+greenshank_pau_eco2_fast,timed_endpoints,139209
+greenshank_pau_eco2_fast,wire_length_um,1.10657e+06
 greenshank_pau_fast,bench_first_request_cycles,10
 greenshank_pau_fast,bench_lines_per_cycle,0.999
 greenshank_pau_fast,bench_lines_per_cycle_four_lanes,0.995

@@ -72,6 +72,14 @@ eco2-fault: $(ECO2_SOURCES)/patched $(ECO2_FAULT_PATCH) $(MACRO_MODELS) $(ECO2_D
 	echo "runs failing on the fault: $$caught of $(ECO2_RUN_COUNT)"; \
 	[ $$caught -gt 0 ]
 
+# Every fault of the ECO in turn
+ECO2_FAULT_PATCHES := $(sort $(wildcard eco/eco2/fault_*.patch))
+.PHONY: eco2-faults
+eco2-faults:
+	for patch in $(ECO2_FAULT_PATCHES); do \
+		$(MAKE) --no-print-directory eco2-fault ECO2_FAULT_PATCH=$$patch || { echo "not caught: $$patch"; exit 1; }; \
+	done
+
 # Four-state reset check on the changed RTL
 eco2-reset-x: $(ECO2_SOURCES)/patched
 	$(MAKE) reset-x RTL_FILES="$(ECO2_RTL_FILES)" RESET_X_DIR=$(ECO2)/reset_x
@@ -239,6 +247,16 @@ ECO2_LAYOUT = PNR_DIR=$(ECO2_PNR) HANDOFF_DIR=$(ECO2_HANDOFF) ECO2_BASE=$(ECO2_B
 .PHONY: eco2-handoff eco2-handoff-commit eco2-checks
 eco2-handoff: $(ECO2_PNR)/final.gds $(ECO2_PNR)/final.odb $(ECO2_PNR)/final.def
 	$(MAKE) handoff $(ECO2_LAYOUT)
+
+# Layers that differ from release 2.1's GDS, by a geometric XOR of the two files in hierarchical
+# mode. The XOR exits with 1 when the files differ, so a run counts only when its summary or its
+# 'No differences found' is there.
+.PHONY: eco2-masks
+eco2-masks: $(ECO2_PNR)/final.gds $(ECO2_BASE)/final.gds
+	strmxor -u -n $(PNR_THREADS) $(ECO2_BASE)/final.gds $(ECO2_PNR)/final.gds > $(ECO2)/masks.txt 2>&1; \
+		status=$$?; [ $$status -le 1 ] && grep -q -e '^Result summary' -e '^No differences found' $(ECO2)/masks.txt || \
+		{ tail -20 $(ECO2)/masks.txt; echo "the XOR ended with $$status and no summary"; exit 1; }
+	sed -n '/^Result summary/,$$p; /^No differences found/p' $(ECO2)/masks.txt
 
 # The ECO's timing views are renewed in handoff/eco2/ only by hand, after a change of the ECO layout
 # Only the timing views differ from release 2.1's, so only they are committed apart.

@@ -71,7 +71,7 @@ Release 2.1 is commit 919d519, signed off under both grades. Run `release-6`, `m
 on that commit in a fresh clone with an empty build folder and the lock folder beside it, rebuilt every stage (final
 DEF equal to `spares-9`'s), passed every own check and ended in `SIGNOFF PASS greenshank_pau: 31 passed` and `SIGNOFF
 PASS greenshank_pau_fast: 31 passed`, lock included, after the record runs `record-709-c` and `record-666-c`. Later
-commits change only ECO 2's files, the checks' option for spares that an ECO used, and documents.
+commits change only ECO 2's files and targets, CI, the checks' option for spares that an ECO used, and documents.
 
 Closed: the specification at six lanes with the threshold alarm and both speed grades, the review tables (with the
 spare-cell findings and the reviews of ECO 2's changes), the protocol models, the RTL at full size, the locked testbench
@@ -85,17 +85,25 @@ reservation, the keep-out, the sensor interface and the sensor-supply drop.
 
 Open and known weaknesses:
 
-- Release 2.2 (ECO 2) is open. It makes `TS_CODE` bit 19 read the sensor's own alarm and mends two faults of the
-  register port: a table access now waits one `clk_core` cycle at most behind a lane's header reads, and a `DECODER`
-  write that a register-port reset abandons reaches every lane's copy. The RTL and testbench patches, faults and
-  stage are in `eco/eco2/`. `make eco2-bench` passes 12 of 12 runs, and the mends' cases in the `registers` and
-  `reset_cfg` runs fail on the patch without them. `make eco2` builds the layout on release 2.1's: the patch's 108
-  gates and taps are new cells placed in the room of fill cells, its 9 registers take spare flops, and the router
-  finishes the touched nets on the whole layout, so release 2.2 changes every mask. On spare gates alone setup missed
-  by 741 ps at 666 ps. On the stage's extraction at 666 ps setup WNS is -2.4 ps (one lane 5 decoder address path) and
-  hold +8.4 ps; the layout is proved equal to the patched RTL in two steps, shifts all 16 chains, and its abstract
-  equals release 2.1's ([ECO 2: the register table access mends](runs/eco2_mends.rst)). The 666 ps configuration's sign-off run `eco2fast-3`, made without `--record`, passed 31 checks and failed only `record`, which `signoff/pending` lists: setup +2.8 ps at SS on sign-off's extraction (below the plan's 13 ps), hold +8.2 ps, 593 mW, drop 1.49% and 0.36% on `VDDA_TS`. The 709 ps configuration is signed off: run `eco2-record`, `signoff run signoff/greenshank_pau_eco2.toml --record` on `mends-12` (84 minutes), ended in `SIGNOFF PASS greenshank_pau_eco2: 31 passed; not applicable: antenna, levels, record`: setup +45.8 ps at SS, hold +8.2 ps at FF, 568 mW, drop 1.43% and 0.36% on `VDDA_TS`, with its figures written to `runs/signoff.csv`. The metal-only
-  stage of ECO 2 alone runs at commit 73e10fe ([ECO 2: the sensor's alarm in TS_CODE](runs/eco2.rst)).
+- Release 2.2 (ECO 2) is open: its layout passes every sign-off check at 666 ps, and the release run is still to be
+  made. It makes `TS_CODE` bit 19 read the sensor's own alarm and mends two faults of the register port: a table
+  access now waits one `clk_core` cycle at most behind a lane's header reads, and a `DECODER` write that a
+  register-port reset abandons reaches every lane's copy. The RTL and testbench patches, faults and stage are in
+  `eco/eco2/`. `make eco2-bench` passes 12 of 12 runs, and the mends' cases in the `registers` and `reset_cfg` runs
+  fail on the patch without them. `make eco2` builds the layout `mends-13` on release 2.1's: the patch's 95 gates and
+  taps are new cells placed in the room of fill cells, its 9 registers take spare flops, one hold buffer of the base
+  leaves a path that the patch lengthens, and the router finishes the touched nets on the whole layout, so 21 layers
+  differ from release 2.1's GDS, base layers among them (`make eco2-masks`, listed in the integration notes). On spare
+  gates alone setup missed by 741 ps at 666 ps. On the stage's extraction at 666 ps setup WNS is +13.6 ps (a base
+  path; the worst new path +26.6 ps) and hold +8.5 ps; the layout is proved equal to the patched RTL in two steps,
+  shifts all 16 chains, and its abstract equals release 2.1's ([ECO 2: the register table access
+  mends](runs/eco2_mends.rst)). Run `eco2fast-4`, `signoff run signoff/greenshank_pau_eco2_fast.toml --record` on
+  `mends-13`, passed 31 checks and wrote its record rows; it failed only `record`, on the `signoff/pending` row for
+  the record that it was making, now removed: setup +18.7 ps at SS (a base input path; the plan's 13 ps is met),
+  hold +8.3 ps at FF, 593 mW, drop 1.42% on `VDD`, 1.49% on `VSS`, 0.36% on `VDDA_TS`. The 709 ps configuration was
+  signed off on the earlier layout `mends-12` (run `eco2-record`, SIGNOFF PASS); its run on `mends-13` is to follow.
+  The metal-only stage of ECO 2 alone runs at commit 73e10fe ([ECO 2: the sensor's alarm in
+  TS_CODE](runs/eco2.rst)).
 - The held `DECODER` write has no fault of its own that a run catches: with the wait bounded, no port sequence cuts a
   write short, so its fault removes both mends. A core reset during a held write can still leave the copies
   different, which the interface document states.
@@ -174,14 +182,15 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make check` | Floorplan and scan targets on the final layout |
 | `make spare-check`, `make spare-power` | Spare cells against the floorplan document's table, and a copy with one removed; their power at TT |
 | `make extraction-gap` | Setup slack endpoint by endpoint on the flow's and sign-off's extraction, after a sign-off run of the 666 ps grade |
-| `make eco2-bench`, `make eco2-fault`, `make eco2-reset-x` | ECO 2's patched testbench on the patched RTL, on a fault (`ECO2_FAULT_PATCH`), and the four-state reset check of the patched RTL |
+| `make eco2-bench`, `make eco2-fault`, `make eco2-faults`, `make eco2-reset-x` | ECO 2's patched testbench on the patched RTL, on one fault (`ECO2_FAULT_PATCH`) or on each fault in turn, and the four-state reset check of the patched RTL |
 | `make eco2`, `make eco2-handoff` | ECO 2 on the final layout (`ECO2_CELLS=placed`, the default, or `spare`), and its hand-off views in `build/eco2/handoff/` |
 | `make eco2-cone-equiv`, `make eco2-equiv`, `make eco2-scan`, `make eco2-check`, `make eco2-paths` | ECO 2's cones and layout against the ECO netlist and the patched RTL, with their bad copies, scan shift, floorplan and spare checks, and setup and hold of every new path |
+| `make eco2-masks` | Layers of ECO 2's GDS that differ from the final layout's, by a geometric XOR (about six minutes) |
 | `make eco2-signoff` | ECO 2 from the final layout with all its checks and the sign-off runs of both ECO configurations |
 | `make model` | Protocol models (outside CI, about five minutes) |
 | `make signoff` | Every stage from a clean build, the own checks, the hand-off views and the sign-off runs of both grades (`SIGNOFF_FLAGS=--record` or `--release`), then `make eco2-signoff` |
 
 The test command, which CI runs, is `bash .ci/run`: the function checks, synthesis and the flow at full size at 666 ps
 through the spare cells, detailed routing and the ECO stage, the own checks and their bad inputs, the hand-off views, the early
-sign-off run and the equivalence of both netlists with the RTL. CI does not yet run ECO 2. `make signoff` takes about
-five and a half hours, half of it ECO 2's.
+sign-off run and the equivalence of both netlists with the RTL, then ECO 2 on that layout with its own checks (not its
+sign-off runs or `make eco2-masks`). `make signoff` takes about five and a half hours, half of it ECO 2's.
