@@ -258,3 +258,21 @@ at lane 5's decoder address after its hold buffer left. The plan's 13 ps of setu
 with the workload's activity, and the worst static drop 1.42% on ``VDD``, 1.49% on ``VSS`` and 0.36% on ``VDDA_TS``
 (``scripts/check_ir.py``); both rest on the specification's SRAM and sensor figures and are estimates. The goals
 counted 104 cells added, 10 removed, none resized or moved and 261 nets rerouted.
+
+Run ``eco2-record-2``, ``signoff run signoff/greenshank_pau_eco2.toml --record`` on ``mends-13`` (88 minutes), ended in
+``SIGNOFF PASS greenshank_pau_eco2: 31 passed; not applicable: antenna, levels, record`` and renewed its record rows:
+setup +61.7 ps at SS (+138.9 at TT, +173.5 at FF), hold +8.3 ps at FF, scan shift setup +473.1 ps at SS, 568 mW, drop
+1.36% on ``VDD``, 1.43% on ``VSS`` and 0.36% on ``VDDA_TS``, and the same goals as ``eco2fast-4``::
+
+    PASS  frozen       11 of 11 items passed, 388 s
+    PASS  equiv        6 of 6 items passed, 336 s
+    PASS  crossings    7 of 7 items passed, 763 s
+    PASS  bench        17 of 17 items passed, 890 s
+    PASS  lvs          7 of 7 items passed, 1126 s
+    PASS  slack        36 of 36 items passed, 1297 s
+    PASS  drc          3 of 3 items passed, 1547 s
+    PASS  ir           3 of 3 items passed, 2110 s
+    PASS  routing      6 of 6 items passed, 2293 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 1324 s
+    SIGNOFF PASS greenshank_pau_eco2: 31 passed; not applicable: antenna, levels, record

@@ -22,19 +22,19 @@ greenshank_pau_eco2,bench_lines_per_cycle,0.999
 greenshank_pau_eco2,bench_lines_per_cycle_four_lanes,0.995
 greenshank_pau_eco2,bench_window_from_ns,4873
 greenshank_pau_eco2,bench_window_to_ns,6575
-greenshank_pau_eco2,cell_area_um2,15846.3
+greenshank_pau_eco2,cell_area_um2,15844.9
 greenshank_pau_eco2,core_area_um2,58941.1
 greenshank_pau_eco2,die_area_um2,58941.1
 greenshank_pau_eco2,excepted_endpoints,52258
 greenshank_pau_eco2,exceptions,17
-greenshank_pau_eco2,hold_slack_ns,0.008242
+greenshank_pau_eco2,hold_slack_ns,0.008292
 greenshank_pau_eco2,max_delays_ns,55.709
 greenshank_pau_eco2,period_ns,0.709
-greenshank_pau_eco2,power_mw,568.182
-greenshank_pau_eco2,setup_slack_ns,0.045771
+greenshank_pau_eco2,power_mw,568.18
+greenshank_pau_eco2,setup_slack_ns,0.061716
 greenshank_pau_eco2,synth_cells,73065
 greenshank_pau_eco2,timed_endpoints,139209
-greenshank_pau_eco2,wire_length_um,1.10693e+06
+greenshank_pau_eco2,wire_length_um,1.10657e+06
 greenshank_pau_eco2_fast,bench_first_request_cycles,10
 greenshank_pau_eco2_fast,bench_lines_per_cycle,0.999
 greenshank_pau_eco2_fast,bench_lines_per_cycle_four_lanes,0.995
