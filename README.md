@@ -195,4 +195,5 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 The test command, which CI runs, is `bash .ci/run`: the function checks, synthesis and the flow at full size at 666 ps
 through the spare cells, detailed routing and the ECO stage, the own checks and their bad inputs, the hand-off views, the early
 sign-off run and the equivalence of both netlists with the RTL, then ECO 2 on that layout with its own checks (not its
-sign-off runs or `make eco2-masks`). `make signoff` takes about five and a half hours, half of it ECO 2's.
+sign-off runs or `make eco2-masks`): 33 steps in 31 minutes in a fresh clone (run `ci-dry-1`, beside a sign-off run).
+`make signoff` takes about five and three quarter hours, half of it ECO 2's.
