@@ -276,3 +276,13 @@ setup +61.7 ps at SS (+138.9 at TT, +173.5 at FF), hold +8.3 ps at FF, scan shif
     PASS  goals        9 of 9 items passed, 0 s
     PASS  faults       7 of 7 items passed, 1324 s
     SIGNOFF PASS greenshank_pau_eco2: 31 passed; not applicable: antenna, levels, record
+
+Run ``eco2fast-5``, ``signoff run signoff/greenshank_pau_eco2_fast.toml`` on ``mends-13`` with ``signoff/pending``
+empty (93 minutes, beside a CI run for its first quarter hour), ended in ``SIGNOFF PASS greenshank_pau_eco2_fast: 32
+passed; not applicable: antenna, levels``, its record included (20 of 20 figures within their bounds of the rows that
+``eco2fast-4`` wrote). Its figures equal ``eco2fast-4``'s: setup +18.7 ps at SS (+95.9 at TT, +130.5 at FF), hold
++8.3 ps at FF, 593 mW, drop 1.42% on ``VDD``, 1.49% on ``VSS`` and 0.36% on ``VDDA_TS``::
+
+    PASS  faults       7 of 7 items passed, 1319 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS greenshank_pau_eco2_fast: 32 passed; not applicable: antenna, levels

@@ -103,3 +103,4 @@ mends-13,2026-12-25,6023426,ECO,13.6,,8.5,,0,58941,"OR gates of mends-12; hold25
 eco2fast-4,2026-12-25,6023426,sign-off,18.7,,8.3,,0,58941,"signoff run greenshank_pau_eco2_fast --record on mends-13: 31 passed, failed only record on the stale pending row for the missing record (removed); wrote its rows in runs/signoff.csv; 593 mW; drop 1.42% VDD, 1.49% VSS, 0.36% VDDA_TS; 75 minutes"
 eco2-record-2,2026-12-25,05d34b5,sign-off,61.7,,8.3,,0,58941,"signoff run greenshank_pau_eco2 --record on mends-13: SIGNOFF PASS (31 passed); 568 mW; drop 1.36% VDD, 1.43% VSS, 0.36% VDDA_TS; renewed its rows in runs/signoff.csv; 88 minutes"
 ci-dry-1,2026-12-25,a08e170,CI,13.6,,8.5,,0,58941,"HOME= bash .ci/run in a fresh clone: 33 passed, 0 failed in 31 minutes beside a sign-off run; base and ECO 2 final DEF equal to the working build's (mends-13)"
+eco2fast-5,2026-12-25,4de2877,sign-off,18.7,,8.3,,0,58941,"signoff run greenshank_pau_eco2_fast on mends-13 with signoff/pending empty: SIGNOFF PASS (32 passed, record included); 593 mW; drop 1.42% VDD, 1.49% VSS, 0.36% VDDA_TS; 93 minutes"

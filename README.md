@@ -85,8 +85,7 @@ reservation, the keep-out, the sensor interface and the sensor-supply drop.
 
 Open and known weaknesses:
 
-- Release 2.2 (ECO 2) is open: its layout is signed off at 709 ps and passes every sign-off check at 666 ps, and
-  the release run is still to be made. It makes `TS_CODE` bit 19 read the sensor's own alarm and mends two faults of the register port: a table
+- Release 2.2 (ECO 2) is open: its layout is signed off at both grades, and its release run is still to be made. It makes `TS_CODE` bit 19 read the sensor's own alarm and mends two faults of the register port: a table
   access now waits one `clk_core` cycle at most behind a lane's header reads, and a `DECODER` write that a
   register-port reset abandons reaches every lane's copy. The RTL and testbench patches, faults and stage are in
   `eco/eco2/`. `make eco2-bench` passes 12 of 12 runs, and the mends' cases in the `registers` and `reset_cfg` runs
@@ -100,7 +99,8 @@ Open and known weaknesses:
   mends](runs/eco2_mends.rst)). Run `eco2fast-4`, `signoff run signoff/greenshank_pau_eco2_fast.toml --record` on
   `mends-13`, passed 31 checks and wrote its record rows; it failed only `record`, on the `signoff/pending` row for
   the record that it was making, now removed: setup +18.7 ps at SS (a base input path; the plan's 13 ps is met),
-  hold +8.3 ps at FF, 593 mW, drop 1.42% on `VDD`, 1.49% on `VSS`, 0.36% on `VDDA_TS`. Run `eco2-record-2`,
+  hold +8.3 ps at FF, 593 mW, drop 1.42% on `VDD`, 1.49% on `VSS`, 0.36% on `VDDA_TS`. The next run of it, `eco2fast-5` (commit 4de2877), ended in
+  `SIGNOFF PASS greenshank_pau_eco2_fast: 32 passed`, record included, with the same figures. Run `eco2-record-2`,
   `signoff run signoff/greenshank_pau_eco2.toml --record` on `mends-13`, ended in `SIGNOFF PASS greenshank_pau_eco2:
   31 passed`: setup +61.7 ps at SS, hold +8.3 ps at FF, 568 mW, drop 1.36% on `VDD`, 1.43% on `VSS`, 0.36% on
   `VDDA_TS`.
