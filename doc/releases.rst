@@ -14,7 +14,7 @@ The run records named here are in ``runs/``, and the whole sign-off summaries of
      - Release runs
    * - 2.1
      - 919d519
-     - release 2.0 with 56 spare cell groups in its base layers
+     - release 2.0 with 56 spare cell groups in its base layers; has the two register-port faults below
      - ``release-6``
    * - 2.0
      - b76311c
@@ -28,6 +28,26 @@ The run records named here are in ``runs/``, and the whole sign-off summaries of
      - 573554f
      - the specification at six lanes
      - ``release-1``
+
+Release 2.1
+-----------
+
+Release 2.1 is commit 919d519: release 2.0 with 56 groups of spare cells in its base layers (run record *Release
+2.1: spare cells*). Its run ``release-6`` is ``make signoff SIGNOFF_FLAGS=--release`` from an empty build, which gave
+SIGNOFF PASS for both configurations. Release 2.1 builds from its own commit: ``git checkout 919d519`` and ``make
+signoff``.
+
+Release 2.1 has two faults of the register port:
+
+- A register access to a lane's ``PERMISSION`` or ``DECODER`` table waits for a cycle in which the lane's header stage
+  does not read that table. A lane that reads it in every cycle (failing requests offered at every edge, or line reads
+  held behind ``mem_req_ready`` at 0) keeps the access waiting without bound, and the whole register port with it.
+- A register-port reset during a ``DECODER`` high-word write can leave the entry written in some lanes' copies and not
+  in others. Software cannot see the difference, and the sources of a lane with the old copy keep a segment that was
+  revoked or moved.
+
+Release 2.0 has the same RTL (frozen at c500424) and the same two faults. Releases 1.0 and 1.1 were not examined for
+them.
 
 Release 2.0
 -----------

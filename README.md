@@ -67,7 +67,11 @@ The block has six lanes (`LANES` = 6 in `rtl/pau_pkg.sv`, the one place that set
 2.0's, frozen at c500424. The outline stays frozen at 212.976 x 276.75 um (58,941 um²), which the locked limits hold as
 a goal.
 
-Release 2.1 is commit 919d519, signed off under both grades. Run `release-6`, `make signoff SIGNOFF_FLAGS=--release`
+Release 2.1 is commit 919d519, signed off under both grades. It has two faults of the register port, which release
+2.2 mends: a register access to a lane's `PERMISSION` or `DECODER` table can wait without bound, and the whole register
+port with it, while the lane's header stage reads that table in every cycle; and a register-port reset during a
+`DECODER` high-word write can leave one lane's copy of the entry behind the other lanes', which software cannot see, so
+that lane's sources keep a segment that was revoked or moved (*Release history*). Run `release-6`, `make signoff SIGNOFF_FLAGS=--release`
 on that commit in a fresh clone with an empty build folder and the lock folder beside it, rebuilt every stage (final
 DEF equal to `spares-9`'s), passed every own check and ended in `SIGNOFF PASS greenshank_pau: 31 passed` and `SIGNOFF
 PASS greenshank_pau_fast: 31 passed`, lock included, after the record runs `record-709-c` and `record-666-c`. Later
@@ -85,7 +89,8 @@ reservation, the keep-out, the sensor interface and the sensor-supply drop.
 
 Open and known weaknesses:
 
-- Release 2.2 (ECO 2) is open: its layout is signed off at both grades, and its release run is still to be made. It makes `TS_CODE` bit 19 read the sensor's own alarm and mends two faults of the register port: a table
+- Release 2.2 (ECO 2) is not signed off: the sign-off runs of both ECO configurations passed on its layout `mends-13`,
+  and the one `make signoff` run from a clean checkout that would sign it off has not ended yet. It makes `TS_CODE` bit 19 read the sensor's own alarm and mends two faults of the register port: a table
   access now waits one `clk_core` cycle at most behind a lane's header reads, and a `DECODER` write that a
   register-port reset abandons reaches every lane's copy. The RTL and testbench patches, faults and stage are in
   `eco/eco2/`. `make eco2-bench` passes 12 of 12 runs, and the mends' cases in the `registers` and `reset_cfg` runs
