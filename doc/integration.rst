@@ -25,15 +25,17 @@ so is the throughput of one 64-byte line per cycle.
    * - 1.41 GHz
      - 709 ps
      - 90 GB/s
-     - release 1.1, 2.0 or 2.1
+     - release 2.2 (earlier: 1.1, 2.0, 2.1)
    * - 1.5 GHz
      - 666 ps
      - 96 GB/s
-     - release 2.0 or 2.1
+     - release 2.2 (earlier: 2.0, 2.1)
 
 Release 2.0 is one layout, built at 666 ps and signed off at both periods. Release 2.1 is release 2.0 with spare
-cells (see *Spare cells*). Both are drop-ins for release 1.1, so the chip can take any of these GDS files with nothing
-changed on its side. These are the same in all three:
+cells (see *Spare cells*), and release 2.2 is release 2.1 with ECO 2: ``TS_CODE`` bit 19 and the mends of two faults of
+the register port, which releases 2.0 and 2.1 have (*Release history*). All three are drop-ins for release 1.1, so the
+chip can take any of these GDS files with nothing changed on its side; release 2.2 is the one to take. These are the
+same in all four:
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +78,12 @@ Release 2.1's layout, from sign-off's extraction (run ``record-666-c``), puts th
 318.2 ps at SS, 248.3 ps at TT and 211.4 ps at FF, and the port registers within 15.8 ps (SS) of it. At the workload it
 takes 593 mW at 666 ps, and the static drop on VDD and VSS is 1.42% and 1.49%, as for release 2.0.
 
+Release 2.2's layout, from sign-off's extraction (run ``release-7``), puts the mean ``clk_core`` insertion at
+318.4 ps at SS, 248.4 ps at TT and 211.4 ps at FF, and the port registers within 15.8 ps (SS) of it. At the workload it
+takes 568 mW at 709 ps and 593 mW at 666 ps, and the static drop on VDD and VSS is 1.36% and 1.43% at 709 ps and 1.42%
+and 1.49% at 666 ps. Its Liberty views differ from release 2.1's and are in ``handoff/eco2/``; its abstract is release
+2.1's.
+
 Spare cells
 -----------
 
@@ -91,9 +99,10 @@ NOR, AND-OR-invert, OR-AND-invert, XOR and XNOR gates, inverters, two buffers an
   ``clk_ts``), so they count as clock sinks and in clock power (about 0.37 mW at TT for all spare cells, an estimate).
   They are in no scan chain, so scan patterns and the chain lengths are unchanged.
 * Every standard-cell area lies within 27.9 um of a group, and none sits in the sensor's keep-out.
-* Release 2.2, not yet released, takes nine spare flops for its new registers, places its gates as new cells
-  beside the paths they change and takes out one hold buffer. A geometric XOR of its GDS with release 2.1's
-  (``make eco2-masks`` on the layout ``mends-13``) finds differences on 21 layers: GCut, Active, LIG, LISD, SDT,
+* Release 2.2 takes nine spare flops for its new registers (they then carry the registers' names and sit in the
+  scan chains) and six spare BUFx2 as hold buffers, places its 95 gates and taps as new cells in the room of fill
+  cells beside the paths they change, and takes out one hold buffer of the base. A geometric XOR of its GDS with
+  release 2.1's (``make eco2-masks``, run ``release-7``) finds differences on 21 layers: GCut, Active, LIG, LISD, SDT,
   SLVT, LVT, V0, M1 to M7 and V1 to V6. Well, fin, gate, N and P select, V7, M8, V8, M9, the boundary and the pin
   and label layers are unchanged.
 
@@ -339,8 +348,8 @@ bump feeds its net's M9 straps at four points under its pad. The grid stage writ
 
 The specification's static drop limits are 2.5% on ``VDD`` and ``VSS`` and 2% on ``VDDA_TS``, from the supply to the
 cells. The block's own part is measured from its bump feed points down to the cells, at the workload's power with 3 mW
-in each SRAM and 0.5 mW in the sensor, on release 2.1's layout at each grade (sign-off runs ``record-709-c`` and
-``record-666-c``). The chip's grid and package must keep their drop, from the supply to the block's bumps, within the
+in each SRAM and 0.5 mW in the sensor, on release 2.2's layout at each grade (sign-off runs of ``release-7``; release
+2.1's runs ``record-709-c`` and ``record-666-c`` gave the same figures). The chip's grid and package must keep their drop, from the supply to the block's bumps, within the
 rest:
 
 .. list-table::
@@ -348,9 +357,9 @@ rest:
 
    * - Net
      - Limit
-     - Block at 709 ps (``record-709-c``)
+     - Block at 709 ps (``release-7``)
      - Left for the chip at 709 ps
-     - Block at 666 ps (``record-666-c``)
+     - Block at 666 ps (``release-7``)
      - Left for the chip at 666 ps
    * - ``VDD``
      - 2.5%

@@ -12,13 +12,17 @@ The run records named here are in ``runs/``, and the whole sign-off summaries of
      - Commit
      - Content
      - Release runs
-   * - 2.1
+   * - 2.2 (current)
+     - 125f55a
+     - release 2.1 with ECO 2: ``TS_CODE`` bit 19 and the mends of the two register-port faults
+     - ``release-7``
+   * - 2.1 (superseded)
      - 919d519
      - release 2.0 with 56 spare cell groups in its base layers; has the two register-port faults below
      - ``release-6``
    * - 2.0
      - b76311c
-     - one layout at 666 ps, signed off at 709 ps and at the 1.5 GHz grade
+     - one layout at 666 ps, signed off at 709 ps and at the 1.5 GHz grade; has the same two register-port faults
      - ``release-4``, ``release-5``
    * - 1.1
      - b5fd733
@@ -29,10 +33,24 @@ The run records named here are in ``runs/``, and the whole sign-off summaries of
      - the specification at six lanes
      - ``release-1``
 
+Release 2.2
+-----------
+
+Release 2.2 is commit 125f55a: release 2.1's layout with ECO 2 (``eco/eco2/``, run records *ECO 2: the sensor's
+alarm in TS_CODE* and *ECO 2: the register table access mends*). ``TS_CODE`` bit 19 reads the sensor's own alarm, a
+register access to a lane's ``PERMISSION`` or ``DECODER`` table waits one ``clk_core`` cycle at most behind the lane's
+header reads, and a ``DECODER`` write that a register-port reset abandons reaches every lane's copy. Its layout is
+``mends-13`` (``make eco2``), and its configurations are ``signoff/greenshank_pau_eco2.toml`` (709 ps) and
+``signoff/greenshank_pau_eco2_fast.toml`` (666 ps), recorded in runs ``eco2-record-2`` and ``eco2fast-4``. Run
+``release-7`` is ``make signoff SIGNOFF_FLAGS=--release`` on that commit in a fresh clone beside the lock folder with
+an empty build folder: it rebuilt release 2.1 and ECO 2 on it and gave SIGNOFF PASS for all four configurations, with
+every own check passing. The summaries are in the run record *Release runs*. Release 2.2 builds from its own commit:
+``git checkout 125f55a`` and ``make signoff``; its hand-off views are in ``build/eco2/handoff/``.
+
 Release 2.1
 -----------
 
-Release 2.1 is commit 919d519: release 2.0 with 56 groups of spare cells in its base layers (run record *Release
+Release 2.1 is superseded by release 2.2. It is commit 919d519: release 2.0 with 56 groups of spare cells in its base layers (run record *Release
 2.1: spare cells*). Its run ``release-6`` is ``make signoff SIGNOFF_FLAGS=--release`` from an empty build, which gave
 SIGNOFF PASS for both configurations. Release 2.1 builds from its own commit: ``git checkout 919d519`` and ``make
 signoff``.

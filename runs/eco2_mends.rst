@@ -168,6 +168,12 @@ its GDS with release 2.1's (``make eco2-masks``, 5.5 minutes) finds differences 
 SDT, SLVT, LVT, V0, M1 to M7 and V1 to V6 (412 differences on GCut, 5,694 on M2, 1,078 on M7). Well, fin, gate, N and
 P select, V7, M8, V8, M9, the boundary and the pin and label layers are unchanged.
 
+The stage's form on spare gates alone stays in the tree, outside ``make signoff`` and CI. Run ``eco2-spare-1`` is
+``make eco2 ECO2_CELLS=spare`` at 8487b71 (the scripts of 125f55a) in a build folder of its own on release 2.1's final
+layout: 86 spare gates, 9 spare flops and 3 spare hold buffers used, no cell added, one hold buffer of the base taken
+out, 221 nets rerouted in the scratch session, 0 router markers, and on the stage's extraction at 666 ps setup WNS
+-517.3 ps and hold WNS +8.5 ps, in 2.6 minutes.
+
 Checks
 ------
 
@@ -193,6 +199,14 @@ Checks
        ``fault_table_wait_never`` by 1 of 12 runs
    * - ``make eco2-wires``
      - not applicable: the router moves neighbours' wires around the new cells, so untouched nets are not held
+   * - ``make sensor-timing`` with ``PNR_DIR`` at the ECO layout and ``eco2-record-2``'s extraction
+     - worst hold +17.1 ps at FF (``code``), +37.1 ps at SS (``done``); setup over 38 ns
+   * - ``make abstract-check``, ``make pin-check`` on the ECO layout's views
+     - 1,109 of 1,109 reserved M7 tracks open, 0 M7 shapes uncovered; 2,394 of 2,394 pins equal to release 1.1's;
+       the bad copies fail
+   * - ``make timing-abstract-check`` on the ECO layout's views
+     - 36 of 36 port groups within 15 ps (at most 0.9 ps by group, 4.4 ps by port); mean ``clk_core`` insertion on
+       the flow's extraction 317.5 ps at SS and 210.4 ps at FF
 
 Sign-off
 --------

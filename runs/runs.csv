@@ -104,3 +104,5 @@ eco2fast-4,2026-12-25,6023426,sign-off,18.7,,8.3,,0,58941,"signoff run greenshan
 eco2-record-2,2026-12-25,05d34b5,sign-off,61.7,,8.3,,0,58941,"signoff run greenshank_pau_eco2 --record on mends-13: SIGNOFF PASS (31 passed); 568 mW; drop 1.36% VDD, 1.43% VSS, 0.36% VDDA_TS; renewed its rows in runs/signoff.csv; 88 minutes"
 ci-dry-1,2026-12-25,a08e170,CI,13.6,,8.5,,0,58941,"HOME= bash .ci/run in a fresh clone: 33 passed, 0 failed in 31 minutes beside a sign-off run; base and ECO 2 final DEF equal to the working build's (mends-13)"
 eco2fast-5,2026-12-25,4de2877,sign-off,18.7,,8.3,,0,58941,"signoff run greenshank_pau_eco2_fast on mends-13 with signoff/pending empty: SIGNOFF PASS (32 passed, record included); 593 mW; drop 1.42% VDD, 1.49% VSS, 0.36% VDDA_TS; 93 minutes"
+eco2-spare-1,2026-12-25,8487b71,ECO,-517.3,,8.5,,0,58941,"make eco2 ECO2_CELLS=spare (scripts of 125f55a) on release 2.1's final layout: 86 spare gates, 9 spare flops, 3 spare hold buffers, no new cell, 221 nets rerouted in the scratch session; the form on spare gates alone still misses setup"
+release-7,2026-12-25,125f55a,sign-off,18.7,,8.3,,0,58941,"make signoff SIGNOFF_FLAGS=--release in a fresh clone beside the lock folder with an empty build folder: SIGNOFF PASS greenshank_pau (31 passed), greenshank_pau_fast (31), greenshank_pau_eco2 (32), greenshank_pau_eco2_fast (32); every own check passed; base and ECO 2 final DEF equal to the working build's (mends-13); WNS is the worst of the four (ECO 2 at 666 ps); 286 minutes"

@@ -6,114 +6,110 @@ checks it against the source's permission entry, translates its address through 
 and retries by their outstanding tag, and issues 64-byte line reads and writes in per-source order to the memory
 controller on its east edge. Completions go back to the fabric. It is one flat block on ASAP7 with 56 SRAMs, the
 thermal sensor macro of another team and 56 groups of spare cells, in two speed grades on one layout: `clk_core` at
-709 ps (1.41 GHz, 90 GB/s at one line per cycle, `signoff/greenshank_pau.toml`) and at 666 ps (1.5 GHz, 96 GB/s,
-`signoff/greenshank_pau_fast.toml`).
+709 ps (1.41 GHz, 90 GB/s at one line per cycle) and at 666 ps (1.5 GHz, 96 GB/s). The current release is 2.2,
+release 2.1's layout with ECO 2, signed off with `signoff/greenshank_pau_eco2.toml` at 709 ps and
+`signoff/greenshank_pau_eco2_fast.toml` at 666 ps.
 
-![Release 2.1 layout, six lanes](runs/release21.png)
+![Release 2.2 layout, six lanes](runs/release22.png)
 
-The picture is release 2.1's layout (run `spares-9`, commit 236f206), built at 666 ps.
+The picture is release 2.2's layout (`make eco2`, layout `mends-13`, rebuilt in run `release-7` with an equal DEF),
+drawn by `flow/picture.tcl` from ECO 2's final DEF and scaled to 560 pixels wide with ImageMagick.
 
 The ports and registers are specified in [Greenshank-PAU interface](doc/interface.rst), the inside in
 [Greenshank-PAU design plan](doc/plan.rst) and [Greenshank-PAU floorplan](doc/floorplan.rst), the protocol models in
 [Replay and ordering models](doc/protocol.rst), the plan reviews in [Design review](doc/design_review.rst) and the
-integration notes in [Greenshank-PAU integration notes](doc/integration.rst). Earlier releases, each with its commit,
-are in the [Release history](doc/releases.rst), and the run records in [runs/](runs/).
+integration notes in [Greenshank-PAU integration notes](doc/integration.rst). The releases, each with its commit and
+what it lacks, are in the [Release history](doc/releases.rst), and the run records in [runs/](runs/).
 
-## Release 2.1 targets
+## Release 2.2 targets
 
-Release 2.1 is release 2.0 with spare cells in its base layers, so that a fix after the masks needs only metal and via
-masks ([Release 2.1: spare cells](runs/spares.rst)). Its figures come from these runs: `spares-9` is the layout, built
-by `make final` at commit 236f206; `record-709-c` and `record-666-c` are the sign-off runs of both grades on it, with
-`--record`. Timing rests on the platform's typical-only SRAM Liberty with a 10% derate, and power and drop on the
-specification's SRAM and sensor figures, so those figures are estimates.
+Release 2.2 is release 2.1 with ECO 2, whose RTL and testbench patches, faults and stage are in `eco/eco2/`.
+`TS_CODE` bit 19 reads the sensor's own alarm; a register access to a lane's `PERMISSION` or `DECODER` table waits
+one `clk_core` cycle at most behind the lane's header reads; and a `DECODER` write that a register-port reset
+abandons reaches every lane's copy. The layout is release 2.1's with the patch's 95 gates and taps as new cells in
+the room of fill cells, its 9 registers on spare flops, 6 spare buffers for hold and one hold buffer of the base
+removed. Outline, pins, the other cells' places, the clock tree and the layers V7 to M9 are release 2.1's, as
+sign-off's `frozen` check holds them; 21 GDS layers differ from release 2.1's, base layers among them (listed in the
+integration notes).
+
+Every figure comes from run `release-7`, `make signoff SIGNOFF_FLAGS=--release` at commit 125f55a in a fresh clone
+with an empty build folder, unless the Run column names another. Its sign-off runs of the configurations
+`greenshank_pau_eco2` (709 ps) and `greenshank_pau_eco2_fast` (666 ps) give the two columns; "`mends-13`" marks a
+check made by hand on the working build of that layout, whose DEF equals `release-7`'s. Timing rests on the platform's
+typical-only SRAM Liberty with a 10% derate, and power and drop on the specification's SRAM and sensor figures, so
+those figures are estimates.
 
 | Target | Limit | 709 ps grade | 666 ps grade | Run |
 |---|---|---|---|---|
-| Sustained lines per cycle, sources spread evenly | at least 0.98 | 0.999 | 0.999 | `record-709-c`, `record-666-c`, bench `workload` |
-| Lines per cycle, sources on four of the six lanes | (shows the spare lanes) | 0.995 | 0.995 | same, bench `workload` |
-| Header to first memory line, idle | at most 12 cycles | 10 | 10 | same, bench `latency` |
-| Locked testbench items | all pass | 17 of 17 | 17 of 17 | `record-709-c`, `record-666-c` |
-| Mutants caught | 85%, 70% control | 90%, 90% | 90%, 90% | `record-709-c`, `record-666-c` |
-| Coverage, lines and branches | 90% | 99.9%, 99.4% | 99.9%, 99.4% | `record-709-c`, `record-666-c` |
-| Protocol models | no error | no error in three models, 10 of 10 fault variants caught | same | `make model`, `make -C formal model-faults` on f8ebcda |
-| Synthesized cells (LANES = 6) | at most 160,000 | 73,188 | 73,188 | `record-709-c` |
-| Equivalence of the synthesized and the ECO netlist with the RTL | proved | proved | proved | `make equiv-placed` on `spares-9`, `record-709-c`, `record-666-c` |
-| Spare cells: groups, cells, reach | about 1%, within about 30 um | 56 groups, 1,064 cells (1.22%), every cell within 27.9 um | same layout | `make spare-check` on `spares-9` |
-| Setup / hold WNS after the ECO stage, flow extraction at 666 ps | +13 ps / 0 ps | (the flow runs at 666 ps only) | +21.3 / +8.5 ps | `spares-9` |
-| Sign-off slack, func: setup SS / TT / FF | 0 ps (plan: 13 ps at SS) | +63.7 / +138.1 / +173.5 ps | +20.7 / +95.1 / +130.5 ps | `record-709-c`, `record-666-c` |
-| Sign-off slack, func: hold SS / TT / FF | 0 ps | +23.9 / +14.5 / +8.3 ps | +23.9 / +14.5 / +8.3 ps | `record-709-c`, `record-666-c` |
-| Sign-off slack, scan shift: setup SS / hold FF | 0 ps | +479.8 / +8.3 ps | +436.8 / +8.3 ps | `record-709-c`, `record-666-c` |
-| Extraction gap on input paths, flow minus sign-off | (ECO aim 24 ps rests on it) | | -5.0 to +3.4 ps | `make extraction-gap` on `record-666-c` |
-| Mean `clk_core` insertion, sign-off extraction, SS / FF | within 10 ps of 317.6 / 208.6 ps | 318.2 / 211.4 ps | same layout | `record-666-c`; flow: 317.4 / 210.3 ps, `make clocks` |
-| Port registers from the mean clock arrival | within 5% of the period (35.5 / 33.3 ps) | 15.8 ps (SS, sign-off), 26.9 ps (SS, flow) | same layout | `record-666-c`, `make clocks` on `spares-9` |
-| Router markers, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | `record-709-c`, `record-666-c` |
-| Die area (frozen outline) | 58,940 to 58,942 um² | 58,941.1 um² | same layout | `record-709-c` |
-| Pins against release 1.1's abstract | equal | 2,394 of 2,394 equal | same layout | `make pin-check` on `spares-9` |
-| Power, workload activity, TT | (estimate) | 568 mW | 593 mW | `record-709-c`, `record-666-c` |
-| Spare cells' power, TT | (estimate) | | 0.37 mW | `make spare-power` on `spares-9` |
-| Static IR drop VDD, VSS / VDDA_TS, 25 um bumps | 2.5% / 2% | 1.36%, 1.43% / 0.36% | 1.42%, 1.49% / 0.36% | `record-709-c`, `record-666-c`, `scripts/check_ir.py` |
-| Utilisation | 62% | 62.0% | same layout | `make layout-check` on `spares-9` |
-| SLVT share | at most 28% | 14.6% | same layout | `make layout-check` on `spares-9` |
-| Scan chains shifted | 16 of 16 | 16 of 16 | same layout | `make scan-shift` on `spares-9` |
-| Four-state reset check | no unknown control output | pass | same RTL | `make reset-x` |
-| Sensor keep-out and M1 to M5 blockage | no cell, no wire | none | same layout | `make layout-check`, `record-666-c` |
-| Sensor interface at SS and FF | met | worst hold +16.9 ps (FF, `code`), setup over 38 ns | same layout | `make sensor-timing` on `record-666-c`'s extraction |
-| Abstract: reserved M7 tracks open, M7 shapes covered | pass | 1,109 of 1,109 open, 0 uncovered | same layout | `make abstract-check` on `spares-9` |
-| Timing abstract against flat timing, per port group | within 15 ps | pass | same layout | `make timing-abstract-check` on `spares-9` |
+| Sustained lines per cycle, sources spread evenly | at least 0.98 | 0.999 | 0.999 | bench `workload` |
+| Lines per cycle, sources on four of the six lanes | (shows the spare lanes) | 0.995 | 0.995 | bench `workload` |
+| Header to first memory line, idle | at most 12 cycles | 10 | 10 | bench `latency` |
+| Table access beside a lane that reads its tables in every cycle | acknowledged as on an idle lane | within the bench's 12 `clk_cfg` cycles | same RTL | `make eco2-bench`, run `registers` |
+| Locked testbench items, on the patched RTL | all pass | 17 of 17 | 17 of 17 | sign-off `bench` |
+| ECO 2's testbench runs; its faults | all pass; each caught | 12 of 12; 3 of 3 caught | same RTL | `make eco2-bench`, `make eco2-faults` |
+| Mutants caught | 85%, 70% control | 93.3%, 90% | 93.3%, 90% | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.9%, 99.4% | 99.9%, 99.4% | sign-off `coverage` |
+| Protocol models | no error | no error in three models, 10 of 10 fault variants caught | same | `make model`, `make -C formal model-faults` on f8ebcda; not run on ECO 2's RTL |
+| Synthesized cells (LANES = 6), patched RTL | at most 160,000 | 73,065 | 73,065 | sign-off `size` |
+| Equivalence: ECO netlist with the patched RTL, layout with the ECO netlist | proved | proved; bad copies rejected | same layout | `make eco2-equiv`, `eco2-cone-equiv` and their bad copies; sign-off `equiv` |
+| ECO 2's changes, sign-off's count | (the ECO configurations' goals) | 104 cells added, 10 removed, 0 resized, 0 moved; 261 nets rerouted | same layout | sign-off `goals` |
+| Spare cells: groups, cells, reach; used by ECO 2 | about 1%, within about 30 um | 56 groups, 1,064 cells (1.22%), every cell within 27.9 um; used 9 of 168 flops, 6 of 56 BUFx2, no gate | same layout | `make eco2-check` |
+| Setup / hold WNS after the ECO stages, flow extraction at 666 ps | +13 ps / 0 ps | (the flow runs at 666 ps only) | +13.6 / +8.5 ps; worst new path +26.6 ps | `make eco2`, `make eco2-paths` |
+| Sign-off slack, func: setup SS / TT / FF | 0 ps (plan: 13 ps at SS) | +61.7 / +138.9 / +173.5 ps | +18.7 / +95.9 / +130.5 ps | sign-off `slack` |
+| Sign-off slack, func: hold SS / TT / FF | 0 ps | +24.8 / +14.5 / +8.3 ps | +24.8 / +14.5 / +8.3 ps | sign-off `slack` |
+| Sign-off slack, scan shift: setup SS / hold FF | 0 ps | +473.1 / +8.3 ps | +430.1 / +8.3 ps | sign-off `slack` |
+| Mean `clk_core` insertion, sign-off extraction, SS / FF | within 10 ps of release 1.1's 317.6 / 208.6 ps | 318.4 / 211.4 ps | same layout | sign-off `clocks` |
+| Port registers from the mean clock arrival | within 5% of the period (35.5 / 33.3 ps) | 15.8 ps (SS) | same layout | sign-off `clocks` |
+| Router markers, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
+| Die area (frozen outline) | 58,940 to 58,942 um² | 58,941.1 um² | same layout | sign-off `frozen` |
+| Pins against release 1.1's abstract | equal | 2,394 of 2,394 equal | same layout | `make pin-check` on `mends-13`'s views |
+| Power, workload activity, TT | (estimate) | 568 mW | 593 mW | sign-off `power` |
+| Static IR drop VDD, VSS / VDDA_TS, 25 um bumps | 2.5% / 2% | 1.36%, 1.43% / 0.36% | 1.42%, 1.49% / 0.36% | sign-off `ir`, `scripts/check_ir.py` |
+| Utilisation | 62% | 62.0% | same layout | `make eco2-check` |
+| SLVT share | at most 28% | 14.6% | same layout | `make eco2-check` |
+| Scan chains shifted | 16 of 16 | 16 of 16 | same layout | `make eco2-scan` |
+| Four-state reset check, patched RTL | no unknown control output | pass | same RTL | `make eco2-reset-x` |
+| Sensor keep-out and M1 to M5 blockage | no cell, no wire | none | same layout | `make eco2-check` |
+| Sensor interface at SS and FF | met | worst hold +17.1 ps (FF, `code`), setup over 38 ns | same layout | `make sensor-timing` on `mends-13` with `eco2-record-2`'s extraction |
+| Abstract: reserved M7 tracks open, M7 shapes covered | pass | 1,109 of 1,109 open, 0 uncovered | same layout | `make abstract-check` on `mends-13` |
+| Timing abstract against flat timing, per port group | within 15 ps | pass: 0.9 ps at most by group, 4.4 ps by port | same layout | `make timing-abstract-check` on `mends-13`'s views |
+| Layers that differ from release 2.1's GDS | (metal and vias only if spare cells alone had served) | 21 of them, base layers among them | same layout | `make eco2-masks` |
 
 ## Status
 
 The block has six lanes (`LANES` = 6 in `rtl/pau_pkg.sv`, the one place that sets it). The RTL in `rtl/` is release
-2.0's, frozen at c500424. The outline stays frozen at 212.976 x 276.75 um (58,941 um²), which the locked limits hold as
-a goal.
+2.0's, frozen at c500424; ECO 2 applies its patches to a copy. The outline stays frozen at 212.976 x 276.75 um
+(58,941 um²), which the locked limits hold as a goal.
 
-Release 2.1 is commit 919d519, signed off under both grades. It has two faults of the register port, which release
-2.2 mends: a register access to a lane's `PERMISSION` or `DECODER` table can wait without bound, and the whole register
-port with it, while the lane's header stage reads that table in every cycle; and a register-port reset during a
-`DECODER` high-word write can leave one lane's copy of the entry behind the other lanes', which software cannot see, so
-that lane's sources keep a segment that was revoked or moved (*Release history*). Run `release-6`, `make signoff SIGNOFF_FLAGS=--release`
-on that commit in a fresh clone with an empty build folder and the lock folder beside it, rebuilt every stage (final
-DEF equal to `spares-9`'s), passed every own check and ended in `SIGNOFF PASS greenshank_pau: 31 passed` and `SIGNOFF
-PASS greenshank_pau_fast: 31 passed`, lock included, after the record runs `record-709-c` and `record-666-c`. Later
-commits change only ECO 2's files and targets, CI, the checks' option for spares that an ECO used, and documents.
+Release 2.2 is commit 125f55a, signed off: run `release-7`, `make signoff SIGNOFF_FLAGS=--release` on that commit in a
+fresh clone with an empty build folder and the lock folder beside it, rebuilt every stage of release 2.1 and of ECO 2,
+passed every own check, and ended in SIGNOFF PASS for `greenshank_pau` and `greenshank_pau_fast` (release 2.1's
+layout) and for `greenshank_pau_eco2` and `greenshank_pau_eco2_fast` (release 2.2's), the lock included
+([Release runs](runs/release.rst)). Later commits change only documents and run records. Release 2.1 (919d519) is
+superseded; it has two faults of the register port, given in the release history.
 
-Closed: the specification at six lanes with the threshold alarm and both speed grades, the review tables (with the
-spare-cell findings and the reviews of ECO 2's changes), the protocol models, the RTL at full size, the locked testbench
-with coverage and mutants, the counter, lookup and register port unit tests, constraints by mode with the period
-variable, synthesis with equivalence to the RTL, the floorplan for 56 macros, the grid with 25 um bumps, scan
-stitching by clock leaf, the spare cell stage with its check against the floorplan document's table, the clock tree
-with release 1.1's insertion, routing with no router marker, the ECO stage with the plan's 13 ps of setup at
-sign-off, GDS, the hand-off views with their checks and the pin comparison with release 1.1, the project faults, the
-scan shift through all 16 chains, the four-state reset check, port-register skew, SLVT share, utilisation, the M7
-reservation, the keep-out, the sensor interface and the sensor-supply drop.
+Closed: the specification at six lanes with the threshold alarm, `TS_CODE` bit 19 and both speed grades, the review
+tables, the protocol models, the RTL at full size with ECO 2's patch, the locked testbench with coverage and mutants,
+the counter, lookup and register port unit tests, constraints by mode with the period variable, synthesis with
+equivalence to the RTL, the floorplan for 56 macros, the grid with 25 um bumps, scan stitching by clock leaf, the spare
+cell stage, the clock tree with release 1.1's insertion, routing with no router marker, the ECO stage with the plan's
+13 ps of setup at sign-off, ECO 2 on the routed layout with its proofs, GDS, the hand-off views with their checks and
+the pin comparison with release 1.1, the project faults, the scan shift through all 16 chains, the four-state reset
+check, port-register skew, SLVT share, utilisation, the M7 reservation, the keep-out, the sensor interface and the
+sensor-supply drop.
 
 Open and known weaknesses:
 
-- Release 2.2 (ECO 2) is not signed off: the sign-off runs of both ECO configurations passed on its layout `mends-13`,
-  and the one `make signoff` run from a clean checkout that would sign it off has not ended yet. It makes `TS_CODE` bit 19 read the sensor's own alarm and mends two faults of the register port: a table
-  access now waits one `clk_core` cycle at most behind a lane's header reads, and a `DECODER` write that a
-  register-port reset abandons reaches every lane's copy. The RTL and testbench patches, faults and stage are in
-  `eco/eco2/`. `make eco2-bench` passes 12 of 12 runs, and the mends' cases in the `registers` and `reset_cfg` runs
-  fail on the patch without them. `make eco2` builds the layout `mends-13` on release 2.1's: the patch's 95 gates and
-  taps are new cells placed in the room of fill cells, its 9 registers take spare flops, one hold buffer of the base
-  leaves a path that the patch lengthens, and the router finishes the touched nets on the whole layout, so 21 layers
-  differ from release 2.1's GDS, base layers among them (`make eco2-masks`, listed in the integration notes). On spare
-  gates alone setup missed by 741 ps at 666 ps. On the stage's extraction at 666 ps setup WNS is +13.6 ps (a base
-  path; the worst new path +26.6 ps) and hold +8.5 ps; the layout is proved equal to the patched RTL in two steps,
-  shifts all 16 chains, and its abstract equals release 2.1's ([ECO 2: the register table access
-  mends](runs/eco2_mends.rst)). Run `eco2fast-4`, `signoff run signoff/greenshank_pau_eco2_fast.toml --record` on
-  `mends-13`, passed 31 checks and wrote its record rows; it failed only `record`, on the `signoff/pending` row for
-  the record that it was making, now removed: setup +18.7 ps at SS (a base input path; the plan's 13 ps is met),
-  hold +8.3 ps at FF, 593 mW, drop 1.42% on `VDD`, 1.49% on `VSS`, 0.36% on `VDDA_TS`. The next run of it, `eco2fast-5` (commit 4de2877), ended in
-  `SIGNOFF PASS greenshank_pau_eco2_fast: 32 passed`, record included, with the same figures. Run `eco2-record-2`,
-  `signoff run signoff/greenshank_pau_eco2.toml --record` on `mends-13`, ended in `SIGNOFF PASS greenshank_pau_eco2:
-  31 passed`: setup +61.7 ps at SS, hold +8.3 ps at FF, 568 mW, drop 1.36% on `VDD`, 1.43% on `VSS`, 0.36% on
-  `VDDA_TS`.
-  The metal-only stage of ECO 2 alone runs at commit 73e10fe ([ECO 2: the sensor's alarm in
-  TS_CODE](runs/eco2.rst)).
+- ECO 2 changes base layers: its gates are new cells in the room of fill cells. Its form on spare gates alone,
+  routed in a scratch session with every other net held (`make eco2 ECO2_CELLS=spare`, outside the build and CI),
+  runs at 125f55a and misses setup by 517.3 ps at 666 ps on the stage's extraction (run `eco2-spare-1`). The
+  metal-only stage of bit 19 alone runs at commit 73e10fe.
+- Every register access to a lane's tables costs that lane one header cycle, as the interface document states.
 - The held `DECODER` write has no fault of its own that a run catches: with the wait bounded, no port sequence cuts a
   write short, so its fault removes both mends. A core reset during a held write can still leave the copies
   different, which the interface document states.
+- Sign-off's setup at 666 ps is +18.7 ps on a base input path (`fab_req_data[504]`) that ECO 2 does not touch by logic,
+  where release 2.1 had +20.7 ps; the cause was not traced (the router rewired neighbours of the new cells).
 - The route at the staging SRAMs' pin edges depends on a global route setting (a strip beside each pin edge that keeps
   a tenth of the M5 tracks). Without it, layouts that differed by a few microns in their spare groups left 85 to 251
   router markers there.
@@ -122,15 +118,14 @@ Open and known weaknesses:
 - Two control mutants of the registered read select survive the locked testbench (`pau_lane_lookup.sv:191` and
   `:193`), since the line engine's four cycles a line hide the cycle they cost. The lookup unit testbench
   (`make lookup-test`) rejects exact copies of both, but sign-off's mutant run uses only the top-level testbench and
-  still lists them. The cost in throughput of the extra cycle that an H2 stall now takes is measured on the unit only.
-- A comment above the H2 stall in `pau_lane_lookup.sv` still says that H0 re-reads for H1 in the same cycle; the
-  behaviour is given at H0 and in the plan. The RTL is frozen, so the comment waits for the next RTL change.
-- The ECO stage repairs setup to 24 ps, a margin set from one measured gap of up to 16 ps between the flow's and
-  sign-off's extraction on input paths. On release 2.1's layout the gap is at most 3.4 ps (`make extraction-gap`),
-  and the margin is kept.
+  still lists them. The cost in throughput of the extra cycle that an H2 stall takes is measured on the unit only.
+- A comment above the H2 stall in `pau_lane_lookup.sv` says that H0 re-reads for H1 in the same cycle; the behaviour
+  is given at H0 and in the plan. The RTL is frozen, so the comment waits for the next RTL change.
+- The ECO stages repair setup to 24 ps, a margin set from one measured gap of up to 16 ps between the flow's and
+  sign-off's extraction on input paths. On release 2.1's layout the gap is at most 3.4 ps (`make extraction-gap`).
 - The threshold alarm takes the sensor's code to rise with temperature, which the data sheet does not state; the
-  sensor team must confirm it. While the threshold alarm is up, `TS_CODE` bit 17 cannot show the sensor's own alarm
-  (the interface document gives the software procedure), until ECO 2.
+  sensor team must confirm it. While the threshold alarm is up, `TS_CODE` bit 17 cannot show the sensor's own alarm;
+  bit 19 does.
 - A mutant drawn only with another seed (`pau_cfg_port.sv:93`, the answer to an unlisted address during a core reset)
   survives the locked testbench, which makes no such access. The register port unit testbench (`make cfg-port-test`)
   rejects a copy with that range's lower bound stuck at true; the draw's exact form was not kept.
@@ -147,16 +142,18 @@ Open and known weaknesses:
 
 ## Hand-off views
 
-`make handoff` builds the views from the final layout into `build/handoff/` (after `make final`, or as part of `make
-signoff`). The GDS has the top cell `greenshank_pau`, 212.976 x 276.75 um, with signals on M2 to M7 (pins on M4 and M6
-on the west and east edges and on M5 on the south edge), the supply grid on M1 to M9 with the block's `VDD`, `VSS` and
-`VDDA_TS` pins on M9, and fill, tap and spare cells. The 56 SRAMs and the sensor stand in it as empty cells to be
-merged at chip level. The LEF abstract (`greenshank_pau.lef`) and the Liberty timing views at SS, TT and FF
-(`greenshank_pau_slow.lib`, `_typical.lib`, `_fast.lib`) are also committed in [handoff/](handoff/), and sign-off
-compares them with the ones just built. The abstract's pins equal release 1.1's (`make pin-check`). The netlist with
-and without supply pins, SPEF at each corner and the SDC of the functional mode at both grades and of the scan shift
-mode stay build products. The integration notes say how to use them, with the bumps, the drop share, the clock
-insertion delay, the M7 reservation and the spare cells.
+`make eco2-handoff` builds release 2.2's views from ECO 2's layout into `build/eco2/handoff/` (after `make final` and
+`make eco2`, or as part of `make signoff`); `make handoff` builds release 2.1's from the final layout into
+`build/handoff/`. The GDS has the top cell `greenshank_pau`, 212.976 x 276.75 um, with signals on M2 to M7 (pins on M4
+and M6 on the west and east edges and on M5 on the south edge), the supply grid on M1 to M9 with the block's `VDD`,
+`VSS` and `VDDA_TS` pins on M9, and fill, tap and spare cells. The 56 SRAMs and the sensor stand in it as empty cells
+to be merged at chip level. The LEF abstract (`greenshank_pau.lef`, the same for both releases) and release 2.1's
+Liberty timing views at SS, TT and FF (`greenshank_pau_slow.lib`, `_typical.lib`, `_fast.lib`) are committed in
+[handoff/](handoff/), and release 2.2's Liberty views in [handoff/eco2/](handoff/eco2/); sign-off compares them with the
+ones just built. The abstract's pins equal release 1.1's (`make pin-check`). The netlist with and without supply pins,
+SPEF at each corner and the SDC of the functional mode at both grades and of the scan shift mode stay build products.
+The integration notes say how to use them, with the bumps, the drop share, the clock insertion delay, the M7
+reservation and the spare cells.
 
 ## Building
 
@@ -201,4 +198,4 @@ The test command, which CI runs, is `bash .ci/run`: the function checks, synthes
 through the spare cells, detailed routing and the ECO stage, the own checks and their bad inputs, the hand-off views, the early
 sign-off run and the equivalence of both netlists with the RTL, then ECO 2 on that layout with its own checks (not its
 sign-off runs or `make eco2-masks`): 33 steps in 31 minutes in a fresh clone (run `ci-dry-1`, beside a sign-off run).
-`make signoff` takes about five and three quarter hours, half of it ECO 2's.
+`make signoff` takes about four and three quarter hours (286 minutes in run `release-7`), nearly half of it ECO 2's.
