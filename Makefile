@@ -47,6 +47,17 @@ check: $(BUILD)/pnr/final.def scripts/check_floorplan.py tests/cases/scan_left_o
 	! python3 scripts/check_floorplan.py $(BUILD)/pnr/scan_left_out.def > $(BUILD)/pnr/scan_left_out.txt
 	grep '^FAIL scan chains: ' $(BUILD)/pnr/scan_left_out.txt && echo "the check rejects the flop left out of its chain"
 
+# Gaps at short edges on M1 to M3, where the kit's spacing depends on both edges' lengths and its
+# DRC deck drops the marker of a short edge that faces a long one. The check must fail on a grid
+# landing that ends 23 nm from a wire.
+TIP_GDS ?= $(PNR_DIR)/final.gds
+.PHONY: tip-spacing
+tip-spacing: $(TIP_GDS) scripts/check_tip_spacing.py tests/cases/tip_gap.py
+	python3 scripts/check_tip_spacing.py $(TIP_GDS)
+	python3 tests/cases/tip_gap.py $(BUILD)/tip_gap.gds
+	! python3 scripts/check_tip_spacing.py $(BUILD)/tip_gap.gds > $(BUILD)/tip_gap.txt
+	grep '^FAIL M3: 1 short edges' $(BUILD)/tip_gap.txt && echo "the check rejects a landing 23 nm from a wire"
+
 # Every stage from a clean build, the own checks, the hand-off views and both sign-off runs on the
 # one layout: the specification's grade (709 ps) and the 1.5 GHz grade (666 ps), then ECO 2 on that
 # layout with its own checks, views and both sign-off runs. SIGNOFF_FLAGS takes --record or
@@ -60,7 +71,7 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) final
 	$(MAKE) equiv-synth equiv-placed
-	$(MAKE) check spare-check layout-check clocks reset-x view-test clock-gate-test counter-test lookup-test cfg-port-test
+	$(MAKE) check spare-check layout-check tip-spacing clocks reset-x view-test clock-gate-test counter-test lookup-test cfg-port-test
 	$(MAKE) scan-shift SCAN_DATABASE=$(PNR_DIR)/final.odb
 	$(MAKE) handoff
 	$(MAKE) abstract-check pin-check timing-abstract-check timing-abstract-check-bad
@@ -80,6 +91,7 @@ eco2-signoff:
 	$(MAKE) eco2-bench eco2-faults eco2-reset-x || status=1; \
 	$(MAKE) eco2 || exit 1; \
 	$(MAKE) eco2-cone-equiv eco2-cone-equiv-bad eco2-equiv eco2-equiv-bad eco2-scan eco2-check eco2-paths eco2-masks || status=1; \
+	$(MAKE) tip-spacing TIP_GDS=$(ECO2_PNR)/final.gds || status=1; \
 	$(MAKE) eco2-handoff || exit 1; \
 	for name in $(ECO2_SIGNOFF_NAMES); do \
 		signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name || status=1; \

@@ -396,6 +396,13 @@ the ``VDDA_TS`` pin and carries its bump. In run ``six-7`` it spans 124.000 to
 126.000 by 86.704 to 109.592. No
 ``VDDA_TS`` shape touches ``VDD``.
 
+The final stage trims two kinds of grid shape on the routed database, because the grid stage draws them against
+the kit's rules and the same trim there moved every cell through placement. Each ``VDDA_TS`` stack's M6 landing keeps
+0.544 um of its 0.920 um, since M6 may be at most 0.640 um wide across its direction, with two cuts from M5 in it. The
+M5 straps stand every 2.688 um, which is not a whole number of M3 tracks, and on one strap in three the 198 nm M3
+landing of the stacks from the M2 rails ends 23 nm from the side of a wire on the next track, where a short edge needs
+25 nm. There the landing ends 7 nm further in, with five cuts from M2 instead of six.
+
 Bumps
 -----
 
@@ -810,7 +817,7 @@ at M7, the M7 reservation and no signal wire on M8 or M9. It fails on
 
     python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def
 
-On the routed layout three more scripts hold what sign-off does not measure. Each fails on the small
+On the routed layout four more scripts hold what sign-off does not measure. Each fails on the small
 case beside it.
 
 .. list-table::
@@ -830,6 +837,11 @@ case beside it.
    * - ``python3 scripts/check_ir.py build/signoff/greenshank_pau/ir``
      - Static drop on ``VDDA_TS`` at most 2% of the supply, from a sign-off run's results
      - ``tests/cases/ir_bad``
+   * - ``make tip-spacing`` (``scripts/check_tip_spacing.py``)
+     - On M1 to M3 of the GDS, every gap from an edge of 36 nm or less to another edge at least the
+       design rule manual's spacing for the two lengths (rules S.2 to S.5: 25, 27 or 31 nm), wherever
+       the layout's own shapes take part. The kit's deck drops these markers
+     - ``tests/cases/tip_gap.py``, a grid landing 23 nm from a wire
 
 On the routed layout of run ``six-7`` the floorplan check passes with 57 macros, 2,391 pins and 16
 chains over all 25,031 scan flops, the layout check passes at 11.7% SLVT and 61.2% utilisation, and
