@@ -71,7 +71,7 @@ def main():
 
         # Every facing pair closer than the widest limit, with whole edges so their lengths are the polygons'
         pairs = metal.space_check(round(WIDEST_LIMIT_NM * nm), True, db.Metrics.Projection)
-        pairs = pairs.interacting(own.sized(1))
+        pairs = pairs.with_length(0, round(SHORT_NM * nm) + 1, False).interacting(own.sized(1))
         faults = {}
         measured = 0
         for pair in pairs.each():
@@ -84,7 +84,8 @@ def main():
             if gap < limit - 0.01:
                 faults[(short.p1.x, short.p1.y, short.p2.x, short.p2.y)] = (f"{name}.{rule}", gap, limit, short, other)
         print(f"{'FAIL' if faults else 'PASS'} {name}: {len(faults)} short edges closer than the rule to another edge, "
-              f"among {measured} facing pairs within {WIDEST_LIMIT_NM} nm that touch the layout's own shapes")
+              f"among {measured} facing pairs within {WIDEST_LIMIT_NM} nm with a short edge that touch the layout's "
+              f"own shapes")
         for rule, gap, limit, short, other in sorted(faults.values(), key=lambda fault: fault[1])[:SHOWN]:
             middle = short.bbox().center()
             print(f"  {rule} gap {gap:.1f} nm < {limit} nm from a {short.length() / nm:.0f} nm edge at "
