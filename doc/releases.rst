@@ -47,6 +47,15 @@ an empty build folder: it rebuilt release 2.1 and ECO 2 on it and gave SIGNOFF P
 every own check passing. The summaries are in the run record *Release runs*. Release 2.2 builds from its own commit:
 ``git checkout 125f55a`` and ``make signoff``; its hand-off views are in ``build/eco2/handoff/``.
 
+Release 2.2's GDS breaks two rules of the kit in its supply grid, which sign-off did not show (run record *Supply grid
+mends*). Each of the eight M6 landings of the ``VDDA_TS`` stacks is 0.920 um tall across M6, where rule M6.W.2 allows
+0.640 um; sign-off's DRC windows held none of them. On one core M5 strap in three, the M3 landing of the stacks from
+the M2 rails ends 23 nm from the side of a wire on the next track, where rule M3.S.2 asks 25 nm for a short edge; the
+kit's deck drops such markers, and ``make tip-spacing`` counts 5,941 of them in the release's ECO 2 layout. Every
+earlier release has the same grid script, so the same landings, and the same stacks in release 2.1's layout. From
+commit 8d6bfeb the final stage trims both. The mended layout is not a release yet, since no ``make signoff`` run has
+been made on it.
+
 Release 2.1
 -----------
 

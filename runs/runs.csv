@@ -106,3 +106,10 @@ ci-dry-1,2026-12-25,a08e170,CI,13.6,,8.5,,0,58941,"HOME= bash .ci/run in a fresh
 eco2fast-5,2026-12-25,4de2877,sign-off,18.7,,8.3,,0,58941,"signoff run greenshank_pau_eco2_fast on mends-13 with signoff/pending empty: SIGNOFF PASS (32 passed, record included); 593 mW; drop 1.42% VDD, 1.49% VSS, 0.36% VDDA_TS; 93 minutes"
 eco2-spare-1,2026-12-25,8487b71,ECO,-517.3,,8.5,,0,58941,"make eco2 ECO2_CELLS=spare (scripts of 125f55a) on release 2.1's final layout: 86 spare gates, 9 spare flops, 3 spare hold buffers, no new cell, 221 nets rerouted in the scratch session; the form on spare gates alone still misses setup"
 release-7,2026-12-25,125f55a,sign-off,18.7,,8.3,,0,58941,"make signoff SIGNOFF_FLAGS=--release in a fresh clone beside the lock folder with an empty build folder: SIGNOFF PASS greenshank_pau (31 passed), greenshank_pau_fast (31), greenshank_pau_eco2 (32), greenshank_pau_eco2_fast (32); every own check passed; base and ECO 2 final DEF equal to the working build's (mends-13); WNS is the worst of the four (ECO 2 at 666 ps); 286 minutes"
+drc57-1,2026-12-26,a2c7b3f,sign-off,,,,,1,58941,"signoff run greenshank_pau_fast --only drc --seed 57 on release 2.2's base layout rebuilt from a2c7b3f: FAIL rule/M6.W.2 at (117.58, 87.20), a VDDA_TS landing 0.920 um tall; 124 of 616 windows"
+grid-trim-1,2026-12-26,a2c7b3f,ECO,12.6,0.0,8.6,,0,58941,"trial: the VDDA_TS M6 landing trimmed in the grid stage instead; placement moved every cell (placement setup WNS +6.3 ps against -107.6 ps), so the trim went to the final stage"
+supply-mends-1,2026-12-26,8d6bfeb,ECO,13.6,0.0,8.5,,0,58941,"make final and make eco2 with the supply mends: 8 VDDA_TS M6 landings and 15,309 of 47,190 M2-to-M4 stacks trimmed; make tip-spacing 5,943 (base) and 5,941 (ECO 2) short edges under the rule before, 0 and 0 after; ECO 2 keeps every cell, 8 touched nets routed differently; WNS and hold are ECO 2's stage figures"
+drc57-2,2026-12-26,8d6bfeb,sign-off,,,,,0,58941,"signoff run greenshank_pau_fast --only drc --seed 57 on the mended base layout: PASS (3 of 3), the same 124 windows"
+mends-eco2fast-1,2026-12-26,8d6bfeb,sign-off,20.9,,8.3,,0,58941,"signoff run greenshank_pau_eco2_fast --seed 57 on the mended ECO 2 layout: SIGNOFF PASS (32 passed, record included); 593 mW; drop 1.49% worst, 0.42% VDDA_TS; mutants 86.7% and control 70% in seed 57's draw; 87 minutes"
+ci-dry-2,2026-12-26,8c341f3,CI,21.3,0.0,8.5,,0,58941,"bash .ci/run in a fresh clone beside the lock folder with an empty build folder and HOME unset, beside sign-off run mends-fast-1: 35 passed, 0 failed in 52 minutes; base and ECO 2 final DEF equal to the working build's; WNS and hold are the base ECO stage's"
+mends-fast-1,2026-12-26,8d6bfeb,sign-off,20.7,,8.3,,0,58941,"signoff run greenshank_pau_fast --seed 57 on the mended base layout: SIGNOFF PASS (31 passed, record included); 593 mW; drop 1.42% VDD, 1.49% VSS, 0.42% VDDA_TS; mutants 86.7% and control 70% in seed 57's draw; 97 minutes beside ci-dry-2"
