@@ -128,3 +128,23 @@ Run ``mends-fast-1`` is ``signoff run signoff/greenshank_pau_fast.toml --seed 57
 minutes, beside CI's dry run ``ci-dry-2``). It ended in SIGNOFF PASS with 31 checks passed (frozen, antenna and levels
 not applicable), the record and the DRC windows of ``drc57-2`` included. Setup is +20.7 ps at SS and hold +8.3 ps at
 FF, as in ``release-7``; the drop is 1.42% on VDD, 1.49% on VSS and 0.42% on ``VDDA_TS``, and power 593 mW (estimates).
+
+Run ``mends-eco2-1`` is ``signoff run signoff/greenshank_pau_eco2.toml --seed 57`` on the mended ECO 2 layout at
+709 ps (124 minutes, part of it beside the DRC runs of ``drc-seeds-1``)::
+
+    SIGNOFF PASS greenshank_pau_eco2: 32 passed; not applicable: antenna, levels
+
+Setup is +63.9 ps at SS and hold +8.3 ps at FF, where ``release-7`` had +61.7 and +8.3 ps; the drop is
+1.36% on VDD, 1.43% on VSS and 0.42% on ``VDDA_TS``, and power 568 mW (estimates). Its mutant draw is the same as
+``mends-eco2fast-1``'s: 86.7% and 70% of the control mutants caught.
+
+Runs ``drc-seeds-1`` ran sign-off's ``drc`` alone on the mended base with seeds 11 and 23, two more draws of 124
+windows, and both passed. Runs with seeds 31 and 47 were stopped unfinished to leave the cores to ``mends-eco2-1``.
+
+Not run
+-------
+
+``greenshank_pau`` (the base layout at 709 ps) was not run on the mended layout, and no ``make signoff`` run was made
+on the mended tree, so the mended layout is not signed off and is not a release. The protocol models and the
+equivalence proofs of the base were not run again, since the mends change no netlist.
+

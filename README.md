@@ -7,8 +7,10 @@ and retries by their outstanding tag, and issues 64-byte line reads and writes i
 controller on its east edge. Completions go back to the fabric. It is one flat block on ASAP7 with 56 SRAMs, the
 thermal sensor macro of another team and 56 groups of spare cells, in two speed grades on one layout: `clk_core` at
 709 ps (1.41 GHz, 90 GB/s at one line per cycle) and at 666 ps (1.5 GHz, 96 GB/s). The current release is 2.2,
-release 2.1's layout with ECO 2, signed off with `signoff/greenshank_pau_eco2.toml` at 709 ps and
-`signoff/greenshank_pau_eco2_fast.toml` at 666 ps.
+release 2.1's layout with ECO 2, configured in `signoff/greenshank_pau_eco2.toml` at 709 ps and
+`signoff/greenshank_pau_eco2_fast.toml` at 666 ps. Its GDS breaks two of the kit's rules in the supply grid. The
+final stage of the current tree trims those shapes, and the mended layout has passed the sign-off runs named below
+but has had no release run.
 
 ![Release 2.2 layout, six lanes](runs/release22.png)
 
@@ -32,48 +34,52 @@ removed. Outline, pins, the other cells' places, the clock tree and the layers V
 sign-off's `frozen` check holds them; 21 GDS layers differ from release 2.1's, base layers among them (listed in the
 integration notes).
 
-Every figure comes from run `release-7`, `make signoff SIGNOFF_FLAGS=--release` at commit 125f55a in a fresh clone
-with an empty build folder, unless the Run column names another. Its sign-off runs of the configurations
-`greenshank_pau_eco2` (709 ps) and `greenshank_pau_eco2_fast` (666 ps) give the two columns; "`mends-13`" marks a
-check made by hand on the working build of that layout, whose DEF equals `release-7`'s. Timing rests on the platform's
-typical-only SRAM Liberty with a 10% derate, and power and drop on the specification's SRAM and sensor figures, so
-those figures are estimates.
+The figures are those of the current tree, release 2.2 with the supply grid mends of commit 8d6bfeb (run record
+[Supply grid mends](runs/supply_mends.rst)). The two grade columns come from the sign-off runs `mends-eco2-1`
+(`greenshank_pau_eco2`, 709 ps) and `mends-eco2fast-1` (`greenshank_pau_eco2_fast`, 666 ps), each `signoff run` with
+`--seed 57` on the working build of the mended layout, whose final DEFs equal those that CI's dry run `ci-dry-2`
+built from a fresh clone. "`supply-mends-1`" marks an own check run by hand on that build. The seed draws the DRC
+windows, so that one holds a `VDDA_TS` landing, and also the mutants, which are another draw than `release-7`'s. Rows
+that name `release-7` come from `make signoff SIGNOFF_FLAGS=--release` at commit 125f55a, whose RTL, netlists and
+testbench the mends leave as they were. Timing rests on the platform's typical-only SRAM Liberty with a 10% derate,
+and power and drop on the specification's SRAM and sensor figures, so those figures are estimates.
 
 | Target | Limit | 709 ps grade | 666 ps grade | Run |
 |---|---|---|---|---|
-| Sustained lines per cycle, sources spread evenly | at least 0.98 | 0.999 | 0.999 | bench `workload` |
-| Lines per cycle, sources on four of the six lanes | (shows the spare lanes) | 0.995 | 0.995 | bench `workload` |
-| Header to first memory line, idle | at most 12 cycles | 10 | 10 | bench `latency` |
-| Table access beside a lane that reads its tables in every cycle | acknowledged as on an idle lane | within the bench's 12 `clk_cfg` cycles | same RTL | `make eco2-bench`, run `registers` |
+| Sustained lines per cycle, sources spread evenly | at least 0.98 | 0.999 | 0.999 | sign-off `bench`, run `workload` |
+| Lines per cycle, sources on four of the six lanes | (shows the spare lanes) | 0.995 | 0.995 | sign-off `bench`, run `workload` |
+| Header to first memory line, idle | at most 12 cycles | 10 | 10 | sign-off `bench`, run `latency` |
+| Table access beside a lane that reads its tables in every cycle | acknowledged as on an idle lane | within the bench's 12 `clk_cfg` cycles | same RTL | `make eco2-bench`, run `registers` (`ci-dry-2`) |
 | Locked testbench items, on the patched RTL | all pass | 17 of 17 | 17 of 17 | sign-off `bench` |
-| ECO 2's testbench runs; its faults | all pass; each caught | 12 of 12; 3 of 3 caught | same RTL | `make eco2-bench`, `make eco2-faults` |
-| Mutants caught | 85%, 70% control | 93.3%, 90% | 93.3%, 90% | sign-off `mutants` |
+| ECO 2's testbench runs; its faults | all pass; each caught | 12 of 12; 3 of 3 caught | same RTL | `make eco2-bench`, `make eco2-faults` (`release-7`; `ci-dry-2` passed both) |
+| Mutants caught, seed 57's draw | 85%, 70% control | 86.7%, 70% | 86.7%, 70% | sign-off `mutants` |
 | Coverage, lines and branches | 90% | 99.9%, 99.4% | 99.9%, 99.4% | sign-off `coverage` |
 | Protocol models | no error | no error in three models, 10 of 10 fault variants caught | same | `make model`, `make -C formal model-faults` on f8ebcda; not run on ECO 2's RTL |
 | Synthesized cells (LANES = 6), patched RTL | at most 160,000 | 73,065 | 73,065 | sign-off `size` |
-| Equivalence: ECO netlist with the patched RTL, layout with the ECO netlist | proved | proved; bad copies rejected | same layout | `make eco2-equiv`, `eco2-cone-equiv` and their bad copies; sign-off `equiv` |
+| Equivalence: ECO netlist with the patched RTL, layout with the ECO netlist | proved | proved; bad copies rejected | same layout | `make eco2-equiv`, `eco2-cone-equiv` and their bad copies (`ci-dry-2`); sign-off `equiv` |
 | ECO 2's changes, sign-off's count | (the ECO configurations' goals) | 104 cells added, 10 removed, 0 resized, 0 moved; 261 nets rerouted | same layout | sign-off `goals` |
-| Spare cells: groups, cells, reach; used by ECO 2 | about 1%, within about 30 um | 56 groups, 1,064 cells (1.22%), every cell within 27.9 um; used 9 of 168 flops, 6 of 56 BUFx2, no gate | same layout | `make eco2-check` |
-| Setup / hold WNS after the ECO stages, flow extraction at 666 ps | +13 ps / 0 ps | (the flow runs at 666 ps only) | +13.6 / +8.5 ps; worst new path +26.6 ps | `make eco2`, `make eco2-paths` |
-| Sign-off slack, func: setup SS / TT / FF | 0 ps (plan: 13 ps at SS) | +61.7 / +138.9 / +173.5 ps | +18.7 / +95.9 / +130.5 ps | sign-off `slack` |
+| Spare cells: groups, cells, reach; used by ECO 2 | about 1%, within about 30 um | 56 groups, 1,064 cells (1.22%), every cell within 27.9 um; used 9 of 168 flops, 6 of 56 BUFx2, no gate | same layout | `make eco2-check` (`supply-mends-1`) |
+| Setup / hold WNS after the ECO stages, flow extraction at 666 ps | +13 ps / 0 ps | (the flow runs at 666 ps only) | +13.6 / +8.5 ps; worst new path +26.6 ps | `make eco2`, `make eco2-paths` (`supply-mends-1`) |
+| Sign-off slack, func: setup SS / TT / FF | 0 ps (plan: 13 ps at SS) | +63.9 / +138.1 / +173.5 ps | +20.9 / +95.1 / +130.5 ps | sign-off `slack` |
 | Sign-off slack, func: hold SS / TT / FF | 0 ps | +24.8 / +14.5 / +8.3 ps | +24.8 / +14.5 / +8.3 ps | sign-off `slack` |
 | Sign-off slack, scan shift: setup SS / hold FF | 0 ps | +473.1 / +8.3 ps | +430.1 / +8.3 ps | sign-off `slack` |
 | Mean `clk_core` insertion, sign-off extraction, SS / FF | within 10 ps of release 1.1's 317.6 / 208.6 ps | 318.4 / 211.4 ps | same layout | sign-off `clocks` |
-| Port registers from the mean clock arrival | within 5% of the period (35.5 / 33.3 ps) | 15.8 ps (SS) | same layout | sign-off `clocks` |
+| Port registers from the mean clock arrival | within 5% of the period (35.5 / 33.3 ps) | 15.8 ps (SS) | 15.8 ps (SS) | sign-off `clocks` |
 | Router markers, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
+| Gaps at short edges on M1 to M3, which the kit's deck drops | none under the rule | 0 | same layout | `make tip-spacing` on both GDS (`supply-mends-1`, `ci-dry-2`) |
 | Die area (frozen outline) | 58,940 to 58,942 um² | 58,941.1 um² | same layout | sign-off `frozen` |
-| Pins against release 1.1's abstract | equal | 2,394 of 2,394 equal | same layout | `make pin-check` on `mends-13`'s views |
+| Pins against release 1.1's abstract | equal | 2,394 of 2,394 equal | same layout | `make pin-check` on the ECO layout's views (`supply-mends-1`) |
 | Power, workload activity, TT | (estimate) | 568 mW | 593 mW | sign-off `power` |
-| Static IR drop VDD, VSS / VDDA_TS, 25 um bumps | 2.5% / 2% | 1.36%, 1.43% / 0.36% | 1.42%, 1.49% / 0.36% | sign-off `ir`, `scripts/check_ir.py` |
-| Utilisation | 62% | 62.0% | same layout | `make eco2-check` |
-| SLVT share | at most 28% | 14.6% | same layout | `make eco2-check` |
-| Scan chains shifted | 16 of 16 | 16 of 16 | same layout | `make eco2-scan` |
-| Four-state reset check, patched RTL | no unknown control output | pass | same RTL | `make eco2-reset-x` |
-| Sensor keep-out and M1 to M5 blockage | no cell, no wire | none | same layout | `make eco2-check` |
-| Sensor interface at SS and FF | met | worst hold +17.1 ps (FF, `code`), setup over 38 ns | same layout | `make sensor-timing` on `mends-13` with `eco2-record-2`'s extraction |
-| Abstract: reserved M7 tracks open, M7 shapes covered | pass | 1,109 of 1,109 open, 0 uncovered | same layout | `make abstract-check` on `mends-13` |
-| Timing abstract against flat timing, per port group | within 15 ps | pass: 0.9 ps at most by group, 4.4 ps by port | same layout | `make timing-abstract-check` on `mends-13`'s views |
-| Layers that differ from release 2.1's GDS | (metal and vias only if spare cells alone had served) | 21 of them, base layers among them | same layout | `make eco2-masks` |
+| Static IR drop VDD, VSS / VDDA_TS, 25 um bumps | 2.5% / 2% | 1.36%, 1.43% / 0.42% | 1.42%, 1.49% / 0.42% | sign-off `ir`, `scripts/check_ir.py` |
+| Utilisation | 62% | 62.0% | same layout | `make eco2-check` (`supply-mends-1`) |
+| SLVT share | at most 28% | 14.6% | same layout | `make eco2-check` (`supply-mends-1`) |
+| Scan chains shifted | 16 of 16 | 16 of 16 | same layout | `make eco2-scan` (`supply-mends-1`) |
+| Four-state reset check, patched RTL | no unknown control output | pass | same RTL | `make eco2-reset-x` (`ci-dry-2`) |
+| Sensor keep-out and M1 to M5 blockage | no cell, no wire | none | same layout | `make eco2-check` (`supply-mends-1`) |
+| Sensor interface at SS and FF | met | worst hold +17.1 ps (FF, `code`), setup over 38 ns | same layout | `make sensor-timing` on the ECO layout with `mends-eco2fast-1`'s extraction |
+| Abstract: reserved M7 tracks open, M7 shapes covered | pass | 1,109 of 1,109 open, 0 uncovered | same layout | `make abstract-check` on the ECO layout (`supply-mends-1`) |
+| Timing abstract against flat timing, per port group | within 15 ps | pass: 0.9 ps at most by group, 4.4 ps by port | same layout | `make timing-abstract-check` on the ECO layout's views (`supply-mends-1`) |
+| Layers that differ from release 2.1's GDS | (metal and vias only if spare cells alone had served) | 21 of them, base layers among them | same layout | `make eco2-masks` (`supply-mends-1`) |
 
 ## Status
 
@@ -81,12 +87,24 @@ The block has six lanes (`LANES` = 6 in `rtl/pau_pkg.sv`, the one place that set
 2.0's, frozen at c500424; ECO 2 applies its patches to a copy. The outline stays frozen at 212.976 x 276.75 um
 (58,941 um²), which the locked limits hold as a goal.
 
-Release 2.2 is commit 125f55a, signed off: run `release-7`, `make signoff SIGNOFF_FLAGS=--release` on that commit in a
-fresh clone with an empty build folder and the lock folder beside it, rebuilt every stage of release 2.1 and of ECO 2,
+Release 2.2 is commit 125f55a, signed off in run `release-7`: `make signoff SIGNOFF_FLAGS=--release` on that commit in
+a fresh clone with an empty build folder and the lock folder beside it rebuilt every stage of release 2.1 and of ECO 2,
 passed every own check, and ended in SIGNOFF PASS for `greenshank_pau` and `greenshank_pau_fast` (release 2.1's
-layout) and for `greenshank_pau_eco2` and `greenshank_pau_eco2_fast` (release 2.2's), the lock included
-([Release runs](runs/release.rst)). Later commits change only documents and run records. Release 2.1 (919d519) is
-superseded; it has two faults of the register port, given in the release history.
+layout) and for `greenshank_pau_eco2` and `greenshank_pau_eco2_fast` (release 2.2's) ([Release runs](runs/release.rst)).
+Release 2.1 (919d519) is superseded; it has two faults of the register port, given in the release history.
+
+Release 2.2's GDS, and release 2.1's, break two of the kit's rules in the supply grid that those runs did not show.
+The eight M6 landings of the `VDDA_TS` stacks are 0.920 um tall, where rule M6.W.2 allows 0.640 um, and sign-off's
+DRC windows held none of them. On one core M5 strap in three, the M3 landing of the stacks from the M2 rails ends
+23 nm from the side of a wire on the next track, where rule M3.S.2 asks 25 nm of a short edge; the kit's deck does not
+report such gaps, and `make tip-spacing` counts 5,943 in the base layout and 5,941 in ECO 2's. From commit 8d6bfeb the
+final stage trims both on the routed database and leaves every cell and signal wire of the base in place; ECO 2's
+stage on the mended base keeps every cell and routes 8 of its touched nets differently ([Supply grid
+mends](runs/supply_mends.rst)). On the mended layouts `make tip-spacing` finds no such gap, and sign-off runs with
+`--seed 57`, whose DRC windows hold the first landing, ended in SIGNOFF PASS: `mends-eco2fast-1`
+(`greenshank_pau_eco2_fast`), `mends-fast-1` (`greenshank_pau_fast`) and `mends-eco2-1` (`greenshank_pau_eco2`).
+`greenshank_pau` (release 2.1's layout at 709 ps) was not run on the mended layout, and no `make signoff` run has been
+made on the mended tree, so it is not signed off and is not yet a release.
 
 Closed: the specification at six lanes with the threshold alarm, `TS_CODE` bit 19 and both speed grades, the review
 tables, the protocol models, the RTL at full size with ECO 2's patch, the locked testbench with coverage and mutants,
@@ -95,8 +113,8 @@ equivalence to the RTL, the floorplan for 56 macros, the grid with 25 um bumps, 
 cell stage, the clock tree with release 1.1's insertion, routing with no router marker, the ECO stage with the plan's
 13 ps of setup at sign-off, ECO 2 on the routed layout with its proofs, GDS, the hand-off views with their checks and
 the pin comparison with release 1.1, the project faults, the scan shift through all 16 chains, the four-state reset
-check, port-register skew, SLVT share, utilisation, the M7 reservation, the keep-out, the sensor interface and the
-sensor-supply drop.
+check, port-register skew, SLVT share, utilisation, the M7 reservation, the keep-out, the sensor interface, the
+sensor-supply drop and the grid's landings against the kit's width and short-edge rules.
 
 Open and known weaknesses:
 
@@ -108,8 +126,18 @@ Open and known weaknesses:
 - The held `DECODER` write has no fault of its own that a run catches: with the wait bounded, no port sequence cuts a
   write short, so its fault removes both mends. A core reset during a held write can still leave the copies
   different, which the interface document states.
-- Sign-off's setup at 666 ps is +18.7 ps on a base input path (`fab_req_data[504]`) that ECO 2 does not touch by logic,
-  where release 2.1 had +20.7 ps; the cause was not traced (the router rewired neighbours of the new cells).
+- The mended layout has had no `make signoff` run, and `greenshank_pau` at 709 ps was not run on it.
+- Sign-off's mutant draw with `--seed 57` catches 26 of 30 mutants and 14 of 20 control mutants, at the limits of 85%
+  and 70%. Its survivors have no better test yet: `h1_carry` stuck at 0 (`pau_lane_lookup.sv:263`), `sweep_write`
+  stuck at 1 in the order table's write mask (`pau_lane_order.sv:43`), a bit of `sweep_set` stuck at 1
+  (`pau_lane_sweep.sv:20`) and bit 14 of the reload of `interval_count` stuck at 0 (`pau_ts_ctrl.sv:102`). Among the
+  control ones, the next value of `h1_full_stall` stuck at 0 and its `hit` term stuck at 1
+  (`pau_lane_lookup.sv:193`), `header_read` and the table read stuck at 1 (`pau_lane_way.sv:52`, two mutants),
+  `h2_limit_ok` stuck at 1 (`pau_lane_lookup.sv:319`) and an overflow entry's enable stuck at 1
+  (`pau_lane_overflow.sv:100`) survive.
+- Sign-off's setup at 666 ps on ECO 2's layout was +18.7 ps in `release-7` and is +20.9 ps on the mended layout, on a
+  base input path (`fab_req_data[504]`) that ECO 2 does not touch by logic; the base layout has +20.7 ps. The cause of
+  the difference was not traced (the router rewired neighbours of the new cells).
 - The route at the staging SRAMs' pin edges depends on a global route setting (a strip beside each pin edge that keeps
   a tenth of the M5 tracks). Without it, layouts that differed by a few microns in their spare groups left 85 to 251
   router markers there.
@@ -136,21 +164,25 @@ Open and known weaknesses:
 - The pipeline models are cut down: the collision model has one overflow entry, not eight.
 - The sensor views rest on the data sheet's few figures; the earliest output change is taken at the clock edge, and
   output drive, loads and pin positions are our assumptions, listed in the integration notes.
+- The grid's M5 landings over the sensor's VSS straps are 0.984 um wide, the width of the sensor's pins in our
+  abstract, where rule M5.W.2 allows 0.480 um. Sign-off counts M5.W.2 among the rules that the platform's grids break
+  and does not judge it.
 - The SRAM Liberty is typical-only, so timing through the SRAMs and the power and drop figures are estimates.
 - The GDS has fill cells but no metal fill, and the kit's M5 density rule was not measured.
 - The testbench and the reset-X bench repeat the DUT hookup, and the four SRAM models share their shape.
 
 ## Hand-off views
 
-`make eco2-handoff` builds release 2.2's views from ECO 2's layout into `build/eco2/handoff/` (after `make final` and
-`make eco2`, or as part of `make signoff`); `make handoff` builds release 2.1's from the final layout into
-`build/handoff/`. The GDS has the top cell `greenshank_pau`, 212.976 x 276.75 um, with signals on M2 to M7 (pins on M4
+`make eco2-handoff` builds the views of ECO 2's layout into `build/eco2/handoff/` (after `make final` and `make
+eco2`, or as part of `make signoff`); `make handoff` builds those of the base layout into `build/handoff/`. Both
+layouts carry the supply grid mends. The GDS has the top cell `greenshank_pau`, 212.976 x 276.75 um, with signals on M2 to M7 (pins on M4
 and M6 on the west and east edges and on M5 on the south edge), the supply grid on M1 to M9 with the block's `VDD`,
 `VSS` and `VDDA_TS` pins on M9, and fill, tap and spare cells. The 56 SRAMs and the sensor stand in it as empty cells
-to be merged at chip level. The LEF abstract (`greenshank_pau.lef`, the same for both releases) and release 2.1's
-Liberty timing views at SS, TT and FF (`greenshank_pau_slow.lib`, `_typical.lib`, `_fast.lib`) are committed in
-[handoff/](handoff/), and release 2.2's Liberty views in [handoff/eco2/](handoff/eco2/); sign-off compares them with the
-ones just built. The abstract's pins equal release 1.1's (`make pin-check`). The netlist with and without supply pins,
+to be merged at chip level. The LEF abstract (`greenshank_pau.lef`, the same for both layouts and for releases 2.1
+and 2.2) and the base layout's Liberty timing views at SS, TT and FF (`greenshank_pau_slow.lib`, `_typical.lib`,
+`_fast.lib`) are committed in [handoff/](handoff/), and ECO 2's Liberty views in [handoff/eco2/](handoff/eco2/);
+sign-off compares them with the ones just built. The Liberty views of the mended layouts differ from releases 2.1's
+and 2.2's in the fourth digit. The abstract's pins equal release 1.1's (`make pin-check`). The netlist with and without supply pins,
 SPEF at each corner and the SDC of the functional mode at both grades and of the scan shift mode stay build products.
 The integration notes say how to use them, with the bumps, the drop share, the clock insertion delay, the M7
 reservation and the spare cells.
@@ -176,6 +208,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make timing-abstract-check`, `make timing-abstract-check-bad` | Timing abstract against flat timing per port group at SS and FF, and the abstract with an arc removed |
 | `make view-test` | Sensor views against the data sheet figures, and the bad copy |
 | `make clocks`, `make layout-check` | Port-register skew and mean insertion against release 1.1's, SLVT share, utilisation, M7 reservation, sensor keep-out |
+| `make tip-spacing` | Gaps at short edges on M1 to M3 of the final GDS (`TIP_GDS`, ECO 2's with `TIP_GDS=build/eco2/pnr/final.gds`) against the design rule manual, which the kit's deck drops, and a landing 23 nm from a wire |
 | `make sensor-timing` | Worst slack through each sensor pin at SS and FF, on the sign-off extraction |
 | `make bench` | The twelve testbench runs in the simulator |
 | `make clock-gate-test`, `make counter-test`, `make lookup-test`, `make cfg-port-test` | Unit testbenches of the clock gate wrapper, of the counter read at the wrap, of the lane lookup's header cycles and of the register port's address map and reset, each with its bad copies |
@@ -197,5 +230,6 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 The test command, which CI runs, is `bash .ci/run`: the function checks, synthesis and the flow at full size at 666 ps
 through the spare cells, detailed routing and the ECO stage, the own checks and their bad inputs, the hand-off views, the early
 sign-off run and the equivalence of both netlists with the RTL, then ECO 2 on that layout with its own checks (not its
-sign-off runs or `make eco2-masks`): 33 steps in 31 minutes in a fresh clone (run `ci-dry-1`, beside a sign-off run).
+sign-off runs or `make eco2-masks`): 35 steps in 52 minutes in a fresh clone beside a sign-off run (run `ci-dry-2`, at
+commit 8c341f3), of which the short-edge checks of the two layouts took about four minutes each.
 `make signoff` takes about four and three quarter hours (286 minutes in run `release-7`), nearly half of it ECO 2's.
