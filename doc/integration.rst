@@ -355,18 +355,18 @@ bump feeds its net's M9 straps at four points under its pad. The grid stage writ
 
 The specification's static drop limits are 2.5% on ``VDD`` and ``VSS`` and 2% on ``VDDA_TS``, from the supply to the
 cells. The block's own part is measured from its bump feed points down to the cells, at the workload's power with 3 mW
-in each SRAM and 0.5 mW in the sensor, on release 2.2's layout at each grade (sign-off runs of ``release-7``; release
-2.1's runs ``record-709-c`` and ``record-666-c`` gave the same figures). The chip's grid and package must keep their drop, from the supply to the block's bumps, within the
-rest:
+in each SRAM and 0.5 mW in the sensor. The figures below are those of the layout to take, the mended layout of the
+current tree with ECO 2 (see *Speed grades*), from sign-off runs ``mends-eco2-1`` at 709 ps and ``mends-eco2fast-1`` at
+666 ps. The chip's grid and package must keep their drop, from the supply to the block's bumps, within the rest:
 
 .. list-table::
    :header-rows: 1
 
    * - Net
      - Limit
-     - Block at 709 ps (``release-7``)
+     - Block at 709 ps (``mends-eco2-1``)
      - Left for the chip at 709 ps
-     - Block at 666 ps (``release-7``)
+     - Block at 666 ps (``mends-eco2fast-1``)
      - Left for the chip at 666 ps
    * - ``VDD``
      - 2.5%
@@ -382,10 +382,10 @@ rest:
      - 1.01%
    * - ``VDDA_TS``
      - 2%
-     - 0.36%
-     - 1.64%
-     - 0.36%
-     - 1.64%
+     - 0.42%
+     - 1.58%
+     - 0.42%
+     - 1.58%
 
 These rest on the specification's SRAM and sensor powers and are estimates. A chip bump plan with a coarser pitch or
 other pad positions must be checked again against the block's drop.
