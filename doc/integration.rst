@@ -87,7 +87,7 @@ and 1.49% at 666 ps. Its Liberty views differ from release 2.1's and are in ``ha
 Release 2.2's GDS breaks two of the kit's rules in the supply grid: M6.W.2 at the eight M6 landings of the
 ``VDDA_TS`` stacks, 0.920 um tall, and M3.S.2 where the M3 landings of 5,941 stacks from the M2 rails end 23 nm from a
 wire (*Release history*). The final stage of the current tree trims both, and that layout is the one to take once
-it has a release run. Its pins, abstract, outline and cells are release 2.2's, and so are its signal wires but for eight of the nets that ECO 2 routes. Its Liberty views differ
+it has a release run (its run ``release-8`` was stopped before the ECO 2 configurations ended). Its pins, abstract, outline and cells are release 2.2's, and so are its signal wires but for eight of the nets that ECO 2 routes. Its Liberty views differ
 in the fourth digit and are the ones committed in ``handoff/eco2/``, its ``VDDA_TS`` drop is 0.42% at the sensor's
 pins (sign-off run ``mends-eco2fast-1``), and its other figures in this section are release 2.2's.
 

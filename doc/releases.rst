@@ -53,8 +53,11 @@ mends*). Each of the eight M6 landings of the ``VDDA_TS`` stacks is 0.920 um tal
 the M2 rails ends 23 nm from the side of a wire on the next track, where rule M3.S.2 asks 25 nm for a short edge; the
 kit's deck drops such markers, and ``make tip-spacing`` counts 5,941 of them in the release's ECO 2 layout. Every
 earlier release has the same grid script, so the same landings, and the same stacks in release 2.1's layout. From
-commit 8d6bfeb the final stage trims both. The mended layout is not a release yet, since no ``make signoff`` run has
-been made on it.
+commit 8d6bfeb the final stage trims both. Run ``release-8``, ``make signoff SIGNOFF_FLAGS=--release`` on the mended
+tree at 06bd446, gave SIGNOFF PASS for ``greenshank_pau`` and ``greenshank_pau_fast`` with every own check passing,
+and was stopped during the sign-off run of ``greenshank_pau_eco2``, before ``greenshank_pau_eco2_fast`` started (run record
+*Release runs*). The mended
+layout is therefore not a release yet, and release 2.2 stays the current one with the faults above.
 
 Release 2.1
 -----------

@@ -144,7 +144,8 @@ windows, and both passed. Runs with seeds 31 and 47 were stopped unfinished to l
 Not run
 -------
 
-``greenshank_pau`` (the base layout at 709 ps) was not run on the mended layout, and no ``make signoff`` run was made
-on the mended tree, so the mended layout is not signed off and is not a release. The protocol models and the
+The runs above did not include ``greenshank_pau`` (the base layout at 709 ps). The release run on the mended tree,
+``release-8``, passed it and is described in the run record *Release runs*; it was stopped before the
+ECO 2 configurations ended, so the mended layout is not signed off and is not a release. The protocol models and the
 equivalence proofs of the base were not run again, since the mends change no netlist.
 

@@ -9,8 +9,8 @@ thermal sensor macro of another team and 56 groups of spare cells, in two speed 
 709 ps (1.41 GHz, 90 GB/s at one line per cycle) and at 666 ps (1.5 GHz, 96 GB/s). The current release is 2.2,
 release 2.1's layout with ECO 2, configured in `signoff/greenshank_pau_eco2.toml` at 709 ps and
 `signoff/greenshank_pau_eco2_fast.toml` at 666 ps. Its GDS breaks two of the kit's rules in the supply grid. The
-final stage of the current tree trims those shapes, and the mended layout has passed the sign-off runs named below
-but has had no release run.
+final stage of the current tree trims those shapes. The mended layout has passed the sign-off runs named below, but
+its release run was stopped before its last configuration ended, so it is not signed off and is not a release.
 
 ![Release 2.2 layout, six lanes](runs/release22.png)
 
@@ -41,7 +41,9 @@ The figures are those of the current tree, release 2.2 with the supply grid mend
 built from a fresh clone. "`supply-mends-1`" marks an own check run by hand on that build. The seed draws the DRC
 windows, so that one holds a `VDDA_TS` landing, and also the mutants, which are another draw than `release-7`'s. Rows
 that name `release-7` come from `make signoff SIGNOFF_FLAGS=--release` at commit 125f55a, whose RTL, netlists and
-testbench the mends leave as they were. Timing rests on the platform's typical-only SRAM Liberty with a 10% derate,
+testbench the mends leave as they were. Run `release-8`, `make signoff SIGNOFF_FLAGS=--release` at commit 06bd446,
+rebuilt both mended layouts with final DEFs equal to those above and passed every own check on them (see Status).
+Timing rests on the platform's typical-only SRAM Liberty with a 10% derate,
 and power and drop on the specification's SRAM and sensor figures, so those figures are estimates.
 
 | Target | Limit | 709 ps grade | 666 ps grade | Run |
@@ -103,8 +105,14 @@ stage on the mended base keeps every cell and routes 8 of its touched nets diffe
 mends](runs/supply_mends.rst)). On the mended layouts `make tip-spacing` finds no such gap, and sign-off runs with
 `--seed 57`, whose DRC windows hold the first landing, ended in SIGNOFF PASS: `mends-eco2fast-1`
 (`greenshank_pau_eco2_fast`), `mends-fast-1` (`greenshank_pau_fast`) and `mends-eco2-1` (`greenshank_pau_eco2`).
-`greenshank_pau` (release 2.1's layout at 709 ps) was not run on the mended layout, and no `make signoff` run has been
-made on the mended tree, so it is not signed off and is not yet a release.
+Run `release-8` is `make signoff SIGNOFF_FLAGS=--release` on the mended tree (commit 06bd446) in a fresh clone with
+an empty build folder and the lock folder beside it ([Release runs](runs/release.rst)). It rebuilt both layouts with
+the same final DEFs, passed every own check of both, and ended in SIGNOFF PASS for `greenshank_pau` and
+`greenshank_pau_fast` (31 passed each). Its run of
+`greenshank_pau_eco2` had passed every check up to `goals` and was in its `faults` check when the whole run was
+stopped after 5 hours 50 minutes, and `greenshank_pau_eco2_fast` had not started. Each of its sign-off runs took about
+90 minutes, against about 60 in `release-7`. So the mended tree is not signed off and is not yet a
+release; `greenshank_pau_eco2_fast` on it has passed only `signoff run` with `--seed 57` (`mends-eco2fast-1`).
 
 Closed: the specification at six lanes with the threshold alarm, `TS_CODE` bit 19 and both speed grades, the review
 tables, the protocol models, the RTL at full size with ECO 2's patch, the locked testbench with coverage and mutants,
@@ -126,7 +134,8 @@ Open and known weaknesses:
 - The held `DECODER` write has no fault of its own that a run catches: with the wait bounded, no port sequence cuts a
   write short, so its fault removes both mends. A core reset during a held write can still leave the copies
   different, which the interface document states.
-- The mended layout has had no `make signoff` run, and `greenshank_pau` at 709 ps was not run on it.
+- The mended layout's release run `release-8` was stopped before its ECO 2 sign-off runs ended; at its pace
+  (about 90 minutes a sign-off run) `make signoff` takes about six and a half hours.
 - Sign-off's mutant draw with `--seed 57` catches 26 of 30 mutants and 14 of 20 control mutants, at the limits of 85%
   and 70%. Its survivors have no better test yet: `h1_carry` stuck at 0 (`pau_lane_lookup.sv:263`), `sweep_write`
   stuck at 1 in the order table's write mask (`pau_lane_order.sv:43`), a bit of `sweep_set` stuck at 1
@@ -232,4 +241,5 @@ through the spare cells, detailed routing and the ECO stage, the own checks and 
 sign-off run and the equivalence of both netlists with the RTL, then ECO 2 on that layout with its own checks (not its
 sign-off runs or `make eco2-masks`): 35 steps in 52 minutes in a fresh clone beside a sign-off run (run `ci-dry-2`, at
 commit 8c341f3), of which the short-edge checks of the two layouts took about four minutes each.
-`make signoff` takes about four and three quarter hours (286 minutes in run `release-7`), nearly half of it ECO 2's.
+`make signoff` took 286 minutes in run `release-7`, nearly half of it ECO 2's; in run `release-8` each sign-off run
+took about 90 minutes instead of about 60, which puts the whole target at about six and a half hours.
