@@ -115,4 +115,4 @@ ci-dry-2,2026-12-26,8c341f3,CI,21.3,0.0,8.5,,0,58941,"bash .ci/run in a fresh cl
 mends-fast-1,2026-12-26,8d6bfeb,sign-off,20.7,,8.3,,0,58941,"signoff run greenshank_pau_fast --seed 57 on the mended base layout: SIGNOFF PASS (31 passed, record included); 593 mW; drop 1.42% VDD, 1.49% VSS, 0.42% VDDA_TS; mutants 86.7% and control 70% in seed 57's draw; 97 minutes beside ci-dry-2"
 drc-seeds-1,2026-12-26,8d6bfeb,sign-off,,,,,0,58941,"signoff run greenshank_pau_fast --only drc with --seed 11 and --seed 23 on the mended base layout: PASS each, 124 of 616 windows a draw; runs with seeds 31 and 47 were stopped to leave the cores to mends-eco2-1"
 mends-eco2-1,2026-12-27,8d6bfeb,sign-off,63.9,,8.3,,0,58941,"signoff run greenshank_pau_eco2 --seed 57 on the mended ECO 2 layout at 709 ps: SIGNOFF PASS (32 passed, record included); 568 mW; drop 1.36% VDD, 1.43% VSS, 0.42% VDDA_TS; mutants 86.7% and control 70% in seed 57's draw; 124 minutes, part beside drc-seeds-1"
-release-8,2026-12-27,06bd446,sign-off,20.7,,8.3,,0,58941,"make signoff SIGNOFF_FLAGS=--release on the mended tree in a fresh clone beside the lock folder with an empty build folder: base and ECO 2 final DEF equal to the working build's (the --seed 57 runs); every own check passed; SIGNOFF PASS greenshank_pau (31 passed) and greenshank_pau_fast (31); greenshank_pau_eco2 had passed every check up to goals when the run was stopped at 350 minutes, greenshank_pau_eco2_fast not started; each sign-off run about 90 minutes; VDDA_TS drop 0.42%; WNS is the base at 666 ps"
+release-8,2026-12-27,06bd446,sign-off,20.7,,8.3,,0,58941,"make signoff SIGNOFF_FLAGS=--release on the mended tree in a fresh clone beside the lock folder with an empty build folder: base and ECO 2 final DEF equal to the working build's (the --seed 57 runs); every own check passed; SIGNOFF PASS greenshank_pau (31 passed) and greenshank_pau_fast (31); greenshank_pau_eco2 had passed every check up to goals when the run was stopped at 345 minutes, greenshank_pau_eco2_fast not started; each sign-off run about 90 minutes; VDDA_TS drop 0.42%; WNS is the base at 666 ps"

@@ -110,7 +110,7 @@ an empty build folder and the lock folder beside it ([Release runs](runs/release
 the same final DEFs, passed every own check of both, and ended in SIGNOFF PASS for `greenshank_pau` and
 `greenshank_pau_fast` (31 passed each). Its run of
 `greenshank_pau_eco2` had passed every check up to `goals` and was in its `faults` check when the whole run was
-stopped after 5 hours 50 minutes, and `greenshank_pau_eco2_fast` had not started. Each of its sign-off runs took about
+stopped after 5 hours 45 minutes, and `greenshank_pau_eco2_fast` had not started. Each of its sign-off runs took about
 90 minutes, against about 60 in `release-7`. So the mended tree is not signed off and is not yet a
 release; `greenshank_pau_eco2_fast` on it has passed only `signoff run` with `--seed 57` (`mends-eco2fast-1`).
 
